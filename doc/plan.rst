@@ -1,0 +1,277 @@
+BRX specification
+=================
+
+BRX is the burst receiver of a store-and-forward satellite SoC. It takes
+complex samples from the downconverter on its west edge, splits them into 32
+channels, finds and acquires bursts, and streams the channels east to a
+demodulator. When the demodulator returns the decisions for a burst, BRX
+regenerates that burst, subtracts its leakage from the stored histories of
+its channel and both neighbours, and replays the cleaned histories east, so
+that weaker bursts under it can be demodulated. It is one flat block, ``brx``,
+in IHP SG13G2, with a 120 MHz core clock, about 33,000 cells and 13 SRAM
+macros. The ports and registers are specified in the BRX interface document.
+
+Rates and frame
+---------------
+
+Samples arrive at 3.75 Msps, one every 32 cycles. A frame is 16 input samples
+(512 cycles) and yields one sample for each of the 32 channels, so a channel
+runs at 234.4 ksps with 117.19 kHz spacing. Frame n holds samples 16n to
+16n+15 and has the 16-bit frame number n.
+
+The frame sequencer in ``rx_in`` counts a phase p from 0 to 511. p is 0 in
+the cycle after the one in which a frame's last sample was on ``rx_i`` and
+``rx_q``, counts up by one a cycle and waits at 511 until the next frame's
+last sample. Every unit of the live path works to a fixed table of phases,
+so the live latency is the same in every frame. Before the first frame after
+reset the sequencer waits at 511 and the live path is idle.
+
+Number formats
+--------------
+
+sat16(v) limits v to -32,768 .. 32,767. ``>>>`` is an arithmetic shift
+right (floor division by a power of two). rnd(x) is floor(x + 0.5). Tables
+of cosines and sines are built as
+
+- C32[k] = rnd(32767 cos(2 pi k / 32)), S32[k] = rnd(-32767 sin(2 pi k / 32)),
+  k = 0 .. 15
+- C128[q] = rnd(32767 cos(2 pi q / 128)), S128[q] = rnd(32767 sin(2 pi q / 128)),
+  q = 0 .. 127
+
+Channelizer
+-----------
+
+The channelizer is a 2x-oversampled polyphase filter bank: 32 branches of 8
+taps, a 256-tap prototype h[0..255] (16-bit, written over AXI), and a
+32-point FFT.
+
+Delay line. Input sample m is stored, sign-extended to 16 bits, at address
+m mod 256 of the 256x32 (I in bits 15:0, Q in 31:16). A sample is written in
+the first cycle after it was registered whose phase is a multiple of 32, or
+p = 511. A frame's last sample is so always written at p = 0.
+
+Filter. For frame n, with M = 16n + 15, branch b (0 .. 31) computes
+
+    acc[b] = sum over t = 0 .. 7 of h[32t + b] * x[M - 32t - b]
+
+separately for I and Q, exactly (32-bit accumulators cannot overflow), and
+
+    v[b] = sat16((acc[b] + 4096) >>> 13)
+
+The branches are taken in the order b = 31 down to 0, and within a branch the
+taps t = 7 down to 0, one read of each memory per cycle, in the phases
+p = 1 .. 264 that are not multiples of 32 (read j, counted from 0, is at
+p = j + 1 + floor(j / 31)). This oldest-tap-first order reads every sample
+before the next frame's inputs overwrite it: the sample written at phase 32k
+is the one of age 256 - k, which the order reads before phase 8(31 - b) + 9
+for its branch b >= 16, always earlier than 32k. Phases that the filter
+leaves free carry the coefficient accesses from the AXI side.
+
+FFT input. v[b] goes to u[(b + 16 (n mod 2)) mod 32]. The shift by 16 on odd
+frames is the phase correction of a filter bank decimated by half its
+branch count: it multiplies channel k by (-1)^(k n).
+
+FFT. Radix-2, decimation in time, in place on u[0..31] stored in bit-reversed
+order, five stages s = 0 .. 4. With span H = 2^s, for every group g and
+j = 0 .. H - 1, with i1 = 2Hg + j, i2 = i1 + H and twiddle k = j (16 / H),
+and a = u[i2]:
+
+    t.re = (a.re C32[k] - a.im S32[k] + 16384) >>> 15
+    t.im = (a.re S32[k] + a.im C32[k] + 16384) >>> 15
+    u[i1] = sat16((u[i1] + t + 1) >>> 1)        per part, with the old u[i1]
+    u[i2] = sat16((u[i1] - t + 1) >>> 1)
+
+After stage 4, X_k[n] = u[k] in natural order. The FFT has a gain of 1/32, so
+a tone in channel k comes out at its input amplitude times the prototype's
+gain at that frequency divided by 2^13 and multiplied by 32 (a prototype whose
+taps sum to 32,768 per branch gives X about 4 times the input).
+
+Live output. Channel k of frame n leaves in slot 4k of a 128-cycle window
+(interface document, section "Live stream"). The same sample is written to
+the history (see "History").
+
+Live latency
+~~~~~~~~~~~~
+
+This table is filled in by the channelizer's design: the phase of each step
+for frame n, counted from p = 0 of that frame, and L_live.
+
+History
+-------
+
+Each of eight 512x64 banks holds four channels. Channel c lives in bank
+c mod 8, at word addresses 128 (c div 8) to 128 (c div 8) + 127. The sample
+of frame n is in word 128 (c div 8) + ((n mod 256) >>> 1), bits 31:0 for even
+n and 63:32 for odd n. A span's oldest frame s is overwritten by frame s + 256.
+
+Detector
+--------
+
+The detector works on each channel's live samples X = X_k[n]. Per sample
+
+    e = (X.re^2 + X.im^2) >>> 12                  (19 bits, unsigned)
+
+Blocks are four frames, aligned to frame numbers (n mod 4 = 0 starts one). P
+is the running block sum; at n mod 4 = 3 the block is complete, B0 = P, and
+the window is W = B0 + B1 + B2 + B3 (B1 to B3 the three previous blocks).
+With N the channel's noise floor (24 bits) and ``thr_on``, ``thr_off`` from
+``DET_THR``:
+
+- idle and 16 W > N thr_on: the channel becomes active, and a start event
+  for channel k with start frame s = n - 15 goes to the acquisition;
+- idle otherwise: N = N + ((W - N) >>> 4), in signed arithmetic, limited to
+  0 .. 2^24 - 1;
+- active and 16 W < N thr_off: the channel becomes idle (N is not updated in
+  this block);
+- then B3 = B2, B2 = B1, B1 = B0.
+
+With ``det_en`` = 0 no channel becomes active, and active channels go idle at
+their next block end. In frame 0 after a core reset the detector starts every
+channel from N = ``NOISE_INIT``, P = 0, B1 = B2 = B3 = 0, idle, instead of
+its state memory.
+
+Acquisition
+-----------
+
+A start event takes the lowest free of eight slots; with none free, a
+descriptor with ``acquired`` = 0 is sent and ``ACQ_DROP`` counts it. A slot
+correlates the Lp = ``PRE_LEN`` + 1 preamble symbols, 4 Lp samples
+x[m] = X_c[s + m], m = 0 .. 4 Lp - 1, against both preambles and 16
+frequency hypotheses h = 0 .. 15:
+
+- preamble symbol i: BPSK pr = 1 - 2 PRE_BPSK[i], pi = 0; QPSK
+  pr = 1 - 2 PRE_QPSK[2i], pi = 1 - 2 PRE_QPSK[2i+1];
+- wiped sample y = x conj(p[m >>> 2]): y.re = x.re pr + x.im pi,
+  y.im = x.im pr - x.re pi;
+- rotator index q = ((h - 8) m) mod 128, r = (C128[q], -S128[q]);
+- z.re = (y.re r.re - y.im r.im + 16384) >>> 15, z.im = (y.re r.im +
+  y.im r.re + 16384) >>> 15;
+- A[P][h] = sum of z over m, kept in 24 bits (wrapping), P = 0 for BPSK, 1 for
+  QPSK.
+
+The slot reads one history word (two samples) per read-modify-write of each
+accumulator, and the first word of a burst writes its sum rather than adding
+it, so no clearing pass is needed. Samples of a word outside the span are
+left out.
+
+Peak search: mag = max(|re|, |im|) + (min(|re|, |im|) >>> 2) for each of the
+32 accumulators; the peak (P*, h*) is the largest, and of equal ones the first
+in the order P = 0 then 1, h = 0 to 15. With m0 the peak, m- and m+ the
+magnitudes at h* - 1 and h* + 1 of the same preamble (0 beyond the ends),
+d = 2 m0 - m- - m+:
+
+    fine = 0 if d = 0, else trunc(32 (m+ - m-) / d), limited to -31 .. 31
+
+where trunc rounds toward zero. The descriptor carries P*, h*, fine and m0
+(saturated to 24 bits).
+
+Canceller
+---------
+
+A pass cancels one decoded burst of L symbols (4L samples, L at most 56) in
+channels c - 1, c and c + 1 over frames s .. s + 4L - 1.
+
+Reference. With A = 2048, symbol d_i = (A (1 - 2 b0), A (1 - 2 b1) for QPSK
+or 0 for BPSK), the burst's frequency f (13-bit signed, 1/8192 cycles per
+sample), phase_m = (f m) mod 8192 and q = phase_m >>> 6:
+
+    r.re = (d.re C128[q] - d.im S128[q] + 16384) >>> 15
+    r.im = (d.re S128[q] + d.im C128[q] + 16384) >>> 15
+
+with d = d_(m >>> 2), for m = 0 .. 4L - 1. The lane of channel c uses
+ref = r. The lanes of c - 1 and c + 1 use ref = (-1)^m r, since a burst at
+the centre of channel c lies half a channel's sample rate from theirs.
+
+Estimate. Over the span, for the lane's own channel x[m] = history sample of
+frame s + m:
+
+    corr = sum of x[m] conj(ref[m])     (complex, exact)
+    E    = sum of |ref[m]|^2            (exact)
+    g    = trunc(corr * 16384 / E)      per part, limited to -2^19 .. 2^19 - 1
+
+Subtract. Each sample of the span becomes
+
+    c.re = sat16((g.re ref.re - g.im ref.im + 8192) >>> 14)
+    c.im = sat16((g.re ref.im + g.im ref.re + 8192) >>> 14)
+    x'   = sat16(x - c)                          per part
+
+Samples outside the span keep their value (the write-back masks the other
+half of a word). With two lanes, one lane takes channel c and the other takes
+c - 1 and then c + 1, with the same results.
+
+Pass timing. The lanes estimate first, reading one word every two cycles and
+taking one sample a cycle; then each divides, then each sends one correction
+word every two cycles, and the slice performs the read, the subtract and
+clamp of the four parts, and the write-back in two consecutive cycles.
+
+Internal interfaces
+-------------------
+
+Every unit is on ``clk`` and reset by the core reset unless stated. A macro
+read whose address is at the pins in cycle t gives data at the macro's output
+late in cycle t + 1; it is registered beside the macro at the end of t + 1 and
+is available to logic elsewhere in cycle t + 2.
+
+Frame sequencer (``rx_in``). ``phase`` as above; ``frame`` is the number of
+the frame whose last sample started the current run and changes at p = 0;
+``run`` is high once a first frame has been taken since reset. The delay-line
+write request (``dl_we``, ``dl_waddr``, ``dl_wdata``) is high exactly in the
+write cycles of section "Channelizer" and is applied to the macro in the same
+cycle.
+
+Coefficient window (``axi_regs`` to ``chan_pfb``). A four-phase handshake:
+``coef_req`` rises with ``coef_we``, ``coef_addr`` and ``coef_wdata``
+stable; the filter performs the access in a free cycle of the coefficient
+macro and raises ``coef_ack`` with ``coef_rdata``; ``coef_req`` falls, then
+``coef_ack`` falls. The request side is on ``axi_aclk`` and the answer side on
+``clk``; the two clocks are timed together.
+
+Filter output (``chan_pfb`` to ``chan_fft``). ``pfb_valid`` is high for one
+cycle for each branch, in the order b = 31 down to 0, at fixed phases, with
+``pfb_branch``, ``pfb_re`` and ``pfb_im``. The FFT writes it to its buffer in
+the same cycle.
+
+FFT output (``chan_fft`` to ``live_out``). ``fft_valid`` is high for 32 cycles
+spaced four apart, channels 0 to 31 in order, with ``fft_frame`` = n.
+
+Live output (``live_out``). The live ports are registered copies of the FFT
+output. ``lv_*`` carry the same samples to the detector. The history write
+(``hw_valid``, ``hw_bank`` = k mod 8, ``hw_addr``, ``hw_half`` = n mod 2,
+``hw_data`` = {Q, I}) goes to the slices; ``hw_soon`` is high exactly two cycles
+before each ``hw_valid``, with the same bank. ``hist_frame`` is the number of
+the last frame whose 32 history writes are done, 0xFFFF before the first.
+
+Detector events (``det`` to ``acq``). ``evt_valid`` is high for one cycle
+with ``evt_chan`` and ``evt_start`` = s; at most one event in four cycles.
+
+History requests (to ``hist_slice``). A request is held until granted. The
+grant comes in the same cycle from the slice of the requested bank. Per bank
+and cycle the slice serves, by priority: the live write; the write-back of the
+read-modify-write granted in the previous cycle; the lane requesting this bank
+(at most one lane at a time, by the scheduler's reservations), refused when it
+asks for a read-modify-write and a live write comes in the next cycle; the
+acquisition read; the replay read. A read granted in cycle t shows its word in
+``rd_data[bank]`` in cycle t + 2. A read-modify-write granted in cycle t reads
+in t and writes back in t + 1 the word minus ``ln_corr`` (four 16-bit parts,
+clamped), in the halves that ``ln_mask`` enables; ``ln_corr`` and
+``ln_mask`` are given with the request.
+
+Passes (``canc_sched`` to ``canc_lane``). ``pass_*`` hold the issued pass
+while ``pass_active`` is high. ``lj_start`` starts a lane on channel
+``lj_chan``, with ``lj_nb`` set for a neighbour; the lane answers with one
+``lj_done`` pulse after its last write-back. With three lanes, lane 0 takes
+c - 1, lane 1 c and lane 2 c + 1; with two lanes, lane 0 takes c and lane 1
+takes c - 1 and then c + 1.
+
+Replay (``canc_sched`` to ``replay``). ``rs_start`` for one cycle with the
+pass's channel, span, mode and stamps; ``rs_done`` for one cycle when the
+replay has ended, normally or by abort. One replay runs at a time.
+
+Counters. ``acq_drop_inc``, ``dec_late_inc``, ``dec_bad_inc`` and
+``rpl_abort_inc`` are one-cycle pulses to the counters in ``axi_regs``.
+
+Memory BIST (``jtag_tap``, ``mbist``, ``sram_sp``). ``bist_run`` is a level on
+``tck``, synchronized into ``clk`` by ``mbist``; ``bist_status`` is on
+``clk`` and every bit is synchronized into ``tck`` by the TAP. Each wrapper
+compares its read data with ``bist_expect`` when ``bist_cmp`` is high in the
+cycle after a BIST read, and registers the result in ``bist_miss``.
