@@ -46,7 +46,9 @@ taps, a 256-tap prototype h[0..255] (16-bit, written over AXI), and a
 32-point FFT.
 
 Delay line. Input sample m is stored, sign-extended to 16 bits, at address
-m mod 256 of the 256x32 (I in bits 15:0, Q in 31:16). A sample is written in
+m mod 256 of the 256x32 (I in bits 15:0, Q in 31:16). A tap older than the
+first sample since reset (index below 0, only in frames 0 to 14) counts as 0,
+so the first frames do not depend on what the macro held before. A sample is written in
 the first cycle after it was registered whose phase is a multiple of 32, or
 p = 511. A frame's last sample is so always written at p = 0.
 
@@ -81,7 +83,10 @@ and a = u[i2]:
     u[i1] = sat16((u[i1] + t + 1) >>> 1)        per part, with the old u[i1]
     u[i2] = sat16((u[i1] - t + 1) >>> 1)
 
-After stage 4, X_k[n] = u[k] in natural order. The FFT has a gain of 1/32, so
+After stage 4, X_k[n] = u[k] in natural order. With this sign convention
+channel k is centred at -k/32 cycles per input sample, that is at
+(32 - k) x 117.19 kHz modulo the input rate; channel k - 1 and channel k + 1 are
+its neighbours at one channel spacing above and below. The FFT has a gain of 1/32, so
 a tone in channel k comes out at its input amplitude times the prototype's
 gain at that frequency divided by 2^13 and multiplied by 32 (a prototype whose
 taps sum to 32,768 per branch gives X about 4 times the input).
@@ -109,7 +114,7 @@ Detector
 
 The detector works on each channel's live samples X = X_k[n]. Per sample
 
-    e = (X.re^2 + X.im^2) >>> 12                  (19 bits, unsigned)
+    e = (X.re^2 + X.im^2) >>> 12                  (20 bits, unsigned)
 
 Blocks are four frames, aligned to frame numbers (n mod 4 = 0 starts one). P
 is the running block sum; at n mod 4 = 3 the block is complete, B0 = P, and
@@ -125,7 +130,10 @@ With N the channel's noise floor (24 bits) and ``thr_on``, ``thr_off`` from
   this block);
 - then B3 = B2, B2 = B1, B1 = B0.
 
-With ``det_en`` = 0 no channel becomes active, and active channels go idle at
+A channel can become active only from frame 15 after reset on, the first
+frame whose window is made only of samples since reset; before it the idle
+rule applies. With
+``det_en`` = 0 no channel becomes active, and active channels go idle at
 their next block end. In frame 0 after a core reset the detector starts every
 channel from N = ``NOISE_INIT``, P = 0, B1 = B2 = B3 = 0, idle, instead of
 its state memory.

@@ -1,0 +1,547 @@
+#!/usr/bin/env python3
+import argparse
+import math
+import os
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import numpy as np
+
+import brx_model as bm
+import schedule
+import signals as sg
+
+PRE_BPSK = 0x6836
+PRE_QPSK = 0xA54DFED3
+
+SCENARIOS = ["live", "detect", "acquire", "cancel", "workload", "backpressure", "overflow"]
+
+FILE_WIDTHS = {
+    "meta.hex": 32,
+    "regs.hex": 44,
+    "coef.hex": 16,
+    "rx.hex": 24,
+    "live.hex": 32,
+    "dsc.hex": 64,
+    "dec.hex": 64,
+    "rpl.hex": 68,
+}
+
+# noise power in a channel is 0.895 sigma^2 for this prototype, and the
+# detector window adds 16 samples of |X|^2 / 4096
+WINDOW_PER_SIGMA2 = 16 * 0.895 / 4096
+
+
+def window_estimate(sigma):
+    return int(round(WINDOW_PER_SIGMA2 * sigma * sigma))
+
+
+class Case:
+
+    def __init__(self, name, frames, seed):
+        self.name = name
+        self.frames = frames
+        self.tail = 4
+        self.seed = seed
+        self.sigma = 0.0
+        self.noise_init = bm.REG_RESET[bm.REG_NOISE_INIT]
+        self.ctrl = 0x3
+        self.det_thr = bm.REG_RESET[bm.REG_DET_THR]
+        self.pre_len = 15
+        self.bursts = []
+        self.extra = {}
+        self.decisions = []
+        self.storm = (0, 0)
+        self.stall_free = False
+        self.lone = []
+        self.rng = sg.Random(seed)
+        self.notes = []
+
+    def regs(self):
+        return [
+            (bm.REG_CTRL, self.ctrl),
+            (bm.REG_DET_THR, self.det_thr),
+            (bm.REG_NOISE_INIT, self.noise_init),
+            (bm.REG_PRE_BPSK, PRE_BPSK),
+            (bm.REG_PRE_QPSK, PRE_QPSK),
+            (bm.REG_PRE_LEN, self.pre_len),
+        ]
+
+    def burst(self, channel, start, length, qpsk, offset, amplitude):
+        preamble = sg.preamble_bits(PRE_BPSK, PRE_QPSK, qpsk, min(length, self.pre_len + 1))
+        data = self.rng.symbols(length - len(preamble), qpsk)
+        burst = {
+            "channel": channel,
+            "start": start,
+            "length": length,
+            "qpsk": qpsk,
+            "offset": offset,
+            "amplitude": amplitude,
+            "phase": 2 * math.pi * self.rng.uniform(),
+            "symbols": preamble + data,
+        }
+        self.bursts.append(burst)
+        return burst
+
+    def decide(self, burst, send, amplitude, length=None, start=None):
+        length = burst["length"] if length is None else length
+        decision = {
+            "channel": burst["channel"],
+            "start": (burst["start"] if start is None else start) & 0xFFFF,
+            "length": length,
+            "qpsk": burst["qpsk"],
+            "frequency": int(round(burst["offset"] * 8192)),
+            "amplitude": amplitude,
+            "symbols": burst["symbols"][:length],
+            "send": send,
+        }
+        if not -4096 <= decision["frequency"] < 4096:
+            raise ValueError("burst frequency does not fit the decision")
+        self.decisions.append(decision)
+        return decision
+
+    def wave(self, sigma=None):
+        samples = 16 * self.frames
+        sigma = self.sigma if sigma is None else sigma
+        if callable(sigma) or sigma:
+            wave = sg.noise(samples, sigma, self.seed + 1)
+        else:
+            wave = np.zeros(samples, dtype=complex)
+        for burst in self.bursts:
+            wave = wave + sg.burst_wave(samples, burst)
+        for m, value in self.extra.items():
+            wave[m] = value
+        return wave
+
+    def rx(self, sigma=None):
+        samples, clipped = sg.quantize(self.wave(sigma))
+        return samples, clipped
+
+    def run(self, coef, frames=None, sigma=None):
+        rx, clipped = self.rx(sigma)
+        block = bm.run(rx, coef, self.regs(), self.decisions, frames or self.frames)
+        return block, rx, clipped
+
+
+# amplitude search
+
+def first_event(block, channel, after=0):
+    for event in block.events:
+        if event["channel"] == channel and event["frame"] >= after:
+            return event
+    return None
+
+
+def search_amplitude(case, burst, coef, accept, low, high, frames, steps=14):
+    # accept(amplitude) is monotonic: False below some level, True above
+    for _ in range(steps):
+        middle = math.sqrt(low * high)
+        burst["amplitude"] = middle
+        block, _, _ = case.run(coef, frames)
+        if accept(block):
+            high = middle
+        else:
+            low = middle
+    return low, high
+
+
+def align_burst(case, burst, coef, low, high):
+    # the preamble is only wiped correctly when the detector's start s = n - 15
+    # falls on the burst's first symbol, which holds for a narrow band of levels
+    channel = burst["channel"]
+    start = burst["start"]
+    frames = start + 16
+    after = start - 20
+
+    def at_or_before(target):
+        def accept(block):
+            event = first_event(block, channel, after)
+            return event is not None and bm.frame_diff(event["start"], target) <= 0
+        return accept
+
+    _, lower = search_amplitude(case, burst, coef, at_or_before(start), low, high, frames)
+    _, upper = search_amplitude(case, burst, coef, at_or_before(start - 4), low, high, frames)
+    burst["amplitude"] = math.sqrt(lower * upper)
+    return lower, upper
+
+
+def threshold_amplitude(case, burst, coef, low, high, frames):
+    channel = burst["channel"]
+
+    def detected(block):
+        return first_event(block, channel) is not None
+
+    _, upper = search_amplitude(case, burst, coef, detected, low, high, frames, steps=18)
+    return upper
+
+
+# scenarios
+
+def case_live(coef):
+    case = Case("live", frames=40, seed=101)
+    case.ctrl = 0x2
+    case.extra[5] = complex(2047, 0)
+    case.extra[139] = complex(0, -2048)
+    case.extra[290] = complex(-2048, 2047)
+    rng = sg.Random(102)
+    for m in range(16 * 20, 16 * case.frames):
+        case.extra[m] = complex(rng.integer(-2048, 2047), rng.integer(-2048, 2047))
+    return case
+
+
+def case_detect(coef):
+    case = Case("detect", frames=120, seed=201)
+    case.pre_len = 7
+
+    def sigma(frame):
+        if frame < 48:
+            return 150.0
+        if frame < 88:
+            return 180.0
+        return 165.0
+
+    case.sigma = sigma
+    case.noise_init = window_estimate(150.0)
+    step = 1 / 128
+    case.burst(31, 20, 12, False, 2.3 * step, 375.0)
+    case.burst(3, 24, 10, True, -4.1 * step, 180.0)
+    near = case.burst(14, 32, 12, False, 0.6 * step, 100.0)
+    below = case.burst(21, 32, 12, True, -1.7 * step, 100.0)
+    case.burst(8, 60, 10, True, 5.2 * step, 320.0)
+    case.burst(31, 96, 8, True, -6.3 * step, 375.0)
+
+    level = threshold_amplitude(case, below, coef, 20.0, 400.0, 60)
+    below["amplitude"] = level * 0.85
+    case.notes.append("burst on channel 21 at level %.1f, 15%% below its detection level" % below["amplitude"])
+
+    # the floor follows a burst that stays under the threshold, so detection
+    # is not monotonic in the level and the first detected level is searched
+    level = threshold_amplitude(case, near, coef, 20.0, 400.0, 60)
+    for step in range(40):
+        near["amplitude"] = level * (1 + 0.0025 * step)
+        block, _, _ = case.run(coef, 60)
+        event = first_event(block, near["channel"])
+        if event is not None and 16 * event["window"] >= 1.005 * event["noise"] * (case.det_thr & 0xFF):
+            break
+    else:
+        raise ValueError("no detected level found for the near-threshold burst")
+    ratio = 16 * event["window"] / (event["noise"] * (case.det_thr & 0xFF))
+    case.notes.append("near-threshold burst on channel 14 at level %.1f, 16 W / (N thr_on) = %.3f"
+                      % (near["amplitude"], ratio))
+
+    block, _, _ = case.run(coef)
+    if first_event(block, below["channel"]) is not None or first_event(block, near["channel"]) is None:
+        raise ValueError("threshold bursts moved across the threshold")
+    return case
+
+
+def case_acquire(coef):
+    case = Case("acquire", frames=92, seed=301)
+    case.sigma = 25.0
+    case.noise_init = 1200
+    offsets = [-7.6, -5.3, -3.1, -0.8, 0.4, 2.7, 4.9, 6.6]
+    channels = [1, 5, 9, 13, 17, 21, 25, 29]
+    bursts = []
+    for index, (channel, offset) in enumerate(zip(channels, offsets)):
+        bursts.append(case.burst(channel, 24, 20, index % 2 == 1, offset / 128, 100.0))
+    for _ in range(2):
+        for burst in bursts:
+            align_burst(case, burst, coef, 50.0, 1500.0)
+
+    block, _, _ = case.run(coef)
+    for burst in bursts:
+        event = first_event(block, burst["channel"])
+        if event is None or event["start"] != burst["start"]:
+            raise ValueError("burst on channel %d is not detected at its start" % burst["channel"])
+    for burst in bursts:
+        case.notes.append("channel %2d %s offset %+.2f steps, level %.1f"
+                          % (burst["channel"], "QPSK" if burst["qpsk"] else "BPSK",
+                             burst["offset"] * 128, burst["amplitude"]))
+    return case
+
+
+def case_cancel(coef):
+    case = Case("cancel", frames=314, seed=401)
+    case.sigma = 100.0
+    case.noise_init = window_estimate(100.0)
+    case.det_thr = 0x20C0
+    step = 1 / 128
+    first = case.burst(5, 21, 56, True, 1.7 * step, 300.0)
+    second = case.burst(5, 245, 16, False, -2.2 * step, 280.0)
+    late = case.burst(16, 24, 56, False, 0.9 * step, 280.0)
+    centre = case.burst(11, 40, 40, True, 0.0, 300.0)
+    above = case.burst(22, 48, 40, True, sg.hz_to_offset(40e3), 300.0)
+    below = case.burst(27, 56, 40, True, sg.hz_to_offset(-40e3), 300.0)
+
+    case.decide(centre, 40 + 160 + 4, 3000)
+    case.decide(above, 48 + 160 + 4, 2900)
+    case.decide(below, 56 + 160 + 4, 2800)
+    case.decide(first, first["start"] + bm.DEADLINE_FRAMES, 2700)
+    case.decide(late, late["start"] + bm.DEADLINE_FRAMES + 1, 2600)
+    case.decide(second, second["start"] + 4 * second["length"] + 1, 2500)
+    case.lone = [centre, above, below]
+    return case
+
+
+def case_backpressure(coef):
+    case = Case("backpressure", frames=256, seed=501)
+    case.sigma = 100.0
+    case.noise_init = window_estimate(100.0)
+    case.det_thr = 0x20C0
+    step = 1 / 128
+    layout = [
+        (9, 20, 56, True, 1.2),
+        (10, 24, 56, False, -3.4),
+        (11, 28, 48, True, 2.9),
+        (12, 32, 44, False, -5.6),
+        (13, 36, 40, True, 0.3),
+        (14, 40, 40, False, 4.4),
+    ]
+    send = 248
+    for index, (channel, start, length, qpsk, offset) in enumerate(layout):
+        burst = case.burst(channel, start, length, qpsk, offset * step, 230.0 - 10 * index)
+        case.decide(burst, send, 5000 - 400 * index)
+    return case
+
+
+def case_overflow(coef):
+    case = Case("overflow", frames=100, seed=601)
+    case.sigma = 150.0
+    case.noise_init = window_estimate(150.0)
+    step = 1 / 128
+    bursts = {}
+    for index, channel in enumerate(range(8, 16)):
+        offset = (-6.5 + 1.7 * index) * step
+        bursts[channel] = case.burst(channel, 20, 18, index % 2 == 0, offset, 190.0 + 10 * index)
+    case.burst(24, 36, 16, True, 3.3 * step, 220.0)
+    send = 20 + 4 * 18 + 2
+    for index, channel in enumerate(range(10, 15)):
+        case.decide(bursts[channel], send, 6000 - 500 * index)
+    # a span that would have started before the first frame, 260 frames old
+    case.decide(bursts[12], send + 2, 1000, length=8, start=(send + 2) - (bm.DEADLINE_FRAMES + 8))
+    return case
+
+
+def case_workload(coef):
+    case = Case("workload", frames=320, seed=701)
+    case.sigma = 120.0
+    case.noise_init = window_estimate(120.0)
+    case.det_thr = 0x3040
+    case.stall_free = True
+    step = 1 / 128
+    first = 256
+
+    # any ten neighbours in this order have disjoint triples
+    order = [(3 * i) % 32 for i in range(32)]
+    position = {channel: index for index, channel in enumerate(order)}
+
+    old = {}
+    for channel in range(32):
+        index = position[channel]
+        length = 44 if index < 16 else 36
+        start = 12 + math.ceil(2.7 * index)
+        offset = (case.rng.uniform() * 12 - 6) * step
+        amplitude = 72 + 16 * case.rng.uniform()
+        old[channel] = case.burst(channel, start, length, channel % 2 == 1, offset, amplitude)
+
+    for channel in range(32):
+        start = first - 8 + (5 * channel) % 8
+        offset = (case.rng.uniform() * 12 - 6) * step
+        amplitude = 72 + 16 * case.rng.uniform()
+        case.burst(channel, start, 20, channel % 2 == 0, offset, amplitude)
+
+    for index, channel in enumerate(order):
+        case.decide(old[channel], first + 4 * (index // 11), 40000 - 500 * index)
+    case.storm = (first, first + 19)
+    return case
+
+
+BUILDERS = {
+    "live": case_live,
+    "detect": case_detect,
+    "acquire": case_acquire,
+    "cancel": case_cancel,
+    "workload": case_workload,
+    "backpressure": case_backpressure,
+    "overflow": case_overflow,
+}
+
+
+# checks
+
+def check_case(case, block):
+    records = block.passes
+    schedule.worst_case_times(records)
+    schedule.check_deadlines(records)
+    schedule.check_order(records, case.stall_free)
+    schedule.check_hazards(block, records, block.acquisition_samples())
+    schedule.check_slots(block)
+
+    # the tail covers every replay at the two-lane bound, and four frames more
+    # where the testbench stalls rpl_ready
+    done = max([record["done_frame"] for record in records if record["outcome"] == "pass"] or [0])
+    needed = done - case.frames + (1 if case.stall_free else 5)
+    case.tail = max(case.tail, needed)
+
+
+# output
+
+def hex_lines(values, width):
+    digits = (width + 3) // 4
+    limit = 1 << width
+    lines = []
+    for value in values:
+        if not 0 <= value < limit:
+            raise ValueError("value 0x%x does not fit %d bits" % (value, width))
+        lines.append(format(value, "0%dx" % digits))
+    if not lines:
+        lines.append("0" * digits)
+    return "\n".join(lines) + "\n"
+
+
+def case_files(case, block, rx, coef):
+    live = []
+    for samples in block.live:
+        live.extend(bm.pack_sample(sample) for sample in samples)
+    descriptors = [descriptor["word"] for descriptor in block.descriptors]
+    decisions = []
+    for record in block.passes:
+        beats = bm.decision_beats(record["decision"])
+        for index, beat in enumerate(beats):
+            word = beat
+            if index == 0:
+                word |= (record["decision"]["send"] & 0xFFFF) << 48
+            if index == len(beats) - 1:
+                word |= 1 << 33
+            decisions.append(word)
+    replay = [bm.replay_word(beat) for beat in block.replay]
+    regs = [(offset << 32) | value for offset, value in case.regs()]
+    meta = [
+        len(rx),
+        len(block.live),
+        len(descriptors),
+        len(decisions),
+        len(replay),
+        len(regs),
+        case.storm[0],
+        case.storm[1],
+        case.tail,
+    ]
+    samples = [((q & 0xFFF) << 12) | (i & 0xFFF) for i, q in rx]
+    return {
+        "meta.hex": meta,
+        "regs.hex": regs,
+        "coef.hex": [h & 0xFFFF for h in coef],
+        "rx.hex": samples,
+        "live.hex": live,
+        "dsc.hex": descriptors,
+        "dec.hex": decisions,
+        "rpl.hex": replay,
+    }
+
+
+def write_case(folder, files):
+    os.makedirs(folder, exist_ok=True)
+    for name, values in files.items():
+        with open(os.path.join(folder, name), "w") as handle:
+            handle.write(hex_lines(values, FILE_WIDTHS[name]))
+
+
+# report
+
+def power(samples):
+    return sum(re * re + im * im for re, im in samples) / len(samples)
+
+
+def decibels(value, reference):
+    if value <= 0:
+        return float("-inf")
+    return 10 * math.log10(value / reference)
+
+
+def residual_report(case, block, quiet_block):
+    lines = []
+    for burst in case.lone:
+        for label, source in (("with noise", block), ("noise-free", quiet_block)):
+            record = next(r for r in source.passes
+                          if r["outcome"] == "pass" and r["decision"]["channel"] == burst["channel"])
+            own = power(record["lanes"][1]["before"])
+            parts = []
+            for label_lane, lane in zip(("c-1", "c", "c+1"), record["lanes"]):
+                parts.append("%s %6.1f -> %6.1f dB" % (label_lane, decibels(power(lane["before"]), own),
+                                                      decibels(power(lane["after"]), own)))
+            lines.append("  channel %2d %+6.1f kHz %-10s %s"
+                         % (burst["channel"], burst["offset"] * sg.CHANNEL_RATE / 1e3, label,
+                            ", ".join(parts)))
+    return lines
+
+
+def summary(case, block, files, clipped):
+    meta = files["meta.hex"]
+    lines = ["%s: %d frames, meta %s" % (case.name, case.frames, " ".join(str(v) for v in meta))]
+    acquired = sum(1 for d in block.descriptors if d["acquired"])
+    dropped = len(block.descriptors) - acquired
+    outcomes = {}
+    for record in block.passes:
+        outcomes[record["outcome"]] = outcomes.get(record["outcome"], 0) + 1
+    lines.append("  descriptors %d acquired, %d dropped; decisions %s; counters %s; clipped %d"
+                 % (acquired, dropped, outcomes, block.counters, clipped))
+    for descriptor in block.descriptors:
+        if not descriptor["acquired"]:
+            lines.append("  descriptor channel %2d start %d dropped" % (descriptor["channel"], descriptor["start"]))
+            continue
+        result = descriptor["result"]
+        frequency = ((result["hypothesis"] - 8) * 64 + result["fine"]) / 8192
+        lines.append("  descriptor channel %2d start %d %s h %2d fine %+3d peak %d (%+.4f cycles)"
+                     % (descriptor["channel"], descriptor["start"],
+                        "QPSK" if result["preamble"] else "BPSK", result["hypothesis"],
+                        result["fine"], result["peak"], frequency))
+    for record in block.passes:
+        decision = record["decision"]
+        text = "  decision channel %2d start %5d L %2d sent %d: %s" % (
+            decision["channel"], decision["start"], decision["length"], decision["send"], record["outcome"])
+        if record["outcome"] == "pass":
+            text += ", slack %d cycles to the deadline, %d to the abort" % (
+                record["launch_slack"], record["replay_slack"])
+        lines.append(text)
+    if case.storm[1]:
+        # three lanes take about 8L + 46 cycles a pass
+        cycles = sum(8 * r["decision"]["length"] + 46 for r in block.passes if r["outcome"] == "pass")
+        lines.append("  passes back to back for about %d cycles (%.1f frames) with three lanes"
+                     % (cycles, cycles / schedule.FRAME_CYCLES))
+        running = [sum(1 for slot in block.acquisitions if slot["event"] <= frame < slot["release"])
+                   for frame in range(case.storm[0], case.storm[1] + 1)]
+        lines.append("  acquisitions running in the storm: %d to %d" % (min(running), max(running)))
+    lines.extend("  " + note for note in case.notes)
+    return lines
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--out", default="tests/cases")
+    parser.add_argument("--only", nargs="*", default=SCENARIOS)
+    parser.add_argument("--quiet", action="store_true")
+    args = parser.parse_args()
+
+    coef = sg.prototype()
+    for name in args.only:
+        case = BUILDERS[name](coef)
+        block, rx, clipped = case.run(coef)
+        check_case(case, block)
+        files = case_files(case, block, rx, coef)
+        write_case(os.path.join(args.out, name), files)
+        if args.quiet:
+            continue
+        for line in summary(case, block, files, clipped):
+            print(line)
+        if name == "cancel":
+            quiet_block, _, _ = case.run(coef, sigma=0.0)
+            print("  residual power over the span, relative to the burst in channel c:")
+            for line in residual_report(case, block, quiet_block):
+                print(line)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
