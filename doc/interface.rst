@@ -137,10 +137,15 @@ bits     field      meaning
 ======== ========== ===========================================================
 
 The frequency of the peak, in cycles per sample, is ((h - 8) * 64 + fine) /
-8192. ``dsc_valid`` stays high until the beat is taken. Descriptors leave in
-the order in which their bursts' acquisitions finished; the two that finish in
-the same cycle leave in slot order. While a descriptor waits for
-``dsc_ready``, its slot stays busy.
+8192. ``dsc_valid`` stays high until the beat is taken. Acquired descriptors
+leave in the order in which their acquisitions finished. A dropped burst's
+descriptor goes ahead of acquired ones that are not yet on the port. While a
+descriptor waits for ``dsc_ready``, its slot stays busy. Drops wait as a
+channel mask with one start frame, so drops of a later block end that find
+earlier drops still waiting are counted in ``ACQ_DROP`` but send no
+descriptor; with ``dsc_ready`` high at least once every 2,000 cycles this
+cannot happen. Start frames are multiples of four. ``PRE_BPSK``,
+``PRE_QPSK`` and ``PRE_LEN`` must not change while an acquisition runs.
 
 Decisions
 ---------
