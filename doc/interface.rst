@@ -218,24 +218,31 @@ The cycle counter is a 16-bit count of ``clk`` cycles since ``rst_n`` was
 released. The pass length is (end - begin) mod 65,536 cycles; with three
 lanes it is at most 600 cycles, with two lanes at most 1,150.
 
-If the replay has not finished when the live frame number reaches s + 255,
-it stops: the beat under way completes, then one abort beat is sent with
-``rpl_last`` = 1, bit 65 = 1, bit 64 = 0 and zero data, and the pass's
-remaining packets are not sent. The abort is counted in ``RPL_ABORT``.
-``rpl_valid`` is low while ``rst_n`` is asserted.
+If the replay has not finished when frame s + 255 begins (the live frame
+number f reaches s + 255), it stops: the beat under way completes, then one
+abort beat is sent with ``rpl_last`` = 1, bit 65 = 1, bit 64 = 0 and zero
+data, and the pass's remaining packets are not sent. A finished pass whose
+replay has not started by then is dropped without any beat. Both are counted
+in ``RPL_ABORT``. A stopped replay releases its channels at once; its abort
+beat waits for ``rpl_ready`` like any other beat, and the next replay starts
+after it. ``rpl_valid`` is low while ``rst_n`` is asserted.
 
 Canceller timing
 ----------------
 
-The scheduler keeps up to four pending passes. It issues a pass when its
-three channels are free, when no stronger pending pass shares any of those
-channels, and when its span is complete (the live frame number f is at least
-s + 4L). Of several such passes the one with the largest amplitude goes first,
-and of equal amplitudes the one received first. A pass's channels are reserved
-from issue until its replay has ended. A pending pass is dropped and counted
-in ``DEC_LATE`` when f exceeds s + 252; a decision that arrives with f already
-beyond s + 252 is dropped the same way. Passes never overlap on a channel, so
-replays see only their own pass's corrections.
+Ages are the 16-bit difference f - s, where f is the number of the last frame
+written to the history. The scheduler keeps up to four pending passes. It
+issues a pass when its three channels are free, when no stronger pending pass
+shares any of those channels, when its span is complete (f - s >= 4L) and
+when at most one earlier replay is still outstanding. Of several such passes
+the one with the largest amplitude goes first, and of equal amplitudes the one
+received first. A pass leaves the table when it is issued. Its channels are
+reserved from issue until its replay has ended or been dropped. A pending pass
+is dropped and counted in ``DEC_LATE`` when f - s exceeds 250, and a decision
+that arrives with f - s already above 250 is dropped the same way. The margin
+of six frames covers the longest pass and a replay that loses bank cycles to
+the next pass (BRX specification, section "History-bank protocol"). Passes
+never overlap on a channel, so replays see only their own pass's corrections.
 
 Request collisions
 ------------------
