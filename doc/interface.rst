@@ -84,7 +84,7 @@ All on ``axi_aclk``: ``s_axi_awvalid``, ``s_axi_awready``,
 There is no protection input. Address bits 1:0 are ignored. A write takes
 its address and data in either order; the slave handles one access at a time
 and a read waiting beside a write is taken after it. ``s_axi_wstrb`` is
-honoured for the registers in the core clock's own domain (bytes not
+honoured for the registers in the AXI clock's domain (bytes not
 enabled keep their value); a coefficient write needs bytes 0 and 1 enabled
 and otherwise completes with SLVERR and no effect.
 
@@ -368,7 +368,8 @@ all-zero and all-one words) on all 13 macros at once. It then lowers the BIST
 enables, waits a cycle with all enables low, releases the core, which restarts
 as after ``rst_n``, and sets ``done``, and ``fail`` if any read differed.
 ``run`` = 0 during a run stops it the same way, without ``done``. A full run
-takes about 5,200 cycles of ``clk``. The status reaches the TAP through
+holds the core for 5,125 cycles of ``clk``, and ``done`` is set at most 5,128
+cycles after the synchronized ``run`` rises. The status reaches the TAP through
 two-flop synchronizers, so read it a few ``tck`` cycles after the change.
 
 Fail bits: 3 delay line, 4 coefficients, 5 FFT buffer, 6 detector state,
