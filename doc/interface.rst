@@ -178,7 +178,9 @@ Bits of symbols past L are ignored.
 A packet is discarded and counted in ``DEC_BAD`` when its length field is 0
 or above 56, when ``dec_last`` comes on another beat than the one that the
 length gives, or when a beat with bit 32 set arrives inside a packet; in the
-last case the new beat starts a new packet. A packet whose span cannot be
+last case the new beat starts a new packet. Beats without bit 32 outside a
+packet are ignored and not counted. A first beat is always taken, even when
+the pass table is full; only the last beat waits for a free entry. A packet whose span cannot be
 cancelled before it is overwritten is discarded and counted in ``DEC_LATE``
 (see "Canceller timing" below).
 
@@ -215,8 +217,10 @@ bits     field      meaning
 ======== ========== ===========================================================
 
 The cycle counter is a 16-bit count of ``clk`` cycles since ``rst_n`` was
-released. The pass length is (end - begin) mod 65,536 cycles; with three
-lanes it is at most 600 cycles, with two lanes at most 1,150.
+released. The pass length is (end - begin) mod
+65,536 cycles. For a 56-symbol span it is at most 500 cycles with three lanes
+and 990 with two (the requirements allow 600 and 1,150); the six-frame
+deadline margin relies on the two-lane figure.
 
 If the replay has not finished when frame s + 255 begins (the live frame
 number f reaches s + 255), it stops: the beat under way completes, then one

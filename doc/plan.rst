@@ -246,8 +246,11 @@ Live output (``live_out``). The live ports are registered copies of the FFT
 output. ``lv_*`` carry the same samples to the detector. The history write
 (``hw_valid``, ``hw_bank`` = k mod 8, ``hw_addr``, ``hw_half`` = n mod 2,
 ``hw_data`` = {Q, I}) goes to the slices; ``hw_soon`` is high exactly two cycles
-before each ``hw_valid``, with the same bank. ``hist_frame`` is the number of
-the last frame whose 32 history writes are done, 0xFFFF before the first.
+before each ``hw_valid``, with the same bank. The slice writes a live sample to its
+macro in the cycle after ``hw_valid``, merged a cycle early with the
+saturation constants. ``hist_frame`` is the number of the last frame whose 32
+history writes are done, 0xFFFF before the first; it changes no earlier than
+the cycle after the frame's last ``hw_valid``.
 
 Detector events (``det`` to ``acq``). ``evt_valid`` is high for one cycle
 with ``evt_chan`` and ``evt_start`` = s; at most one event in four cycles.
@@ -273,7 +276,10 @@ takes c - 1 and then c + 1.
 
 Replay (``canc_sched`` to ``replay``). ``rs_start`` for one cycle with the
 pass's channel, span, mode and stamps; ``rs_done`` for one cycle when the
-replay has ended, normally or by abort. One replay runs at a time.
+replay has ended, normally or by abort. One replay runs at a time, and
+``rs_start`` may come while the previous replay's abort beat still waits for
+``rpl_ready``. ``rs_drop`` is a one-cycle pulse for a finished pass that
+expired in the scheduler's queue, which the replay counts in ``RPL_ABORT``.
 
 Counters. ``acq_drop_inc``, ``dec_late_inc``, ``dec_bad_inc`` and
 ``rpl_abort_inc`` are one-cycle pulses to the counters in ``axi_regs``.

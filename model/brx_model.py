@@ -473,11 +473,11 @@ class Brx:
 
     def take_decision(self, frame, decision):
         record = {"decision": decision, "arrival": frame}
-        if decision_rejected(decision):
+        if not self.canc_en:
+            record["outcome"] = "disabled"
+        elif decision_rejected(decision):
             self.counters["DEC_BAD"] += 1
             record["outcome"] = "bad"
-        elif not self.canc_en:
-            record["outcome"] = "disabled"
         elif frame_diff(frame, decision["start"]) > DEADLINE_FRAMES:
             self.counters["DEC_LATE"] += 1
             record["outcome"] = "late"

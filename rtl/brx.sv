@@ -183,6 +183,7 @@ module brx #(
   logic [15:0] rs_begin;
   logic [15:0] rs_end;
   logic        rs_done;
+  logic        rs_drop;
 
   // configuration and counters
   logic        det_en;
@@ -420,6 +421,7 @@ module brx #(
     ) u_hist_slice (
       .clk          (clk),
       .rst_n        (core_rst_n),
+      .scan_en      (scan_en),
       .hw_soon      (hw_soon),
       .hw_soon_bank (hw_soon_bank),
       .hw_valid     (hw_valid),
@@ -525,6 +527,7 @@ module brx #(
     .rs_begin     (rs_begin),
     .rs_end       (rs_end),
     .rs_done      (rs_done),
+    .rs_drop      (rs_drop),
     .dec_late_inc (dec_late_inc),
     .dec_bad_inc  (dec_bad_inc)
   );
@@ -557,6 +560,7 @@ module brx #(
   replay u_replay (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .hist_frame    (hist_frame),
     .rs_start      (rs_start),
     .rs_chan       (rs_chan),
@@ -566,6 +570,7 @@ module brx #(
     .rs_begin      (rs_begin),
     .rs_end        (rs_end),
     .rs_done       (rs_done),
+    .rs_drop       (rs_drop),
     .rp_req        (rp_req),
     .rp_bank       (rp_bank),
     .rp_addr       (rp_addr),
