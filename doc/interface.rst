@@ -328,8 +328,11 @@ reset      what it does alone
            ``rpl_valid`` and ``dec_ready`` fall asynchronously; pending passes,
            the replay, acquisition slots, detector state, counters and the
            frame numbering are discarded; the coefficients and all history are
-           lost and ``coef_lost`` is set. After release the sample count starts
-           again at the next ``rx_valid``. A packet cut by the reset is not
+           lost and ``coef_lost`` is set. The release takes effect through a
+           two-stage synchronizer: the reset ends at the second rising edge of
+           ``clk`` after ``rst_n`` rises, and an ``rx_valid`` before that edge
+           is ignored. The sample count starts again at the first
+           ``rx_valid`` after the reset has ended. A packet cut by the reset is not
            finished; the first beat after release must be a first beat.
            Registers in the AXI domain keep their values.
 ``axi_aresetn`` The AXI slave and its registers return to their reset values;

@@ -98,8 +98,24 @@ the history (see "History").
 Live latency
 ~~~~~~~~~~~~
 
-This table is filled in by the channelizer's design: the phase of each step
-for frame n, counted from p = 0 of that frame, and L_live.
+The front end's slot tables are derived in the document BRX front end. The
+steps of frame n, counted from p = 0 of that frame (one cycle after its last
+``rx_valid``), are:
+
+======================================== ==========================
+step                                     cycles after p = 0
+======================================== ==========================
+filter reads of both macros              1 to 264, not multiples of 32
+FFT-buffer writes of the filter results  8i + 5, from 13 to 269, except 37
+butterfly stream (80 groups of four)     202 to 553, pausing for the others
+output read of channel k                 492 + 4k
+``live_valid`` of channel k              495 + 4k
+======================================== ==========================
+
+So channel k of frame n leaves 496 + 4k cycles after the frame's last
+``rx_valid``, and L_live = 620 cycles, against the limit of 1,536. Every step
+runs on fixed phases or on counters started at fixed phases, so the latency
+is the same in every frame.
 
 History
 -------
@@ -229,7 +245,7 @@ cycle.
 
 Coefficient window (``axi_regs`` to ``chan_pfb``). A four-phase handshake:
 ``coef_req`` rises with ``coef_we``, ``coef_addr`` and ``coef_wdata``
-stable; the filter performs the access in a free cycle of the coefficient
+stable until ``coef_ack`` rises; the filter performs the access in a free cycle of the coefficient
 macro and raises ``coef_ack`` with ``coef_rdata``; ``coef_req`` falls, then
 ``coef_ack`` falls. The request side is on ``axi_aclk`` and the answer side on
 ``clk``; the two clocks are timed together.

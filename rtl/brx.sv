@@ -1,5 +1,5 @@
 module brx #(
-  parameter int LANES = 3
+  parameter int LANES = 2
 ) (
   // clocks and resets
   input  logic        clk,

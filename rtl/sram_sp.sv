@@ -81,14 +81,22 @@ module sram_sp #(
     );
   end
 
-  // bist compare, registered beside the macro because read data comes late in the cycle
+  // bist compare in byte groups registered beside the macro, because read data comes late in the cycle
+  localparam int GROUPS = WIDTH / 8;
+
+  logic [GROUPS-1:0] group_miss;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      bist_miss <= 1'b0;
+      group_miss <= '0;
     end else begin
-      bist_miss <= bist_cmp & (dout != {WIDTH{bist_expect}});
+      for (int g = 0; g < GROUPS; g++) begin
+        group_miss[g] <= bist_cmp & (dout[8*g +: 8] != {8{bist_expect}});
+      end
     end
   end
+
+  assign bist_miss = |group_miss;
 
   // request and enable rules
   logic men_last;
