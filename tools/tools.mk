@@ -1,0 +1,47 @@
+# synthesis: gatesyn
+SYNTHESIS_SCRIPT := tools/synth.tcl
+
+define SYNTHESIZE
+	@mkdir -p $(SYNTH_DIR)
+	rm -rf $(SYNTH_DIR)/stages
+	gatesyn --run-record $(SYNTH_DIR)/run.json $(SYNTHESIS_SCRIPT) $(TOP) $(SYNTH_DIR) $(LANES) $(DESIGN_FILES) \
+		> $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	@grep -E 'FLOW-040|FLOW-042' $(SYNTH_DIR)/synth.log || true
+	@cat $(SYNTH_DIR)/units.txt
+endef
+
+# layout: laypnr, which runs the flow's OpenROAD scripts
+define run_layout
+	@mkdir -p $(LAYOUT_DIR)
+	laypnr -exit flow/$(1).tcl > $(LAYOUT_DIR)/$(1).log 2>&1 || { grep -E '^Error|ERROR' $(LAYOUT_DIR)/$(1).log | tail -5; tail -5 $(LAYOUT_DIR)/$(1).log; exit 1; }
+	@grep -E '^(outline|channel|field|south|north|pins|macros|power grid|global placement|scan swap|scan stitch|constraints|bank|timing):' $(LAYOUT_DIR)/$(1).log || true
+endef
+
+# equivalence: eqcheck proves the stitched netlist against the RTL, with scan held off
+# it refuses paths through links and inputs in its own folder, so it runs in the real build folder with its inputs below
+EQUIV_DIR := $(or $(shell mkdir -p $(BUILD) && cd $(BUILD) && pwd -P),$(error cannot resolve $(BUILD)))/equiv
+EQUIV_RESULT = $(EQUIV_DIR)/result.txt
+KIT_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+EQUIV_LIBERTY = $(KIT_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(foreach macro,512x64 256x48 256x32 256x16 64x64,$(firstword $(wildcard \
+		$(KIT_PLATFORM)/lib/RM_IHPSG13_1P_$(macro)_c2_bm_bist_slow_1p08V_125C.lib \
+		$(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_$(macro)_c2_bm_bist_slow_1p08V_125C.lib)))
+EQUIV_LIBS = $(foreach lib,$(EQUIV_LIBERTY),--lib $(lib))
+comma := ,
+EQUIV_JOB_LIBS = $(subst $() ,$(comma) ,$(strip $(foreach lib,$(EQUIV_LIBERTY),'$(lib)')))
+
+$(EQUIV_RESULT): $(LAYOUT_DIR)/scan_stitch.v $(SYNTH_NETLIST) tools/eqcheck_job.yaml tools/drop_port.py
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)/in
+	gatesyn ref --top $(TOP) $(EQUIV_LIBS) -G LANES=$(LANES) -I rtl --remove-port scan_out \
+		--findings $(EQUIV_DIR)/in/findings.txt -o $(EQUIV_DIR)/in/ref.v $(DESIGN_FILES) > $(EQUIV_DIR)/ref.log 2>&1 \
+		|| { tail -20 $(EQUIV_DIR)/ref.log; exit 1; }
+	python3 tools/drop_port.py scan_out < $(LAYOUT_DIR)/scan_stitch.v > $(EQUIV_DIR)/in/net.v
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
+	sed -e 's|@TOP@|$(TOP)|g' -e "s|@LIBS@|$(EQUIV_JOB_LIBS)|g" \
+		tools/eqcheck_job.yaml > $(EQUIV_DIR)/job.yaml
+	cd $(EQUIV_DIR) && eqcheck --config job.yaml > eqcheck.log 2>&1; echo "exit $$?" > status.txt
+	@tail -5 $(EQUIV_DIR)/eqcheck.log
+	@grep -qx 'exit 0' $(EQUIV_DIR)/status.txt || { echo "equivalence: not proved ($$(cat $(EQUIV_DIR)/status.txt))"; exit 1; }
+	cp $(EQUIV_DIR)/eqcheck.log $@
