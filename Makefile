@@ -1,0 +1,77 @@
+TOP := brx
+LANES ?= 2
+BUILD := build
+SYNTH_DIR := $(BUILD)/synth
+LAYOUT_DIR := $(BUILD)/layout
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+
+DESIGN_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))" 2>/dev/null)
+FUNC_SDC := constraints/brx_func.sdc
+FLOW_COMMON := flow/common.tcl flow/settings.tcl $(FUNC_SDC)
+
+export LAYOUT_DIR SYNTH_NETLIST
+
+.PHONY: all synth floorplan scan_swap power_grid global_place scan_stitch detail_place place ci-flow check-floorplan equiv clean-flow
+.DELETE_ON_ERROR:
+
+all: place
+
+include tools/tools.mk
+
+# content stamps: a stage's stamp is rewritten only when the content of its inputs changes,
+# so a stage reruns on changed content and not on newer dates
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(1)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+FORCE:
+
+# synthesis
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_DIR)/inputs.sha: design.json $(DESIGN_FILES) $(FUNC_SDC) $(SYNTHESIS_SCRIPT) FORCE
+	$(call stamp,LANES=$(LANES))
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
+	$(SYNTHESIZE)
+
+# layout stages, each saving its database
+floorplan: $(LAYOUT_DIR)/floorplan.odb
+scan_swap: $(LAYOUT_DIR)/scan_swap.odb
+power_grid: $(LAYOUT_DIR)/power_grid.odb
+global_place: $(LAYOUT_DIR)/global_place.odb
+scan_stitch: $(LAYOUT_DIR)/scan_stitch.odb
+detail_place: $(LAYOUT_DIR)/detail_place.odb
+place: detail_place
+
+$(LAYOUT_DIR)/floorplan.sha: $(SYNTH_NETLIST) flow/floorplan.tcl $(FLOW_COMMON) FORCE
+	$(call stamp)
+$(LAYOUT_DIR)/scan_swap.sha: $(LAYOUT_DIR)/floorplan.odb flow/scan_swap.tcl $(FLOW_COMMON) FORCE
+	$(call stamp)
+$(LAYOUT_DIR)/power_grid.sha: $(LAYOUT_DIR)/scan_swap.odb flow/power_grid.tcl $(FLOW_COMMON) FORCE
+	$(call stamp)
+$(LAYOUT_DIR)/global_place.sha: $(LAYOUT_DIR)/power_grid.odb flow/global_place.tcl $(FLOW_COMMON) FORCE
+	$(call stamp)
+$(LAYOUT_DIR)/scan_stitch.sha: $(LAYOUT_DIR)/global_place.odb flow/scan_stitch.tcl $(FLOW_COMMON) FORCE
+	$(call stamp)
+$(LAYOUT_DIR)/detail_place.sha: $(LAYOUT_DIR)/scan_stitch.odb flow/detail_place.tcl $(FLOW_COMMON) FORCE
+	$(call stamp)
+
+$(LAYOUT_DIR)/%.odb: $(LAYOUT_DIR)/%.sha
+	$(call run_layout,$*)
+
+$(LAYOUT_DIR)/scan_stitch.def $(LAYOUT_DIR)/scan_stitch.v: $(LAYOUT_DIR)/scan_stitch.odb
+	@test -s $@
+
+# the checks that CI runs on the flow through global placement
+ci-flow: $(LAYOUT_DIR)/scan_stitch.def $(LAYOUT_DIR)/scan_stitch.v
+
+check-floorplan: $(LAYOUT_DIR)/scan_stitch.def
+	python3 scripts/check_floorplan.py $<
+
+equiv: $(EQUIV_RESULT)
+
+clean-flow:
+	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(EQUIV_DIR)

@@ -1,0 +1,143 @@
+# kit, with the views that sign-off reads: the flow platform's where it has them, else the kit's own
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set kit_platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set corner slow_1p08V_125C
+set tech_lef $kit_platform/lef/sg13g2_tech.lef
+set cell_lef $kit_platform/lef/sg13g2_stdcell.lef
+set cell_lib $kit_platform/lib/sg13g2_stdcell_$corner.lib
+set macro_masters {
+    RM_IHPSG13_1P_512x64_c2_bm_bist
+    RM_IHPSG13_1P_256x48_c2_bm_bist
+    RM_IHPSG13_1P_256x32_c2_bm_bist
+    RM_IHPSG13_1P_256x16_c2_bm_bist
+    RM_IHPSG13_1P_64x64_c2_bm_bist
+}
+set macro_lefs {}
+set macro_libs {}
+foreach master $macro_masters {
+    lappend macro_lefs [lindex [glob -nocomplain $kit_platform/lef/$master.lef $kit/sg13g2_sram/lef/$master.lef] 0]
+    lappend macro_libs [lindex [glob -nocomplain $kit_platform/lib/${master}_$corner.lib $kit/sg13g2_sram/lib/${master}_$corner.lib] 0]
+}
+set site CoreSite
+set site_width 0.48
+set row_height 3.78
+
+# design
+set top brx
+set layout_dir [expr {[info exists ::env(LAYOUT_DIR)] ? $::env(LAYOUT_DIR) : "build/layout"}]
+set sdc_file constraints/brx_func.sdc
+set thread_count 4
+
+# clock gates come only through the cgate wrapper, sighold is a bus keeper, and dfrbp_2 is barred as in the kit's flow
+set dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+set signal_layers Metal2-Metal5
+
+# floorplan: outline
+set utilization 0.53
+set aspect_ratio 1.6
+set core_margin_x 10.08
+set core_margin_y 11.34
+
+# standard-cell area added after synthesis, as a share of the synthesized area
+# scan twins are 15 um2 larger than their flops and flops are about a sixth of the cells
+array set growth {
+    scan 0.12
+    hold 0.03
+    tree 0.05
+    repair 0.12
+}
+
+# floorplan: history field
+# rows 1 to 4 from north, rows 1 and 2 facing channel A and rows 3 and 4 channel B
+set bank_master RM_IHPSG13_1P_512x64_c2_bm_bist
+set bank_pattern {*}
+set bank_index {^[^0-9]*([0-9]+)}
+set bank_rows {{0 1 R0} {2 3 MX} {4 5 R0} {6 7 MX}}
+set field_west_gap 40.32
+set column_gap 50.4
+set street_height 37.8
+
+# channel height from the bus wires that enter each channel from the east
+# metal3 shares its tracks with the slices' own wiring, metal5 over a channel carries no strap
+set channel_wires 460
+set channel_min 120.0
+array set track_pitch {Metal3 0.42 Metal5 0.42}
+array set track_share {Metal3 0.5 Metal5 1.0}
+
+# floorplan: south band, west to east, pins north
+set south_macros {
+    {RM_IHPSG13_1P_256x32_c2_bm_bist *}
+    {RM_IHPSG13_1P_256x16_c2_bm_bist *}
+    {RM_IHPSG13_1P_64x64_c2_bm_bist *fft*}
+    {RM_IHPSG13_1P_64x64_c2_bm_bist *det*}
+}
+set south_gap 24.96
+
+# floorplan: north band, east end, pins south
+set north_macros {
+    {RM_IHPSG13_1P_256x48_c2_bm_bist *}
+}
+
+# floorplan: keep-out around every macro, narrower in y, where the pin edges are
+set halo_x 10.08
+set halo_y 7.56
+set row_min_width 20.16
+
+# floorplan: pins by side
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal4
+set west_pins {rx_*}
+set east_pins {live_* dsc_* dec_* rpl_*}
+set north_pins {clk rst_n axi_aclk axi_aresetn s_axi_* tck trst_n tms tdi tdo test_mode scan_en scan_in* scan_out*}
+
+# scan
+array set scan_twin {
+    sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+set scan_enable_port scan_en
+set scan_chains {
+    clk {0 1 2 3 4 5}
+    axi_aclk {6}
+    tck {7}
+}
+set sync_first_stage {*sync*stage1*}
+set clock_buffers {sg13g2_buf_* sg13g2_inv_* sg13g2_slgcp_* sg13g2_lgcp_*}
+
+# power grid
+# about 67 mW at peak is 56 mA per rail at 1.2 V and 70 mA at 1.25 times, fed at five taps of each rail,
+# and the sign-off drop limit of 1.6% is 19 mV at peak
+set supply_nets {VDD VSS}
+set rail_width 0.44
+
+# topmetal1: an edge tap's strap carries 14 mA at 1.25 times, and 70% of 15 mA/um needs 1.4 um
+# 6 um pairs about every 100 um are 6% of topmetal1 per net, 0.35 ohm a square, under 2 mV from a tap to mid-height
+set top_strap_width 6.0
+set top_strap_spacing 4.0
+set top_strap_pitch_target 100.0
+
+# metal5 spreads current east-west, each strap midway between two rails and so clear of their via stacks
+# the 665 um west of the W/4 column drops about 7 mV at 6% of metal5 per net: 2.4 um every ten rows, VSS five rows above VDD
+set strap_width 2.4
+set strap_rows 5
+
+# the center street under the center tap: a strap between every two rails, 63% of metal5
+set street_strap_width 2.4
+set street_strap_rows 1
+
+# over a macro, metal5 must cross every metal4 supply pin, and the VDD! pins reach only 38.8 um in from the pin edge
+set macro_strap_width 2.4
+set macro_strap_pitch 25.2
+
+# supply pins, VDD and VSS side by side
+set tap_pin_size 10.0
+
+# placement
+set place_density 0.60
+set band_density_max 0.70
+
+# detailed placement: placed setup slack may miss by 5% of the period, which the tree and repair recover
+set setup_margin 0.0
+set placed_slack_share 0.05
