@@ -17,6 +17,10 @@ export LAYOUT_DIR SYNTH_NETLIST
 all: place
 
 include tools/tools.mk
+include tools/sim.mk
+include tools/own.mk
+include model/model.mk
+include protocol/model.mk
 
 # content stamps: a stage's stamp is rewritten only when the content of its inputs changes,
 # so a stage reruns on changed content and not on newer dates
@@ -75,3 +79,25 @@ equiv: $(EQUIV_RESULT)
 
 clean-flow:
 	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(EQUIV_DIR)
+
+# layout picture of the placed block
+PICTURE := $(LAYOUT_DIR)/placed.png
+
+picture: $(PICTURE)
+
+$(PICTURE): $(LAYOUT_DIR)/detail_place.def scripts/layout_picture.tcl
+	DEF=$< PICTURE=$@ QT_QPA_PLATFORM=offscreen openroad -exit scripts/layout_picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1
+
+# sign-off groups that CI runs on every landing
+SIGNOFF_CI_ONLY := lock,design,bench
+
+signoff-ci:
+	signoff run signoff/brx.toml --only $(SIGNOFF_CI_ONLY) --out build/signoff/ci
+
+# the test command: vectors against the model, the bench and its checks, then the flow checks
+ci:
+	$(MAKE) cases-check
+	$(MAKE) signoff-ci
+	flow/ci_flow.sh
+
+.PHONY: picture signoff-ci ci
