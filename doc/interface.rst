@@ -346,6 +346,12 @@ reset      what it does alone
            reset.
 ========== =====================================================================
 
+Every reset releases through a two-stage synchronizer on its own clock: the
+logic leaves reset at the second rising edge of that clock after the port
+rises, and inputs before that edge are ignored (an ``rx_valid``, a TMS value,
+an AXI handshake). The first cycle after a reset ends is the one that follows
+that edge.
+
 No port accepts a transfer while the logic behind it is in reset: during
 ``axi_aresetn`` the AXI ready outputs are low; during a core reset
 ``dec_ready`` is low and the core window refuses accesses as above.

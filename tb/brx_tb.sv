@@ -1,0 +1,2174 @@
+`timescale 1ns/1ps
+
+module brx_tb;
+
+  // vector file capacities
+  localparam int RX_MAX = 65536;
+  localparam int FRAME_MAX = RX_MAX / 16;
+  localparam int LIVE_MAX = 32 * FRAME_MAX;
+  localparam int DSC_MAX = 4096;
+  localparam int DEC_MAX = 16384;
+  localparam int RPL_MAX = 65536;
+  localparam int REG_MAX = 256;
+  localparam int SKIP_MAX = 16;
+
+  localparam int LIVE_LIMIT = 1536;
+  localparam int PASS_LIMIT = 1150;
+  localparam int AXI_TIMEOUT = 2000;
+  localparam int DEC_WAIT_LIMIT = 300000;
+  localparam int MAX_PRINTED = 30;
+
+  localparam logic [1:0] OKAY = 2'b00;
+  localparam logic [1:0] SLVERR = 2'b10;
+
+  localparam logic [11:0] REG_ID = 12'h000;
+  localparam logic [11:0] REG_CTRL = 12'h004;
+  localparam logic [11:0] REG_STATUS = 12'h008;
+  localparam logic [11:0] REG_DET_THR = 12'h00C;
+  localparam logic [11:0] REG_NOISE_INIT = 12'h010;
+  localparam logic [11:0] REG_PRE_BPSK = 12'h014;
+  localparam logic [11:0] REG_PRE_QPSK = 12'h018;
+  localparam logic [11:0] REG_PRE_LEN = 12'h01C;
+  localparam logic [11:0] REG_ACQ_DROP = 12'h020;
+  localparam logic [11:0] REG_DEC_LATE = 12'h024;
+  localparam logic [11:0] REG_DEC_BAD = 12'h028;
+  localparam logic [11:0] REG_RPL_ABORT = 12'h02C;
+  localparam logic [11:0] REG_FRAME = 12'h030;
+  localparam logic [11:0] REG_COEF = 12'h400;
+
+  localparam logic [31:0] ID_VALUE = 32'h4252_5801;
+
+  localparam logic [3:0] IR_IDCODE = 4'b0001;
+  localparam logic [3:0] IR_MBIST_CTRL = 4'b1000;
+  localparam logic [3:0] IR_MBIST_STAT = 4'b1001;
+  localparam logic [3:0] IR_BYPASS = 4'b1111;
+  localparam logic [3:0] IR_CAPTURE = 4'b0101;
+  localparam logic [31:0] IDCODE_VALUE = 32'h0B5A_C001;
+
+  // ports
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic axi_aclk = 1'b0;
+  logic axi_aresetn = 1'b0;
+  logic tck = 1'b0;
+  logic trst_n = 1'b0;
+  logic tms = 1'b1;
+  logic tdi = 1'b0;
+  logic tdo;
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [7:0] scan_in = 8'h00;
+  logic [7:0] scan_out;
+  logic rx_valid = 1'b0;
+  logic [11:0] rx_i = 12'h000;
+  logic [11:0] rx_q = 12'h000;
+  logic live_valid;
+  logic [4:0] live_chan;
+  logic [15:0] live_i;
+  logic [15:0] live_q;
+  logic dsc_valid;
+  logic dsc_ready;
+  logic [63:0] dsc_data;
+  logic dec_valid = 1'b0;
+  logic dec_ready;
+  logic dec_last = 1'b0;
+  logic [32:0] dec_data = '0;
+  logic rpl_valid;
+  logic rpl_ready;
+  logic rpl_last;
+  logic [65:0] rpl_data;
+  logic s_axi_awvalid = 1'b0;
+  logic s_axi_awready;
+  logic [11:0] s_axi_awaddr = '0;
+  logic s_axi_wvalid = 1'b0;
+  logic s_axi_wready;
+  logic [31:0] s_axi_wdata = '0;
+  logic [3:0] s_axi_wstrb = '0;
+  logic s_axi_bvalid;
+  logic s_axi_bready = 1'b0;
+  logic [1:0] s_axi_bresp;
+  logic s_axi_arvalid = 1'b0;
+  logic s_axi_arready;
+  logic [11:0] s_axi_araddr = '0;
+  logic s_axi_rvalid;
+  logic s_axi_rready = 1'b0;
+  logic [31:0] s_axi_rdata;
+  logic [1:0] s_axi_rresp;
+
+  brx dut (.*);
+
+  // clk, and axi_aclk rising on every second rising edge of clk
+  real period_ns = 8.333;
+
+  initial begin : core_and_axi_clocks
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns / 2.0);
+      clk = 1'b1;
+      axi_aclk = !axi_aclk;
+      #(period_ns / 2.0);
+      clk = 1'b0;
+    end
+  end
+
+  // tck, asynchronous
+  initial begin : jtag_clock
+    #13.7;
+    forever begin
+      tck = 1'b1;
+      #20.0;
+      tck = 1'b0;
+      #20.0;
+    end
+  end
+
+  // run state
+  string test_name = "";
+  string scenario = "";
+  string cases_dir = "tests/cases";
+  int unsigned seed = 1;
+  int errors = 0;
+  longint cycle = 0;
+  int rel_cycle = 0;
+  longint watchdog_cycles = 2000000;
+  bit armed = 1'b0;
+  bit axi_armed = 1'b0;
+  bit rst_n_before = 1'b0;
+  realtime axi_edge_time = 0.0;
+
+  // vectors
+  logic [31:0] meta [0:8];
+  logic [43:0] reg_mem [0:REG_MAX-1];
+  logic [15:0] coef_mem [0:255];
+  logic [23:0] rx_mem [0:RX_MAX-1];
+  logic [31:0] live_mem [0:LIVE_MAX-1];
+  logic [63:0] dsc_mem [0:DSC_MAX-1];
+  logic [63:0] dec_mem [0:DEC_MAX-1];
+  logic [67:0] rpl_mem [0:RPL_MAX-1];
+  int n_samples = 0;
+  int n_live_frames = 0;
+  int n_dsc = 0;
+  int n_dec = 0;
+  int n_rpl = 0;
+  int n_regs = 0;
+  int storm_first = 0;
+  int storm_last = 0;
+  int tail_frames = 0;
+  logic [31:0] ctrl_value = 32'h3;
+
+  // reporting: $finish lets the current time step run on, so the caller is parked and later reports are muted
+  bit finished = 1'b0;
+
+  int printed = 0;
+
+  function automatic void fail(input string text);
+    errors++;
+    if (finished || printed > MAX_PRINTED)
+      return;
+    printed++;
+    if (printed <= MAX_PRINTED)
+      $display("ERROR %0.1f ns cycle %0d: %s", $realtime, cycle, text);
+    else
+      $display("ERROR further errors are counted but not printed");
+  endfunction
+
+  // live_* mismatches come in long runs, so only the first few are printed
+  int live_errors = 0;
+
+  function automatic void fail_live(input string text);
+    live_errors++;
+    if (live_errors <= 8)
+      fail(text);
+    else
+      errors++;
+  endfunction
+
+  function automatic void note(input string text);
+    if (!finished)
+      $display("NOTE %s", text);
+  endfunction
+
+  task automatic finish_run();
+    if (!finished) begin
+      finished = 1'b1;
+      if (errors == 0)
+        $display("BENCH PASS");
+      else
+        $display("BENCH FAIL: %0d errors", errors);
+      $finish;
+    end
+    forever
+      #1000.0;
+  endtask
+
+  // vector loading
+  function automatic int count_lines(input string path);
+    int fd;
+    int lines;
+    string text;
+    fd = $fopen(path, "r");
+    if (fd == 0)
+      return -1;
+    lines = 0;
+    while ($fgets(text, fd) > 0)
+      lines++;
+    $fclose(fd);
+    return lines;
+  endfunction
+
+  function automatic bit vector_file_ok(input string name, input int expected_lines);
+    string path;
+    int lines;
+    path = {cases_dir, "/", scenario, "/", name};
+    lines = count_lines(path);
+    if (lines < 0) begin
+      fail($sformatf("%s is missing", path));
+      return 1'b0;
+    end
+    // an empty vector file may hold one zero line
+    if (lines != expected_lines && !(expected_lines == 0 && lines <= 1)) begin
+      fail($sformatf("%s has %0d lines, meta.hex gives %0d", path, lines, expected_lines));
+      return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  task automatic load_vectors();
+    string folder;
+    bit complete;
+    folder = {cases_dir, "/", scenario, "/"};
+    if (!vector_file_ok("meta.hex", 9))
+      finish_run();
+    $readmemh({folder, "meta.hex"}, meta);
+    n_samples = int'(meta[0]);
+    n_live_frames = int'(meta[1]);
+    n_dsc = int'(meta[2]);
+    n_dec = int'(meta[3]);
+    n_rpl = int'(meta[4]);
+    n_regs = int'(meta[5]);
+    storm_first = int'(meta[6]);
+    storm_last = int'(meta[7]);
+    tail_frames = int'(meta[8]);
+    note($sformatf("%s: %0d samples, %0d live frames, %0d descriptors, %0d decision beats, %0d replay beats, %0d register writes, tail %0d frames",
+                   scenario, n_samples, n_live_frames, n_dsc, n_dec, n_rpl, n_regs, tail_frames));
+
+    if (n_samples > RX_MAX || n_live_frames > FRAME_MAX || n_dsc > DSC_MAX || n_dec > DEC_MAX
+        || n_rpl > RPL_MAX || n_regs > REG_MAX) begin
+      fail("a vector file is larger than the bench holds");
+      finish_run();
+    end
+    if (16 * n_live_frames > n_samples)
+      fail("live.hex expects frames beyond the input samples");
+
+    complete = 1'b1;
+    complete &= vector_file_ok("regs.hex", n_regs);
+    complete &= vector_file_ok("coef.hex", 256);
+    complete &= vector_file_ok("rx.hex", n_samples);
+    complete &= vector_file_ok("live.hex", 32 * n_live_frames);
+    complete &= vector_file_ok("dsc.hex", n_dsc);
+    complete &= vector_file_ok("dec.hex", n_dec);
+    complete &= vector_file_ok("rpl.hex", n_rpl);
+    if (!complete)
+      finish_run();
+
+    if (n_regs > 0)
+      $readmemh({folder, "regs.hex"}, reg_mem);
+    $readmemh({folder, "coef.hex"}, coef_mem);
+    if (n_samples > 0)
+      $readmemh({folder, "rx.hex"}, rx_mem);
+    if (n_live_frames > 0)
+      $readmemh({folder, "live.hex"}, live_mem);
+    if (n_dsc > 0)
+      $readmemh({folder, "dsc.hex"}, dsc_mem);
+    if (n_dec > 0)
+      $readmemh({folder, "dec.hex"}, dec_mem);
+    if (n_rpl > 0)
+      $readmemh({folder, "rpl.hex"}, rpl_mem);
+  endtask
+
+  // segment state: a segment runs from one core reset to the next
+  int segment = 0;
+  int rx_count = 0;
+  int rx_frames = 0;
+  longint t_last [0:FRAME_MAX-1];
+  int live_frame = 0;
+  int live_next_chan = 0;
+  longint live_last_cycle = 0;
+  bit live_compare = 1'b0;
+  int live_first_frame = 0;
+  int skip_from [0:SKIP_MAX-1];
+  int skip_to [0:SKIP_MAX-1];
+  int skip_count = 0;
+  int live_compared = 0;
+  bit first_cycle_sample = 1'b0;
+  bit bist_window = 1'b0;
+  bit east_quiet = 1'b0;
+  longint bist_started = 0;
+  longint bist_cut_cycle = 0;
+
+  // live latency
+  longint latency_min [0:31];
+  longint latency_max [0:31];
+  longint latency_first [0:31];
+  bit latency_seen [0:31];
+  bit latency_reported [0:31];
+  longint live_latency = 0;
+
+  // storm window
+  realtime storm_start = -1.0;
+  realtime storm_end = -1.0;
+  int storm_passes = 0;
+
+  // every frame whose last input came LIVE_LIMIT cycles before the cut must have been sent
+  function automatic void check_frames_sent(input longint cut_cycle);
+    int owed;
+    owed = 0;
+    for (int n = 0; n < rx_frames; n++)
+      if (t_last[n] + 64'(LIVE_LIMIT) < cut_cycle)
+        owed = n + 1;
+    if (live_frame < owed)
+      fail($sformatf("segment %0d: frame %0d (last input at cycle %0d) was never sent on live_*",
+                     segment, live_frame, t_last[live_frame]));
+  endfunction
+
+  function automatic void new_segment(input longint cut_cycle);
+    check_frames_sent(cut_cycle);
+    segment++;
+    rx_count = 0;
+    rx_frames = 0;
+    live_frame = 0;
+    live_next_chan = 0;
+    live_first_frame = 0;
+    skip_count = 0;
+    first_cycle_sample = 1'b0;
+  endfunction
+
+  function automatic void skip_frames(input int first, input int last);
+    if (skip_count < SKIP_MAX) begin
+      skip_from[skip_count] = first;
+      skip_to[skip_count] = last;
+      skip_count++;
+    end
+  endfunction
+
+  function automatic bit frame_compared(input int frame);
+    if (!live_compare || frame >= n_live_frames || frame < live_first_frame)
+      return 1'b0;
+    for (int index = 0; index < skip_count; index++)
+      if (frame >= skip_from[index] && frame <= skip_to[index])
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic void count_sample();
+    if (rx_valid !== 1'b1)
+      return;
+    if (segment == 0 && rx_count == 16 * storm_first && storm_last > 0)
+      storm_start = $realtime;
+    if (segment == 0 && rx_count == 16 * storm_last + 15 && storm_last > 0)
+      storm_end = $realtime;
+    if (rx_count % 16 == 15 && rx_count / 16 < FRAME_MAX) begin
+      t_last[rx_count / 16] = cycle;
+      rx_frames = rx_count / 16 + 1;
+    end
+    rx_count++;
+  endfunction
+
+  function automatic void check_live();
+    longint latency;
+    int chan;
+    logic [31:0] expected;
+    if (live_valid !== 1'b1) begin
+      if (live_next_chan != 0 && cycle == live_last_cycle + 4 && !bist_window)
+        fail_live($sformatf("channel %0d of frame %0d missing on live_* (4 cycles after channel %0d)",
+                       live_next_chan, live_frame, live_next_chan - 1));
+      return;
+    end
+
+    if (east_quiet)
+      fail("live_valid during a memory BIST run");
+    if ($isunknown(live_chan)) begin
+      fail("live_chan unknown while live_valid");
+      return;
+    end
+    chan = int'(live_chan);
+    if (chan != live_next_chan)
+      fail_live($sformatf("live channel %0d where channel %0d of frame %0d was due", chan, live_next_chan, live_frame));
+    if (chan != 0 && cycle != live_last_cycle + 4)
+      fail_live($sformatf("live channel %0d came %0d cycles after the previous one, not 4", chan, cycle - live_last_cycle));
+    if (live_frame >= rx_frames) begin
+      fail_live($sformatf("live sample of frame %0d before that frame's last input", live_frame));
+    end else begin
+      latency = cycle - t_last[live_frame];
+      if (!latency_seen[chan]) begin
+        latency_seen[chan] = 1'b1;
+        latency_first[chan] = latency;
+        latency_min[chan] = latency;
+        latency_max[chan] = latency;
+      end
+      if (latency < latency_min[chan])
+        latency_min[chan] = latency;
+      if (latency > latency_max[chan])
+        latency_max[chan] = latency;
+      if (latency != latency_first[chan] && !latency_reported[chan]) begin
+        latency_reported[chan] = 1'b1;
+        fail_live($sformatf("channel %0d of frame %0d (segment %0d) left %0d cycles after the frame's last input, earlier frames %0d",
+                       chan, live_frame, segment, latency, latency_first[chan]));
+        if (chan == 0 && first_cycle_sample && live_frame == 0 && latency == latency_first[chan] + 32)
+          fail("the sample driven in the first cycle after rst_n was released was not counted");
+      end
+      if (chan == 31 && latency > live_latency)
+        live_latency = latency;
+      if (chan == 31 && latency > 64'(LIVE_LIMIT))
+        fail_live($sformatf("frame %0d took %0d cycles to its last live sample, limit %0d", live_frame, latency, LIVE_LIMIT));
+    end
+
+    if (frame_compared(live_frame)) begin
+      expected = live_mem[32 * live_frame + chan];
+      live_compared++;
+      if ({live_q, live_i} !== expected)
+        fail_live($sformatf("live frame %0d channel %0d: got i %h q %h, expected i %h q %h",
+                       live_frame, chan, live_i, live_q, expected[15:0], expected[31:16]));
+    end
+
+    live_last_cycle = cycle;
+    live_next_chan = (chan + 1) % 32;
+    if (chan == 31) begin
+      live_frame++;
+      live_next_chan = 0;
+    end
+  endfunction
+
+  // descriptors
+  bit dsc_vectors = 1'b0;
+  bit dsc_drop_ok = 1'b0;
+  bit dsc_used [0:DSC_MAX-1];
+  int dsc_received = 0;
+  int dsc_matched = 0;
+  int dsc_dropped = 0;
+  bit dsc_waiting = 1'b0;
+  logic [63:0] dsc_held = '0;
+
+  function automatic void take_descriptor(input logic [63:0] got);
+    int found;
+    bit seen_before;
+    logic [63:0] expected;
+    logic [63:0] mask;
+    dsc_received++;
+    if (east_quiet)
+      fail("dsc_valid during a memory BIST run");
+    if ($isunknown({got[57], got[20:0]}))
+      fail($sformatf("descriptor %h has unknown channel, start or acquired bits", got));
+    if (got[63:61] !== 3'b000)
+      fail($sformatf("descriptor %h has bits 63:61 set", got));
+    if (got[57] === 1'b0) begin
+      dsc_dropped++;
+      if (got[63:21] !== '0)
+        fail($sformatf("dropped descriptor %h carries fields other than channel and start", got));
+    end
+    if (!dsc_vectors)
+      return;
+
+    found = -1;
+    seen_before = 1'b0;
+    for (int index = 0; index < n_dsc; index++) begin
+      if (dsc_mem[index][20:0] === got[20:0]) begin
+        if (!dsc_used[index] && found < 0)
+          found = index;
+        else if (dsc_used[index])
+          seen_before = 1'b1;
+      end
+    end
+    if (found < 0) begin
+      if (seen_before)
+        fail($sformatf("descriptor for channel %0d start %0d sent twice", got[4:0], got[20:5]));
+      else
+        fail($sformatf("unexpected descriptor %h (channel %0d start %0d)", got, got[4:0], got[20:5]));
+      return;
+    end
+    dsc_used[found] = 1'b1;
+    dsc_matched++;
+    expected = dsc_mem[found];
+    if (got[57] === 1'b0) begin
+      if (expected[57] !== 1'b0 && !dsc_drop_ok)
+        fail($sformatf("burst on channel %0d start %0d dropped (acquired = 0), expected %h",
+                       got[4:0], got[20:5], expected));
+    end else begin
+      mask = ~(64'h7 << 58);
+      if (expected[57] === 1'b0)
+        fail($sformatf("burst on channel %0d start %0d acquired, the model drops it", got[4:0], got[20:5]));
+      else if (((got ^ expected) & mask) !== '0)
+        fail($sformatf("descriptor channel %0d start %0d: got %h, expected %h (slot ignored)",
+                       got[4:0], got[20:5], got, expected));
+    end
+  endfunction
+
+  // replays
+  logic [66:0] rpl_expect [0:RPL_MAX-1];
+  bit rpl_expect_data [0:RPL_MAX-1];
+  int rpl_expected = 0;
+  int rpl_index = 0;
+  int rpl_beats = 0;
+  int rpl_aborts = 0;
+  int rpl_passes = 0;
+  bit rpl_abort_ok = 1'b0;
+  bit rpl_in_packet = 1'b0;
+  int rpl_packet_beats = 0;
+  bit rpl_waiting = 1'b0;
+  logic [66:0] rpl_held = '0;
+  logic [15:0] pass_begin = '0;
+  logic [15:0] pass_end = '0;
+  int pass_cycles = -1;
+  bit pass_timing_check = 1'b1;
+
+  function automatic logic [66:0] replay_mask(input logic [66:0] expected, input bit with_data);
+    if (expected[64] === 1'b1)
+      return {3'b111, 32'h0, 32'hFFFF_FFFF};
+    if (!with_data)
+      return {3'b111, 64'h0};
+    return '1;
+  endfunction
+
+  function automatic void flush_replays();
+    rpl_index = rpl_expected;
+    rpl_in_packet = 1'b0;
+    rpl_waiting = 1'b0;
+  endfunction
+
+  function automatic void take_replay(input logic [66:0] got);
+    logic [66:0] expected;
+    logic [66:0] mask;
+    int length;
+    rpl_beats++;
+    if (east_quiet)
+      fail("rpl_valid during a memory BIST run");
+    if ($isunknown(got[66:64])) begin
+      fail("rpl_last or rpl_data[65:64] unknown while rpl_valid");
+      return;
+    end
+
+    // framing
+    if (got[65:64] == 2'b11)
+      fail($sformatf("replay beat with both header and abort flags: %h", got));
+    if (!rpl_in_packet && got[65:64] == 2'b00)
+      fail($sformatf("replay beat %h after a packet end is neither a header nor an abort", got));
+    if (rpl_in_packet && got[64])
+      fail($sformatf("replay header %h inside a packet", got));
+    if (got[65]) begin
+      rpl_aborts++;
+      if (!got[66] || got[63:0] !== '0)
+        fail($sformatf("abort beat %h is not last or carries data", got));
+    end
+    if (got[64]) begin
+      if (got[66])
+        fail($sformatf("replay header %h marked last", got));
+      if (got[29:28] == 2'd0) begin
+        rpl_passes++;
+        pass_begin = got[47:32];
+        pass_end = got[63:48];
+        length = int'(16'(got[63:48] - got[47:32]));
+        if (length > pass_cycles)
+          pass_cycles = length;
+        if (length > PASS_LIMIT)
+          fail($sformatf("pass on channel %0d took %0d cycles", got[4:0], length));
+        if (pass_timing_check && 16'(16'(rel_cycle) + 16'd8 - got[63:48]) >= 16'h8000)
+          fail($sformatf("replay header %h names an end stamp after its own cycle %0d", got, rel_cycle));
+        if (storm_start >= 0.0 && $realtime >= storm_start && (storm_end < 0.0 || $realtime <= storm_end))
+          storm_passes++;
+      end else if (got[47:32] !== pass_begin || got[63:48] !== pass_end) begin
+        fail($sformatf("replay header %h carries stamps other than its pass's lane 0 header (%h, %h)",
+                       got, pass_begin, pass_end));
+      end
+    end
+    rpl_in_packet = !got[66];
+    rpl_packet_beats = got[66] ? 0 : rpl_packet_beats + 1;
+
+    // against the expected stream
+    if (rpl_index >= rpl_expected) begin
+      fail($sformatf("unexpected replay beat %h", got));
+      return;
+    end
+    expected = rpl_expect[rpl_index];
+    if (got[65] && !expected[65] && rpl_abort_ok) begin
+      // an abort ends the pass: skip its remaining expected beats
+      rpl_index++;
+      while (rpl_index < rpl_expected && !(rpl_expect[rpl_index][64] && rpl_expect[rpl_index][29:28] == 2'd0))
+        rpl_index++;
+      return;
+    end
+    mask = replay_mask(expected, rpl_expect_data[rpl_index]);
+    if (((got ^ expected) & mask) !== '0)
+      fail($sformatf("replay beat %0d: got last %b data %h, expected last %b data %h",
+                     rpl_index, got[66], got[65:0], expected[66], expected[65:0]));
+    rpl_index++;
+  endfunction
+
+  // decisions
+  bit dec_vectors_done = 1'b0;
+  bit dec_blocked = 1'b0;
+  bit dec_stall_seen = 1'b0;
+  bit dec_must_take = 1'b0;
+  bit dec_ready_reported = 1'b0;
+  bit dec_cut = 1'b0;
+  int dec_sent = 0;
+
+  // the longest time dec_ready stays low inside a bist window is the core hold
+  int hold_cycles = 0;
+  int hold_longest = 0;
+
+  function automatic void check_decision_port();
+    if (bist_window && dec_ready === 1'b0)
+      hold_cycles++;
+    else
+      hold_cycles = 0;
+    if (hold_cycles > hold_longest)
+      hold_longest = hold_cycles;
+    if (dec_valid && dec_ready === 1'b0) begin
+      dec_stall_seen = 1'b1;
+      if (dec_must_take && !dec_ready_reported) begin
+        dec_ready_reported = 1'b1;
+        fail("dec_ready low inside a decision packet before its last beat");
+      end
+    end
+  endfunction
+
+  // every rising edge of clk
+  always @(posedge clk) begin : clock_monitor
+    cycle++;
+    if (rst_n)
+      rel_cycle++;
+    else
+      rel_cycle = 0;
+
+    if (cycle > watchdog_cycles) begin
+      fail($sformatf("watchdog: run still going after %0d cycles", cycle));
+      finish_run();
+    end
+
+    if (armed) begin
+      if ($isunknown({live_valid, dsc_valid, dec_ready, rpl_valid}))
+        fail($sformatf("unknown control output: live_valid %b dsc_valid %b dec_ready %b rpl_valid %b",
+                       live_valid, dsc_valid, dec_ready, rpl_valid));
+      if (scan_out !== 8'h00)
+        fail($sformatf("scan_out %h in functional use", scan_out));
+
+      if (!rst_n) begin
+        if (live_valid !== 1'b0 || dsc_valid !== 1'b0 || rpl_valid !== 1'b0 || dec_ready !== 1'b0)
+          fail("live_valid, dsc_valid, rpl_valid and dec_ready must be low while rst_n is asserted");
+        if (rst_n_before)
+          new_segment(bist_window ? bist_cut_cycle : cycle);
+        live_next_chan = 0;
+        dsc_waiting = 1'b0;
+        rpl_waiting = 1'b0;
+        rpl_in_packet = 1'b0;
+        if (!dsc_vectors)
+          flush_replays();
+      end else begin
+        count_sample();
+        check_live();
+        check_decision_port();
+
+        if (dsc_waiting && !bist_window && (dsc_valid !== 1'b1 || dsc_data !== dsc_held))
+          fail($sformatf("descriptor %h withdrawn or changed before dsc_ready", dsc_held));
+        if (dsc_valid === 1'b1 && dsc_ready)
+          take_descriptor(dsc_data);
+        dsc_waiting = dsc_valid === 1'b1 && !dsc_ready;
+        dsc_held = dsc_data;
+
+        if (rpl_waiting && !bist_window && (rpl_valid !== 1'b1 || {rpl_last, rpl_data} !== rpl_held))
+          fail($sformatf("replay beat %h withdrawn or changed before rpl_ready", rpl_held));
+        if (rpl_valid === 1'b1 && rpl_ready)
+          take_replay({rpl_last, rpl_data});
+        rpl_waiting = rpl_valid === 1'b1 && !rpl_ready;
+        rpl_held = {rpl_last, rpl_data};
+      end
+    end
+    rst_n_before = rst_n;
+  end
+
+  // the four east signals fall with rst_n, not at the next edge
+  always @(negedge rst_n) begin : reset_edge_monitor
+    if (armed) begin
+      #0.5;
+      if (!rst_n && (live_valid !== 1'b0 || dsc_valid !== 1'b0 || rpl_valid !== 1'b0 || dec_ready !== 1'b0))
+        fail("live_valid, dsc_valid, rpl_valid or dec_ready still high 0.5 ns after rst_n fell");
+    end
+  end
+
+  // axi protocol
+  bit axi_b_waiting = 1'b0;
+  bit axi_r_waiting = 1'b0;
+  int axi_aw_taken = 0;
+  int axi_w_taken = 0;
+  int axi_b_taken = 0;
+  int axi_ar_taken = 0;
+  int axi_r_taken = 0;
+  logic [1:0] axi_b_held = '0;
+  logic [33:0] axi_r_held = '0;
+
+  always @(posedge axi_aclk) begin : axi_monitor
+    axi_edge_time = $realtime;
+    if (axi_armed) begin
+      if (!axi_aresetn) begin
+        if (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_arready !== 1'b0
+            || s_axi_bvalid !== 1'b0 || s_axi_rvalid !== 1'b0)
+          fail("AXI ready or valid outputs high while axi_aresetn is asserted");
+        axi_b_waiting = 1'b0;
+        axi_r_waiting = 1'b0;
+        axi_aw_taken = 0;
+        axi_w_taken = 0;
+        axi_b_taken = 0;
+        axi_ar_taken = 0;
+        axi_r_taken = 0;
+      end else begin
+        if ($isunknown({s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid}))
+          fail("unknown AXI ready or valid output");
+        if (s_axi_bvalid === 1'b1 && $isunknown(s_axi_bresp))
+          fail("s_axi_bresp unknown while s_axi_bvalid");
+        if (s_axi_rvalid === 1'b1 && $isunknown({s_axi_rresp, s_axi_rdata}))
+          fail("s_axi_rdata or s_axi_rresp unknown while s_axi_rvalid");
+        if (axi_b_waiting && (s_axi_bvalid !== 1'b1 || s_axi_bresp !== axi_b_held))
+          fail("write response withdrawn or changed before s_axi_bready");
+        if (axi_r_waiting && (s_axi_rvalid !== 1'b1 || {s_axi_rresp, s_axi_rdata} !== axi_r_held))
+          fail("read data withdrawn or changed before s_axi_rready");
+        if (s_axi_bvalid === 1'b1 && !axi_b_waiting
+            && (axi_b_taken >= axi_aw_taken || axi_b_taken >= axi_w_taken))
+          fail("write response with no write outstanding");
+        if (s_axi_rvalid === 1'b1 && !axi_r_waiting && axi_r_taken >= axi_ar_taken)
+          fail("read data with no read outstanding");
+        axi_aw_taken += int'(s_axi_awvalid && s_axi_awready === 1'b1);
+        axi_w_taken += int'(s_axi_wvalid && s_axi_wready === 1'b1);
+        axi_b_taken += int'(s_axi_bvalid === 1'b1 && s_axi_bready);
+        axi_ar_taken += int'(s_axi_arvalid && s_axi_arready === 1'b1);
+        axi_r_taken += int'(s_axi_rvalid === 1'b1 && s_axi_rready);
+        axi_b_waiting = s_axi_bvalid === 1'b1 && !s_axi_bready;
+        axi_b_held = s_axi_bresp;
+        axi_r_waiting = s_axi_rvalid === 1'b1 && !s_axi_rready;
+        axi_r_held = {s_axi_rresp, s_axi_rdata};
+      end
+    end
+  end
+
+  // axi master
+  bit axi_write_dropped = 1'b0;
+  bit axi_write_busy = 1'b0;
+  bit axi_read_busy = 1'b0;
+
+  task automatic axi_align();
+    if ($realtime < axi_edge_time + 0.5 || $realtime > axi_edge_time + 1.5) begin
+      @(posedge axi_aclk);
+      #1;
+    end
+  endtask
+
+  // order 0: address and data together, 1: address first, 2: data first
+  task automatic axi_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                           output logic [1:0] response, input int order = 0, input int bready_delay = 0);
+    bit address_done;
+    bit data_done;
+    int waited;
+    int since_handshake;
+    int b_held;
+    while (axi_write_busy) begin
+      @(posedge axi_aclk);
+      #1;
+    end
+    axi_write_busy = 1'b1;
+    axi_align();
+    address_done = 1'b0;
+    data_done = 1'b0;
+    waited = 0;
+    since_handshake = 0;
+    b_held = 0;
+    response = 2'bxx;
+    axi_write_dropped = 1'b0;
+    s_axi_awaddr = address;
+    s_axi_wdata = data;
+    s_axi_wstrb = strobe;
+    s_axi_awvalid = order != 2;
+    s_axi_wvalid = order != 1;
+    s_axi_bready = bready_delay == 0;
+    forever begin
+      @(posedge axi_aclk);
+      if (!axi_aresetn) begin
+        axi_write_dropped = 1'b1;
+        break;
+      end
+      if (s_axi_bvalid === 1'b1 && s_axi_bready) begin
+        response = s_axi_bresp;
+        if (!(address_done && data_done))
+          fail($sformatf("write response for %h before its address and data were taken", address));
+        break;
+      end
+      if (s_axi_awvalid && s_axi_awready === 1'b1)
+        address_done = 1'b1;
+      if (s_axi_wvalid && s_axi_wready === 1'b1)
+        data_done = 1'b1;
+      if (address_done || data_done)
+        since_handshake++;
+      if (s_axi_bvalid === 1'b1)
+        b_held++;
+      waited++;
+      if (waited > AXI_TIMEOUT) begin
+        fail($sformatf("AXI write to %h got no response", address));
+        finish_run();
+      end
+      #1;
+      if (address_done)
+        s_axi_awvalid = 1'b0;
+      if (data_done)
+        s_axi_wvalid = 1'b0;
+      if (order == 1 && address_done && !data_done && since_handshake >= 2)
+        s_axi_wvalid = 1'b1;
+      if (order == 2 && data_done && !address_done && since_handshake >= 2)
+        s_axi_awvalid = 1'b1;
+      if (b_held >= bready_delay)
+        s_axi_bready = 1'b1;
+    end
+    #1;
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    s_axi_bready = 1'b0;
+    s_axi_wdata = 32'($urandom());
+    axi_write_busy = 1'b0;
+  endtask
+
+  task automatic axi_read(input logic [11:0] address, output logic [31:0] data, output logic [1:0] response,
+                          input int rready_delay = 0);
+    bit address_done;
+    int waited;
+    int r_held;
+    while (axi_read_busy) begin
+      @(posedge axi_aclk);
+      #1;
+    end
+    axi_read_busy = 1'b1;
+    axi_align();
+    address_done = 1'b0;
+    waited = 0;
+    r_held = 0;
+    data = 'x;
+    response = 2'bxx;
+    s_axi_araddr = address;
+    s_axi_arvalid = 1'b1;
+    s_axi_rready = rready_delay == 0;
+    forever begin
+      @(posedge axi_aclk);
+      if (!axi_aresetn)
+        break;
+      if (s_axi_rvalid === 1'b1 && s_axi_rready) begin
+        data = s_axi_rdata;
+        response = s_axi_rresp;
+        if (!address_done)
+          fail($sformatf("read data for %h before its address was taken", address));
+        break;
+      end
+      if (s_axi_arvalid && s_axi_arready === 1'b1)
+        address_done = 1'b1;
+      if (s_axi_rvalid === 1'b1)
+        r_held++;
+      waited++;
+      if (waited > AXI_TIMEOUT) begin
+        fail($sformatf("AXI read of %h got no response", address));
+        finish_run();
+      end
+      #1;
+      if (address_done)
+        s_axi_arvalid = 1'b0;
+      if (r_held >= rready_delay)
+        s_axi_rready = 1'b1;
+    end
+    #1;
+    s_axi_arvalid = 1'b0;
+    s_axi_rready = 1'b0;
+    axi_read_busy = 1'b0;
+  endtask
+
+  task automatic write_register(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe = 4'hF);
+    logic [1:0] response;
+    axi_write(address, data, strobe, response);
+    if (response !== OKAY)
+      fail($sformatf("write of %h to %h answered %b, expected OKAY", data, address, response));
+  endtask
+
+  task automatic read_register(input logic [11:0] address, output logic [31:0] data);
+    logic [1:0] response;
+    axi_read(address, data, response);
+    if (response !== OKAY)
+      fail($sformatf("read of %h answered %b, expected OKAY", address, response));
+  endtask
+
+  task automatic expect_register(input logic [11:0] address, input logic [31:0] expected, input logic [31:0] mask = '1);
+    logic [31:0] data;
+    read_register(address, data);
+    if (((data ^ expected) & mask) !== '0)
+      fail($sformatf("register %h reads %h, expected %h under mask %h", address, data, expected, mask));
+  endtask
+
+  task automatic expect_refused_read(input logic [11:0] address);
+    logic [31:0] data;
+    logic [1:0] response;
+    axi_read(address, data, response);
+    if (response !== SLVERR)
+      fail($sformatf("read of core register %h during a core reset answered %b, expected SLVERR", address, response));
+  endtask
+
+  function automatic logic [31:0] coefficient_word(input logic [15:0] value);
+    return {{16{value[15]}}, value};
+  endfunction
+
+  task automatic load_coefficients();
+    for (int k = 0; k < 256; k++)
+      write_register(REG_COEF + 12'(4 * k), coefficient_word(coef_mem[k]));
+  endtask
+
+  task automatic check_coefficients();
+    logic [31:0] data;
+    for (int k = 0; k < 256; k++) begin
+      read_register(REG_COEF + 12'(4 * k), data);
+      if (data[15:0] !== coef_mem[k])
+        fail($sformatf("coefficient %0d reads %h, expected %h", k, data[15:0], coef_mem[k]));
+    end
+  endtask
+
+  task automatic configure();
+    ctrl_value = 32'h3;
+    for (int index = 0; index < n_regs; index++) begin
+      write_register(reg_mem[index][43:32], reg_mem[index][31:0]);
+      if (reg_mem[index][43:32] == REG_CTRL)
+        ctrl_value = reg_mem[index][31:0];
+    end
+    load_coefficients();
+    write_register(REG_STATUS, 32'h1);
+    expect_register(REG_STATUS, 32'h0, 32'h1);
+    snapshot_registers();
+  endtask
+
+  task automatic restore_registers();
+    for (int index = 0; index < n_regs; index++)
+      write_register(reg_mem[index][43:32], reg_mem[index][31:0]);
+  endtask
+
+  task automatic reload_coefficients();
+    expect_register(REG_STATUS, 32'h1, 32'h1);
+    load_coefficients();
+    write_register(REG_STATUS, 32'h1);
+    expect_register(REG_STATUS, 32'h0, 32'h3);
+    if (live_first_frame < rx_frames)
+      live_first_frame = rx_frames;
+  endtask
+
+  // FRAME lies between the frames sent on live_* and the frames taken on rx_*
+  task automatic check_frame_register();
+    logic [31:0] data;
+    logic [15:0] lowest;
+    read_register(REG_FRAME, data);
+    lowest = 16'(live_frame - 2);
+    if (16'(data[15:0] - lowest) > 16'(rx_frames - live_frame + 2))
+      fail($sformatf("FRAME reads %0d with %0d frames sent on live_* and %0d taken", data[15:0], live_frame, rx_frames));
+  endtask
+
+  // jtag
+  bit tap_shifting = 1'b0;
+
+  task automatic tap_step(input bit tms_value, input bit tdi_value, output bit tdo_value);
+    @(negedge tck);
+    tms = tms_value;
+    tdi = tdi_value;
+    @(posedge tck);
+    tdo_value = tdo;
+    if (tap_shifting && $isunknown(tdo))
+      fail("tdo unknown while shifting");
+  endtask
+
+  task automatic tap_idle(input int count);
+    bit unused;
+    repeat (count)
+      tap_step(1'b0, 1'b0, unused);
+  endtask
+
+  task automatic tap_reset();
+    bit unused;
+    repeat (5)
+      tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+  endtask
+
+  task automatic tap_ir(input logic [3:0] code);
+    bit out;
+    logic [3:0] captured;
+    tap_step(1'b1, 1'b0, out);
+    tap_step(1'b1, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+    tap_shifting = 1'b1;
+    for (int index = 0; index < 4; index++) begin
+      tap_step(index == 3, code[index], out);
+      captured[index] = out;
+    end
+    tap_shifting = 1'b0;
+    tap_step(1'b1, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+    if (captured !== IR_CAPTURE)
+      fail($sformatf("instruction register captured %b, expected %b", captured, IR_CAPTURE));
+  endtask
+
+  task automatic tap_dr(input int length, input logic [63:0] data_in, output logic [63:0] data_out);
+    bit out;
+    data_out = '0;
+    tap_step(1'b1, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+    tap_shifting = 1'b1;
+    for (int index = 0; index < length; index++) begin
+      tap_step(index == length - 1, data_in[index], out);
+      data_out[index] = out;
+    end
+    tap_shifting = 1'b0;
+    tap_step(1'b1, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+  endtask
+
+  task automatic bist_control(input bit run, output bit captured);
+    logic [63:0] out;
+    tap_ir(IR_MBIST_CTRL);
+    tap_dr(1, {63'h0, run}, out);
+    captured = out[0];
+  endtask
+
+  task automatic bist_status(output logic [15:0] status);
+    logic [63:0] out;
+    tap_ir(IR_MBIST_STAT);
+    tap_dr(16, '0, out);
+    status = out[15:0];
+  endtask
+
+  // from Test-Logic-Reset: one step to Run-Test/Idle, then IDCODE with no instruction scan
+  task automatic check_idcode_after_reset();
+    logic [63:0] out;
+    tap_idle(1);
+    tap_dr(32, '0, out);
+    if (out[31:0] !== IDCODE_VALUE)
+      fail($sformatf("IDCODE after Test-Logic-Reset reads %h, expected %h", out[31:0], IDCODE_VALUE));
+  endtask
+
+  // sample stream, zeros past the end of rx.hex
+  bit stream_stop = 1'b0;
+  bit stream_active = 1'b0;
+  int stream_limit = 0;
+
+  task automatic stream(input int count, input int first = 0);
+    stream_active = 1'b1;
+    for (int m = first; m < count && !stream_stop; m++) begin
+      rx_valid = 1'b1;
+      {rx_q, rx_i} = m < n_samples ? rx_mem[m] : 24'h0;
+      @(posedge clk);
+      #1;
+      rx_valid = 1'b0;
+      {rx_q, rx_i} = 24'($urandom());
+      for (int wait_cycle = 0; wait_cycle < 31 && !stream_stop; wait_cycle++)
+        @(posedge clk);
+      #1;
+    end
+    rx_valid = 1'b0;
+    stream_active = 1'b0;
+  endtask
+
+  task automatic stop_stream();
+    stream_stop = 1'b1;
+    wait (!stream_active);
+    stream_stop = 1'b0;
+  endtask
+
+  // drivers change inputs 1 ns after the clk edge
+  task automatic next_cycle();
+    @(posedge clk);
+    #1;
+  endtask
+
+  task automatic wait_live_frames(input int frames);
+    int waited;
+    waited = 0;
+    while (live_frame < frames) begin
+      next_cycle();
+      waited++;
+      if (waited > 512 * (frames + 8)) begin
+        fail($sformatf("live_* did not reach frame %0d", frames));
+        break;
+      end
+    end
+  endtask
+
+  function automatic bit live_reached(input logic [15:0] frame);
+    if (live_frame == 0)
+      return 1'b0;
+    return shortint'(16'(live_frame - 1) - frame) >= 0;
+  endfunction
+
+  // a first beat goes as soon as FRAME reads its frame, which the deadline cases rely on;
+  // polling starts two frames early in case FRAME runs ahead of the live stream
+  task automatic wait_for_frame(input logic [15:0] frame);
+    logic [31:0] data;
+    while (!live_reached(frame - 16'd2))
+      next_cycle();
+    for (int poll = 0; poll < 400; poll++) begin
+      read_register(REG_FRAME, data);
+      if (shortint'(data[15:0] - frame) >= 0)
+        return;
+    end
+    fail($sformatf("FRAME reads %0d after frame %0d was sent on live_*", data[15:0], frame));
+  endtask
+
+  // decision beats
+  bit dec_gaps = 1'b0;
+
+  task automatic send_beat(input logic [32:0] data, input bit last, input bit must_take, output bit taken);
+    int waited;
+    waited = 0;
+    taken = 1'b0;
+    dec_valid = 1'b1;
+    dec_data = data;
+    dec_last = last;
+    dec_must_take = must_take;
+    forever begin
+      @(posedge clk);
+      if (!rst_n || dec_cut)
+        break;
+      if (dec_ready === 1'b1) begin
+        taken = 1'b1;
+        dec_sent++;
+        break;
+      end
+      waited++;
+      if (waited > DEC_WAIT_LIMIT) begin
+        fail($sformatf("dec_ready low for %0d cycles: the decision port is deadlocked", waited));
+        break;
+      end
+      #1;
+      dec_blocked = 1'b1;
+    end
+    #1;
+    dec_valid = 1'b0;
+    dec_blocked = 1'b0;
+    dec_must_take = 1'b0;
+    dec_data = 33'({$urandom(), $urandom()});
+    dec_last = 1'($urandom());
+  endtask
+
+  // well-formed packets and their inner beats, by the rules of the decision port
+  bit dec_inner [0:DEC_MAX-1];
+  int expected_good = 0;
+  int expected_bad = 0;
+  bit bad_count_known = 1'b1;
+
+  function automatic void parse_decisions();
+    int start;
+    int length;
+    int needed;
+    start = -1;
+    length = 0;
+    needed = 0;
+    for (int index = 0; index < n_dec; index++) begin
+      dec_inner[index] = 1'b0;
+      if (dec_mem[index][32]) begin
+        if (start >= 0)
+          expected_bad++;
+        start = index;
+        length = int'(dec_mem[index][26:21]);
+        needed = 2 + (length + 15) / 16;
+      end else if (start < 0) begin
+        bad_count_known = 1'b0;
+        continue;
+      end
+      if (dec_mem[index][33]) begin
+        if (length >= 1 && length <= 56 && index - start + 1 == needed) begin
+          expected_good++;
+          for (int inner = start + 1; inner < index; inner++)
+            dec_inner[inner] = 1'b1;
+        end else begin
+          expected_bad++;
+        end
+        start = -1;
+      end
+    end
+    if (start >= 0)
+      bad_count_known = 1'b0;
+  endfunction
+
+  function automatic int count_vector_passes();
+    int passes;
+    bit in_packet;
+    bit pass_open;
+    passes = 0;
+    in_packet = 1'b0;
+    pass_open = 1'b0;
+    for (int index = 0; index < n_rpl; index++) begin
+      if (rpl_mem[index][64]) begin
+        if (rpl_mem[index][29:28] == 2'd0)
+          passes++;
+        pass_open = rpl_mem[index][29:28] != 2'd2;
+      end else if (rpl_mem[index][65]) begin
+        if (!in_packet && !pass_open)
+          passes++;
+        pass_open = 1'b0;
+      end
+      in_packet = !rpl_mem[index][66];
+    end
+    return passes;
+  endfunction
+
+  task automatic send_vector_decisions();
+    bit taken;
+    for (int index = 0; index < n_dec; index++) begin
+      if (dec_mem[index][32])
+        wait_for_frame(dec_mem[index][63:48]);
+      if (dec_gaps && $urandom_range(1, 0) == 1)
+        repeat ($urandom_range(12, 1))
+          next_cycle();
+      send_beat(dec_mem[index][32:0], dec_mem[index][33], dec_inner[index], taken);
+      if (!taken) begin
+        fail($sformatf("decision beat %0d was never taken", index));
+        break;
+      end
+    end
+    dec_vectors_done = 1'b1;
+  endtask
+
+  // decision packets made by the bench, for runs without decision vectors
+  logic [32:0] packet [0:5];
+  int packet_beats = 0;
+
+  function automatic void make_packet(input int channel, input int start, input int length, input bit qpsk,
+                                      input int amplitude = 1000);
+    packet[0] = {1'b1, 4'h0, qpsk, 6'(length), 16'(start), 5'(channel)};
+    packet[1] = {1'b0, 3'h0, 16'(amplitude), 13'd0};
+    packet_beats = 2 + (length + 15) / 16;
+    for (int beat = 2; beat < packet_beats; beat++)
+      packet[beat] = {1'b0, 32'($urandom())};
+  endfunction
+
+  function automatic void expect_replay(input int channel, input int start, input int length, input bit qpsk);
+    int words;
+    words = (start + 4 * length - 1) / 2 - start / 2 + 1;
+    for (int lane = 0; lane < 3; lane++) begin
+      if (rpl_expected + words + 1 > RPL_MAX)
+        return;
+      rpl_expect[rpl_expected] = {3'b001, 32'h0, 2'b00, 2'(lane), qpsk, 6'(length), 16'(start), 5'((channel + 31 + lane) % 32)};
+      rpl_expect_data[rpl_expected] = 1'b0;
+      rpl_expected++;
+      for (int word = 0; word < words; word++) begin
+        rpl_expect[rpl_expected] = {word == words - 1, 66'h0};
+        rpl_expect_data[rpl_expected] = 1'b0;
+        rpl_expected++;
+      end
+    end
+  endfunction
+
+  // sends the packet made last; a reset or dec_cut ends it early
+  task automatic send_packet(input int channel, input int start, input int length, input bit qpsk, output bit complete,
+                             input bit replayed = 1'b1);
+    bit taken;
+    complete = 1'b0;
+    for (int beat = 0; beat < packet_beats; beat++) begin
+      send_beat(packet[beat], beat == packet_beats - 1, beat > 0 && beat < packet_beats - 1, taken);
+      if (!taken)
+        return;
+    end
+    complete = 1'b1;
+    if (replayed)
+      expect_replay(channel, start, length, qpsk);
+  endtask
+
+  task automatic send_decision(input int channel, input int start, input int length);
+    bit complete;
+    make_packet(channel, start, length, 1'b0);
+    send_packet(channel, start, length, 1'b0, complete);
+    if (!complete)
+      fail($sformatf("decision packet for channel %0d was not taken", channel));
+  endtask
+
+  task automatic wait_replays(input int limit);
+    int waited;
+    waited = 0;
+    while (rpl_index < rpl_expected || rpl_in_packet) begin
+      next_cycle();
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("replay reached beat %0d of %0d in %0d cycles", rpl_index, rpl_expected, limit));
+        break;
+      end
+    end
+  endtask
+
+  // ready patterns
+  bit dsc_pattern = 1'b1;
+  bit rpl_pattern = 1'b1;
+  bit rpl_hold = 1'b0;
+  bit rpl_follows_dec = 1'b0;
+  bit patterns_stop = 1'b0;
+
+  assign dsc_ready = dsc_pattern;
+  assign rpl_ready = rpl_pattern && !rpl_hold && !(rpl_follows_dec && dec_blocked);
+
+  task automatic ready_pattern(input bit replay);
+    int high_cycles;
+    int low_cycles;
+    while (!patterns_stop) begin
+      high_cycles = $urandom_range(400, 20);
+      low_cycles = replay ? $urandom_range(3000, 200) : $urandom_range(1900, 200);
+      for (int index = 0; index < high_cycles && !patterns_stop; index++) begin
+        next_cycle();
+        if (replay)
+          rpl_pattern = $urandom_range(3, 0) != 0;
+        else
+          dsc_pattern = $urandom_range(3, 0) != 0;
+      end
+      for (int index = 0; index < low_cycles && !patterns_stop; index++) begin
+        next_cycle();
+        if (replay)
+          rpl_pattern = 1'b0;
+        else
+          dsc_pattern = 1'b0;
+      end
+    end
+    next_cycle();
+    if (replay)
+      rpl_pattern = 1'b1;
+    else
+      dsc_pattern = 1'b1;
+  endtask
+
+  task automatic long_replay_stall();
+    wait (rpl_in_packet && rpl_packet_beats >= 2);
+    next_cycle();
+    rpl_hold = 1'b1;
+    repeat (2000)
+      next_cycle();
+    rpl_hold = 1'b0;
+    note($sformatf("rpl_ready held low for 2000 cycles from replay beat %0d", rpl_beats));
+  endtask
+
+
+  // resets
+  task automatic power_up();
+    rst_n = 1'b0;
+    axi_aresetn = 1'b0;
+    trst_n = 1'b0;
+    tms = 1'b1;
+    repeat (4)
+      @(posedge clk);
+    armed = 1'b1;
+    axi_armed = 1'b1;
+    repeat (8)
+      @(posedge axi_aclk);
+    #1;
+    trst_n = 1'b1;
+    tms = 1'b0;
+    axi_aresetn = 1'b1;
+    rst_n = 1'b1;
+    repeat (4)
+      @(posedge axi_aclk);
+    #1;
+  endtask
+
+  logic [31:0] kept_registers [0:6];
+
+  task automatic snapshot_registers();
+    for (int index = 0; index < 7; index++)
+      read_register(REG_CTRL + 12'(4 * index), kept_registers[index]);
+  endtask
+
+  // the register file seen over AXI while the core is in reset
+  task automatic check_core_refused();
+    logic [1:0] response;
+    logic [31:0] data;
+    expect_register(REG_STATUS, 32'h2, 32'h2);
+    expect_refused_read(REG_COEF + 12'h010);
+    expect_refused_read(REG_FRAME);
+    expect_refused_read(REG_DEC_BAD);
+    axi_write(REG_COEF + 12'h014, 32'h0000_1234, 4'hF, response);
+    if (response !== SLVERR)
+      fail($sformatf("coefficient write during a core reset answered %b, expected SLVERR", response));
+    for (int index = 0; index < 7; index++) begin
+      read_register(REG_CTRL + 12'(4 * index), data);
+      if (index != 1 && data !== kept_registers[index])
+        fail($sformatf("register %h changed to %h during a core reset, was %h",
+                       REG_CTRL + 12'(4 * index), data, kept_registers[index]));
+    end
+  endtask
+
+  // called 1 ns after a clk edge; the release lands on an axi_aclk edge so that the first
+  // accesses after it go in the first cycle of both clocks
+  logic [31:0] first_read_data;
+  logic [1:0] first_read_response;
+
+  task automatic core_reset(input bit restart_stream);
+    #2.1;
+    rst_n = 1'b0;
+    dec_cut = 1'b1;
+    stop_stream();
+    repeat (6)
+      @(posedge axi_aclk);
+    #1;
+    check_core_refused();
+    @(posedge axi_aclk);
+    #1;
+    rst_n = 1'b1;
+    dec_cut = 1'b0;
+    first_cycle_sample = restart_stream;
+    fork
+      begin
+        if (restart_stream)
+          stream(stream_limit);
+      end
+      begin
+        axi_read(REG_FRAME, first_read_data, first_read_response);
+        if (first_read_response === OKAY && first_read_data[15:0] !== 16'h0 && first_read_data[15:0] !== 16'hFFFF)
+          fail($sformatf("FRAME reads %h in the first cycle after rst_n was released", first_read_data));
+        else if (first_read_response !== OKAY && first_read_response !== SLVERR)
+          fail($sformatf("read in the first cycle after rst_n was released answered %b", first_read_response));
+      end
+    join_none
+    #0;
+  endtask
+
+  task automatic wait_status_clear(input logic [31:0] mask);
+    logic [31:0] data;
+    for (int poll = 0; poll < 200; poll++) begin
+      read_register(REG_STATUS, data);
+      if ((data & mask) == '0)
+        return;
+    end
+    fail($sformatf("STATUS still %h", data));
+  endtask
+
+  // memory bist
+  task automatic bist_begin();
+    bit captured;
+    logic [15:0] status;
+    bist_window = 1'b1;
+    pass_timing_check = 1'b0;
+    bist_control(1'b1, captured);
+    if (captured !== 1'b0)
+      fail("MBIST_CTRL captured run = 1 before a run was started");
+    bist_started = cycle;
+    bist_cut_cycle = cycle;
+    status = '0;
+    for (int poll = 0; poll < 20 && !status[0]; poll++)
+      bist_status(status);
+    if (!status[0])
+      fail($sformatf("MBIST_STAT reads %h after run = 1, busy never set", status));
+    if (dec_ready !== 1'b0)
+      fail("dec_ready high while memory BIST holds the core");
+    next_cycle();
+    stop_stream();
+    east_quiet = 1'b1;
+    flush_replays();
+    rpl_hold = 1'b0;
+    expect_register(REG_STATUS, 32'h2, 32'h2);
+    expect_refused_read(REG_COEF);
+  endtask
+
+  // a full run holds the core for 5,125 cycles, and the core's reset release adds a few
+  task automatic bist_wait_done();
+    logic [15:0] status;
+    bit captured;
+    longint took;
+    hold_longest = 0;
+    status = '0;
+    for (int poll = 0; poll < 200 && !status[1]; poll++) begin
+      tap_idle(8);
+      bist_status(status);
+    end
+    took = cycle - bist_started;
+    if (!status[1])
+      fail($sformatf("memory BIST not done after %0d cycles, MBIST_STAT %h", took, status));
+    else if (status[0] || status[2] || status[15:3] != '0)
+      fail($sformatf("memory BIST ended with MBIST_STAT %h", status));
+    note($sformatf("memory BIST done, MBIST_STAT %h, %0d cycles from run = 1 to done seen at the TAP, dec_ready low for %0d",
+                   status, took, hold_longest));
+    if (hold_longest < 5125 || hold_longest > 5135)
+      fail($sformatf("memory BIST held dec_ready low for %0d cycles, the core hold is 5,125", hold_longest));
+    bist_control(1'b0, captured);
+    if (captured !== 1'b1)
+      fail("MBIST_CTRL did not capture the run bit last written");
+  endtask
+
+  // the core restarts from reset after a bist run, so the stream starts again from sample 0
+  task automatic restart_after_bist();
+    wait_status_clear(32'h2);
+    reload_coefficients();
+    next_cycle();
+    new_segment(bist_cut_cycle);
+    east_quiet = 1'b0;
+    bist_window = 1'b0;
+    fork
+      stream(stream_limit);
+    join_none
+    #0;
+  endtask
+
+  // runs
+  task automatic run_vectors();
+    bit backpressure;
+    int passes;
+    int waited;
+    logic [31:0] data;
+    backpressure = test_name == "backpressure";
+    load_vectors();
+    parse_decisions();
+    passes = count_vector_passes();
+    note($sformatf("dec.hex holds %0d well-formed and %0d malformed packets, rpl.hex %0d passes",
+                   expected_good, expected_bad, passes));
+    for (int index = 0; index < n_rpl; index++) begin
+      rpl_expect[index] = rpl_mem[index][66:0];
+      rpl_expect_data[index] = 1'b1;
+    end
+    rpl_expected = n_rpl;
+    dsc_vectors = 1'b1;
+    dsc_drop_ok = test_name == "overflow" || test_name == "workload";
+    rpl_abort_ok = backpressure;
+    pass_timing_check = !backpressure;
+    live_compare = n_live_frames > 0;
+    watchdog_cycles = 64'(32 * n_samples + 512 * tail_frames + (backpressure ? 600000 : 100000));
+
+    power_up();
+    configure();
+    if (backpressure) begin
+      dec_gaps = 1'b1;
+      fork
+        ready_pattern(1'b0);
+        ready_pattern(1'b1);
+        long_replay_stall();
+      join_none
+    end
+    fork
+      send_vector_decisions();
+    join_none
+    stream(n_samples);
+    repeat (tail_frames * 512 > 2000 ? tail_frames * 512 : 2000)
+      next_cycle();
+    patterns_stop = 1'b1;
+
+    waited = 0;
+    while (!(dec_vectors_done && rpl_index >= rpl_expected && !rpl_in_packet && dsc_matched >= n_dsc)
+           && waited < (backpressure ? 400000 : 20000)) begin
+      next_cycle();
+      waited++;
+    end
+
+    // completeness
+    check_frames_sent(cycle);
+    if (!dec_vectors_done)
+      fail($sformatf("%0d of %0d decision beats sent", dec_sent, n_dec));
+    if (rpl_index < rpl_expected)
+      fail($sformatf("%0d of %0d replay beats received", rpl_index, rpl_expected));
+    for (int index = 0; index < n_dsc; index++)
+      if (!dsc_used[index]) begin
+        fail($sformatf("descriptor %h (channel %0d start %0d) never sent",
+                       dsc_mem[index], dsc_mem[index][4:0], dsc_mem[index][20:5]));
+        break;
+      end
+    if (dsc_matched < n_dsc)
+      fail($sformatf("%0d of %0d descriptors received", dsc_matched, n_dsc));
+    if (live_compare && live_compared != 32 * n_live_frames)
+      fail($sformatf("%0d of %0d live samples compared", live_compared, 32 * n_live_frames));
+
+    // counters
+    read_register(REG_ACQ_DROP, data);
+    if (data[15:0] != 16'(dsc_dropped))
+      fail($sformatf("ACQ_DROP reads %0d, %0d descriptors had acquired = 0", data[15:0], dsc_dropped));
+    read_register(REG_RPL_ABORT, data);
+    if (data[15:0] != 16'(rpl_aborts) && !(backpressure && data[15:0] > 16'(rpl_aborts)))
+      fail($sformatf("RPL_ABORT reads %0d, %0d abort beats seen", data[15:0], rpl_aborts));
+    read_register(REG_DEC_BAD, data);
+    if (!bad_count_known)
+      fail("dec.hex holds a beat outside any packet, for which DEC_BAD is not specified");
+    else if (data[15:0] != 16'(ctrl_value[1] ? expected_bad : 0))
+      fail($sformatf("DEC_BAD reads %0d, dec.hex holds %0d malformed packets", data[15:0], expected_bad));
+    read_register(REG_DEC_LATE, data);
+    if (!backpressure) begin
+      if (ctrl_value[1] && expected_good < passes)
+        fail($sformatf("rpl.hex holds %0d passes for %0d well-formed decision packets", passes, expected_good));
+      else if (data[15:0] != 16'(ctrl_value[1] ? expected_good - passes : 0))
+        fail($sformatf("DEC_LATE reads %0d, expected %0d (%0d packets, %0d passes)",
+                       data[15:0], expected_good - passes, expected_good, passes));
+    end
+    if (test_name == "overflow") begin
+      if (dsc_dropped == 0)
+        fail("overflow: no descriptor with acquired = 0");
+      if (expected_good - passes < 1)
+        fail("overflow: dec.hex holds no late packet");
+    end
+    note($sformatf("live samples compared %0d, descriptors %0d (dropped %0d), decision beats %0d, replay beats %0d (passes %0d, aborts %0d)",
+                   live_compared, dsc_received, dsc_dropped, dec_sent, rpl_beats, rpl_passes, rpl_aborts));
+
+    if (backpressure)
+      stalled_demodulator();
+    if (test_name == "overflow") begin
+      full_table();
+      malformed_decisions();
+    end
+    if (test_name == "workload")
+      report_figures();
+  endtask
+
+  task automatic send_raw(input logic [32:0] data, input bit last);
+    bit taken;
+    send_beat(data, last, 1'b0, taken);
+    if (!taken)
+      fail($sformatf("decision beat %h not taken", data));
+  endtask
+
+  // Six decisions with overlapping triples: the first pass starts, four wait in the table, and
+  // the sixth's last beat waits on dec_ready until the first replay ends and the second pass starts.
+  task automatic full_table();
+    logic [31:0] frame;
+    int start;
+    bit complete;
+    read_register(REG_FRAME, frame);
+    start = int'(16'(frame[15:0] - 16'd20));
+    dsc_vectors = 1'b0;
+    dec_stall_seen = 1'b0;
+    for (int index = 0; index < 6; index++) begin
+      make_packet(20 + index, start, 4, 1'b1, 1000 - 100 * index);
+      send_packet(20 + index, start, 4, 1'b1, complete, ctrl_value[1]);
+      if (!complete)
+        fail($sformatf("decision %0d for a full table was not taken", index));
+    end
+    if (!dec_stall_seen)
+      fail("the sixth decision found the table free: dec_ready never held it back");
+    wait_replays(8000);
+    note("full table: the sixth decision waited for an entry");
+  endtask
+
+  // five malformed packets, then a good one that must still be replayed
+  task automatic malformed_decisions();
+    logic [31:0] bad_before;
+    logic [31:0] bad_after;
+    logic [31:0] frame;
+    logic [15:0] start;
+    bit complete;
+    read_register(REG_DEC_BAD, bad_before);
+    read_register(REG_FRAME, frame);
+    start = 16'(frame[15:0] - 16'd40);
+    dsc_vectors = 1'b0;
+
+    // length 0
+    send_raw({1'b1, 4'h0, 1'b0, 6'd0, start, 5'd3}, 1'b0);
+    send_raw({1'b0, 32'h0010_0000}, 1'b0);
+    send_raw({1'b0, 32'h0}, 1'b1);
+
+    // 20 symbols need two symbol beats, dec_last comes on the first
+    send_raw({1'b1, 4'h0, 1'b0, 6'd20, start, 5'd4}, 1'b0);
+    send_raw({1'b0, 32'h0010_0000}, 1'b0);
+    send_raw({1'b0, 32'h5555_5555}, 1'b1);
+
+    // a first beat inside a packet, which then has length 57
+    send_raw({1'b1, 4'h0, 1'b0, 6'd4, start, 5'd5}, 1'b0);
+    send_raw({1'b0, 32'h0010_0000}, 1'b0);
+    send_raw({1'b1, 4'h0, 1'b0, 6'd57, start, 5'd6}, 1'b0);
+    send_raw({1'b0, 32'h0010_0000}, 1'b0);
+    for (int beat = 0; beat < 4; beat++)
+      send_raw({1'b0, 32'($urandom())}, beat == 3);
+
+    // length 57 alone
+    send_raw({1'b1, 4'h0, 1'b0, 6'd57, start, 5'd7}, 1'b0);
+    send_raw({1'b0, 32'h0010_0000}, 1'b0);
+    for (int beat = 0; beat < 4; beat++)
+      send_raw({1'b0, 32'($urandom())}, beat == 3);
+
+    make_packet(20, int'(start), 4, 1'b0);
+    send_packet(20, int'(start), 4, 1'b0, complete, ctrl_value[1]);
+    if (!complete)
+      fail("decision packet after the malformed ones was not taken");
+    wait_replays(6000);
+    read_register(REG_DEC_BAD, bad_after);
+    if (16'(bad_after[15:0] - bad_before[15:0]) != (ctrl_value[1] ? 16'd5 : 16'd0))
+      fail($sformatf("DEC_BAD rose by %0d for five malformed packets", 16'(bad_after[15:0] - bad_before[15:0])));
+    note($sformatf("malformed packets: DEC_BAD %0d", bad_after[15:0]));
+  endtask
+
+  // A demodulator that takes no replay while its decision waits on dec_ready. Six overlapping
+  // triples fill the table behind the first pass, whose replay then stalls. The span's age is 248
+  // frames, so three frames later the deadline drops the pending decisions and frees the port.
+  task automatic stalled_demodulator();
+    logic [31:0] late_before;
+    logic [31:0] late_after;
+    logic [31:0] frame;
+    int start;
+    bit complete;
+    read_register(REG_DEC_LATE, late_before);
+    dsc_vectors = 1'b0;
+    fork
+      stream(1 << 20, n_samples);
+    join_none
+    wait_live_frames(live_frame + 2);
+    read_register(REG_FRAME, frame);
+    start = int'(16'(frame[15:0] - 16'd248));
+    rpl_abort_ok = 1'b0;
+    rpl_follows_dec = 1'b1;
+    dec_gaps = 1'b0;
+    dec_stall_seen = 1'b0;
+    for (int index = 0; index < 6; index++) begin
+      make_packet(2 + index, start, 4, 1'b0, 1000 - 100 * index);
+      send_packet(2 + index, start, 4, 1'b0, complete, index == 0);
+      if (!complete)
+        fail($sformatf("decision for channel %0d behind a stalled replay was not taken", 2 + index));
+    end
+    wait_replays(4000);
+    rpl_follows_dec = 1'b0;
+    read_register(REG_DEC_LATE, late_after);
+    if (!dec_stall_seen)
+      fail("the sixth decision was never held back by dec_ready");
+    if (16'(late_after[15:0] - late_before[15:0]) != 16'd5)
+      fail($sformatf("DEC_LATE rose by %0d behind the stalled replay, expected 5", 16'(late_after[15:0] - late_before[15:0])));
+    note($sformatf("stalled demodulator: released after %0d frames, DEC_LATE %0d", live_frame - 1 - int'(frame[15:0]), late_after[15:0]));
+  endtask
+
+  task automatic report_figures();
+    longint spread;
+    spread = 0;
+    for (int chan = 0; chan < 32; chan++) begin
+      if (!latency_seen[chan])
+        fail($sformatf("no live sample of channel %0d", chan));
+      else if (latency_max[chan] - latency_min[chan] > spread)
+        spread = latency_max[chan] - latency_min[chan];
+    end
+    if (pass_cycles < 0)
+      fail("no replay header, so the pass length was not measured");
+    if (storm_start < 0.0 || storm_end < 0.0)
+      fail($sformatf("storm frames %0d to %0d were not all driven", storm_first, storm_last));
+    else if (storm_passes < 2)
+      fail($sformatf("only %0d passes inside the storm window", storm_passes));
+    note($sformatf("%0d passes inside the storm window", storm_passes));
+    $display("FIGURE live_latency_cycles %0d", live_latency);
+    $display("FIGURE live_latency_spread_cycles %0d", spread);
+    $display("FIGURE pass_cycles %0d", pass_cycles);
+    $display("FIGURE storm_start_ns %0.3f", storm_start);
+    $display("FIGURE storm_end_ns %0.3f", storm_end);
+  endtask
+
+  task automatic run_axi();
+    logic [31:0] data;
+    logic [1:0] response;
+    logic [1:0] read_response;
+    logic [31:0] read_data;
+    logic [11:0] address;
+    logic [31:0] reset_values [0:12];
+    logic [31:0] field_masks [0:5];
+    logic [11:0] unmapped [0:5];
+    logic [3:0] bad_strobes [0:3];
+    logic [15:0] pattern;
+    load_vectors();
+    live_compare = n_live_frames > 0;
+    watchdog_cycles = 600000;
+    stream_limit = 1 << 20;
+    power_up();
+
+    // reset values, with address bits 1:0 ignored
+    reset_values = '{ID_VALUE, 32'h3, 32'h1, 32'h2040, 32'h400, 32'h0, 32'h0, 32'hF, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0};
+    for (int index = 0; index < 13; index++)
+      expect_register(12'(4 * index), reset_values[index]);
+    expect_register(12'h003, ID_VALUE);
+    expect_register(12'h005, 32'h3);
+
+    // read and write of the fields
+    field_masks = '{32'h3, 32'h0, 32'hFFFF, 32'hFF_FFFF, 32'hFFFF, 32'hFFFF_FFFF};
+    for (int index = 0; index < 6; index++) begin
+      if (index == 1)
+        continue;
+      address = REG_CTRL + 12'(4 * index);
+      write_register(address, 32'hA5C3_5A3C & field_masks[index]);
+      expect_register(address, 32'hA5C3_5A3C & field_masks[index], field_masks[index]);
+      write_register(address, 32'h5A3C_A5C3 & field_masks[index]);
+      expect_register(address, 32'h5A3C_A5C3 & field_masks[index], field_masks[index]);
+    end
+    write_register(REG_PRE_LEN, 32'h6);
+    expect_register(REG_PRE_LEN, 32'h6, 32'hF);
+
+    // coef_lost is write-one-to-clear, core_reset is read-only
+    write_register(REG_STATUS, 32'h0);
+    expect_register(REG_STATUS, 32'h1);
+    write_register(REG_STATUS, 32'h2);
+    expect_register(REG_STATUS, 32'h1);
+    write_register(REG_STATUS, 32'h1, 4'h0);
+    expect_register(REG_STATUS, 32'h1);
+    write_register(REG_STATUS, 32'h1);
+    expect_register(REG_STATUS, 32'h0);
+    write_register(REG_STATUS, 32'h1);
+    expect_register(REG_STATUS, 32'h0);
+
+    // read-only registers ignore writes
+    write_register(REG_ID, 32'h0);
+    expect_register(REG_ID, ID_VALUE);
+    for (int index = 0; index < 5; index++) begin
+      address = REG_ACQ_DROP + 12'(4 * index);
+      axi_write(address, 32'hFFFF_FFFF, 4'hF, response);
+      expect_register(address, 32'h0);
+    end
+
+    // unmapped offsets read 0 and ignore writes
+    unmapped = '{12'h034, 12'h03C, 12'h100, 12'h3FC, 12'h800, 12'hFFC};
+    for (int index = 0; index < 6; index++) begin
+      write_register(unmapped[index], 32'hFFFF_FFFF);
+      expect_register(unmapped[index], 32'h0);
+    end
+    expect_register(REG_CTRL, 32'h3, 32'h3);
+    expect_register(REG_DET_THR, 32'hA5C3, 32'hFFFF);
+    expect_register(REG_PRE_QPSK, 32'h5A3C_A5C3);
+
+    // write strobes
+    write_register(REG_PRE_QPSK, 32'h1122_3344);
+    write_register(REG_PRE_QPSK, 32'hAABB_CCDD, 4'b0101);
+    expect_register(REG_PRE_QPSK, 32'h11BB_33DD);
+    write_register(REG_PRE_QPSK, 32'h0000_0000, 4'b1010);
+    expect_register(REG_PRE_QPSK, 32'h00BB_00DD);
+    write_register(REG_PRE_QPSK, 32'hFFFF_FFFF, 4'b0000);
+    expect_register(REG_PRE_QPSK, 32'h00BB_00DD);
+    write_register(REG_COEF, 32'h0000_1357, 4'b0011);
+    expect_register(REG_COEF, 32'h1357, 32'hFFFF);
+    bad_strobes = '{4'b0001, 4'b0010, 4'b1100, 4'b1101};
+    for (int index = 0; index < 4; index++) begin
+      axi_write(REG_COEF, 32'h0000_2468, bad_strobes[index], response);
+      if (response !== SLVERR)
+        fail($sformatf("coefficient write with strobes %b answered %b, expected SLVERR", bad_strobes[index], response));
+    end
+    expect_register(REG_COEF, 32'h1357, 32'hFFFF);
+
+    // all 256 coefficients, with address and data in every order and slow response ready
+    for (int k = 0; k < 256; k++) begin
+      pattern = {8'(k) ^ 8'h5A, ~8'(k)};
+      axi_write(REG_COEF + 12'(4 * k), coefficient_word(pattern), 4'hF, response, k % 3, k % 4 == 1 ? 3 : 0);
+      if (response !== OKAY)
+        fail($sformatf("coefficient %0d write answered %b", k, response));
+    end
+    for (int k = 0; k < 256; k++) begin
+      pattern = {8'(k) ^ 8'h5A, ~8'(k)};
+      axi_read(REG_COEF + 12'(4 * k), data, response, k % 5 == 2 ? 3 : 0);
+      if (response !== OKAY || data[15:0] !== pattern)
+        fail($sformatf("coefficient %0d reads %h (%b), expected %h", k, data[15:0], response, pattern));
+    end
+
+    // a write and a read at once: the write goes first
+    fork
+      axi_write(REG_PRE_QPSK, 32'hCAFE_F00D, 4'hF, response);
+      axi_read(REG_PRE_QPSK, read_data, read_response);
+    join
+    if (response !== OKAY || read_response !== OKAY || read_data !== 32'hCAFE_F00D)
+      fail($sformatf("PRE_QPSK written and read at once reads %h, expected the new value", read_data));
+    fork
+      axi_write(REG_COEF + 12'h01C, 32'h0000_0BAD, 4'hF, response);
+      axi_read(REG_COEF + 12'h01C, read_data, read_response);
+    join
+    if (response !== OKAY || read_response !== OKAY || read_data[15:0] !== 16'h0BAD)
+      fail($sformatf("COEF[7] written and read at once reads %h, expected the new value", read_data[15:0]));
+    fork
+      axi_write(REG_COEF + 12'h020, 32'h0000_0ACE, 4'hF, response);
+      axi_read(REG_DET_THR, read_data, read_response);
+    join
+    if (response !== OKAY || read_response !== OKAY || read_data[15:0] !== 16'hA5C3)
+      fail($sformatf("DET_THR read beside a coefficient write reads %h", read_data));
+    expect_register(REG_COEF + 12'h020, 32'h0ACE, 32'hFFFF);
+
+    // back-to-back accesses
+    for (int index = 0; index < 8; index++)
+      write_register(REG_PRE_BPSK, 32'(index * 32'h1111));
+    expect_register(REG_PRE_BPSK, 32'h7777, 32'hFFFF);
+    for (int index = 0; index < 8; index++)
+      expect_register(REG_ID, ID_VALUE);
+
+    // live traffic, with coefficient reads and rewrites meeting the filter
+    write_register(REG_DET_THR, 32'h2040);
+    write_register(REG_NOISE_INIT, 32'h400);
+    write_register(REG_PRE_BPSK, 32'h0);
+    write_register(REG_PRE_QPSK, 32'h0);
+    write_register(REG_PRE_LEN, 32'hF);
+    configure();
+    fork
+      stream(stream_limit);
+    join_none
+    wait_live_frames(4);
+    check_coefficients();
+    check_frame_register();
+    for (int k = 0; k < 256; k += 8)
+      write_register(REG_COEF + 12'(4 * k), coefficient_word(coef_mem[k]));
+    check_frame_register();
+    wait_live_frames(24);
+    check_frame_register();
+    check_coefficients();
+
+    // the core window refuses accesses during a core reset
+    next_cycle();
+    core_reset(1'b0);
+    repeat (20)
+      next_cycle();
+    wait_status_clear(32'h2);
+    expect_register(REG_STATUS, 32'h1, 32'h1);
+    note($sformatf("live samples compared %0d", live_compared));
+    if (live_compared == 0)
+      fail("no live sample compared");
+  endtask
+
+  task automatic run_resets();
+    logic [1:0] response;
+    logic [31:0] data;
+    logic [15:0] old_value;
+    int frames;
+    int sent;
+    int k;
+    bit captured;
+    bit complete;
+    bit cut_complete;
+    logic [15:0] status;
+    load_vectors();
+    live_compare = n_live_frames > 0;
+    watchdog_cycles = 1500000;
+    stream_limit = 1 << 20;
+    power_up();
+    configure();
+    fork
+      stream(stream_limit);
+    join_none
+
+    // rst_n in the middle of a replay, then a sample, a decision and a read in the first cycle
+    wait_live_frames(17);
+    send_decision(5, 0, 4);
+    wait (rpl_in_packet && rpl_packet_beats >= 3);
+    next_cycle();
+    rpl_hold = 1'b1;
+    repeat (40)
+      next_cycle();
+    if (rpl_valid !== 1'b1)
+      fail("replay beat withdrawn while rpl_ready was low");
+    core_reset(1'b1);
+    rpl_hold = 1'b0;
+    make_packet(9, 0, 4, 1'b0);
+    send_packet(9, 0, 4, 1'b0, complete);
+    if (!complete)
+      fail("decision packet sent from the first cycle after rst_n was released was not taken");
+    reload_coefficients();
+    wait_live_frames(18);
+    wait_replays(20000);
+
+    // rst_n after beat 2 of a decision packet, then a coefficient write in the first cycle
+    make_packet(14, 2, 20, 1'b1);
+    sent = dec_sent;
+    fork
+      send_packet(14, 2, 20, 1'b1, cut_complete);
+    join_none
+    while (dec_sent < sent + 2)
+      next_cycle();
+    core_reset(1'b1);
+    fork
+      begin
+        axi_write(REG_COEF + 12'h040, coefficient_word(coef_mem[16]), 4'hF, response);
+        if (response !== OKAY && response !== SLVERR)
+          fail($sformatf("coefficient write in the first cycle after rst_n was released answered %b", response));
+      end
+      begin
+        make_packet(20, 0, 4, 1'b0);
+        send_packet(20, 0, 4, 1'b0, complete);
+        if (!complete)
+          fail("decision packet after a cut one was not taken");
+      end
+    join
+    reload_coefficients();
+    wait_live_frames(18);
+    wait_replays(20000);
+
+    // rst_n while a coefficient write is with the core; the stream starts again after the
+    // reload, so frames 0 to 14 show that taps from before the reset count as 0
+    fork
+      begin
+        axi_write(REG_COEF + 12'h100, coefficient_word(coef_mem[64]), 4'hF, response);
+        if (response !== OKAY && response !== SLVERR)
+          fail($sformatf("coefficient write cut by rst_n answered %b", response));
+      end
+      begin
+        wait (s_axi_awvalid && s_axi_awready === 1'b1);
+        next_cycle();
+        core_reset(1'b0);
+      end
+    join
+    reload_coefficients();
+    next_cycle();
+    fork
+      stream(stream_limit);
+    join_none
+    wait_live_frames(18);
+
+    // axi_aresetn while a coefficient write is with the core, on each clk phase of axi_aclk
+    for (int phase = 0; phase < 2; phase++) begin
+      k = 40 + 70 * phase;
+      old_value = coef_mem[k];
+      frames = rx_frames;
+      fork
+        axi_write(REG_COEF + 12'(4 * k), coefficient_word(~old_value), 4'hF, response);
+        begin
+          wait (s_axi_awvalid && s_axi_awready === 1'b1);
+          @(posedge axi_aclk);
+          if (phase == 1)
+            @(negedge axi_aclk);
+          #2.0;
+          axi_aresetn = 1'b0;
+        end
+      join
+      if (!axi_write_dropped && response !== OKAY)
+        fail($sformatf("coefficient write before axi_aresetn answered %b", response));
+      repeat (3)
+        @(posedge axi_aclk);
+      #1;
+      axi_aresetn = 1'b1;
+      expect_register(REG_ID, ID_VALUE);
+      expect_register(REG_CTRL, 32'h3);
+      expect_register(REG_STATUS, 32'h1);
+      expect_register(REG_DET_THR, 32'h2040);
+      expect_register(REG_NOISE_INIT, 32'h400);
+      expect_register(REG_PRE_BPSK, 32'h0);
+      expect_register(REG_PRE_QPSK, 32'h0);
+      expect_register(REG_PRE_LEN, 32'hF);
+      check_frame_register();
+      read_register(REG_COEF + 12'(4 * k), data);
+      if (data[15:0] !== old_value && data[15:0] !== ~old_value)
+        fail($sformatf("coefficient %0d reads %h after axi_aresetn cut its write, neither old %h nor new %h",
+                       k, data[15:0], old_value, ~old_value));
+      note($sformatf("axi_aresetn on clk phase %0d of axi_aclk: coefficient %0d kept its %s value",
+                     phase, k, data[15:0] === old_value ? "old" : "new"));
+      write_register(REG_COEF + 12'(4 * k), coefficient_word(old_value));
+      restore_registers();
+      write_register(REG_STATUS, 32'h1);
+      check_coefficients();
+      snapshot_registers();
+      skip_frames(frames - 1, rx_frames);
+    end
+    wait_live_frames(live_frame + 3);
+
+    // trst_n during a memory BIST run, then the TAP in the first tck cycle
+    bist_begin();
+    repeat (1500)
+      next_cycle();
+    #6.3;
+    trst_n = 1'b0;
+    #95.0;
+    trst_n = 1'b1;
+    check_idcode_after_reset();
+    tap_idle(10);
+    bist_status(status);
+    if (status[1:0] !== 2'b00)
+      fail($sformatf("MBIST_STAT reads %h after trst_n stopped the run", status));
+    bist_control(1'b0, captured);
+    restart_after_bist();
+    wait_live_frames(18);
+
+    // rst_n during a memory BIST run
+    bist_begin();
+    repeat (1500)
+      next_cycle();
+    core_reset(1'b0);
+    for (int poll = 0; poll < 200; poll++) begin
+      tap_idle(8);
+      bist_status(status);
+      if (!status[0])
+        break;
+    end
+    if (status[0])
+      fail($sformatf("MBIST_STAT still busy after rst_n: %h", status));
+    bist_control(1'b0, captured);
+    restart_after_bist();
+    wait_live_frames(20);
+    note($sformatf("live samples compared %0d, replay beats %0d", live_compared, rpl_beats));
+    if (live_compared == 0)
+      fail("no live sample compared");
+  endtask
+
+  task automatic run_mbist();
+    logic [63:0] out;
+    logic [63:0] pattern;
+    logic [15:0] status;
+    load_vectors();
+    live_compare = n_live_frames > 0;
+    watchdog_cycles = 600000;
+    stream_limit = 1 << 20;
+    power_up();
+
+    // tap
+    check_idcode_after_reset();
+    tap_ir(IR_IDCODE);
+    tap_dr(32, '0, out);
+    if (out[31:0] !== IDCODE_VALUE)
+      fail($sformatf("IDCODE reads %h", out[31:0]));
+    pattern = 64'h0000_0000_0000_00B5;
+    for (int code = 0; code < 2; code++) begin
+      tap_ir(code == 0 ? IR_BYPASS : 4'b0110);
+      tap_dr(9, pattern, out);
+      if (out[8:0] !== {pattern[7:0], 1'b0})
+        fail($sformatf("instruction %0d as BYPASS shifted out %b", code, out[8:0]));
+    end
+    tap_reset();
+    check_idcode_after_reset();
+    bist_status(status);
+    if (status !== 16'h0)
+      fail($sformatf("MBIST_STAT reads %h before any run", status));
+
+    // a run started with live output and a replay under way
+    next_cycle();
+    configure();
+    fork
+      stream(stream_limit);
+    join_none
+    wait_live_frames(17);
+    send_decision(20, 0, 4);
+    wait (rpl_in_packet);
+    next_cycle();
+    rpl_hold = 1'b1;
+    bist_begin();
+    bist_wait_done();
+    expect_register(REG_STATUS, 32'h1, 32'h3);
+    restart_after_bist();
+    wait_live_frames(24);
+    note($sformatf("live samples compared %0d", live_compared));
+    if (live_compared == 0)
+      fail("no live sample compared after the BIST run");
+  endtask
+
+  initial begin : main
+    if (!$value$plusargs("test=%s", test_name)) begin
+      fail("no +test=NAME given");
+      finish_run();
+    end
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("cases=%s", cases_dir));
+    void'($urandom(seed));
+    for (int chan = 0; chan < 32; chan++) begin
+      latency_seen[chan] = 1'b0;
+      latency_reported[chan] = 1'b0;
+    end
+    for (int index = 0; index < DSC_MAX; index++)
+      dsc_used[index] = 1'b0;
+    note($sformatf("run %s, clk period %0.3f ns, seed %0d", test_name, period_ns, seed));
+
+    case (test_name)
+      "workload", "live", "detect", "acquire", "cancel", "backpressure", "overflow": begin
+        scenario = test_name;
+        run_vectors();
+      end
+      "axi": begin
+        scenario = "live";
+        run_axi();
+      end
+      "resets": begin
+        scenario = "live";
+        run_resets();
+      end
+      "mbist": begin
+        scenario = "live";
+        run_mbist();
+      end
+      default:
+        fail($sformatf("unknown run %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule

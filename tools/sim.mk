@@ -1,0 +1,44 @@
+# simulation: Poppy, compiled two-state through its Verilator interface, and four-state with poppy sim
+SIM_DIR := $(BUILD)/sim
+SIM_RUNS := workload live detect acquire cancel axi resets backpressure overflow mbist
+SIM_PERIOD_NS ?= 8.333
+SIM_PLUSARGS ?=
+SIM_THREADS ?= 2
+SIM_BENCH := tb/brx_tb.sv
+SIM_DESIGN = $(if $(wildcard design.json),$(DESIGN_FILES),$(wildcard rtl/*.sv))
+SIM_SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+SIM_SRAM := $(SIM_SRAM_DIR)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	$(foreach macro,512x64 256x48 256x32 256x16 64x64,$(SIM_SRAM_DIR)/RM_IHPSG13_1P_$(macro)_c2_bm_bist.v)
+SIM_CELL_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+SIM_CELLS := $(SIM_CELL_DIR)/sg13g2_udp.v -v $(SIM_CELL_DIR)/sg13g2_stdcell.v
+SIM_BINARY := $(SIM_DIR)/obj/brx_tb
+
+.PHONY: sim sim4 $(addprefix sim-,$(SIM_RUNS)) $(addprefix sim4-,$(SIM_RUNS))
+
+sim: $(addprefix sim-,$(SIM_RUNS))
+
+sim4: $(addprefix sim4-,$(SIM_RUNS))
+
+$(SIM_BINARY): $(SIM_BENCH) $(SIM_DESIGN)
+	@mkdir -p $(SIM_DIR)
+	poppy verilate --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module brx_tb \
+		-Mdir $(SIM_DIR)/obj -o brx_tb -Irtl $(SIM_BENCH) $(SIM_DESIGN) $(SIM_SRAM) $(SIM_CELLS) \
+		> $(SIM_DIR)/build.log 2>&1 || { grep -E '%Error|error' $(SIM_DIR)/build.log | head -20; exit 1; }
+
+# a run passes when its last line before the simulator's own report is BENCH PASS
+define sim_verdict
+	@grep -v '^- ' $(1) | grep -E '^(ERROR|FIGURE|BENCH)' | head -12
+	@grep -v '^- ' $(1) | tail -1 | grep -qx 'BENCH PASS' || { echo "$(2): failed, see $(1)"; exit 1; }
+endef
+
+$(addprefix sim-,$(SIM_RUNS)): sim-%: $(SIM_BINARY)
+	/usr/bin/time -o $(SIM_DIR)/$*.time -f '$*: %e s' $(SIM_BINARY) +test=$* $(SIM_PLUSARGS) +period_ns=$(SIM_PERIOD_NS) \
+		> $(SIM_DIR)/$*.log 2>&1 || true
+	@cat $(SIM_DIR)/$*.time
+	$(call sim_verdict,$(SIM_DIR)/$*.log,$*)
+
+$(addprefix sim4-,$(SIM_RUNS)): sim4-%: $(SIM_BENCH) $(SIM_DESIGN)
+	@mkdir -p $(SIM_DIR)/four_state
+	poppy sim --threads $(SIM_THREADS) --top brx_tb -Irtl $(SIM_BENCH) $(SIM_DESIGN) $(SIM_SRAM) $(SIM_CELLS) +test=$* $(SIM_PLUSARGS) +period_ns=$(SIM_PERIOD_NS) \
+		> $(SIM_DIR)/four_state/$*.log 2>&1 || true
+	$(call sim_verdict,$(SIM_DIR)/four_state/$*.log,$*)
