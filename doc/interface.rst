@@ -245,7 +245,7 @@ reserved from issue until its replay has ended or been dropped. A pending pass
 is dropped and counted in ``DEC_LATE`` when f - s exceeds 250, and a decision
 that arrives with f - s already above 250 is dropped the same way. The margin
 of six frames covers the longest pass and a replay that loses bank cycles to
-the next pass (BRX specification, section "History-bank protocol"). Passes
+the next pass (document History-bank protocol). Passes
 never overlap on a channel, so replays see only their own pass's corrections.
 
 Request collisions

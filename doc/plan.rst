@@ -98,7 +98,7 @@ the history (see "History").
 Live latency
 ~~~~~~~~~~~~
 
-The front end's slot tables are derived in the document BRX front end. The
+The front end's slot tables are derived in the document Channelizer front end. The
 steps of frame n, counted from p = 0 of that frame (one cycle after its last
 ``rx_valid``), are:
 
@@ -228,6 +228,114 @@ taking one sample a cycle; then each divides, then each sends one correction
 word every two cycles, and the slice performs the read, the subtract and
 clamp of the four parts, and the write-back in two consecutive cycles.
 
+Clocks, resets and modes
+------------------------
+
+============ ========== ============================== ==========================
+clock        period     source                         registers
+============ ========== ============================== ==========================
+``clk``      8.333 ns   port, north                    everything but the AXI
+                                                       slave and the TAP
+``axi_aclk`` 16.666 ns  port, north; ``clk``'s source  AXI slave and registers
+                        divided by two outside
+``tck``      40 ns      port, north; asynchronous      TAP
+============ ========== ============================== ==========================
+
+``axi_aclk`` rises on every second rising edge of ``clk``, so the two are timed
+together and the registers that cross between them need no synchronizer; its
+period in the constraints is exactly two of ``clk``'s. Its tree is balanced to
+``clk``'s insertion at the crossing registers, so hold across the boundary
+needs no padding. ``tck`` reaches the core only through two-flop
+synchronizers with held data (the BIST run request and status); those paths
+are bounded to one ``clk`` period and have no hold check. The macros' clock
+may lead the registers' by up to 0.3 ns: a macro holds its address and data
+inputs about 1 ns after its clock edge at the slow corner, and the registers
+that take read data gain the same time.
+
+The resets ``rst_n``, ``axi_aresetn`` and ``trst_n`` assert asynchronously and
+release through their own ``reset_sync``. The core reset is ``rst_n``'s
+synchronized release or the BIST hold. In ``test_mode`` each reset comes from
+its port through the multiplexer in ``reset_sync``, and the BIST hold is off,
+so scan shift never resets a chain.
+
+============ =============== ========== ==============================================
+mode         ``test_mode``   ``scan_en`` clocks
+============ =============== ========== ==============================================
+``func``     0               0          as above
+``shift``    1               1          all three at 40 ns; every port 40% of its clock
+============ =============== ========== ==============================================
+
+Memory BIST runs in ``func`` (interface document, "JTAG and memory BIST").
+Scan is full scan: every flip-flop is replaced by its scan twin after the
+floorplan and stitched after global placement into eight chains, six on
+``clk``, one on ``axi_aclk`` and one on ``tck``, none crossing a clock domain
+and none ending on a synchronizer's first stage.
+
+Floorplan
+---------
+
+The outline is derived from the synthesized standard-cell area. Scan twins,
+hold padding, the trees and repair add about 32% (scan 12%, hold 3%, tree 5%,
+repair 12%), and the 13 macros take 1.450 mm2. With two lanes the netlist has
+0.833 mm2 of cells, so at 53% utilization and 1.6:1 the core is
+2,792 x 1,735 um and the die 2,812 x 1,758 um.
+
+The history field's eight 512x64 banks (784.5 x 191.3 um each) stand in two
+columns of four at the west end, turned R0, MX, R0, MX from north to south,
+so that rows 1 and 2 face channel A and rows 3 and 4 face channel B. Each
+channel carries about 460 wires from the east: with half of Metal3's tracks
+and all of Metal5's at 0.42 um, that needs 460 x 0.42 / 1.5 = 128.8 um, which
+is rounded to 35 rows, 132.3 um. The street between rows 2 and 3 is 37.8 um
+tall and its centre lies within a row of the die's centre line, under the
+centre tap. The gaps west of and between the columns hold no rows, and carry
+the vertical wires that Metal2 and Metal4 can't take over the macros.
+
+The front end's four macros stand in the south band, pins north toward their
+logic; the 256x48 stands at the north band's east end, pins south toward
+``acq``. Every macro has a keep-out of 10.08 um east and west and 7.56 um
+north and south. The canceller, replay and east interfaces take the east
+third. Pins: clocks, resets, AXI, JTAG and scan on the north edge; ``rx_*`` on
+the south part of the west edge; ``live_*``, ``dsc_*``, ``dec_*`` and
+``rpl_*`` on the east edge; none on the south edge. Signals route on Metal1
+to Metal5. Placement density in any band stays at or below 70% after global
+placement.
+
+Power grid
+----------
+
+The grid is Metal1 rails, Metal5 straps running east-west, and TopMetal1
+straps running north-south over everything. TopMetal2 belongs to the chip.
+Each net has five TopMetal1 pins, where the chip's TopMetal2 straps drop in:
+at the quarter points of the north and south edges and at the centre, VDD and
+VSS side by side.
+
+The peak draw is estimated at 67 mW (macros about 35 mW, cells about 32 mW),
+so at 1.25 times it is 84 mW, or 70 mA per rail at 1.2 V, about 14 mA a tap.
+The estimate stands until the sign-off power of the collision storm replaces
+it.
+
+================== ================================= =====================================
+layer              use                               sizing
+================== ================================= =====================================
+TopMetal1          6 um pairs about every 100 um,    a tap's strap carries up to 14 mA;
+                   full height; one pair on each tap 70% of 15 mA/um needs 1.4 um
+                   column
+Metal5 (rows)      2.4 um every ten rows per net,    the 665 um west of the W/4 column
+                   midway between rails              drops about 7 mV at 6% of Metal5
+Metal5 (street)    2.4 um between every two rails    carries the centre tap's current
+                                                     east and west
+Metal5 (macros)    2.4 um every 25.2 um, across the  reaches the VDD! pins, which stop
+                   macros' Metal4 supply pins        38.8 um in from the pin edge
+Metal5 (channels)  none                              the tracks belong to the buses
+Metal1             0.44 um rails                     via stacks to every TopMetal1 strap
+================== ================================= =====================================
+
+The static drop limit is 2% of the supply at 1.25 times the storm's power,
+which is 1.6% at the power that the sign-off tool uses. Current density in
+every strap and via must stay under 70% of the technology's DC limit (Metal5
+2 mA/um, TopMetal1 15 mA/um, Via1 to Via4 0.4 mA a cut, TopVia1 1.4 mA a cut)
+at the same power.
+
 Internal interfaces
 -------------------
 
@@ -305,3 +413,14 @@ Memory BIST (``jtag_tap``, ``mbist``, ``sram_sp``). ``bist_run`` is a level on
 ``clk`` and every bit is synchronized into ``tck`` by the TAP. Each wrapper
 compares its read data with ``bist_expect`` when ``bist_cmp`` is high in the
 cycle after a BIST read, and registers the result in ``bist_miss``.
+
+Unit designs
+------------
+
+Each unit's own design, with its slot tables, pipelines, encodings and
+budgets, is in its document: Channelizer front end (``rx_in``, ``chan_pfb``,
+``chan_fft``, ``live_out``), Detector and acquisition (``det``, ``acq``),
+Canceller lane (``canc_lane``), Canceller scheduling, history banks and replay
+(``hist_slice``, ``canc_sched``, ``replay``), BRX control units
+(``axi_regs``, ``jtag_tap``, ``mbist``) and History-bank protocol (the rules
+that the Murphi models checked).
