@@ -14,7 +14,15 @@ endef
 define run_layout
 	@mkdir -p $(LAYOUT_DIR)
 	laypnr -exit flow/$(1).tcl > $(LAYOUT_DIR)/$(1).log 2>&1 || { grep -E '^Error|ERROR' $(LAYOUT_DIR)/$(1).log | tail -5; tail -5 $(LAYOUT_DIR)/$(1).log; exit 1; }
-	@grep -E '^(outline|channel|field|south|north|pins|macros|power grid|global placement|scan swap|scan stitch|constraints|bank|timing):' $(LAYOUT_DIR)/$(1).log || true
+	@grep -E '^(outline|channel|field|south|north|pins|macros|power grid|global placement|scan swap|scan stitch|constraints|bank|timing|clock tree|detailed route|finish|eco|views):' $(LAYOUT_DIR)/$(1).log || true
+endef
+
+# hand-off views, one corner and mode a session
+define run_views
+	@mkdir -p $(LAYOUT_DIR)/views
+	VIEW_CORNER=$(1) VIEW_MODE=$(2) laypnr -exit flow/views.tcl > $(LAYOUT_DIR)/views/$(2)_$(1).log 2>&1 \
+		|| { grep -E '^Error|ERROR' $(LAYOUT_DIR)/views/$(2)_$(1).log | tail -5; exit 1; }
+	@grep -E '^views:' $(LAYOUT_DIR)/views/$(2)_$(1).log
 endef
 
 # equivalence: eqcheck proves the stitched netlist against the RTL, with scan held off
@@ -45,3 +53,9 @@ $(EQUIV_RESULT): $(LAYOUT_DIR)/scan_stitch.v $(SYNTH_NETLIST) tools/eqcheck_job.
 	@tail -5 $(EQUIV_DIR)/eqcheck.log
 	@grep -qx 'exit 0' $(EQUIV_DIR)/status.txt || { echo "equivalence: not proved ($$(cat $(EQUIV_DIR)/status.txt))"; exit 1; }
 	cp $(EQUIV_DIR)/eqcheck.log $@
+
+# every tool that the checks call; a missing one fails here rather than as a skipped check
+TOOL_COMMANDS := signoff gatesyn laypnr eqcheck poppy verilator openroad
+
+tools-check:
+	@for tool in $(TOOL_COMMANDS); do command -v $$tool >/dev/null || { echo "$$tool is not installed"; exit 1; }; done
