@@ -95,9 +95,62 @@ signoff-ci:
 	signoff run signoff/brx.toml --only $(SIGNOFF_CI_ONLY) --out build/signoff/ci
 
 # the test command: vectors against the model, the bench and its checks, then the flow checks
-ci:
+ci: tools-check
 	$(MAKE) cases-check
 	$(MAKE) signoff-ci
 	flow/ci_flow.sh
 
-.PHONY: picture signoff-ci ci
+.PHONY: picture signoff-ci ci tools-check
+
+# clock tree, routing and finish, on both corners
+ROUTE_COMMON := $(FLOW_COMMON) flow/corners.tcl
+FINAL_DEF := $(LAYOUT_DIR)/$(TOP)_final.def
+FINAL_NETLIST := $(LAYOUT_DIR)/$(TOP)_final.v
+FINAL_GDS := $(LAYOUT_DIR)/$(TOP).gds
+
+cts: $(LAYOUT_DIR)/cts.odb
+global_route: $(LAYOUT_DIR)/global_route.odb
+detail_route: $(LAYOUT_DIR)/detail_route.odb
+finish: $(LAYOUT_DIR)/finish.odb
+eco: $(LAYOUT_DIR)/eco.odb
+gds: $(FINAL_GDS)
+layout: $(FINAL_DEF) $(FINAL_GDS)
+
+$(LAYOUT_DIR)/cts.sha: $(LAYOUT_DIR)/detail_place.odb flow/cts.tcl $(ROUTE_COMMON) FORCE
+	$(call stamp)
+$(LAYOUT_DIR)/global_route.sha: $(LAYOUT_DIR)/cts.odb flow/global_route.tcl $(ROUTE_COMMON) FORCE
+	$(call stamp)
+$(LAYOUT_DIR)/detail_route.sha: $(LAYOUT_DIR)/global_route.odb flow/detail_route.tcl $(ROUTE_COMMON) FORCE
+	$(call stamp)
+$(LAYOUT_DIR)/finish.sha: $(LAYOUT_DIR)/detail_route.odb flow/finish.tcl $(ROUTE_COMMON) FORCE
+	$(call stamp)
+$(LAYOUT_DIR)/eco.sha: $(LAYOUT_DIR)/finish.odb flow/eco.tcl $(ROUTE_COMMON) FORCE
+	$(call stamp)
+
+$(FINAL_DEF) $(FINAL_NETLIST): $(LAYOUT_DIR)/eco.odb
+	@test -s $@
+
+# the merged layout, streamed from the final DEF with the cells' and macros' own drawings
+$(FINAL_GDS): $(FINAL_DEF) scripts/gds_merge.py
+	$(PYTHON_EXE) scripts/gds_merge.py $(TOP) $< $@
+
+# hand-off views: LEF, netlist and constraints by mode, and Liberty and SPEF for each corner
+VIEWS_DIR := $(LAYOUT_DIR)/views
+VIEW_CORNERS := slow typ fast
+VIEW_STAMPS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/func_$(corner).done) $(VIEWS_DIR)/shift_slow.done
+
+views: $(VIEW_STAMPS)
+
+$(VIEWS_DIR)/%.done: $(LAYOUT_DIR)/eco.odb flow/views.tcl $(ROUTE_COMMON) constraints/brx_shift.sdc
+	$(call run_views,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)))
+	@touch $@
+
+# layout picture of the routed block
+ROUTED_PICTURE := $(LAYOUT_DIR)/routed.png
+
+routed-picture: $(ROUTED_PICTURE)
+
+$(ROUTED_PICTURE): $(FINAL_DEF) scripts/layout_picture.tcl
+	DEF=$< PICTURE=$@ QT_QPA_PLATFORM=offscreen openroad -exit scripts/layout_picture.tcl > $(LAYOUT_DIR)/routed_picture.log 2>&1
+
+.PHONY: cts global_route detail_route finish eco gds layout views routed-picture
