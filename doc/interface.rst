@@ -300,7 +300,8 @@ offset     name         kind reset   description
 0x024      ``DEC_LATE`` RO   0       passes dropped at their deadline, 16 bits
 0x028      ``DEC_BAD``  RO   0       malformed decision packets, 16 bits
 0x02C      ``RPL_ABORT`` RO  0       replays ended early, 16 bits
-0x030      ``FRAME``    RO   0       live frame number, 16 bits
+0x030      ``FRAME``    RO   0xFFFF  number of the last frame written to the
+                                     history, 16 bits; 0xFFFF before the first
 0x400      ``COEF[k]``  RW   --      coefficient k at 0x400 + 4k, k = 0 to
  - 0x7FC                             255, bits 15:0, signed
 ========== ============ ==== ======= ===========================================

@@ -37,6 +37,7 @@ module brx_tb;
   localparam logic [11:0] REG_COEF = 12'h400;
 
   localparam logic [31:0] ID_VALUE = 32'h4252_5801;
+  localparam logic [15:0] NO_FRAME = 16'hFFFF;
 
   localparam logic [3:0] IR_IDCODE = 4'b0001;
   localparam logic [3:0] IR_MBIST_CTRL = 4'b1000;
@@ -134,6 +135,15 @@ module brx_tb;
   bit armed = 1'b0;
   bit axi_armed = 1'b0;
   bit rst_n_before = 1'b0;
+  int core_release_edges = 0;
+  int axi_release_edges = 0;
+
+  // how the stream restarts after a core reset: not at all, with sample 0 in the first cycle,
+  // or with a sample at the edge that ends the reset, which must be ignored, and sample 0 32 cycles later
+  localparam int RESTART_NONE = 0;
+  localparam int RESTART_FIRST_CYCLE = 1;
+  localparam int RESTART_IGNORED = 2;
+  int restart_kind = RESTART_NONE;
   realtime axi_edge_time = 0.0;
 
   // vectors
@@ -305,6 +315,7 @@ module brx_tb;
   bit east_quiet = 1'b0;
   longint bist_started = 0;
   longint bist_cut_cycle = 0;
+  longint hold_seen_cycle = -1;
 
   // live latency
   longint latency_min [0:31];
@@ -331,8 +342,18 @@ module brx_tb;
                      segment, live_frame, t_last[live_frame]));
   endfunction
 
+  // counter values that the scenario implies since the last core reset
+  int expected_acq_drop = 0;
+  int expected_dec_late = 0;
+  int expected_dec_bad = 0;
+  int expected_rpl_abort = 0;
+
   function automatic void new_segment(input longint cut_cycle);
     check_frames_sent(cut_cycle);
+    expected_acq_drop = 0;
+    expected_dec_late = 0;
+    expected_dec_bad = 0;
+    expected_rpl_abort = 0;
     segment++;
     rx_count = 0;
     rx_frames = 0;
@@ -415,7 +436,9 @@ module brx_tb;
         fail_live($sformatf("channel %0d of frame %0d (segment %0d) left %0d cycles after the frame's last input, earlier frames %0d",
                        chan, live_frame, segment, latency, latency_first[chan]));
         if (chan == 0 && first_cycle_sample && live_frame == 0 && latency == latency_first[chan] + 32)
-          fail("the sample driven in the first cycle after rst_n was released was not counted");
+          fail("the sample driven in the first cycle after the core reset ended was not counted");
+        if (chan == 0 && restart_kind == RESTART_IGNORED && live_frame == 0 && latency == latency_first[chan] - 32)
+          fail("the sample driven at the edge that ends the core reset was counted");
       end
       if (chan == 31 && latency > live_latency)
         live_latency = latency;
@@ -521,6 +544,12 @@ module brx_tb;
   int pass_cycles = -1;
   bit pass_timing_check = 1'b1;
 
+  // where the last pass of each channel c and the last abort showed on the port, in beats
+  int pass_header_beat [0:31];
+  logic [15:0] pass_header_begin [0:31];
+  logic [15:0] pass_header_end [0:31];
+  int abort_beat = 0;
+
   function automatic logic [66:0] replay_mask(input logic [66:0] expected, input bit with_data);
     if (expected[64] === 1'b1)
       return {3'b111, 32'h0, 32'hFFFF_FFFF};
@@ -556,6 +585,8 @@ module brx_tb;
       fail($sformatf("replay header %h inside a packet", got));
     if (got[65]) begin
       rpl_aborts++;
+      expected_rpl_abort++;
+      abort_beat = rpl_beats;
       if (!got[66] || got[63:0] !== '0)
         fail($sformatf("abort beat %h is not last or carries data", got));
     end
@@ -566,6 +597,9 @@ module brx_tb;
         rpl_passes++;
         pass_begin = got[47:32];
         pass_end = got[63:48];
+        pass_header_beat[(int'(got[4:0]) + 1) % 32] = rpl_beats;
+        pass_header_begin[(int'(got[4:0]) + 1) % 32] = got[47:32];
+        pass_header_end[(int'(got[4:0]) + 1) % 32] = got[63:48];
         length = int'(16'(got[63:48] - got[47:32]));
         if (length > pass_cycles)
           pass_cycles = length;
@@ -640,22 +674,31 @@ module brx_tb;
     else
       rel_cycle = 0;
 
+    // the core leaves reset at the second edge after rst_n rises and ignores inputs until then
+    if (!rst_n)
+      core_release_edges = 0;
+    else if (core_release_edges < 3)
+      core_release_edges++;
+
     if (cycle > watchdog_cycles) begin
       fail($sformatf("watchdog: run still going after %0d cycles", cycle));
       finish_run();
     end
 
     if (armed) begin
+      if (bist_window && hold_seen_cycle < 0 && dec_ready === 1'b0)
+        hold_seen_cycle = cycle;
       if ($isunknown({live_valid, dsc_valid, dec_ready, rpl_valid}))
         fail($sformatf("unknown control output: live_valid %b dsc_valid %b dec_ready %b rpl_valid %b",
                        live_valid, dsc_valid, dec_ready, rpl_valid));
       if (scan_out !== 8'h00)
         fail($sformatf("scan_out %h in functional use", scan_out));
 
-      if (!rst_n) begin
+      if (core_release_edges <= 2) begin
         if (live_valid !== 1'b0 || dsc_valid !== 1'b0 || rpl_valid !== 1'b0 || dec_ready !== 1'b0)
-          fail("live_valid, dsc_valid, rpl_valid and dec_ready must be low while rst_n is asserted");
-        if (rst_n_before)
+          fail(rst_n ? "live_valid, dsc_valid, rpl_valid or dec_ready high on an edge before the core reset ended"
+                     : "live_valid, dsc_valid, rpl_valid and dec_ready must be low while rst_n is asserted");
+        if (!rst_n && rst_n_before)
           new_segment(bist_window ? bist_cut_cycle : cycle);
         live_next_chan = 0;
         dsc_waiting = 1'b0;
@@ -708,11 +751,16 @@ module brx_tb;
 
   always @(posedge axi_aclk) begin : axi_monitor
     axi_edge_time = $realtime;
+    if (!axi_aresetn)
+      axi_release_edges = 0;
+    else if (axi_release_edges < 3)
+      axi_release_edges++;
     if (axi_armed) begin
-      if (!axi_aresetn) begin
+      if (axi_release_edges <= 2) begin
         if (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_arready !== 1'b0
             || s_axi_bvalid !== 1'b0 || s_axi_rvalid !== 1'b0)
-          fail("AXI ready or valid outputs high while axi_aresetn is asserted");
+          fail(axi_aresetn ? "AXI ready or valid output high on an edge before the AXI reset ended"
+                           : "AXI ready or valid outputs high while axi_aresetn is asserted");
         axi_b_waiting = 1'b0;
         axi_r_waiting = 1'b0;
         axi_aw_taken = 0;
@@ -751,6 +799,10 @@ module brx_tb;
 
   // axi master
   bit axi_write_dropped = 1'b0;
+  longint axi_read_request_cycle = 0;
+  longint axi_read_response_cycle = 0;
+  longint axi_write_request_cycle = 0;
+  longint axi_write_response_cycle = 0;
   bit axi_write_busy = 1'b0;
   bit axi_read_busy = 1'b0;
 
@@ -796,6 +848,7 @@ module brx_tb;
       end
       if (s_axi_bvalid === 1'b1 && s_axi_bready) begin
         response = s_axi_bresp;
+        axi_write_response_cycle = cycle;
         if (!(address_done && data_done))
           fail($sformatf("write response for %h before its address and data were taken", address));
         break;
@@ -804,6 +857,8 @@ module brx_tb;
         address_done = 1'b1;
       if (s_axi_wvalid && s_axi_wready === 1'b1)
         data_done = 1'b1;
+      if (address_done && data_done && (s_axi_awvalid || s_axi_wvalid))
+        axi_write_request_cycle = cycle;
       if (address_done || data_done)
         since_handshake++;
       if (s_axi_bvalid === 1'b1)
@@ -859,12 +914,15 @@ module brx_tb;
       if (s_axi_rvalid === 1'b1 && s_axi_rready) begin
         data = s_axi_rdata;
         response = s_axi_rresp;
+        axi_read_response_cycle = cycle;
         if (!address_done)
           fail($sformatf("read data for %h before its address was taken", address));
         break;
       end
-      if (s_axi_arvalid && s_axi_arready === 1'b1)
+      if (s_axi_arvalid && s_axi_arready === 1'b1) begin
         address_done = 1'b1;
+        axi_read_request_cycle = cycle;
+      end
       if (s_axi_rvalid === 1'b1)
         r_held++;
       waited++;
@@ -903,6 +961,21 @@ module brx_tb;
     read_register(address, data);
     if (((data ^ expected) & mask) !== '0)
       fail($sformatf("register %h reads %h, expected %h under mask %h", address, data, expected, mask));
+  endtask
+
+  task automatic check_counters(input string moment);
+    logic [31:0] data;
+    int expected [0:3];
+    string names [0:3];
+    expected = '{expected_acq_drop, expected_dec_late, expected_dec_bad, expected_rpl_abort};
+    names = '{"ACQ_DROP", "DEC_LATE", "DEC_BAD", "RPL_ABORT"};
+    for (int index = 0; index < 4; index++) begin
+      read_register(REG_ACQ_DROP + 12'(4 * index), data);
+      if (data[15:0] !== 16'(expected[index]))
+        fail($sformatf("%s reads %0d %s, expected %0d", names[index], data[15:0], moment, expected[index]));
+    end
+    note($sformatf("counters %s: ACQ_DROP %0d, DEC_LATE %0d, DEC_BAD %0d, RPL_ABORT %0d checked",
+                   moment, expected[0], expected[1], expected[2], expected[3]));
   endtask
 
   task automatic expect_refused_read(input logic [11:0] address);
@@ -1043,6 +1116,17 @@ module brx_tb;
     status = out[15:0];
   endtask
 
+  // The TAP leaves reset at the second rising tck edge after trst_n rises and ignores TMS until then.
+  // trst_n rises 5 ns after a falling edge, clear of the rising ones.
+  task automatic tap_release(input bit tms_value);
+    @(negedge tck);
+    #5.0;
+    trst_n = 1'b1;
+    tms = tms_value;
+    repeat (2)
+      @(posedge tck);
+  endtask
+
   // from Test-Logic-Reset: one step to Run-Test/Idle, then IDCODE with no instruction scan
   task automatic check_idcode_after_reset();
     logic [63:0] out;
@@ -1107,12 +1191,15 @@ module brx_tb;
 
   // a first beat goes as soon as FRAME reads its frame, which the deadline cases rely on;
   // polling starts two frames early in case FRAME runs ahead of the live stream
+  logic [15:0] frame_seen = '0;
+
   task automatic wait_for_frame(input logic [15:0] frame);
     logic [31:0] data;
     while (!live_reached(frame - 16'd2))
       next_cycle();
     for (int poll = 0; poll < 400; poll++) begin
       read_register(REG_FRAME, data);
+      frame_seen = data[15:0];
       if (shortint'(data[15:0] - frame) >= 0)
         return;
     end
@@ -1219,9 +1306,19 @@ module brx_tb;
 
   task automatic send_vector_decisions();
     bit taken;
+    logic [15:0] age;
     for (int index = 0; index < n_dec; index++) begin
-      if (dec_mem[index][32])
+      if (dec_mem[index][32]) begin
         wait_for_frame(dec_mem[index][63:48]);
+        age = 16'(frame_seen - dec_mem[index][20:5]);
+        if (age >= 16'd250 && age < 16'h8000)
+          note($sformatf("decision for channel %0d sent at f - s = %0d", dec_mem[index][4:0], age));
+
+        // the deadline cases of cancel rely on a decision leaving in the frame that dec.hex gives
+        if (test_name == "cancel" && frame_seen != dec_mem[index][63:48])
+          fail($sformatf("decision for channel %0d sent with FRAME at %0d, dec.hex gives frame %0d",
+                         dec_mem[index][4:0], frame_seen, dec_mem[index][63:48]));
+      end
       if (dec_gaps && $urandom_range(1, 0) == 1)
         repeat ($urandom_range(12, 1))
           next_cycle();
@@ -1366,8 +1463,13 @@ module brx_tb;
     tms = 1'b0;
     axi_aresetn = 1'b1;
     rst_n = 1'b1;
-    repeat (4)
-      @(posedge axi_aclk);
+    fork
+      repeat (2)
+        @(posedge tck);
+      repeat (4)
+        @(posedge axi_aclk);
+    join
+    @(posedge axi_aclk);
     #1;
   endtask
 
@@ -1397,12 +1499,13 @@ module brx_tb;
     end
   endtask
 
-  // called 1 ns after a clk edge; the release lands on an axi_aclk edge so that the first
-  // accesses after it go in the first cycle of both clocks
+  // Called 1 ns after a clk edge. rst_n rises 1 ns after an axi_aclk edge, so the core leaves
+  // reset two clk edges later on an axi_aclk edge, and the accesses that follow go in the first
+  // cycle of both clocks.
   logic [31:0] first_read_data;
   logic [1:0] first_read_response;
 
-  task automatic core_reset(input bit restart_stream);
+  task automatic core_reset(input int restart);
     #2.1;
     rst_n = 1'b0;
     dec_cut = 1'b1;
@@ -1415,18 +1518,34 @@ module brx_tb;
     #1;
     rst_n = 1'b1;
     dec_cut = 1'b0;
-    first_cycle_sample = restart_stream;
+    restart_kind = restart;
+    @(posedge clk);
+    #1;
+    if (restart == RESTART_IGNORED) begin
+      rx_valid = 1'b1;
+      {rx_q, rx_i} = 24'h7FF7FF;
+    end
+    @(posedge clk);
+    #1;
+    rx_valid = 1'b0;
+    first_cycle_sample = restart == RESTART_FIRST_CYCLE;
     fork
       begin
-        if (restart_stream)
+        if (restart == RESTART_IGNORED)
+          repeat (31)
+            next_cycle();
+        if (restart != RESTART_NONE)
           stream(stream_limit);
       end
       begin
         axi_read(REG_FRAME, first_read_data, first_read_response);
-        if (first_read_response === OKAY && first_read_data[15:0] !== 16'h0 && first_read_data[15:0] !== 16'hFFFF)
-          fail($sformatf("FRAME reads %h in the first cycle after rst_n was released", first_read_data));
+        if (first_read_response === OKAY && first_read_data[15:0] !== NO_FRAME)
+          fail($sformatf("FRAME reads %h in the first cycle after the core reset ended, expected %h",
+                         first_read_data[15:0], NO_FRAME));
         else if (first_read_response !== OKAY && first_read_response !== SLVERR)
-          fail($sformatf("read in the first cycle after rst_n was released answered %b", first_read_response));
+          fail($sformatf("read in the first cycle after the core reset ended answered %b", first_read_response));
+        wait_status_clear(32'h2);
+        expect_register(REG_FRAME, {16'h0, NO_FRAME});
       end
     join_none
     #0;
@@ -1447,6 +1566,7 @@ module brx_tb;
     bit captured;
     logic [15:0] status;
     bist_window = 1'b1;
+    hold_seen_cycle = -1;
     pass_timing_check = 1'b0;
     bist_control(1'b1, captured);
     if (captured !== 1'b0)
@@ -1494,6 +1614,20 @@ module brx_tb;
       fail("MBIST_CTRL did not capture the run bit last written");
   endtask
 
+  // run = 0 stops a run without done
+  task automatic bist_stop();
+    logic [15:0] status;
+    bit captured;
+    bist_control(1'b0, captured);
+    if (captured !== 1'b1)
+      fail("MBIST_CTRL did not capture the run bit last written");
+    status = 16'h1;
+    for (int poll = 0; poll < 20 && status[0]; poll++)
+      bist_status(status);
+    if (status[2:0] !== 3'b000)
+      fail($sformatf("MBIST_STAT reads %h after run = 0 stopped the run", status));
+  endtask
+
   // the core restarts from reset after a bist run, so the stream starts again from sample 0
   task automatic restart_after_bist();
     wait_status_clear(32'h2);
@@ -1512,12 +1646,15 @@ module brx_tb;
   task automatic run_vectors();
     bit backpressure;
     int passes;
+    int vector_drops;
     int waited;
-    logic [31:0] data;
     backpressure = test_name == "backpressure";
     load_vectors();
     parse_decisions();
     passes = count_vector_passes();
+    vector_drops = 0;
+    for (int index = 0; index < n_dsc; index++)
+      vector_drops += int'(dsc_mem[index][57] === 1'b0);
     note($sformatf("dec.hex holds %0d well-formed and %0d malformed packets, rpl.hex %0d passes",
                    expected_good, expected_bad, passes));
     for (int index = 0; index < n_rpl; index++) begin
@@ -1574,26 +1711,18 @@ module brx_tb;
     if (live_compare && live_compared != 32 * n_live_frames)
       fail($sformatf("%0d of %0d live samples compared", live_compared, 32 * n_live_frames));
 
-    // counters
-    read_register(REG_ACQ_DROP, data);
-    if (data[15:0] != 16'(dsc_dropped))
-      fail($sformatf("ACQ_DROP reads %0d, %0d descriptors had acquired = 0", data[15:0], dsc_dropped));
-    read_register(REG_RPL_ABORT, data);
-    if (data[15:0] != 16'(rpl_aborts) && !(backpressure && data[15:0] > 16'(rpl_aborts)))
-      fail($sformatf("RPL_ABORT reads %0d, %0d abort beats seen", data[15:0], rpl_aborts));
-    read_register(REG_DEC_BAD, data);
+    // counters: drops from dsc.hex, late packets as well-formed ones without a pass in rpl.hex, and
+    // aborts as counted on the port, which only the random stalls of backpressure may cause
     if (!bad_count_known)
       fail("dec.hex holds a beat outside any packet, for which DEC_BAD is not specified");
-    else if (data[15:0] != 16'(ctrl_value[1] ? expected_bad : 0))
-      fail($sformatf("DEC_BAD reads %0d, dec.hex holds %0d malformed packets", data[15:0], expected_bad));
-    read_register(REG_DEC_LATE, data);
-    if (!backpressure) begin
-      if (ctrl_value[1] && expected_good < passes)
-        fail($sformatf("rpl.hex holds %0d passes for %0d well-formed decision packets", passes, expected_good));
-      else if (data[15:0] != 16'(ctrl_value[1] ? expected_good - passes : 0))
-        fail($sformatf("DEC_LATE reads %0d, expected %0d (%0d packets, %0d passes)",
-                       data[15:0], expected_good - passes, expected_good, passes));
-    end
+    if (ctrl_value[1] && expected_good < passes)
+      fail($sformatf("rpl.hex holds %0d passes for %0d well-formed decision packets", passes, expected_good));
+    if (dsc_dropped != vector_drops)
+      fail($sformatf("%0d descriptors had acquired = 0, dsc.hex holds %0d", dsc_dropped, vector_drops));
+    expected_acq_drop = vector_drops;
+    expected_dec_bad = ctrl_value[1] ? expected_bad : 0;
+    expected_dec_late = ctrl_value[1] ? expected_good - passes : 0;
+    check_counters("after the vectors");
     if (test_name == "overflow") begin
       if (dsc_dropped == 0)
         fail("overflow: no descriptor with acquired = 0");
@@ -1603,14 +1732,20 @@ module brx_tb;
     note($sformatf("live samples compared %0d, descriptors %0d (dropped %0d), decision beats %0d, replay beats %0d (passes %0d, aborts %0d)",
                    live_compared, dsc_received, dsc_dropped, dec_sent, rpl_beats, rpl_passes, rpl_aborts));
 
-    if (backpressure)
+    if (backpressure) begin
       stalled_demodulator();
+      abort_beat_first();
+      queued_replay_dropped();
+      stronger_pending_first();
+    end
     if (test_name == "overflow") begin
       full_table();
       malformed_decisions();
+      late_decision_at_full_table();
     end
     if (test_name == "workload")
       report_figures();
+    check_counters("at the end of the run");
   endtask
 
   task automatic send_raw(input logic [32:0] data, input bit last);
@@ -1683,6 +1818,7 @@ module brx_tb;
     if (!complete)
       fail("decision packet after the malformed ones was not taken");
     wait_replays(6000);
+    expected_dec_bad += ctrl_value[1] ? 5 : 0;
     read_register(REG_DEC_BAD, bad_after);
     if (16'(bad_after[15:0] - bad_before[15:0]) != (ctrl_value[1] ? 16'd5 : 16'd0))
       fail($sformatf("DEC_BAD rose by %0d for five malformed packets", 16'(bad_after[15:0] - bad_before[15:0])));
@@ -1721,9 +1857,211 @@ module brx_tb;
     read_register(REG_DEC_LATE, late_after);
     if (!dec_stall_seen)
       fail("the sixth decision was never held back by dec_ready");
+    expected_dec_late += 5;
     if (16'(late_after[15:0] - late_before[15:0]) != 16'd5)
       fail($sformatf("DEC_LATE rose by %0d behind the stalled replay, expected 5", 16'(late_after[15:0] - late_before[15:0])));
     note($sformatf("stalled demodulator: released after %0d frames, DEC_LATE %0d", live_frame - 1 - int'(frame[15:0]), late_after[15:0]));
+  endtask
+
+  // Holds rpl_ready low from the second beat of the next replay, which must start within the limit.
+  task automatic hold_replay_from_second_beat(input int limit);
+    int waited;
+    waited = 0;
+    while (!(rpl_in_packet && rpl_packet_beats == 1) && waited < limit) begin
+      @(posedge clk);
+      #0;
+      waited++;
+    end
+    if (waited >= limit)
+      fail($sformatf("no replay began within %0d cycles", limit));
+    #1;
+    rpl_hold = 1'b1;
+  endtask
+
+  // Case M2. A replay held past frame s + 255 stops: the beat on the port completes, then the
+  // abort beat, then the replay of a pass on the same channel presented after s + 255 and run
+  // while rpl_ready was still low.
+  task automatic abort_beat_first();
+    logic [31:0] frame;
+    logic [15:0] start;
+    logic [15:0] fresh;
+    logic [15:0] released;
+    int beats_at_release;
+    int held_beats;
+    bit complete;
+    read_register(REG_FRAME, frame);
+    start = 16'(frame[15:0] - 16'd240);
+    rpl_abort_ok = 1'b1;
+    make_packet(10, int'(start), 4, 1'b0, 2000);
+    send_packet(10, int'(start), 4, 1'b0, complete);
+    if (!complete)
+      fail("M2: first decision not taken");
+    hold_replay_from_second_beat(4000);
+
+    wait_for_frame(start + 16'd255);
+    read_register(REG_FRAME, frame);
+    fresh = 16'(frame[15:0] - 16'd20);
+    make_packet(10, int'(fresh), 4, 1'b1, 1500);
+    send_packet(10, int'(fresh), 4, 1'b1, complete);
+    if (!complete)
+      fail("M2: decision after the deadline not taken");
+
+    wait_for_frame(start + 16'd265);
+    released = 16'(rel_cycle);
+    beats_at_release = rpl_beats;
+    held_beats = int'(rpl_valid === 1'b1);
+    rpl_hold = 1'b0;
+    wait_replays(6000);
+    rpl_abort_ok = 1'b0;
+
+    if (abort_beat <= beats_at_release)
+      fail("M2: no abort beat after rpl_ready returned");
+    else if (abort_beat - beats_at_release - 1 != held_beats)
+      fail($sformatf("M2: %0d beats before the abort beat, expected %0d (the beat on the port)",
+                     abort_beat - beats_at_release - 1, held_beats));
+    if (pass_header_beat[10] <= abort_beat)
+      fail("M2: the new pass's replay did not follow the abort beat");
+    if (shortint'(released - pass_header_end[10]) <= 0)
+      fail($sformatf("M2: the new pass ended at %0d, after rpl_ready returned at %0d",
+                     pass_header_end[10], released));
+    note($sformatf("M2: abort beat %0d after %0d held beat, new pass ran from stamp %0d to %0d, rpl_ready back at %0d",
+                   abort_beat, held_beats, pass_header_begin[10], pass_header_end[10], released));
+  endtask
+
+  // Case M3. Two passes on disjoint triples; the first replay is held past the common frame
+  // s + 255, so it stops and the second, still queued, is dropped without a beat. Both count
+  // in RPL_ABORT, and DEC_LATE stays, which shows that the second pass ran.
+  task automatic queued_replay_dropped();
+    logic [31:0] frame;
+    logic [31:0] aborts_before;
+    logic [31:0] aborts_after;
+    logic [31:0] late_before;
+    logic [31:0] late_after;
+    logic [15:0] start;
+    int beats_after;
+    int aborts_seen;
+    bit complete;
+    read_register(REG_FRAME, frame);
+    read_register(REG_RPL_ABORT, aborts_before);
+    read_register(REG_DEC_LATE, late_before);
+    start = 16'(frame[15:0] - 16'd240);
+    rpl_abort_ok = 1'b1;
+    make_packet(4, int'(start), 4, 1'b0, 2000);
+    send_packet(4, int'(start), 4, 1'b0, complete);
+    if (!complete)
+      fail("M3: decision for channel 4 not taken");
+    make_packet(7, int'(start), 4, 1'b1, 1900);
+    send_packet(7, int'(start), 4, 1'b1, complete, 1'b0);
+    if (!complete)
+      fail("M3: decision for channel 7 not taken");
+    hold_replay_from_second_beat(4000);
+    aborts_seen = rpl_aborts;
+
+    wait_for_frame(start + 16'd257);
+    rpl_hold = 1'b0;
+    wait_replays(4000);
+    beats_after = rpl_beats;
+    repeat (3000)
+      next_cycle();
+    rpl_abort_ok = 1'b0;
+    expected_rpl_abort++;
+
+    if (rpl_aborts != aborts_seen + 1)
+      fail($sformatf("M3: %0d abort beats, expected 1", rpl_aborts - aborts_seen));
+    if (rpl_beats != beats_after)
+      fail($sformatf("M3: %0d replay beats after the abort beat", rpl_beats - beats_after));
+    read_register(REG_RPL_ABORT, aborts_after);
+    if (16'(aborts_after[15:0] - aborts_before[15:0]) != 16'd2)
+      fail($sformatf("M3: RPL_ABORT rose by %0d, expected 2", 16'(aborts_after[15:0] - aborts_before[15:0])));
+    read_register(REG_DEC_LATE, late_after);
+    if (late_after !== late_before)
+      fail($sformatf("M3: DEC_LATE rose from %0d to %0d, so the second pass did not run", late_before[15:0], late_after[15:0]));
+    note($sformatf("M3: RPL_ABORT %0d, the queued replay sent no beat", aborts_after[15:0]));
+  endtask
+
+  // Review case S1. Pass A on channel 20 keeps channels 19 to 21 reserved while its replay is
+  // held. B on 22 (shares 21) is stronger than C on 23, whose channels are free but shared with
+  // B, so C must wait for B's replay: the replays come as A, B, C.
+  task automatic stronger_pending_first();
+    logic [31:0] frame;
+    int start;
+    bit complete;
+    read_register(REG_FRAME, frame);
+    start = int'(16'(frame[15:0] - 16'd40));
+    make_packet(20, start, 4, 1'b0, 1000);
+    send_packet(20, start, 4, 1'b0, complete);
+    if (!complete)
+      fail("S1: decision A not taken");
+    hold_replay_from_second_beat(4000);
+    make_packet(22, start, 4, 1'b1, 3000);
+    send_packet(22, start, 4, 1'b1, complete);
+    if (!complete)
+      fail("S1: decision B not taken");
+    make_packet(23, start, 4, 1'b0, 1500);
+    send_packet(23, start, 4, 1'b0, complete);
+    if (!complete)
+      fail("S1: decision C not taken");
+    repeat (3000)
+      next_cycle();
+    rpl_hold = 1'b0;
+    wait_replays(12000);
+    if (!(pass_header_beat[20] < pass_header_beat[22] && pass_header_beat[22] < pass_header_beat[23]))
+      fail($sformatf("S1: replay headers at beats A %0d, B %0d, C %0d, expected in that order",
+                     pass_header_beat[20], pass_header_beat[22], pass_header_beat[23]));
+    note($sformatf("S1: replays of A, B and C began at beats %0d, %0d and %0d",
+                   pass_header_beat[20], pass_header_beat[22], pass_header_beat[23]));
+  endtask
+
+  // Case M1. Pass P0 runs with its replay held, and P1 to P4 fill the table behind it, each
+  // blocked by the reservation or by a stronger pending pass on a shared channel. A decision
+  // 300 frames old then waits at the port until dec_ready rises, and is dropped as late.
+  longint late_taken = 0;
+  bit late_complete = 1'b0;
+
+  task automatic late_decision_at_full_table();
+    logic [31:0] frame;
+    int start;
+    int late_start;
+    longint released;
+    bit complete;
+    if (!ctrl_value[1])
+      fail("M1 needs decisions enabled in CTRL");
+    read_register(REG_FRAME, frame);
+    start = int'(16'(frame[15:0] - 16'd40));
+    late_start = int'(16'(frame[15:0] - 16'd300));
+    dsc_vectors = 1'b0;
+    for (int index = 0; index < 5; index++) begin
+      make_packet(2 + index, start, 4, 1'b0, 1000 - 100 * index);
+      send_packet(2 + index, start, 4, 1'b0, complete);
+      if (!complete)
+        fail($sformatf("M1: decision P%0d not taken", index));
+      if (index == 0)
+        rpl_hold = 1'b1;
+    end
+
+    dec_stall_seen = 1'b0;
+    late_taken = 0;
+    make_packet(12, late_start, 4, 1'b1, 6000);
+    fork
+      begin
+        send_packet(12, late_start, 4, 1'b1, late_complete, 1'b0);
+        late_taken = cycle;
+      end
+    join_none
+    repeat (2000)
+      next_cycle();
+    released = cycle;
+    rpl_hold = 1'b0;
+    wait (late_taken > 0);
+    wait_replays(15000);
+    expected_dec_late++;
+
+    if (!late_complete)
+      fail("M1: the late decision was not taken");
+    if (!dec_stall_seen || late_taken <= released)
+      fail($sformatf("M1: the late decision's last beat was taken at cycle %0d, rpl_ready returned at %0d",
+                     late_taken, released));
+    note($sformatf("M1: late decision held at the port for %0d cycles after the replay stall", late_taken - released));
   endtask
 
   task automatic report_figures();
@@ -1767,7 +2105,7 @@ module brx_tb;
     power_up();
 
     // reset values, with address bits 1:0 ignored
-    reset_values = '{ID_VALUE, 32'h3, 32'h1, 32'h2040, 32'h400, 32'h0, 32'h0, 32'hF, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0};
+    reset_values = '{ID_VALUE, 32'h3, 32'h1, 32'h2040, 32'h400, 32'h0, 32'h0, 32'hF, 32'h0, 32'h0, 32'h0, 32'h0, {16'h0, NO_FRAME}};
     for (int index = 0; index < 13; index++)
       expect_register(12'(4 * index), reset_values[index]);
     expect_register(12'h003, ID_VALUE);
@@ -1805,7 +2143,9 @@ module brx_tb;
     for (int index = 0; index < 5; index++) begin
       address = REG_ACQ_DROP + 12'(4 * index);
       axi_write(address, 32'hFFFF_FFFF, 4'hF, response);
-      expect_register(address, 32'h0);
+      if (response !== OKAY)
+        fail($sformatf("write to read-only register %h answered %b, expected OKAY", address, response));
+      expect_register(address, reset_values[8 + index]);
     end
 
     // unmapped offsets read 0 and ignore writes
@@ -1900,11 +2240,12 @@ module brx_tb;
 
     // the core window refuses accesses during a core reset
     next_cycle();
-    core_reset(1'b0);
+    core_reset(RESTART_NONE);
     repeat (20)
       next_cycle();
     wait_status_clear(32'h2);
     expect_register(REG_STATUS, 32'h1, 32'h1);
+    check_counters("at the end of the run");
     note($sformatf("live samples compared %0d", live_compared));
     if (live_compared == 0)
       fail("no live sample compared");
@@ -1920,6 +2261,7 @@ module brx_tb;
     bit captured;
     bit complete;
     bit cut_complete;
+    bit unused_tdo;
     logic [15:0] status;
     load_vectors();
     live_compare = n_live_frames > 0;
@@ -1941,7 +2283,7 @@ module brx_tb;
       next_cycle();
     if (rpl_valid !== 1'b1)
       fail("replay beat withdrawn while rpl_ready was low");
-    core_reset(1'b1);
+    core_reset(RESTART_FIRST_CYCLE);
     rpl_hold = 1'b0;
     make_packet(9, 0, 4, 1'b0);
     send_packet(9, 0, 4, 1'b0, complete);
@@ -1959,7 +2301,7 @@ module brx_tb;
     join_none
     while (dec_sent < sent + 2)
       next_cycle();
-    core_reset(1'b1);
+    core_reset(RESTART_IGNORED);
     fork
       begin
         axi_write(REG_COEF + 12'h040, coefficient_word(coef_mem[16]), 4'hF, response);
@@ -1988,7 +2330,7 @@ module brx_tb;
       begin
         wait (s_axi_awvalid && s_axi_awready === 1'b1);
         next_cycle();
-        core_reset(1'b0);
+        core_reset(RESTART_NONE);
       end
     join
     reload_coefficients();
@@ -2020,6 +2362,10 @@ module brx_tb;
         @(posedge axi_aclk);
       #1;
       axi_aresetn = 1'b1;
+      repeat (2)
+        @(posedge axi_aclk);
+      #1;
+      check_frame_register();
       expect_register(REG_ID, ID_VALUE);
       expect_register(REG_CTRL, 32'h3);
       expect_register(REG_STATUS, 32'h1);
@@ -2044,14 +2390,16 @@ module brx_tb;
     end
     wait_live_frames(live_frame + 3);
 
-    // trst_n during a memory BIST run, then the TAP in the first tck cycle
+    // trst_n during a memory BIST run, with TMS low on the two release edges, where it would
+    // leave Test-Logic-Reset if they were not ignored
     bist_begin();
     repeat (1500)
       next_cycle();
     #6.3;
     trst_n = 1'b0;
     #95.0;
-    trst_n = 1'b1;
+    tap_release(1'b0);
+    tap_step(1'b1, 1'b0, unused_tdo);
     check_idcode_after_reset();
     tap_idle(10);
     bist_status(status);
@@ -2061,11 +2409,18 @@ module brx_tb;
     restart_after_bist();
     wait_live_frames(18);
 
+    // trst_n alone, with TMS high on the release edges and the first step in the first tck cycle
+    #7.1;
+    trst_n = 1'b0;
+    #95.0;
+    tap_release(1'b1);
+    check_idcode_after_reset();
+
     // rst_n during a memory BIST run
     bist_begin();
     repeat (1500)
       next_cycle();
-    core_reset(1'b0);
+    core_reset(RESTART_NONE);
     for (int poll = 0; poll < 200; poll++) begin
       tap_idle(8);
       bist_status(status);
@@ -2077,15 +2432,76 @@ module brx_tb;
     bist_control(1'b0, captured);
     restart_after_bist();
     wait_live_frames(20);
+    check_counters("at the end of the run");
     note($sformatf("live samples compared %0d, replay beats %0d", live_compared, rpl_beats));
     if (live_compared == 0)
       fail("no live sample compared");
+  endtask
+
+  // Case S4. Coefficient reads and unchanged writes back to back across the start of the BIST
+  // hold. An access answered before the hold is OKAY, one answered after it SLVERR, and at least
+  // one must have been taken before the hold and answered after it. One cycle either side of the
+  // cycle in which dec_ready falls is left open.
+  localparam int HOLD_WRITE_INDEX = 77;
+  localparam logic [15:0] HOLD_WRITE_VALUE = 16'h2C5A;
+  bit train_done = 1'b0;
+  int train_in_flight = 0;
+
+  task automatic access_train(input int delay);
+    logic [31:0] data;
+    logic [1:0] response;
+    longint requested;
+    longint answered;
+    int k;
+    int after_hold;
+    bit is_write;
+    string kind;
+    train_done = 1'b0;
+    train_in_flight = 0;
+    after_hold = 0;
+    repeat (delay)
+      next_cycle();
+    for (int access = 0; after_hold < 2 && access < 2000; access++) begin
+      k = (access / 2) % 256;
+      is_write = access % 2 == 1;
+      data = '0;
+      if (is_write) begin
+        kind = "write";
+        axi_write(REG_COEF + 12'(4 * k), coefficient_word(coef_mem[k]), 4'hF, response);
+        requested = axi_write_request_cycle;
+        answered = axi_write_response_cycle;
+      end else begin
+        kind = "read";
+        axi_read(REG_COEF + 12'(4 * k), data, response);
+        requested = axi_read_request_cycle;
+        answered = axi_read_response_cycle;
+      end
+      if (hold_seen_cycle < 0 || answered < hold_seen_cycle - 1) begin
+        if (response !== OKAY || (!is_write && data[15:0] !== coef_mem[k]))
+          fail($sformatf("coefficient %0d %s before the BIST hold answered %b with %h", k, kind, response, data[15:0]));
+      end else if (answered > hold_seen_cycle + 1) begin
+        after_hold++;
+        if (response !== SLVERR)
+          fail($sformatf("coefficient %0d %s taken at cycle %0d and answered at %0d, after the BIST hold began at %0d, answered %b, expected SLVERR",
+                         k, kind, requested, answered, hold_seen_cycle, response));
+        if (requested < hold_seen_cycle - 1) begin
+          train_in_flight++;
+          note($sformatf("coefficient %0d %s taken at cycle %0d, in flight when the BIST hold began at %0d, answered %b at %0d",
+                         k, kind, requested, hold_seen_cycle, response, answered));
+        end
+      end else if (response === OKAY && !is_write && data[15:0] !== coef_mem[k]) begin
+        fail($sformatf("coefficient %0d read at the start of the BIST hold returned %h with OKAY", k, data[15:0]));
+      end
+    end
+    train_done = 1'b1;
   endtask
 
   task automatic run_mbist();
     logic [63:0] out;
     logic [63:0] pattern;
     logic [15:0] status;
+    logic [31:0] data;
+    logic [1:0] response;
     load_vectors();
     live_compare = n_live_frames > 0;
     watchdog_cycles = 600000;
@@ -2111,7 +2527,9 @@ module brx_tb;
     if (status !== 16'h0)
       fail($sformatf("MBIST_STAT reads %h before any run", status));
 
-    // a run started with live output and a replay under way
+    // A run started with live output, a replay under way and coefficient accesses. Where no access
+    // was in flight at the start of the hold, the run is stopped with run = 0 and started again
+    // with the accesses shifted by 7 cycles.
     next_cycle();
     configure();
     fork
@@ -2122,11 +2540,43 @@ module brx_tb;
     wait (rpl_in_packet);
     next_cycle();
     rpl_hold = 1'b1;
-    bist_begin();
+    for (int attempt = 0; attempt < 6; attempt++) begin
+      expect_register(REG_STATUS, 32'h0, 32'h3);
+      fork
+        access_train(7 * attempt);
+      join_none
+      bist_begin();
+      wait (train_done);
+      if (train_in_flight > 0)
+        break;
+      note($sformatf("no coefficient access in flight when the BIST hold began at cycle %0d, run stopped", hold_seen_cycle));
+      bist_stop();
+      restart_after_bist();
+      wait_live_frames(2);
+    end
+    if (train_in_flight == 0)
+      fail("no coefficient access was in flight when the BIST hold began in six starts");
+
+    // accesses while the BIST holds the core
+    axi_write(REG_COEF + 12'(4 * HOLD_WRITE_INDEX), coefficient_word(HOLD_WRITE_VALUE), 4'hF, response);
+    if (response !== SLVERR)
+      fail($sformatf("coefficient write during the BIST hold answered %b, expected SLVERR", response));
+    expect_refused_read(REG_COEF + 12'(4 * HOLD_WRITE_INDEX));
+    expect_register(REG_STATUS, 32'h2, 32'h2);
+    bist_status(status);
+    if (status[1:0] !== 2'b01)
+      fail($sformatf("MBIST_STAT reads %h after the accesses during the hold, expected busy and not done", status));
     bist_wait_done();
     expect_register(REG_STATUS, 32'h1, 32'h3);
+
+    // the run leaves its own pattern in the macro, so the value refused during the hold must not appear
+    read_register(REG_COEF + 12'(4 * HOLD_WRITE_INDEX), data);
+    if (data[15:0] === HOLD_WRITE_VALUE)
+      fail($sformatf("coefficient %0d reads %h after the run, the value written during the hold",
+                     HOLD_WRITE_INDEX, data[15:0]));
     restart_after_bist();
     wait_live_frames(24);
+    check_counters("at the end of the run");
     note($sformatf("live samples compared %0d", live_compared));
     if (live_compared == 0)
       fail("no live sample compared after the BIST run");
