@@ -407,7 +407,7 @@ module axi_regs (
   end
 
   // protocol checks
-  always_ff @(posedge axi_aclk or negedge axi_rst_n) begin
+  always_ff @(posedge axi_aclk) begin
     if (axi_rst_n) begin
       assert (!(s_axi_bvalid && s_axi_rvalid))
         else $error("%m: write and read answered together");

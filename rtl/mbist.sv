@@ -256,7 +256,7 @@ module mbist #(
   assign bist_status = {macro_fail, fail, done, busy};
 
   // enable rules around bist mode
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (rst_n && !test_mode) begin
       assert (!(bist_en && |fn_men))
         else $error("%m: functional macro access in bist mode");
