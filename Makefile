@@ -89,7 +89,7 @@ $(PICTURE): $(LAYOUT_DIR)/detail_place.def scripts/layout_picture.tcl
 	DEF=$< PICTURE=$@ QT_QPA_PLATFORM=offscreen openroad -exit scripts/layout_picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1
 
 # sign-off groups that CI runs on every landing
-SIGNOFF_CI_ONLY := lock,design,bench
+SIGNOFF_CI_ONLY := lock,design,bench,mutants
 
 signoff-ci:
 	signoff run signoff/brx.toml --only $(SIGNOFF_CI_ONLY) --out build/signoff/ci
@@ -136,8 +136,8 @@ $(FINAL_GDS): $(FINAL_DEF) scripts/gds_merge.py
 
 # hand-off views: LEF, netlist and constraints by mode, and Liberty and SPEF for each corner
 VIEWS_DIR := $(LAYOUT_DIR)/views
-VIEW_CORNERS := slow typ fast
-VIEW_STAMPS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/func_$(corner).done) $(VIEWS_DIR)/shift_slow.done
+VIEW_STAMPS := $(foreach corner,slow typ fast,$(VIEWS_DIR)/timing_$(corner).done) \
+	$(foreach mode,func shift,$(VIEWS_DIR)/design_$(mode).done)
 
 views: $(VIEW_STAMPS)
 
