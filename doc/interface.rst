@@ -40,7 +40,9 @@ port           dir   width description
                            synchronizers for scan
 ``scan_en``    in    1     scan shift enable; 0 in functional use
 ``scan_in``    in    8     scan chain inputs
-``scan_out``   out   8     scan chain outputs; 0 in functional use
+``scan_out``   out   8     scan chain outputs; in functional use each
+                           shows the last flip-flop of its chain and has
+                           no meaning
 ============== ===== ===== ====================================================
 
 Streams
