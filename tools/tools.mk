@@ -17,12 +17,12 @@ define run_layout
 	@grep -E '^(outline|channel|field|south|north|pins|macros|power grid|global placement|scan swap|scan stitch|constraints|bank|timing|clock tree|detailed route|finish|eco|views):' $(LAYOUT_DIR)/$(1).log || true
 endef
 
-# hand-off views, one corner and mode a session
+# hand-off views, one corner or mode a session
 define run_views
 	@mkdir -p $(LAYOUT_DIR)/views
-	VIEW_CORNER=$(1) VIEW_MODE=$(2) laypnr -exit flow/views.tcl > $(LAYOUT_DIR)/views/$(2)_$(1).log 2>&1 \
-		|| { grep -E '^Error|ERROR' $(LAYOUT_DIR)/views/$(2)_$(1).log | tail -5; exit 1; }
-	@grep -E '^views:' $(LAYOUT_DIR)/views/$(2)_$(1).log
+	VIEW_PART=$(1) VIEW_NAME=$(2) laypnr -exit flow/views.tcl > $(LAYOUT_DIR)/views/$(1)_$(2).log 2>&1 \
+		|| { grep -E '^Error|ERROR' $(LAYOUT_DIR)/views/$(1)_$(2).log | tail -5; exit 1; }
+	@grep -E '^views:' $(LAYOUT_DIR)/views/$(1)_$(2).log
 endef
 
 # equivalence: eqcheck proves the stitched netlist against the RTL, with scan held off
