@@ -59,7 +59,9 @@ set street_height 37.8
 
 # channel height from the bus wires that enter each channel from the east
 # metal3 shares its tracks with the slices' own wiring, metal5 over a channel carries no strap
-set channel_wires 460
+# the planned 460 wires left 1,363 congested regions at global route: with two lanes channel A's east
+# mouth carries 717 nets, which must turn in the channel, so the channel is sized for 900
+set channel_wires 900
 set channel_min 120.0
 array set track_pitch {Metal3 0.42 Metal5 0.42}
 array set track_share {Metal3 0.5 Metal5 1.0}
@@ -141,3 +143,55 @@ set band_density_max 0.70
 # detailed placement: placed setup slack may miss by 5% of the period, which the tree and repair recover
 set setup_margin 0.0
 set placed_slack_share 0.05
+
+# corners from the clock tree on: cell and macro views of each
+set timing_corners {
+    slow {slow_1p08V_125C slow_1p08V_125C}
+    fast {fast_1p32V_m40C fast_1p32V_m55C}
+}
+
+# clock tree
+set cts_cluster_size 8
+set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_root_buffer sg13g2_buf_16
+set cts_max_skew 0.3
+set hold_margin 0.1
+
+# a macro reads its address and data about 1 ns after the clock at the slow corner, so its clock may come early
+set macro_clock_advance 0.3
+
+# axi_aclk is brought to clk's arrival at the crossing registers by buffers at its root
+set balance_buffer sg13g2_buf_2
+set balance_step 0.1
+set balance_limit 40
+
+# global route: metal1 reaches pins only, and topmetal1 belongs to the grid
+set clock_layers Metal2-Metal5
+# the history channels and the column gap need every track: 0.65, 0.5 and 0.15 left five times the congested gcells
+set route_adjustments {
+    Metal2 0.1
+    Metal3 0.0
+    Metal4-Metal5 0.0
+}
+set route_hold_margin 0.05
+set antenna_diode sg13g2_antennanp
+set antenna_margin 30
+
+# detailed route
+set route_threads 8
+set route_time_limit 900
+
+# eco: sign-off reads slow-corner wires with 12% more capacitance than the flow's extraction
+set eco_limit_margin 15
+set eco_setup_margin 0.4
+
+# finish
+set fill_cells {sg13g2_fill_1 sg13g2_fill_2}
+set extraction_rules $kit_platform/rcx_patterns.rules
+
+# hand-off views, each corner in a session of its own
+set view_corners {
+    slow {slow_1p08V_125C slow_1p08V_125C}
+    typ {typ_1p20V_25C typ_1p20V_25C}
+    fast {fast_1p32V_m40C fast_1p32V_m55C}
+}
