@@ -48,3 +48,33 @@ scheme = "reset"
 from = ["rst_n", "axi_aresetn", "trst_n"]
 modes = ["func"]
 reason = "asynchronous assertion, released through reset_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_jtag_tap.bist_run", "u_mbist.busy", "u_mbist.done", "u_mbist.fail", "u_mbist.macro_fail"]
+reason = "the BIST run request and status are levels held for thousands of cycles, each bit through its own two-flop synchronizer"
+
+# structure
+[[allow]]
+what = "constant_output"
+names = ["dsc_data[61]", "dsc_data[62]", "dsc_data[63]"]
+reason = "reserved descriptor bits, zero by the interface document"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "AXI4-Lite word accesses: address bits 1:0 are ignored by the interface document"
+
+# faults of this project
+[[fault]]
+patch = "tests/faults/stuck_bit.patch"
+fails = "bench:run/test=mbist"
+
+# the kit's extra rules take over an hour on this die, and a release leaves them out as well
+[decks]
+extra_rules = false
+
+# each supply is fed at its five topmetal1 pins: the quarter points of the north and south edges, and the center
+[power]
+sources.VDD = [["TopMetal1", 698.08, 5.0], ["TopMetal1", 2104.24, 5.0], ["TopMetal1", 698.08, 1752.7], ["TopMetal1", 2104.24, 1752.7], ["TopMetal1", 1401.16, 878.85]]
+sources.VSS = [["TopMetal1", 708.08, 5.0], ["TopMetal1", 2114.24, 5.0], ["TopMetal1", 708.08, 1752.7], ["TopMetal1", 2114.24, 1752.7], ["TopMetal1", 1411.16, 878.85]]
