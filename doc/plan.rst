@@ -282,10 +282,14 @@ repair 12%), and the 13 macros take 1.450 mm2. With two lanes the netlist has
 
 The history field's eight 512x64 banks (784.5 x 191.3 um each) stand in two
 columns of four at the west end, turned R0, MX, R0, MX from north to south,
-so that rows 1 and 2 face channel A and rows 3 and 4 face channel B. Each
-channel carries about 460 wires from the east: with half of Metal3's tracks
-and all of Metal5's at 0.42 um, that needs 460 x 0.42 / 1.5 = 128.8 um, which
-is rounded to 35 rows, 132.3 um. The street between rows 2 and 3 is 37.8 um
+so that rows 1 and 2 face channel A and rows 3 and 4 face channel B. The
+buses enter each channel from the east on Metal3 and Metal5; with half of
+Metal3's tracks and all of Metal5's at 0.42 um, a channel takes 1.5 wires per
+um of height. The plan's 460 wires gave 132.3 um, with which global routing
+left 1,363 congested regions: with two lanes the east mouth of channel A
+carries 717 nets, and they turn inside the channel to reach their pins. The
+channels are therefore sized for 900 wires, 900 x 0.42 / 1.5 = 252 um, rounded
+to 67 rows, 253.26 um; they then route with no marker. The street between rows 2 and 3 is 37.8 um
 tall and its centre lies within a row of the die's centre line, under the
 centre tap. The gaps west of and between the columns hold no rows, and carry
 the vertical wires that Metal2 and Metal4 can't take over the macros.
