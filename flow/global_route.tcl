@@ -33,13 +33,15 @@ global_connect
 estimate_parasitics -global_routing
 report_stage_timing global_route
 
-# detailed routing starts only from a global route without overflow
+# detailed routing starts only from a global route whose congestion the router can clear in its first passes:
+# a few dozen gcells one or two tracks over, seen to end with no marker (runs 05 and 07); more stops here
 set report [open $congestion_report]
 set congested [regexp -all -line {^violation type:} [read $report]]
 close $report
-if {$congested} {
+if {$congested > $congested_gcells_max} {
     save_stage global_route_congested
     error "global route: $congested congested gcell regions, listed in $congestion_report"
 }
-puts "global route: no overflow"
+puts "global route: $congested congested gcell regions, at most $congested_gcells_max allowed"
+
 save_stage global_route

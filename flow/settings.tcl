@@ -174,6 +174,9 @@ set route_adjustments {
     Metal4-Metal5 0.0
 }
 set route_hold_margin 0.05
+
+# residual congestion that detailed routing is left to clear; the router's markers are counted after it
+set congested_gcells_max 50
 set antenna_diode sg13g2_antennanp
 set antenna_margin 30
 

@@ -5,3 +5,4 @@ run,date,commit,stage reached,WNS ns,TNS ns,worst hold ns,overflow,DRC count,cor
 04-clock-tree-and-global-route,2026-12-20,after 535da78,global route (stopped on overflow),-0.160,-2.540,-0.722,"1,363 congested gcells",4465 (trial),4844453,"tree met at slow and fast; channel A mouth carries 717 nets; trial detailed route did not converge"
 05-taller-channels-routed,2026-12-20,after 535da78,ECO (trial layout directory),0.009,0.000,0.061,40 congested gcell regions,0,4844453,"channels from 900 wires (253.26 um); routed clean, 0 antenna violations; figures from the second ECO, with extracted wires"
 06-first-signoff,2026-12-20,after 535da78,sign-off (trial layout directory),-2.447,-289.8,-0.155,40 congested gcell regions,0,4844453,"whole run on the first ECO; slack and electrical again after each fix: with ports buffered only shift hold (-0.137) and trst_n recovery (-1.296) miss"
+07-main-routed,2026-12-20,see run 08,GDS,0.026,0.000,0.059,38 congested gcells (cleared by the router),0,4844453,"channels for 900 wires; flow's own extraction; hold +0.161 slow, +0.059 fast"
