@@ -93,7 +93,9 @@ and otherwise completes with SLVERR and no effect.
 Sample input
 ------------
 
-``rx_valid`` is high for exactly one cycle in every 32. Samples are
+``rx_valid`` is high for one cycle in every 32 in normal operation, and
+never more often than once in any 32 cycles; a longer gap delays the frame
+that it falls in. Samples are
 numbered m = 0, 1, 2 and so on from the first one after the core reset ends.
 Frame n is made of samples 16n to 16n+15. The block's live schedule starts
 again from every frame's last sample, so the latency below holds frame by

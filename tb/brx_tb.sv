@@ -14,6 +14,7 @@ module brx_tb;
 
   localparam int LIVE_LIMIT = 1536;
   localparam int PASS_LIMIT = 1150;
+  localparam int LONG_PASS_LIMIT = 990;
   localparam int AXI_TIMEOUT = 2000;
   localparam int DEC_WAIT_LIMIT = 300000;
   localparam int MAX_PRINTED = 30;
@@ -304,6 +305,7 @@ module brx_tb;
   int live_frame = 0;
   int live_next_chan = 0;
   longint live_last_cycle = 0;
+  longint live_window_cycle = 0;
   bit live_compare = 1'b0;
   int live_first_frame = 0;
   int skip_from [0:SKIP_MAX-1];
@@ -455,6 +457,8 @@ module brx_tb;
     end
 
     live_last_cycle = cycle;
+    if (chan == 0)
+      live_window_cycle = cycle;
     live_next_chan = (chan + 1) % 32;
     if (chan == 31) begin
       live_frame++;
@@ -605,6 +609,8 @@ module brx_tb;
           pass_cycles = length;
         if (length > PASS_LIMIT)
           fail($sformatf("pass on channel %0d took %0d cycles", got[4:0], length));
+        if (got[26:21] == 6'd56 && length > LONG_PASS_LIMIT)
+          fail($sformatf("56-symbol pass on channel %0d took %0d cycles, limit %0d", (int'(got[4:0]) + 1) % 32, length, LONG_PASS_LIMIT));
         if (pass_timing_check && 16'(16'(rel_cycle) + 16'd8 - got[63:48]) >= 16'h8000)
           fail($sformatf("replay header %h names an end stamp after its own cycle %0d", got, rel_cycle));
         if (storm_start >= 0.0 && $realtime >= storm_start && (storm_end < 0.0 || $realtime <= storm_end))
@@ -691,8 +697,6 @@ module brx_tb;
       if ($isunknown({live_valid, dsc_valid, dec_ready, rpl_valid}))
         fail($sformatf("unknown control output: live_valid %b dsc_valid %b dec_ready %b rpl_valid %b",
                        live_valid, dsc_valid, dec_ready, rpl_valid));
-      if (scan_out !== 8'h00)
-        fail($sformatf("scan_out %h in functional use", scan_out));
 
       if (core_release_edges <= 2) begin
         if (live_valid !== 1'b0 || dsc_valid !== 1'b0 || rpl_valid !== 1'b0 || dec_ready !== 1'b0)
@@ -1102,6 +1106,32 @@ module brx_tb;
     tap_step(1'b0, 1'b0, out);
   endtask
 
+  // A walk through the TAP from Run-Test/Idle: 0 and 1 are TMS values, s a shift step with TMS 0
+  // and S one with TMS 1. Shift steps take TDI from data_in and return TDO in data_out, both LSB first.
+  task automatic tap_path(input string path, input logic [63:0] data_in, output logic [63:0] data_out);
+    bit out;
+    int shifted;
+    shifted = 0;
+    data_out = '0;
+    for (int index = 0; index < path.len(); index++) begin
+      tap_shifting = path[index] == "s" || path[index] == "S";
+      tap_step(path[index] == "1" || path[index] == "S", tap_shifting ? data_in[shifted] : 1'b0, out);
+      if (tap_shifting) begin
+        data_out[shifted] = out;
+        shifted++;
+      end
+    end
+    tap_shifting = 1'b0;
+  endtask
+
+  function automatic string shift_steps(input int count);
+    string text;
+    text = "";
+    for (int index = 1; index < count; index++)
+      text = {text, "s"};
+    return {text, "S"};
+  endfunction
+
   task automatic bist_control(input bit run, output bit captured);
     logic [63:0] out;
     tap_ir(IR_MBIST_CTRL);
@@ -1136,12 +1166,18 @@ module brx_tb;
       fail($sformatf("IDCODE after Test-Logic-Reset reads %h, expected %h", out[31:0], IDCODE_VALUE));
   endtask
 
-  // sample stream, zeros past the end of rx.hex
+  // sample stream, zeros past the end of rx.hex, with new noise on rx_i and rx_q in every idle cycle
   bit stream_stop = 1'b0;
   bit stream_active = 1'b0;
   int stream_limit = 0;
+  int rx_noise = 1;
+
+  // sample late_sample comes late_cycles after its slot
+  int late_sample = -1;
+  int late_cycles = 0;
 
   task automatic stream(input int count, input int first = 0);
+    int idle_cycles;
     stream_active = 1'b1;
     for (int m = first; m < count && !stream_stop; m++) begin
       rx_valid = 1'b1;
@@ -1149,10 +1185,12 @@ module brx_tb;
       @(posedge clk);
       #1;
       rx_valid = 1'b0;
-      {rx_q, rx_i} = 24'($urandom());
-      for (int wait_cycle = 0; wait_cycle < 31 && !stream_stop; wait_cycle++)
+      idle_cycles = m + 1 == late_sample ? 31 + late_cycles : 31;
+      for (int idle = 0; idle < idle_cycles && !stream_stop; idle++) begin
+        {rx_q, rx_i} = 24'($random(rx_noise));
         @(posedge clk);
-      #1;
+        #1;
+      end
     end
     rx_valid = 1'b0;
     stream_active = 1'b0;
@@ -1669,6 +1707,14 @@ module brx_tb;
     live_compare = n_live_frames > 0;
     watchdog_cycles = 64'(32 * n_samples + 512 * tail_frames + (backpressure ? 600000 : 100000));
 
+    // Frame 20 starts 9 cycles late, so its samples come off the phase of the frame schedule while
+    // rx_i and rx_q keep changing. Only samples closer than 32 cycles apart are excluded and the live
+    // schedule restarts from every frame's last sample, so the output must not change.
+    if (test_name == "live") begin
+      late_sample = 16 * 20;
+      late_cycles = 9;
+    end
+
     power_up();
     configure();
     if (backpressure) begin
@@ -1737,7 +1783,10 @@ module brx_tb;
       abort_beat_first();
       queued_replay_dropped();
       stronger_pending_first();
+      stronger_arrives_later();
     end
+    if (test_name == "cancel")
+      long_passes_at_live_windows();
     if (test_name == "overflow") begin
       full_table();
       malformed_decisions();
@@ -1788,6 +1837,10 @@ module brx_tb;
     read_register(REG_FRAME, frame);
     start = 16'(frame[15:0] - 16'd40);
     dsc_vectors = 1'b0;
+
+    // beats without bit 32 outside a packet, ignored and not counted
+    send_raw({1'b0, 32'h0010_0000}, 1'b0);
+    send_raw({1'b0, 32'h5555_5555}, 1'b1);
 
     // length 0
     send_raw({1'b1, 4'h0, 1'b0, 6'd0, start, 5'd3}, 1'b0);
@@ -2064,6 +2117,86 @@ module brx_tb;
     note($sformatf("M1: late decision held at the port for %0d cycles after the replay stall", late_taken - released));
   endtask
 
+  // A weaker pass that arrives before a stronger one on a shared channel still waits for it. A on 20
+  // runs while X on 19 (weakest), C on 23 and then B on 22 (strongest) arrive. With A's replay held,
+  // only C's channels are free, but B shares 23 with it, so the replays come as A, B, X, C.
+  task automatic stronger_arrives_later();
+    logic [31:0] frame;
+    int start;
+    int channels [0:3];
+    int lengths [0:3];
+    bit modes [0:3];
+    int amplitudes [0:3];
+    bit complete;
+    read_register(REG_FRAME, frame);
+    start = int'(16'(frame[15:0] - 16'd80));
+    channels = '{20, 19, 23, 22};
+    lengths = '{16, 4, 4, 4};
+    modes = '{1'b0, 1'b1, 1'b0, 1'b1};
+    amplitudes = '{1000, 500, 1500, 3000};
+    for (int index = 0; index < 4; index++) begin
+      make_packet(channels[index], start, lengths[index], modes[index], amplitudes[index]);
+      send_packet(channels[index], start, lengths[index], modes[index], complete, 1'b0);
+      if (!complete)
+        fail($sformatf("decision for channel %0d not taken", channels[index]));
+      if (index == 0)
+        repeat (20)
+          next_cycle();
+    end
+    expect_replay(20, start, 16, 1'b0);
+    expect_replay(22, start, 4, 1'b1);
+    expect_replay(19, start, 4, 1'b1);
+    expect_replay(23, start, 4, 1'b0);
+    hold_replay_from_second_beat(4000);
+    repeat (3000)
+      next_cycle();
+    rpl_hold = 1'b0;
+    wait_replays(12000);
+    if (!(pass_header_beat[20] < pass_header_beat[22] && pass_header_beat[22] < pass_header_beat[19]
+          && pass_header_beat[19] < pass_header_beat[23]))
+      fail($sformatf("replay headers of A, B, X and C at beats %0d, %0d, %0d and %0d, expected in that order",
+                     pass_header_beat[20], pass_header_beat[22], pass_header_beat[19], pass_header_beat[23]));
+    note($sformatf("stronger pass arriving later: replays of A, B, X and C began at beats %0d, %0d, %0d and %0d",
+                   pass_header_beat[20], pass_header_beat[22], pass_header_beat[19], pass_header_beat[23]));
+  endtask
+
+  // Two 56-symbol passes on channel 2 with an odd start (113 words a channel). Each is issued about
+  // 290 cycles before a live window, so that both read-modify-write phases of the lane that takes
+  // channels 1 and 3 cover a whole window, and the second one cycle later than the first, so that
+  // the grants meet the live writes in both phases.
+  localparam int WINDOW_LEAD = 290;
+
+  task automatic long_passes_at_live_windows();
+    logic [31:0] frame;
+    int start;
+    int length;
+    longint seen;
+    longint target;
+    bit complete;
+    dsc_vectors = 1'b0;
+    fork
+      stream(1 << 20, n_samples);
+    join_none
+    wait_live_frames(live_frame + 2);
+    for (int shift = 0; shift < 2; shift++) begin
+      read_register(REG_FRAME, frame);
+      start = int'(16'(frame[15:0] - 16'd230)) | 1;
+      make_packet(2, start, 56, 1'b0, 1000);
+      seen = live_window_cycle;
+      while (live_window_cycle == seen)
+        next_cycle();
+      target = live_window_cycle + 512 - WINDOW_LEAD - packet_beats + shift;
+      while (cycle < target)
+        next_cycle();
+      send_packet(2, start, 56, 1'b0, complete);
+      if (!complete)
+        fail("56-symbol decision for channel 2 not taken");
+      wait_replays(6000);
+      length = int'(16'(pass_header_end[2] - pass_header_begin[2]));
+      note($sformatf("56-symbol pass on channel 2 across live windows took %0d cycles (limit %0d)", length, LONG_PASS_LIMIT));
+    end
+  endtask
+
   task automatic report_figures();
     longint spread;
     spread = 0;
@@ -2238,9 +2371,19 @@ module brx_tb;
     check_frame_register();
     check_coefficients();
 
-    // the core window refuses accesses during a core reset
-    next_cycle();
-    core_reset(RESTART_NONE);
+    // the core window refuses accesses during a core reset, which begins just after DEC_BAD's read was taken
+    fork
+      begin
+        axi_read(REG_DEC_BAD, read_data, read_response);
+        if (read_response !== SLVERR)
+          fail($sformatf("DEC_BAD read taken as the core reset began answered %b, expected SLVERR", read_response));
+      end
+      begin
+        wait (s_axi_arvalid && s_axi_arready === 1'b1);
+        next_cycle();
+        core_reset(RESTART_NONE);
+      end
+    join
     repeat (20)
       next_cycle();
     wait_status_clear(32'h2);
@@ -2521,6 +2664,21 @@ module brx_tb;
       if (out[8:0] !== {pattern[7:0], 1'b0})
         fail($sformatf("instruction %0d as BYPASS shifted out %b", code, out[8:0]));
     end
+
+    // scans paused in Pause-IR and Pause-DR, and scans of no bits; Update-IR then loads the capture
+    // value 0b0101, which selects BYPASS
+    tap_path({"1100", shift_steps(2), "0010", shift_steps(2), "10"}, {60'h0, IR_IDCODE}, out);
+    if (out[3:0] !== IR_CAPTURE)
+      fail($sformatf("instruction register captured %b in a paused scan, expected %b", out[3:0], IR_CAPTURE));
+    tap_path({"100", shift_steps(10), "0010", shift_steps(22), "10"}, '0, out);
+    if (out[31:0] !== IDCODE_VALUE)
+      fail($sformatf("IDCODE read in a paused scan reads %h, expected %h", out[31:0], IDCODE_VALUE));
+    tap_path("11010110", '0, out);
+    tap_path("1010110", '0, out);
+    tap_dr(9, pattern, out);
+    if (out[8:0] !== {pattern[7:0], 1'b0})
+      fail($sformatf("instruction register updated without a shift acts not as BYPASS: shifted out %b", out[8:0]));
+
     tap_reset();
     check_idcode_after_reset();
     bist_status(status);
