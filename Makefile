@@ -154,3 +154,32 @@ $(ROUTED_PICTURE): $(FINAL_DEF) scripts/layout_picture.tcl
 	DEF=$< PICTURE=$@ QT_QPA_PLATFORM=offscreen openroad -exit scripts/layout_picture.tcl > $(LAYOUT_DIR)/routed_picture.log 2>&1
 
 .PHONY: cts global_route detail_route finish eco gds layout views routed-picture
+
+# the project's own sign-off scripts, outside CI
+FINAL_SIGNOFF := build/signoff/brx
+OWN_CHECKS := own-ir own-scan own-reset own-clocks own-outline
+
+own-checks: $(OWN_CHECKS)
+
+own-ir:
+	python3 scripts/ir_density.py $(FINAL_SIGNOFF) --def $(FINAL_DEF)
+
+own-scan:
+	scripts/scan_flush.sh $(FINAL_NETLIST) $(LAYOUT_DIR)/scan_chains.txt
+
+own-reset:
+	scripts/reset_x.sh $(FINAL_NETLIST)
+
+own-clocks:
+	CLOCK_DEF=$(FINAL_DEF) CLOCK_CORNER=slow CLOCK_SPEF=$(firstword $(wildcard $(FINAL_SIGNOFF)/parasitics/*slow*.spef)) $(OWN_LAYOUT) scripts/clock_report.tcl
+	CLOCK_DEF=$(FINAL_DEF) CLOCK_CORNER=fast CLOCK_SPEF=$(firstword $(wildcard $(FINAL_SIGNOFF)/parasitics/*fast*.spef)) $(OWN_LAYOUT) scripts/clock_report.tcl
+
+own-outline:
+	python3 scripts/outline_check.py $(FINAL_DEF)
+
+# everything from a clean checkout to GDS, then the sign-off command and the own scripts
+signoff: layout
+	signoff run signoff/brx.toml
+	$(MAKE) -k own-checks
+
+.PHONY: own-checks $(OWN_CHECKS) signoff

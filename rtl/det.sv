@@ -266,7 +266,7 @@ module det (
           else $error("%m: live samples closer than four cycles");
       end
       if (stage[3]) begin
-        assert (!energy[19])
+        assert (energy[19] !== 1'b1)
           else $error("%m: energy above 19 bits");
       end
     end

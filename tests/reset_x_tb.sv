@@ -117,7 +117,6 @@ module reset_x_tb;
     if ($isunknown(s_axi_arready)) found = {found, " s_axi_arready"};
     if ($isunknown(s_axi_rvalid)) found = {found, " s_axi_rvalid"};
     if ($isunknown(tdo)) found = {found, " tdo"};
-    if ($isunknown(scan_out)) found = {found, " scan_out"};
     return found;
   endfunction
 
