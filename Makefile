@@ -89,7 +89,7 @@ $(PICTURE): $(LAYOUT_DIR)/detail_place.def scripts/layout_picture.tcl
 	DEF=$< PICTURE=$@ QT_QPA_PLATFORM=offscreen openroad -exit scripts/layout_picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1
 
 # sign-off groups that CI runs on every landing
-SIGNOFF_CI_ONLY := lock,design,bench,mutants
+SIGNOFF_CI_ONLY := lock,design,bench,mutants,coverage
 
 signoff-ci:
 	signoff run signoff/brx.toml --only $(SIGNOFF_CI_ONLY) --out build/signoff/ci

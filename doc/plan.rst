@@ -418,6 +418,24 @@ Memory BIST (``jtag_tap``, ``mbist``, ``sram_sp``). ``bist_run`` is a level on
 compares its read data with ``bist_expect`` when ``bist_cmp`` is high in the
 cycle after a BIST read, and registers the result in ``bist_miss``.
 
+RTL freeze
+----------
+
+The RTL is frozen at the first complete pass (runs 07 and 08): from here a
+change to rtl/ needs a reason from a report, a review or a failing test.
+The figures for the outline, from the final layout:
+
+=============================================== =======================
+figure                                          value
+=============================================== =======================
+cells after synthesis (LANES = 2)               58,295
+standard cells placed, fill and decap aside     68,045, 1.022 mm2
+macros                                          13, 1.450 mm2
+core at 53% and 1.6:1 from these areas          2,732 x 1,708 um
+core and die of the current outline             2,792 x 1,735 um, die 2,812 x 1,758 um
+utilization of the current outline              51.0%
+=============================================== =======================
+
 Unit designs
 ------------
 
