@@ -44,8 +44,10 @@ The RTL is frozen. Closed: the specification, interface and review
 documents; the protocol models; the reference model and its vectors; the
 RTL at full size with two lanes; the self-checking bench (ten runs, 16 s in
 Verilator); constraints for both modes; the flow from synthesis through
-clock trees, routing, ECO and GDS, and a target for the hand-off views
-(run on the trial layout of run 05, not yet on run 07's); a whole sign-off in
+clock trees, routing, ECO and GDS, and the hand-off views (LEF, netlist,
+SDC by mode, Liberty and SPEF at three corners), which `make views` rebuilt
+from a clean clone of commit 1e9e9b6 in 6 minutes with the same timing as
+run 07; a whole sign-off in
 both modes at every corner; and the own scripts for drop, current density,
 scan, reset, clocks and outline. CI runs the vector check, the sign-off
 groups lock, design, bench, mutants and coverage, the flow through scan
