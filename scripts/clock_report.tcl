@@ -120,7 +120,10 @@ proc is_macro {pin} {
 
 # registers on port paths: timed inputs reach their data pins, timed outputs are reached from their clock pins
 set port_registers {}
+# the resets are bounded by set_max_delay alone and reach every register's reset pin, so they carry no port budget
+set reset_ports {rst_n axi_aresetn trst_n}
 foreach port [get_ports *] {
+    if {[get_full_name $port] in $reset_ports} continue
     set slack [get_property $port slack_max]
     if {![string is double -strict $slack] || abs($slack) > 1e6} continue
     if {[get_property $port direction] eq "input"} {
