@@ -7,3 +7,4 @@ run,date,commit,stage reached,WNS ns,TNS ns,worst hold ns,overflow,DRC count,cor
 06-first-signoff,2026-12-20,after 535da78,sign-off (trial layout directory),-2.447,-289.8,-0.155,40 congested gcell regions,0,4844453,"whole run on the first ECO; slack and electrical again after each fix: with ports buffered only shift hold (-0.137) and trst_n recovery (-1.296) miss"
 07-main-routed,2026-12-20,see run 08,GDS,0.026,0.000,0.059,38 congested gcells (cleared by the router),0,4844453,"channels for 900 wires; flow's own extraction; hold +0.161 slow, +0.059 fast"
 08-whole-signoff,2026-12-20,0f30498 + bench of 195871f,sign-off,0.004,0.000,0.046,none,0,4844453,"every design check passed; goal bench_pass_cycles open (783 > 600); 49.7 mW; drop 0.62%/0.66% and density 47.7%/57.0% at 1.25 x by the own script"
+09-recorded-signoff,2026-12-20,1e9e9b6 (layout of 0f30498),sign-off (recorded),0.004,0.000,0.046,none,0,4844453,"SIGNOFF OPEN: 29 passed, goal bench_pass_cycles open"

@@ -13,12 +13,12 @@ IHP SG13G2 at 120 MHz, with 13 SRAM macros.
 
 ## Targets and results
 
-Layout and sign-off figures come from runs 07 and 08 in `runs/`: the
+Layout and sign-off figures come from runs 07 to 09 in `runs/`: the
 layout of commit 0f30498, signed off with the bench of commit 195871f (the
 frozen RTL of dc23837 differs from that layout's only in one assertion).
 The bench figures are the sign-off command's. The design is **not signed
-off**: the verdict is OPEN on one goal, listed below and in
-`signoff/pending`.
+off**: the recorded whole run (run 09) ends `SIGNOFF OPEN`, 29 checks
+passed, with one goal open, listed below and in `signoff/pending`.
 
 | target | requirement | measured | source |
 |---|---|---|---|
