@@ -340,9 +340,11 @@ reset      what it does alone
            ``rx_valid`` after the reset has ended. A packet cut by the reset is not
            finished; the first beat after release must be a first beat.
            Registers in the AXI domain keep their values.
-``axi_aresetn`` The AXI slave and its registers return to their reset values;
-           an access under way is dropped without a response, and a
-           coefficient write under way is performed whole or not at all. The
+``axi_aresetn`` The AXI slave and its registers return to their reset values,
+           and an access under way is dropped without a response. A
+           coefficient write whose address and data had both been accepted
+           before the reset asserted is performed once, whole; one that lacked
+           either has no effect. No other coefficient changes. The
            core keeps running with the reset values of ``CTRL``, ``DET_THR``,
            ``NOISE_INIT`` and ``PRE_*``.
 ``trst_n`` The TAP goes to Test-Logic-Reset and its instruction becomes

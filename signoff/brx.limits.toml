@@ -92,7 +92,12 @@ max = 1536
 figure = "bench_live_latency_spread_cycles"
 max = 0
 
-# canceller pass with three lanes
+# canceller pass with two lanes, the size that the cell count sets
 [[goal]]
 figure = "bench_pass_cycles"
-max = 600
+max = 1150
+
+# outline at 53% utilization and 1.6:1, from the frozen design's 1.022 mm2 of cells and 1.450 mm2 of macros
+[[goal]]
+figure = "die_area_um2"
+max = 4770000
