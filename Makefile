@@ -19,6 +19,7 @@ all: place
 include tools/tools.mk
 include tools/sim.mk
 include tools/own.mk
+include tools/bist.mk
 include model/model.mk
 include protocol/model.mk
 
@@ -157,7 +158,7 @@ $(ROUTED_PICTURE): $(FINAL_DEF) scripts/layout_picture.tcl
 
 # the project's own sign-off scripts, outside CI
 FINAL_SIGNOFF := build/signoff/brx
-OWN_CHECKS := own-ir own-scan own-reset own-clocks own-outline
+OWN_CHECKS := own-ir own-scan own-reset own-clocks own-outline own-bist views-check
 
 own-checks: $(OWN_CHECKS)
 
@@ -170,16 +171,53 @@ own-scan:
 own-reset:
 	scripts/reset_x.sh $(FINAL_NETLIST)
 
+# both corners run, and either one's miss fails the target
 own-clocks:
-	CLOCK_DEF=$(FINAL_DEF) CLOCK_CORNER=slow CLOCK_SPEF=$(firstword $(wildcard $(FINAL_SIGNOFF)/parasitics/*slow*.spef)) $(OWN_LAYOUT) scripts/clock_report.tcl
-	CLOCK_DEF=$(FINAL_DEF) CLOCK_CORNER=fast CLOCK_SPEF=$(firstword $(wildcard $(FINAL_SIGNOFF)/parasitics/*fast*.spef)) $(OWN_LAYOUT) scripts/clock_report.tcl
+	status=0; \
+	for corner in slow fast; do \
+		CLOCK_DEF=$(FINAL_DEF) CLOCK_CORNER=$$corner CLOCK_SPEF=$$(ls $(FINAL_SIGNOFF)/parasitics/*$$corner*.spef | head -1) \
+			$(OWN_LAYOUT) scripts/clock_report.tcl || status=1; \
+	done; \
+	exit $$status
 
 own-outline:
 	python3 scripts/outline_check.py $(FINAL_DEF)
 
 # everything from a clean checkout to GDS, then the sign-off command and the own scripts
-signoff: layout
+signoff: layout views
 	signoff run signoff/brx.toml
 	$(MAKE) -k own-checks
 
 .PHONY: own-checks $(OWN_CHECKS) signoff
+
+# hand-off views: the abstract held to the layout, each timing view read back, and the copies that are committed
+
+VIEW_CORNERS := slow typ fast
+COMMITTED_VIEWS_DIR := views
+OWN_OUT ?= $(BUILD)/own
+BUILT_VIEWS := $(VIEWS_DIR)/$(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib)
+
+views-check: views-check-lef $(addprefix views-check-,$(VIEW_CORNERS))
+
+views-check-lef: views
+	python3 scripts/check_lef.py $(VIEWS_DIR)/$(TOP).lef $(FINAL_DEF)
+
+$(addprefix views-check-,$(VIEW_CORNERS)): views-check-%: views
+	@mkdir -p $(OWN_OUT)/liberty
+	LIBERTY=$(VIEWS_DIR)/$(TOP)_$*.lib LIBERTY_CORNER=$* LIBERTY_NETLIST=$(VIEWS_DIR)/$(TOP).v LIBERTY_OUT=$(OWN_OUT)/liberty \
+		$(OWN_LAYOUT) scripts/check_liberty.tcl > $(OWN_OUT)/liberty/$*.log 2>&1; \
+		status=$$?; grep '^check_liberty:' $(OWN_OUT)/liberty/$*.log; exit $$status
+
+views-commit: views-check
+	mkdir -p $(COMMITTED_VIEWS_DIR)
+	cp $(BUILT_VIEWS) $(COMMITTED_VIEWS_DIR)/
+
+# the pin table of the integration notes, from the final DEF
+pin-table: $(FINAL_DEF)
+	python3 scripts/pin_table.py $(FINAL_DEF) --update doc/integration.rst
+
+# memory BIST on the final netlist, clean and with one stuck cell in each macro
+own-bist:
+	BIST_OUT=$(OWN_OUT)/bist scripts/bist_netlist.sh $(FINAL_NETLIST) tests/bist/faults.txt
+
+.PHONY: views-check views-check-lef $(addprefix views-check-,$(VIEW_CORNERS)) views-commit pin-table own-bist

@@ -1,75 +1,439 @@
 BRX integration notes
 =====================
 
-``brx`` is a hard block with 13 SRAM macros inside. It is delivered as GDS,
-a LEF abstract, the final netlist, Liberty timing views at the slow, typical
-and fast corners, SPEF, and the constraints of each mode. This note lists
-what the chip must provide and what it can rely on. Ports and registers are
-specified in the BRX interface document.
+``brx`` is a hard block of 2,812.32 x 1,757.70 um (run 07) with 13 SRAM
+macros inside, on one supply (VDD and VSS at 1.2 V nominal). It is clocked by
+``clk`` at 120 MHz, ``axi_aclk`` at 60 MHz and ``tck`` at up to 25 MHz. Ports
+and registers are specified in the BRX interface document, and the block's
+clocks, floorplan and grid in the BRX specification.
 
-Placement and pins
-------------------
+Unless a section says otherwise, the figures here come from the layout of
+run 07 (commit 0f30498) and its sign-off in runs 08 and 09. The views,
+crossing slacks and BIST runs were made from that layout's final database
+with the make targets named below. Each figure that depends on the layout
+names the make target that renews it.
 
-The block is a rectangle of 1.6:1, long side east-west. Pins are on Metal3
-(east and west edges) and Metal4 (north edge):
+Deliverables
+------------
 
-=========== ==========================================================
-edge        pins
-=========== ==========================================================
-north       clocks, resets, AXI4-Lite, JTAG, ``test_mode``, ``scan_en``,
-            ``scan_in``, ``scan_out``
-west        ``rx_*``, on the southern part, toward the downconverter
-east        ``live_*``, ``dsc_*``, ``dec_*``, ``rpl_*``, toward the
-            demodulator
-south       none
-=========== ==========================================================
+All views are built from the final database ``build/layout/eco.odb`` by
+``make views`` (``flow/views.tcl``), one corner or mode in a session of its
+own. ``make views-check`` holds them to the layout, and ``make
+views-commit`` copies the four committed files into ``views/``, where the
+sign-off's rebuilt check compares them with a fresh build.
 
-The block uses Metal1 to Metal5 for signals and TopMetal1 for its grid.
-TopMetal2 is free for the chip's straps over the block.
+==================================== ========================================== ===========
+file                                 contents                                   kept in git
+==================================== ========================================== ===========
+``build/layout/brx.gds``             merged layout (``make gds``)               no
+``views/brx.lef``                    abstract: pins, and obstructions over the  yes
+                                     whole outline
+``build/layout/views/brx.v``         final netlist, flat                        no
+``views/brx_slow.lib``               timing view, 1.08 V, 125 C                 yes
+``views/brx_typ.lib``                timing view, 1.20 V, 25 C                  yes
+``views/brx_fast.lib``               timing view, 1.32 V, -40 C (macros -55 C)  yes
+``build/layout/views/brx_*.spef``    parasitics of each corner                  no
+``build/layout/views/brx_func.sdc``  constraints of the functional mode         no
+``build/layout/views/brx_shift.sdc`` constraints of scan shift                  no
+==================================== ========================================== ===========
+
+The committed views are copies of ``build/layout/views/brx.lef`` and
+``brx_CORNER.lib`` from the final layout, so that the chip can start from a
+checkout. The DEF, GDS, netlist and SPEF stay in the build folder.
+
+Placement, pins and layers
+--------------------------
+
+The block is a rectangle, long side east-west. Signal pins are on Metal3 on
+the west and east edges and on Metal4 on the north edge. The south edge has
+none. The sample input is on the southern part of the west edge, facing the
+downconverter, and the streams are on the east edge, facing the
+demodulator.
+
+The abstract closes Metal1 to Metal5 and TopMetal1 over the whole outline,
+pins included, so the chip places nothing inside the outline and routes
+nothing on those layers over it. Every pin is reached from outside its edge
+on its own layer. TopMetal2 is free for the chip over the whole block, and
+the block has no shape on TopMetal2 or TopVia2. The abstract carries antenna
+figures for every signal pin that is connected inside, which the chip's
+antenna repair must read.
+
+The table below is written by ``scripts/pin_table.py`` from the final DEF
+(``make pin-table``). A bus is listed on one line with the span of its pin
+centres along the edge, counted from the west end of the north edge and
+from the south end of the west and east edges. Bits of different buses
+interleave within a span, so the exact places come from the LEF.
+
+.. pin table begin
+
+===== ================== ========= ====== ==== ===========================
+edge  ports              direction layer  pins centres along the edge (um)
+===== ================== ========= ====== ==== ===========================
+north scan_in[7:0]       input     Metal4 8    1.92 to 2800.32
+north tdi                input     Metal4 1    479.52
+north tms                input     Metal4 1    491.52
+north tck                input     Metal4 1    496.32
+north tdo                output    Metal4 1    501.12
+north trst_n             input     Metal4 1    525.12
+north rst_n              input     Metal4 1    1012.32
+north test_mode          input     Metal4 1    1113.12
+north scan_en            input     Metal4 1    1617.12
+north clk                input     Metal4 1    1619.52
+north axi_aresetn        input     Metal4 1    1621.92
+north s_axi_rresp[1:0]   output    Metal4 2    1624.32 to 1638.72
+north s_axi_bresp[1:0]   output    Metal4 2    1626.72 to 1631.52
+north s_axi_rready       input     Metal4 1    1629.12
+north s_axi_bvalid       output    Metal4 1    1633.92
+north s_axi_bready       input     Metal4 1    1636.32
+north s_axi_rvalid       output    Metal4 1    1641.12
+north s_axi_araddr[11:0] input     Metal4 12   1643.52 to 2809.92
+north s_axi_awvalid      input     Metal4 1    1648.32
+north s_axi_awaddr[11:0] input     Metal4 12   1653.12 to 2805.12
+north s_axi_arvalid      input     Metal4 1    1660.32
+north s_axi_wvalid       input     Metal4 1    1665.12
+north s_axi_awready      output    Metal4 1    1677.12
+north s_axi_arready      output    Metal4 1    1681.92
+north s_axi_rdata[31:0]  output    Metal4 32   1689.12 to 1888.32
+north s_axi_wdata[31:0]  input     Metal4 32   1691.52 to 1840.32
+north s_axi_wready       output    Metal4 1    1693.92
+north s_axi_wstrb[3:0]   input     Metal4 4    1777.92 to 1823.52
+north scan_out[7:0]      output    Metal4 8    1809.12 to 1864.32
+north axi_aclk           input     Metal4 1    1861.92
+west  rx_q[11:0]         input     Metal3 12   127.68 to 167.58
+west  rx_i[11:0]         input     Metal3 12   129.78 to 175.98
+west  rx_valid           input     Metal3 1    178.08
+east  live_i[15:0]       output    Metal3 16   402.78 to 514.08
+east  live_q[15:0]       output    Metal3 16   411.18 to 518.28
+east  live_chan[4:0]     output    Metal3 5    417.48 to 535.08
+east  dsc_data[63:0]     output    Metal3 64   539.28 to 1438.08
+east  live_valid         output    Metal3 1    562.38
+east  dsc_valid          output    Metal3 1    667.38
+east  dsc_ready          input     Metal3 1    682.08
+east  dec_data[32:0]     input     Metal3 33   740.88 to 988.68
+east  dec_ready          output    Metal3 1    778.68
+east  dec_valid          input     Metal3 1    782.88
+east  dec_last           input     Metal3 1    787.08
+east  rpl_valid          output    Metal3 1    871.08
+east  rpl_ready          input     Metal3 1    910.98
+east  rpl_data[65:0]     output    Metal3 66   921.48 to 1351.98
+east  rpl_last           output    Metal3 1    1204.98
+===== ================== ========= ====== ==== ===========================
+
+Supply pins, centres and sizes in um:
+
+=== ========= ======= ======= ==========
+net layer     x       y       size
+=== ========= ======= ======= ==========
+VDD TopMetal1 698.08  5.00    6.0 x 10.0
+VDD TopMetal1 2104.24 5.00    6.0 x 10.0
+VDD TopMetal1 1401.16 878.85  6.0 x 10.0
+VDD TopMetal1 698.08  1752.70 6.0 x 10.0
+VDD TopMetal1 2104.24 1752.70 6.0 x 10.0
+VSS TopMetal1 708.08  5.00    6.0 x 10.0
+VSS TopMetal1 2114.24 5.00    6.0 x 10.0
+VSS TopMetal1 1411.16 878.85  6.0 x 10.0
+VSS TopMetal1 708.08  1752.70 6.0 x 10.0
+VSS TopMetal1 2114.24 1752.70 6.0 x 10.0
+=== ========= ======= ======= ==========
+
+.. pin table end
 
 Power
 -----
 
-Each of VDD and VSS has five TopMetal1 pins, VDD and VSS side by side, at the
-quarter points of the north and south edges and at the centre. The chip's
-TopMetal2 straps must drop onto all five with via arrays. The block's grid is
-sized for 84 mW (1.25 times the estimated storm peak) fed at those points. Its
-own static drop budget is 2% of the supply at that power; in a hierarchy the
-chip's drop down to the five pins adds to it, so the chip's share must be
-agreed from the block's measured figure (see the README's results table).
+Each rail enters at five TopMetal1 pins: the quarter points of the north
+and south edges and the centre, VDD and VSS side by side 10 um apart. The
+chip's TopMetal2 straps must drop onto all ten pins with TopVia2 arrays.
+Inside the block the grid is TopMetal1 straps north-south over everything,
+Metal5 straps east-west between the rows, and Metal1 rails.
 
-Clocks and resets
------------------
+The storm workload drew 49.7 mW over its window in the sign-off of run 08.
+The current of each tap at 1.25 times that power, from the project's drop
+script on run 08 (``runs/reports/supply_taps.csv``), is:
 
-``axi_aclk`` must be ``clk``'s source divided by two, with its rising edges
-on every second rising edge of ``clk``, skew-balanced at the block's pins
-within the chip's clock budget; the block times the two together and has no
-synchronizer between them. ``tck`` is asynchronous. The resets may assert at
-any time; their release is synchronized inside the block.
+============ =============== =============== ========
+tap          VDD (mA)        VSS (mA)        share
+============ =============== =============== ========
+south W/4    5.27            5.40            10%
+south 3W/4   13.00           11.69           24%
+north W/4    5.55            6.06            11%
+north 3W/4   8.19            8.66            16%
+centre       19.73           19.93           38%
+total        51.74           51.74
+============ =============== =============== ========
 
-Budgets at the ports
---------------------
+The centre tap carries the largest share because it feeds the street
+between the bank rows. The block's drop and density were checked only with
+all ten pins fed, so the chip must reach every one of them.
 
-=============================== ============ =================================
-interface                       clock        budget outside the block
-=============================== ============ =================================
-``rx_*``                        ``clk``      3.3 ns input
-``live_*``, ``dsc_*``,          ``clk``      3.8 ns input and output, 30 fF
+The block's own static drop at 1.25 times the storm power is 0.62% of the
+supply on VDD and 0.66% on VSS, measured from ideal sources at the ten
+pins. The specification allows 2% per rail at this power. In the chip the
+drop from the supply to these pins adds to the block's, so the chip's share
+is at most 1.34% of the supply at each pin (2% less the block's 0.66%).
+
+The worst segment or via of each layer, as a share of the technology LEF's
+DC limit at the same power, is below. The limit is 70%.
+
+=========== ======== ========
+layer       VDD      VSS
+=========== ======== ========
+Metal1      47.7%    57.0%
+Via1        3.0%     1.0%
+Metal2      2.9%     2.2%
+Via2        3.0%     1.9%
+Metal3      0.5%     0.4%
+Via3        3.0%     1.9%
+Metal4      21.8%    18.7%
+Via4        10.2%    8.7%
+Metal5      47.7%    33.5%
+TopVia1     12.0%    8.8%
+TopMetal1   14.4%    13.0%
+=========== ======== ========
+
+Every figure of this section rests on the sign-off run's ``ir`` check and
+is renewed after the final layout by ``make signoff``, whose ``own-ir``
+target rewrites ``build/own/ir/taps.csv`` and ``summary.csv``.
+
+Clocks
+------
+
+============ ========= =================================================
+clock        period    relation
+============ ========= =================================================
+``clk``      8.333 ns  core
+``axi_aclk`` 16.666 ns ``clk``'s source divided by two outside the block,
+                       rising on every second rising edge of ``clk``
+``tck``      40 ns     asynchronous to both
+============ ========= =================================================
+
+``clk`` and ``axi_aclk`` are timed together, and the registers that cross
+between them have no synchronizer. Inside the block the ``axi_aclk`` tree is
+balanced to the ``clk`` tree at the crossing registers. The chip must
+therefore bring the two clocks to the block's pins with their common edges
+aligned. The crossing paths are internal to the block and are not in the
+timing views, so the chip's timing of the views does not see this skew.
+The slack of those paths, with the edges aligned at the pins and the
+uncertainty of the functional constraints already taken, was:
+
+================================ ============= =============
+crossing                         setup, slow   hold, fast
+================================ ============= =============
+``clk`` to ``axi_aclk``          5.374 ns      0.600 ns
+``axi_aclk`` to ``clk``          1.965 ns      0.182 ns
+================================ ============= =============
+
+An ``axi_aclk`` that arrives late eats the hold slack of the first row, and
+one that arrives early eats the hold slack of the second. The chip must
+hold ``axi_aclk`` at the pin within 0.18 ns before and 0.60 ns after
+``clk``. These slacks come from a session of the layout tool on the run 07
+database with the flow's own extraction (the SPEF of ``make views``), and
+change with the layout.
+
+Insertion delay from the pin to the registers and macros, from the
+project's clock report at the slow corner on run 09's parasitics:
+
+============ ========== ========== ========== ======================
+clock        earliest   latest     mean       registers
+============ ========== ========== ========== ======================
+``clk``      1.312 ns   2.406 ns   1.996 ns   6,694
+``axi_aclk`` 1.941 ns   1.967 ns   1.952 ns   222
+``tck``      1.390 ns   1.397 ns   1.393 ns   80
+============ ========== ========== ========== ======================
+
+The earliest ``clk`` arrival is the detector's macro, since the SRAM
+macros' clock pins lead the registers by design. The timing views
+carry the insertion of each corner as clock-tree arcs (``min_clock_tree_path``
+and ``max_clock_tree_path``), at an input transition of 0.1 ns:
+
+============ ================ ================ ================
+clock        slow             typical          fast
+============ ================ ================ ================
+``clk``      1.158 to 2.094   0.760 to 1.402   0.526 to 0.985
+``axi_aclk`` 1.904 to 1.927   1.220 to 1.235   0.839 to 0.850
+``tck``      1.185 to 1.187   0.818 to 0.820   0.599 to 0.601
+============ ================ ================ ================
+
+A chip that balances its own tree against the block should aim the block's
+``clk`` pin about 2.0 ns (slow) ahead of the chip registers that exchange
+data with it, so that the block's mean register arrival meets theirs. The
+clock report is renewed by ``make own-checks`` and the view figures by
+``make views``.
+
+Ports
+-----
+
+The block was closed with these budgets outside it. A budget counts from
+the mean arrival of the block's clock at its own registers, so the views'
+clock-to-output and setup figures include the insertion above.
+
+============================== ============ ============================ =========
+ports                          clock        budget outside the block     load
+============================== ============ ============================ =========
+``rx_*``                       ``clk``      3.3 ns input                 
+``live_*``, ``dsc_*``,         ``clk``      3.8 ns input and output      30 fF
 ``dec_*``, ``rpl_*``
-``s_axi_*``                     ``axi_aclk`` 8.3 ns input and output
-``tms``, ``tdi``, ``tdo``       ``tck``      40% of the period
-scan ports (shift mode)         their clock  40% of 40 ns
-=============================== ============ =================================
+``s_axi_*``                    ``axi_aclk`` 8.3 ns input and output      10 fF
+``tms``, ``tdi``, ``tdo``      ``tck``      16 ns (40% of the period);   10 fF
+                                            ``tdo`` leaves on the
+                                            falling edge
+``scan_in``, ``scan_out``      shift clock  16 ns (40% of 40 ns)         10 fF
+============================== ============ ============================ =========
 
-Budgets count from the mean arrival of the block's clock at its registers.
-Inputs are characterized with a ``sg13g2_buf_2`` driver; outputs other than
-the east ones drive 10 fF.
+Every input was timed with an ``sg13g2_buf_2`` driver. The timing views
+leave that driver out, so the chip's own drivers count. The worst arcs of
+the views, read back by ``make views-check`` (``scripts/check_liberty.tcl``),
+are:
+
+============================== ========== ========== ==========
+arc                            slow       typical    fast
+============================== ========== ========== ==========
+east clock-to-output           4.790 ns   3.010 ns   1.994 ns
+east setup                     1.924 ns   1.199 ns   0.776 ns
+``rx_*`` setup                 1.036 ns   0.616 ns   0.381 ns
+AXI clock-to-output            3.352 ns   2.115 ns   1.420 ns
+AXI setup                      0.666 ns   0.389 ns   0.233 ns
+``tdo`` from the falling edge  1.577 ns   1.061 ns   0.755 ns
+``tms``, ``tdi`` setup         1.105 ns   0.641 ns   0.367 ns
+============================== ========== ========== ==========
+
+The setup figures of single pins are often negative, because the clock
+reaches the capturing register later than the data. ``dsc_data[63:61]`` are tied to zero and have
+no arc, and ``s_axi_awaddr[1:0]`` and ``s_axi_araddr[1:0]`` are not read.
+
+Resets
+------
+
+Each reset asserts asynchronously and is released through a two-stage
+synchronizer on its own clock, so the chip may assert any of them at any
+time and release them in any order. What each one does alone is given in
+the BRX interface document, section "Resets".
+
+=============== ============ =================================================
+reset           clock        released
+=============== ============ =================================================
+``rst_n``       ``clk``      at the second rising ``clk`` edge after the pin
+                             rises
+``axi_aresetn`` ``axi_aclk`` at the second rising ``axi_aclk`` edge
+``trst_n``      ``tck``      at the second rising ``tck`` edge; ``tck`` must
+                             run for the TAP to leave reset
+=============== ============ =================================================
+
+While ``test_mode`` is 1 each reset passes straight from its pin to its
+registers, bypassing the synchronizer. Functional use needs ``test_mode``
+and ``scan_en`` tied to 0.
 
 Test
 ----
 
-In the shift mode ``test_mode`` and ``scan_en`` are 1 and all three clocks
-run at 40 ns. The eight chains are: 0 to 5 on ``clk``, 6 on ``axi_aclk`` and
-7 on ``tck``. Memory BIST runs in the functional mode through the JTAG TAP
-(instruction codes in the interface document) and loses every macro's
-contents, including the coefficients, which software must reload.
+Scan
+~~~~
+
+Every flip-flop is a scan flop in one of eight chains, each on one clock.
+Lengths from the stitch of the run 07 layout (``scan_chains.txt`` beside
+the final netlist, renewed by ``make layout``):
+
+====== ============ ====== ============================================
+chain  clock        flops  ports
+====== ============ ====== ============================================
+0 to 5 ``clk``      1,113  ``scan_in[0..5]``, ``scan_out[0..5]``
+       or 1,114
+6      ``axi_aclk`` 222    ``scan_in[6]``, ``scan_out[6]``
+7      ``tck``      80     ``scan_in[7]``, ``scan_out[7]``
+====== ============ ====== ============================================
+
+For shift, ``test_mode`` and ``scan_en`` are 1, ``rst_n``, ``axi_aresetn``
+and ``trst_n`` are held at 1, and all three clocks run in phase at 40 ns.
+``scan_in`` changes after the falling edge, and ``scan_out`` is sampled
+before the rising edge. A bit entering chain k appears on ``scan_out[k]``
+after as many shift cycles as the chain has flops, except chain 7, whose
+last flop (``tdo``'s register) works on the falling edge and gives the bit
+one cycle earlier. While ``scan_en`` is 1 the macros are disabled. The
+project's scan flush (``make own-checks``, ``own-scan``) shifts every chain
+of the final netlist this way. Only shift is a timed mode of the block.
+Capture cycles with ``test_mode`` at 1 and ``scan_en`` at 0 are not covered
+by its constraints.
+
+JTAG TAP
+~~~~~~~~
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register. There is no
+boundary scan.
+
+=============== ======= ======= ==============================================
+instruction     code    DR bits use
+=============== ======= ======= ==============================================
+``IDCODE``      0b0001  32      0x0B5AC001, selected after Test-Logic-Reset
+``MBIST_CTRL``  0b1000  1       ``run``: 1 starts a memory BIST run, 0 stops it
+``MBIST_STAT``  0b1001  16      BIST result, read only
+``BYPASS``      0b1111  1       and every other code
+=============== ======= ======= ==============================================
+
+Memory BIST
+~~~~~~~~~~~
+
+The BIST engine runs March C- on all 13 macros at once through their BIST
+ports, in the functional mode.
+
+1. Load ``MBIST_CTRL`` and write ``run`` = 1. The run starts at Update-DR.
+2. The engine holds the core in reset, waits until every macro is idle,
+   tests, and then restarts the core as after ``rst_n``. The core is held
+   for 5,125 ``clk`` cycles.
+3. Load ``MBIST_STAT`` and read it until ``busy`` is 0. ``done`` and
+   ``fail`` are then final.
+4. Write ``run`` = 0 before the next run.
+5. Every macro's contents are lost, so software must reload the 256
+   filter coefficients. ``STATUS`` bit 0 (``coef_lost``) says so.
+
+``MBIST_STAT``:
+
+======== ============ ===================================================
+bit      name         meaning
+======== ============ ===================================================
+0        busy         a run is under way
+1        done         the last run ended normally
+2        fail         the last run ended normally and a read differed
+3        delay line   256x32 macro failed
+4        coefficients 256x16 macro failed
+5        FFT buffer   64x64 macro failed
+6        detector     64x64 macro failed
+7        acquisition  256x48 macro failed
+8 to 15  history      512x64 bank 0 to 7 failed
+======== ============ ===================================================
+
+A good part reads 0x0002. The bench's ``mbist`` run passes on the final
+netlist of run 07 in four-state gate-level simulation (``make own-bist``,
+``scripts/bist_netlist.sh``), with ``done`` seen at the TAP 5,395 ``clk``
+cycles after ``run`` was written. With one cell of one macro stuck at 0 or
+1 in the simulation model, each of the 13 macros in turn, the run failed
+and ``MBIST_STAT`` read 0x0006 plus exactly that macro's bit (for example
+0x4006 for bank 6, word 37, bit 5 stuck at 0). The status names the
+failing macro, not the word or bit.
+
+Using the timing views
+----------------------
+
+Each Liberty file models the block in its functional mode at one corner,
+as one cell ``brx`` in a library ``brx_CORNER``. It was written in a
+session that had only that corner's libraries loaded, from the routed
+database with its extracted wires, and with the functional constraints
+less their ``set_driving_cell`` lines. Arcs run from the clock pins, so
+clock-to-output and setup include the block's clock tree, whose insertion
+also appears as clock-tree arcs. Read every view with propagated clocks at
+the chip level.
+
+The views leave out the block's path exceptions that name ``-through`` or
+``-to`` (the bounds on the reset and scan ports, and the hold waivers on
+them), so those ports are timed tighter than inside the block. They do not
+contain the block's internal paths, which were signed off in both modes at
+the slow and fast corners, nor the shift mode. Chip-level timing of scan
+shift, and any flat check, reads the final netlist with the SPEF of each
+corner (``read_spef -path`` on the block's instance) and the block's
+``brx_shift.sdc`` or ``brx_func.sdc``. The kit has one set of extraction
+rules, so the three SPEF files hold the same wires. The corners differ in
+their cell and macro libraries.
+
+The slow view is the one to close setup with, and the fast view the one to
+close hold with. The typical view serves power and estimates. After every
+new layout ``make views views-check`` must pass before ``make views-commit``
+replaces the committed files.

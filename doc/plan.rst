@@ -247,10 +247,37 @@ period in the constraints is exactly two of ``clk``'s. Its tree is balanced to
 ``clk``'s insertion at the crossing registers, so hold across the boundary
 needs no padding. ``tck`` reaches the core only through two-flop
 synchronizers with held data (the BIST run request and status); those paths
-are bounded to one ``clk`` period and have no hold check. The macros' clock
-may lead the registers' by up to 0.3 ns: a macro holds its address and data
-inputs about 1 ns after its clock edge at the slow corner, and the registers
-that take read data gain the same time.
+are bounded to one ``clk`` period and have no hold check.
+
+The clock trees are judged in ``func`` at the slow and fast corners on the
+routed layout with extracted parasitics. A sink's insertion delay is the
+arrival at its clock pin less the edge at the clock port, and the sinks are
+the registers and both clock pins of every macro (``A_CLK`` and
+``A_BIST_CLK``). Figures count from the mean insertion of the clock's
+registers, from which the port budgets also count. A port register has a path
+from an input or to an output with an input or output delay, through
+combinational cells only.
+
+===================================== ============ ============ ============
+figure, at each corner                ``clk``      ``axi_aclk`` ``tck``
+===================================== ============ ============ ============
+insertion of every sink               at most 2.5  at most 2.5  at most 2.5
+                                      ns           ns           ns
+every sink, port registers included,  within 0.5   within 0.5   within 1.2
+from the mean                         ns           ns           ns
+lead of each macro clock pin (the     0 to 0.3 ns  none         none
+mean less its insertion)
+===================================== ============ ============ ============
+
+The insertion limit keeps the 5% derates on the unshared part of two
+registers' clock paths under 0.25 ns. The window of 0.5 ns is the sign-off
+limit for port registers in a block with macros, and it is held at every sink
+so that a register that a later change puts on a port path needs no change to
+the tree. A macro holds its address and data inputs about 1 ns after its
+clock edge at the slow corner, and the registers that take its read data gain
+the same time, so its clock may lead by up to 0.3 ns. It must not lag,
+because a lag adds to that hold time. The clock tree step moves a late macro
+pin up the tree and delays an early one with buffers.
 
 The resets ``rst_n``, ``axi_aresetn`` and ``trst_n`` assert asynchronously and
 release through their own ``reset_sync``. The core reset is ``rst_n``'s
