@@ -1,32 +1,66 @@
-# slow and fast views in one session, for the stages from the clock tree on
-# hold is repaired at both corners, and setup is judged at the slow one
+# slow and fast views in one session, for the stages from the clock tree on,
+# with the functional and shift constraints as two modes, so that repair sees all four scenes
 proc read_corner_libraries {} {
-    global tech_lef cell_lef kit_platform kit macro_masters timing_corners
-    define_corners {*}[dict keys $timing_corners]
+    global tech_lef cell_lef kit_platform kit macro_masters timing_corners corner_libraries
     read_lef $tech_lef
     read_lef $cell_lef
     foreach master $macro_masters {
         read_lef [lindex [glob -nocomplain $kit_platform/lef/$master.lef $kit/sg13g2_sram/lef/$master.lef] 0]
     }
+    set corner_libraries {}
     dict for {corner names} $timing_corners {
         lassign $names cell_corner macro_corner
-        read_liberty -corner $corner $kit_platform/lib/sg13g2_stdcell_$cell_corner.lib
+        set files [list $kit_platform/lib/sg13g2_stdcell_$cell_corner.lib]
         foreach master $macro_masters {
-            read_liberty -corner $corner [lindex [glob -nocomplain \
+            lappend files [lindex [glob -nocomplain \
                 $kit_platform/lib/${master}_$macro_corner.lib $kit/sg13g2_sram/lib/${master}_$macro_corner.lib] 0]
         }
+        foreach file $files {
+            read_liberty $file
+        }
+        dict set corner_libraries $corner $files
     }
 }
 
+proc read_mode_setup {} {
+    global timing_modes corner_libraries timing_scenes kit_platform dont_use
+    foreach {mode file} $timing_modes {
+        with_output_to_variable messages { read_sdc -mode $mode $file }
+        puts -nonewline $messages
+        set missing [lsearch -all -inline -regexp [split $messages \n] {not found}]
+        if {[llength $missing]} {
+            error "constraints: [llength $missing] objects not found in $file, first: [lindex $missing 0]"
+        }
+        dict for {corner files} $corner_libraries {
+            if {"${mode}_$corner" in $timing_scenes} continue
+            define_scene ${mode}_$corner -mode $mode -liberty $files
+            lappend timing_scenes ${mode}_$corner
+        }
+    }
+    set_mode [lindex $timing_modes 0]
+    source $kit_platform/setRC.tcl
+    set_dont_use $dont_use
+}
+
+proc propagate_clocks {} {
+    global timing_modes
+    foreach {mode file} $timing_modes {
+        set_mode $mode
+        set_propagated_clock [all_clocks]
+    }
+    set_mode [lindex $timing_modes 0]
+}
+
 proc open_corner_stage {name {tree_built 1}} {
-    global layout_dir thread_count
+    global layout_dir thread_count timing_scenes
     set_thread_count $thread_count
+    set timing_scenes {}
     read_corner_libraries
     read_db $layout_dir/$name.odb
     set ::clock_tree_built $tree_built
-    read_timing_setup
+    read_mode_setup
     if {$tree_built} {
-        set_propagated_clock [all_clocks]
+        propagate_clocks
     }
     set_routing_layers -signal $::signal_layers
 }
@@ -35,11 +69,10 @@ proc open_corner_stage {name {tree_built 1}} {
 proc report_stage_timing {stage} {
     global layout_dir bank_master
     set report [open $layout_dir/${stage}_timing.txt w]
-    foreach corner [sta::corners] {
-        set name [$corner name]
-        set setup [worst_slack -max -corner $name]
-        set hold [worst_slack -min -corner $name]
-        set line "timing: $name setup [format %.3f $setup] ns, tns [format %.3f [total_negative_slack -max -corner $name]] ns, hold [format %.3f $hold] ns, tns [format %.3f [total_negative_slack -min -corner $name]] ns"
+    foreach name $::timing_scenes {
+        set setup [worst_slack -max -scene $name]
+        set hold [worst_slack -min -scene $name]
+        set line "timing: $name setup [format %.3f $setup] ns, tns [format %.3f [total_negative_slack -max -scene $name]] ns, hold [format %.3f $hold] ns, tns [format %.3f [total_negative_slack -min -scene $name]] ns"
         puts $line
         puts $report $line
     }

@@ -19,7 +19,7 @@ buffer_ports -inputs -outputs
 # leaves of at most eight sinks, because the kit's fanout limit of 8 binds the tree too
 set_cts_config -sink_clustering_size $cts_cluster_size -buf_list $cts_buffers -root_buf $cts_root_buffer
 clock_tree_synthesis -apply_ndr none -max_skew $cts_max_skew
-set_propagated_clock [all_clocks]
+propagate_clocks
 estimate_parasitics -placement
 
 proc clock_arrival {pin} {
@@ -30,18 +30,28 @@ proc clock_driver {pin} {
     get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"
 }
 
-# macros a level or more up the tree, so that their clock comes before the registers' by up to macro_clock_advance
-# the balancing chain below that point then loses its load and is removed
+# macros lead the registers' mean arrival by 0 to macro_clock_advance: a late pin moves up the clk tree,
+# and the balancing chain below that point then loses its load and is removed; an early pin gets buffers
+set register_pins [lmap pin [all_registers -clock clk -clock_pins] {
+    if {[string match RM_* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    set pin
+}]
+set register_sum 0.0
+foreach pin $register_pins {
+    set register_sum [expr {$register_sum + [clock_arrival $pin]}]
+}
+set register_mean [expr {$register_sum / [llength $register_pins]}]
+set macro_pins [get_pins -of_objects [get_cells -filter "ref_name =~ RM_*" *] -filter "lib_pin_name == A_CLK || lib_pin_name == A_BIST_CLK"]
+
 set moved 0
 set unloaded {}
-set advances {}
-foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ RM_*" *] -filter "lib_pin_name == A_CLK"] {
-    set arrival [clock_arrival $pin]
+foreach pin $macro_pins {
+    if {$register_mean - [clock_arrival $pin] >= 0} continue
     set target ""
     set driver [clock_driver $pin]
     while {[llength $driver] == 1 && [get_property [get_cells -of_objects $driver] ref_name] in $cts_buffers} {
         set input [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"]
-        if {$arrival - [clock_arrival $input] > $macro_clock_advance} break
+        if {$register_mean - [clock_arrival $input] > $macro_clock_advance} break
         set upper [get_nets -of_objects $input]
         if {[llength [get_pins -of_objects $upper -filter "direction == input"]] < $cts_cluster_size} {
             set target $upper
@@ -54,7 +64,6 @@ foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ RM_*" *] -filt
     $iterm disconnect
     $iterm connect [$block findNet [get_full_name $target]]
     lappend unloaded [get_full_name $old]
-    lappend advances [expr {$arrival - [clock_arrival $pin]}]
     incr moved
 }
 while {[llength $unloaded]} {
@@ -77,9 +86,26 @@ while {[llength $unloaded]} {
     }
     set unloaded [expr {[llength $removed] ? $next : {}}]
 }
-if {$moved} {
-    puts "clock tree: $moved macro clock pins moved up the clk tree, [format %.3f [tcl::mathfunc::min {*}$advances]] to [format %.3f [tcl::mathfunc::max {*}$advances]] ns earlier"
+estimate_parasitics -placement
+
+set delayed 0
+foreach pin $macro_pins {
+    set name [get_full_name $pin]
+    set added 0
+    while {$register_mean - [clock_arrival [get_pins $name]] > $macro_clock_advance} {
+        if {$added == $balance_limit} {
+            error "clock tree: $name still leads by more than $macro_clock_advance ns after $added buffers"
+        }
+        incr delayed
+        insert_buffer -load_pins [get_pins $name] -buffer_cell $balance_buffer \
+            -buffer_name macro_clock_delay_$delayed -net_name macro_clock_delay_$delayed
+        estimate_parasitics -placement
+        incr added
+    }
 }
+set leads [lmap pin $macro_pins { expr {$register_mean - [clock_arrival [get_pins [get_full_name $pin]]]} }]
+puts "clock tree: [llength $macro_pins] macro clock pins, $moved moved up the clk tree and $delayed buffers added,\
+    leads [format %.3f [tcl::mathfunc::min {*}$leads]] to [format %.3f [tcl::mathfunc::max {*}$leads]] ns on the registers' mean of [format %.3f $register_mean] ns"
 
 # axi_aclk is balanced to clk at the registers that cross between the two, by a chain at its root
 proc crossing_pins {from to} {
@@ -118,8 +144,8 @@ puts "clock tree: axi_aclk delayed by $added ${balance_buffer}, [format %.3f $ga
 
 # port budgets count from the mean arrival at the registers, so the constraints are read again on the tree
 set ::clock_tree_built 1
-read_timing_setup
-set_propagated_clock [all_clocks]
+read_mode_setup
+propagate_clocks
 
 # the read, subtract and write-back path of every history bank gets no padding: hold cells go on the early legs alone
 set read_nets {}
@@ -147,7 +173,7 @@ estimate_parasitics -placement
 report_clock_skew -digits 3
 report_stage_timing cts_built
 
-# setup, then hold with margin at both corners
+# setup, then hold with margin, in both modes at both corners
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin

@@ -6,11 +6,11 @@ open_corner_stage finish
 # the last misses on extracted wires: repair, then the changed nets routed again around the rest
 extract_parasitics -ext_model_file $extraction_rules -for_timing
 set misses {}
-foreach corner [sta::corners] {
+foreach scene $timing_scenes {
     foreach check {max min} {
-        set slack [worst_slack -$check -corner [$corner name]]
+        set slack [worst_slack -$check -scene $scene]
         if {$slack < 0} {
-            lappend misses "[$corner name] $check [format %.3f $slack]"
+            lappend misses "$scene $check [format %.3f $slack]"
         }
     }
 }

@@ -19,22 +19,20 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set factor 1.0
-foreach part [lsort [array names growth]] {
-    set factor [expr {$factor + $growth($part)}]
-}
-set planned_area [expr {$cell_area * $factor + $macro_area}]
+set planned_area [expr {$cell_area * $final_growth + $macro_area}]
 set core_area [expr {$planned_area / $utilization}]
-set core_height [snap [expr {sqrt($core_area / $aspect_ratio)}] $row_height]
+# the die is 1.6:1 and the core inside its margins holds the planned area:
+# (r H - 2 mx) (H - 2 my) = core area, solved for the die height H
+set linear [expr {2 * $core_margin_x + 2 * $aspect_ratio * $core_margin_y}]
+set constant [expr {4 * $core_margin_x * $core_margin_y - $core_area}]
+set die_height [expr {($linear + sqrt($linear ** 2 - 4 * $aspect_ratio * $constant)) / (2 * $aspect_ratio)}]
+set core_height [expr {round(($die_height - 2 * $core_margin_y) / $row_height) * $row_height}]
 set die_height [expr {$core_height + 2 * $core_margin_y}]
 set core_width [snap [expr {$die_height * $aspect_ratio - 2 * $core_margin_x}] $site_width]
 set die_width [expr {$core_width + 2 * $core_margin_x}]
 
-puts "outline: standard cells [format %.0f $cell_area] um2 after synthesis"
-foreach part [lsort [array names growth]] {
-    puts "outline:   + [format %.0f [expr {100 * $growth($part)}]]% $part"
-}
-puts "outline: [format %.0f [expr {$cell_area * $factor}]] um2 of cells (x [format %.2f $factor]) + [format %.0f $macro_area] um2 of macros"
+puts "outline: standard cells [format %.0f $cell_area] um2 after synthesis, x $final_growth in the final layout"
+puts "outline: [format %.0f [expr {$cell_area * $final_growth}]] um2 of cells + [format %.0f $macro_area] um2 of macros"
 puts "outline: [format %.0f $core_area] um2 at [expr {round(100 * $utilization)}]% -> core [format %.2f $core_width] x [format %.2f $core_height] um"
 puts "outline: die [format %.2f $die_width] x [format %.2f $die_height] um ([format %.3f [expr {$die_width / $die_height}]]:1), margins $core_margin_x and $core_margin_y um"
 
@@ -55,9 +53,9 @@ foreach layer {Metal3 Metal5} {
     set tracks_per_um [expr {$tracks_per_um + $track_share($layer) / $track_pitch($layer)}]
 }
 set channel_needed [expr {$channel_wires / $tracks_per_um}]
-set channel_height [snap [expr {max($channel_needed, $channel_min)}] $row_height]
+set channel_height [snap [expr {max($channel_needed, $channel_min)}] $gcell_size]
 puts "channel: $channel_wires wires / ([join [lmap layer {Metal3 Metal5} {format "%.1f/%.2f" $track_share($layer) $track_pitch($layer)}] " + "]) tracks per um = [format %.1f $channel_needed] um"
-puts "channel: [format %.2f $channel_height] um between bank edges (at least $channel_min, whole rows)"
+puts "channel: [format %.2f $channel_height] um between bank edges (at least $channel_min, whole gcells)"
 
 # history field
 set bank [[ord::get_db] findMaster $bank_master]
@@ -66,9 +64,11 @@ set bank_height [microns [$bank getHeight]]
 set x0 [expr {$core_margin_x + $field_west_gap}]
 set x1 [snap [expr {$x0 + $bank_width + $column_gap}] $site_width]
 set center_y [expr {$die_height / 2}]
-set street_bottom [snap_down [expr {$center_y - $street_height / 2 - $core_margin_y}] $row_height]
-set street_bottom [expr {$street_bottom + $core_margin_y}]
-set street_top [expr {$street_bottom + $street_height}]
+# the banks' pin edges, which face the channels, lie on the global router's gcell lines, so that no gcell
+# at a channel's edge is part channel and part macro; the street's own edges then fall between lines
+set bank_offset [expr {fmod($bank_height, $gcell_size)}]
+set street_bottom [expr {round(($center_y - $street_height / 2 - $bank_offset) / $gcell_size) * $gcell_size + $bank_offset}]
+set street_top [expr {$street_bottom + ceil(($street_height + 2 * $bank_offset) / $gcell_size) * $gcell_size - 2 * $bank_offset}]
 set row_bottom(2) $street_top
 set row_bottom(1) [expr {$street_top + $bank_height + $channel_height}]
 set row_bottom(3) [expr {$street_bottom - $bank_height}]
@@ -169,14 +169,18 @@ set gap_top [dbu [expr {$field_top + $halo_y}]]
 odb::dbBlockage_create $block [dbu $core_margin_x] $gap_bottom [dbu [expr {$x0 - $halo_x}]] $gap_top
 odb::dbBlockage_create $block [dbu [expr {$x0 + $bank_width + $halo_x}]] $gap_bottom [dbu [expr {$x1 - $halo_x}]] $gap_top
 
+# the street inside the field carries the supply under the center tap: a cell there reaches its
+# channel only through the column gap, which then overflows
+odb::dbBlockage_create $block [dbu $core_margin_x] [dbu $street_bottom] [dbu [expr {$field_right + $halo_x}]] [dbu $street_top]
+
 # the gaps west of and between the bank columns carry vertical wires only
 set removed 0
 foreach row [$block getRows] {
     set box [$row getBBox]
     if {[microns [$box yMax]] <= $row_bottom(4) - $halo_y - $row_height || [microns [$box yMin]] >= $field_top + $halo_y + $row_height} continue
     set west_gap [expr {[microns [$box xMax]] <= $x0}]
-    set column_gap [expr {[microns [$box xMin]] >= $x0 + $bank_width && [microns [$box xMax]] <= $x1}]
-    if {$west_gap || $column_gap} {
+    set in_column_gap [expr {[microns [$box xMin]] >= $x0 + $bank_width && [microns [$box xMax]] <= $x1}]
+    if {$west_gap || $in_column_gap} {
         odb::dbRow_destroy $row
         incr removed
     }

@@ -10,8 +10,11 @@ foreach {layers adjustment} $route_adjustments {
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # congestion is accepted here and judged at the end of the stage, so that its report and database are kept
+# the router writes the report only when congestion is left, and says so in its own words
 set congestion_report $layout_dir/global_route_congestion.rpt
-global_route -allow_congestion -congestion_report_file $congestion_report
+file delete $congestion_report
+with_output_to_variable route_log { global_route -allow_congestion -congestion_report_file $congestion_report }
+puts -nonewline $route_log
 
 estimate_parasitics -global_routing
 report_stage_timing global_route_before_repair
@@ -22,7 +25,9 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $route_hold_margin
 detailed_placement
-global_route -end_incremental -congestion_report_file $congestion_report
+file delete $congestion_report
+with_output_to_variable route_log { global_route -end_incremental -congestion_report_file $congestion_report }
+puts -nonewline $route_log
 
 # antenna diodes on the global routes, with margin, so that detailed routing starts clean
 repair_antennas $antenna_diode -ratio_margin $antenna_margin
@@ -33,15 +38,20 @@ global_connect
 estimate_parasitics -global_routing
 report_stage_timing global_route
 
-# detailed routing starts only from a global route whose congestion the router can clear in its first passes:
-# a few dozen gcells one or two tracks over, seen to end with no marker (runs 05 and 07); more stops here
-set report [open $congestion_report]
-set congested [regexp -all -line {^violation type:} [read $report]]
-close $report
-if {$congested > $congested_gcells_max} {
+# detailed routing starts only from a global route without overflow
+set congested 0
+if {[file exists $congestion_report]} {
+    set report [open $congestion_report]
+    set congested [regexp -all -line {^violation type:} [read $report]]
+    close $report
+}
+if {[string match *GRT-0115* $route_log] && !$congested} {
+    error "global route: the router reports congestion, but $congestion_report lists none"
+}
+if {$congested} {
     save_stage global_route_congested
     error "global route: $congested congested gcell regions, listed in $congestion_report"
 }
-puts "global route: $congested congested gcell regions, at most $congested_gcells_max allowed"
+puts "global route: no congested gcell"
 
 save_stage global_route

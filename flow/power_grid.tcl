@@ -91,7 +91,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name straps -existing
 define_pdn_grid -name rails -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid rails -layer Metal1 -width $rail_width -followpins
-add_pdn_connect -grid rails -layers {Metal1 TopMetal1}
+add_pdn_connect -grid rails -layers {Metal1 TopMetal1} -max_columns $rail_stack_columns
 pdngen -dont_add_pins -feed_rail_ends
 
 # supply pins on topmetal1: quarter points of the north and south edges, and the center

@@ -38,14 +38,9 @@ set aspect_ratio 1.6
 set core_margin_x 10.08
 set core_margin_y 11.34
 
-# standard-cell area added after synthesis, as a share of the synthesized area
-# scan twins are 15 um2 larger than their flops and flops are about a sixth of the cells
-array set growth {
-    scan 0.12
-    hold 0.03
-    tree 0.05
-    repair 0.12
-}
+# standard-cell area of the final layout against that of synthesis, from the last routed run
+# (run 09: 831,928 um2 synthesized, 1,022,100 um2 placed without fill), for scan, the trees, hold and repair
+set final_growth 1.2286
 
 # floorplan: history field
 # rows 1 to 4 from north, rows 1 and 2 facing channel A and rows 3 and 4 channel B
@@ -54,8 +49,11 @@ set bank_pattern {*}
 set bank_index {^[^0-9]*([0-9]+)}
 set bank_rows {{0 1 R0} {2 3 MX} {4 5 R0} {6 7 MX}}
 set field_west_gap 40.32
+# the column gap is the only way north and south inside the field; seven gcells wide
 set column_gap 50.4
+# the street is at least this tall; the banks' pin edges lie on the global router's gcell lines
 set street_height 37.8
+set gcell_size 7.2
 
 # channel height from the bus wires that enter each channel from the east
 # metal3 shares its tracks with the slices' own wiring, metal5 over a channel carries no strap
@@ -133,16 +131,27 @@ set street_strap_rows 1
 set macro_strap_width 2.4
 set macro_strap_pitch 25.2
 
+# rails join topmetal1 through stacks two cuts wide: a stack the strap's width closed 6 of every 7.2 um
+# of metal2 to metal4 under each strap pair in every row, and a rail's few microamperes need no more
+set rail_stack_columns 2
+
 # supply pins, VDD and VSS side by side
 set tap_pin_size 10.0
 
 # placement
 set place_density 0.60
+set read_split_buffer sg13g2_buf_2
 set band_density_max 0.70
 
 # detailed placement: placed setup slack may miss by 5% of the period, which the tree and repair recover
 set setup_margin 0.0
 set placed_slack_share 0.05
+
+# modes from the clock tree on, each timed at every corner
+set timing_modes {
+    func constraints/brx_func.sdc
+    shift constraints/brx_shift.sdc
+}
 
 # corners from the clock tree on: cell and macro views of each
 set timing_corners {
@@ -175,8 +184,6 @@ set route_adjustments {
 }
 set route_hold_margin 0.05
 
-# residual congestion that detailed routing is left to clear; the router's markers are counted after it
-set congested_gcells_max 50
 set antenna_diode sg13g2_antennanp
 set antenna_margin 30
 

@@ -5,6 +5,7 @@ import os
 import re
 import subprocess
 import sys
+import tomllib
 from collections import defaultdict
 
 # targets of the specification
@@ -166,6 +167,7 @@ def main():
     parser = argparse.ArgumentParser(description="holds a placed brx layout to its floorplan and scan targets")
     parser.add_argument("def_file", help="placed DEF, with scan chains stitched")
     parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--signoff", default="signoff/brx.toml", help="sign-off configuration whose supply sources must lie on the pins")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -291,6 +293,21 @@ def main():
                 bad.append((net, tx, ty))
     report.check("supply pins", not bad, "five %s pins each for VDD and VSS at W/4, 3W/4 on both edges and at the center"
                  % SUPPLY_LAYER if not bad else "missing %s" % bad[:4])
+
+    # the sign-off drop analysis feeds each rail at the sources that its configuration names, which must be these pins
+    with open(args.signoff, "rb") as config:
+        sources = tomllib.load(config).get("power", {}).get("sources", {})
+    astray = []
+    for net in ("VDD", "VSS"):
+        points = sources.get(net, [])
+        if len(points) != 5:
+            astray.append((net, len(points)))
+        for layer, x, y in points:
+            if layer != SUPPLY_LAYER or not any(px + b[0] <= x <= px + b[2] and py + b[1] <= y <= py + b[3]
+                                                  for _, px, py, b in supply.get(net, [])):
+                astray.append((net, x, y))
+    report.check("supply sources", not astray, "the five sources of each rail in %s lie on its pins" % args.signoff
+                 if not astray else "sources off the pins %s" % astray[:4])
 
     # density by band: cell area over the row area inside each band
     regions = {
