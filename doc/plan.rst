@@ -269,8 +269,9 @@ lead of each macro clock pin (the     0 to 0.3 ns  none         none
 mean less its insertion)
 ===================================== ============ ============ ============
 
-The insertion limit keeps the 5% derates on the unshared part of two
-registers' clock paths under 0.25 ns. The window of 0.5 ns is the sign-off
+The insertion limit is the chip's latency budget for the block: the
+``clk`` tree needs 8 to 12 levels at the kit's fanout limit of 8 for its
+7,800 sinks, and its routed insertion is about 2.2 ns at the slow corner. The window of 0.5 ns is the sign-off
 limit for port registers in a block with macros, and it is held at every sink
 so that a register that a later change puts on a port path needs no change to
 the tree. A macro holds its address and data inputs about 1 ns after its

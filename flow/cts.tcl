@@ -30,7 +30,7 @@ proc clock_driver {pin} {
     get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"
 }
 
-# macros lead the registers' mean arrival by 0 to macro_clock_advance: a late pin moves up the clk tree,
+# macros lead the registers' mean arrival by macro_lead_min to macro_lead_max: a late pin moves up the clk tree,
 # and the balancing chain below that point then loses its load and is removed; an early pin gets buffers
 set register_pins [lmap pin [all_registers -clock clk -clock_pins] {
     if {[string match RM_* [get_property [get_cells -of_objects $pin] ref_name]]} continue
@@ -46,12 +46,12 @@ set macro_pins [get_pins -of_objects [get_cells -filter "ref_name =~ RM_*" *] -f
 set moved 0
 set unloaded {}
 foreach pin $macro_pins {
-    if {$register_mean - [clock_arrival $pin] >= 0} continue
+    if {$register_mean - [clock_arrival $pin] >= $macro_lead_min} continue
     set target ""
     set driver [clock_driver $pin]
     while {[llength $driver] == 1 && [get_property [get_cells -of_objects $driver] ref_name] in $cts_buffers} {
         set input [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"]
-        if {$register_mean - [clock_arrival $input] > $macro_clock_advance} break
+        if {$register_mean - [clock_arrival $input] > $macro_lead_max} break
         set upper [get_nets -of_objects $input]
         if {[llength [get_pins -of_objects $upper -filter "direction == input"]] < $cts_cluster_size} {
             set target $upper
@@ -92,9 +92,9 @@ set delayed 0
 foreach pin $macro_pins {
     set name [get_full_name $pin]
     set added 0
-    while {$register_mean - [clock_arrival [get_pins $name]] > $macro_clock_advance} {
+    while {$register_mean - [clock_arrival [get_pins $name]] > $macro_lead_max} {
         if {$added == $balance_limit} {
-            error "clock tree: $name still leads by more than $macro_clock_advance ns after $added buffers"
+            error "clock tree: $name still leads by more than $macro_lead_max ns after $added buffers"
         }
         incr delayed
         insert_buffer -load_pins [get_pins $name] -buffer_cell $balance_buffer \

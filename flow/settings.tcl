@@ -166,8 +166,11 @@ set cts_root_buffer sg13g2_buf_16
 set cts_max_skew 0.3
 set hold_margin 0.1
 
-# a macro reads its address and data about 1 ns after the clock at the slow corner, so its clock may come early
-set macro_clock_advance 0.3
+# a macro holds its address and data about 1 ns after the clock at the slow corner, so its clock may come
+# early by up to 0.3 ns; the tree aims at 0.1 to 0.2 ns on its estimate, since routing moved leads by up to
+# 0.08 ns and the fast corner shrinks them
+set macro_lead_min 0.1
+set macro_lead_max 0.2
 
 # axi_aclk is brought to clk's arrival at the crossing registers by buffers at its root
 set balance_buffer sg13g2_buf_2

@@ -283,7 +283,7 @@ foreach inst [$block getInsts] {
 
 # the specification's clock figures in ns, the same at every corner: the latest insertion, the window
 # around the registers' mean that every sink and so every port register keeps to, and the macros' lead
-set insertion_limit 2.5
+set insertion_limit 3.0
 array set window {clk 0.5 axi_aclk 0.5 tck 1.2}
 set lead_range {0.0 0.3}
 
