@@ -7,9 +7,9 @@ bank's single port and perform the read, subtract and clamp, and write-back of
 a pass. ``canc_sched`` takes the decision packets, keeps the pending passes,
 issues the strongest one that may run, hands its channels to the lanes and
 passes the finished pass to ``replay``, which reads the three cleaned spans
-and streams them east. The rules they follow are those of the BRX
-specification, section "History-bank protocol", and the BRX interface,
-sections "Decisions", "Replay", "Canceller timing" and "Request collisions".
+and streams them east. The rules they follow are those of the History-bank
+protocol and of the BRX interface, sections "Decisions", "Replay",
+"Canceller timing" and "Request collisions".
 
 History slice
 -------------
@@ -262,18 +262,23 @@ d + 1        end stamp; the pass joins the replay queue and ``pass_active``
 ================ ================================ =============================
 lanes            jobs                             longest pass (cycles)
 ================ ================================ =============================
-3                lane 0 c - 1, lane 1 c, lane 2   4W + 31 + 8 = 491
+3                lane 0 c - 1, lane 1 c, lane 2   4W + 39, 491 for W = 113
                  c + 1, all at t + 2
-2                lane 0 c at t + 2; lane 1 c - 1  8W + 61 + 16 = 981
+2                lane 0 c at t + 2; lane 1 c - 1  8W + 77, 981 for W = 113
                  at t + 2, c + 1 in the cycle
                  after its first ``lj_done``
 ================ ================================ =============================
 
-W = 2L + (s mod 2) is the number of words of a span (113 at most) and 4W + 29
-the length of a lane job (Canceller lane, section "Cycle count"); the last
-term is what live writes take, 8 cycles a job. ``lj_nb`` is 1 for the jobs on
-c - 1 and c + 1. Any other lane count stops elaboration. The stamps come from a 16-bit count of cycles since the core
-reset ended, and the pass length is end - begin.
+Both rows are the pass bound n (4W + 38) + 1 of the BRX interface, section
+"Canceller timing", with n = 1 and n = 2. W = 2L + (s mod 2) is the number of
+words of a span (113 at most), and a lane job takes 4W + 29 cycles and loses
+at most 8 to live writes (Canceller lane, section "Cycle count"). The one
+cycle between the two jobs of lane 1 and the two cycles from the begin stamp
+to the first ``lj_start`` and from the last ``lj_done`` to the end stamp make
+up the rest. ``lj_nb`` is 1 with ``lj_start`` for the jobs on c - 1 and
+c + 1, and in the next cycle it is 1 for c + 1 and 0 for c - 1. Any other
+lane count stops elaboration. The stamps come from a 16-bit count of cycles
+since the core reset ended, and the pass length is end - begin.
 
 Replay queue
 ~~~~~~~~~~~~
@@ -298,23 +303,55 @@ live write of frame s + 256 comes about 390 cycles later, since a frame's 32
 live writes take 128 of its 512 cycles. A replay is therefore stopped when
 f - s reaches 255: no read of it can meet an overwritten word.
 
-A pass is issued only while f - s <= 250, a margin of six frames (BRX
-specification, section "History-bank protocol"). Issued in the last cycle of
-frame s + 250, it has 4 x 512 + 1 = 2,049 cycles until f - s = 255. In that
-time the pass and its replay must finish. The replay sends 3 x (1 + 113) =
-342 beats and, reading at the lowest priority, loses up to about 590 cycles to
-live writes and the next passes, so it takes up to about 930 cycles.
+A pass is issued only while f - s <= 250, a margin of six frames
+(History-bank protocol, section "Deadlines"). Issued in the last cycle of
+frame s + 250, it has 4 x 512 + 1 = 2,049 cycles until f - s = 255, and in
+that time the pass and its replay must finish. The pass keeps the bound of
+the BRX interface, section "Canceller timing". Its replay starts two cycles
+after the end stamp and sends 3 x (1 + 113) = 342 beats, which take 349
+cycles from ``rs_start`` to ``rs_done`` when the banks are free. The replay
+reads at the lowest priority, however, and two things can delay it.
 
-====== ============ ============== ============= ========
-lanes  pass         replay         sum           left
-====== ============ ============== ============= ========
-3      491          930            1,421         628
-2      981          930            1,911         138
-====== ============ ============== ============= ========
+The first is the next pass. With one replay outstanding the scheduler may
+issue a pass B on channels that share all three banks (c + 8, c + 16 or
+c + 24). B's lanes read every second cycle while they estimate, which leaves
+the replay half of a bank's cycles, and leave it none while they subtract.
+With two lanes the worst case starts B's lanes about 20 cycles after the
+replay starts. The replay then reads c - 1 beside B's estimate of c + 7,
+waits out B's subtract on c + 8, and still has one or two words of c + 1 to
+read when B's second job (c + 9) begins to subtract, so it ends only after
+B's pass, about 1,000 cycles after it started. With three lanes B's jobs run
+side by side and the replay takes at most about 690 cycles. No third pass
+adds to this, because B's finished pass waits behind the replay and the
+scheduler issues nothing while two replays are outstanding.
 
-With two lanes the margin rests on the pass length above, and it also has to
-cover the acquisition's reads on the same banks. A pass of the interface's
-bound of 1,150 cycles would overrun the 2,049 cycles by 31.
+The second is an earlier replay. A may be issued while the replay of an
+earlier pass on the same three banks is outstanding. A's own lanes then hold
+that replay back in the same way, and A's replay starts only when it has
+ended: up to 15 cycles after A's end stamp with two lanes, and up to about
+200 with three, where A's pass is shorter.
+
+These figures come from a count of the requests on the three banks, cycle by
+cycle (live writes, lane reads and read-modify-writes, replay reads), over
+every start of B from the first cycle it can be issued, and agree with a
+simulation of the RTL with both lane counts. The table adds the worst of
+each part, in cycles.
+
+====== ====== =================== ======== ======== ======
+lanes  pass   end stamp to        replay   sum      left
+              ``rs_start``
+====== ====== =================== ======== ======== ======
+3      491    201                 691      1,383    666
+2      981    15                  1,001    1,997    52
+====== ====== =================== ======== ======== ======
+
+The acquisition's reads take further cycles from the replay on the same
+banks: the correlator's fetch, which goes first, about once in 72 cycles, and
+the timing search one cycle each time the replay's request rises (Detector
+and acquisition, section "History reads"). Over a replay of 1,000 cycles
+that is about 17 cycles, so about 35 cycles are left with two lanes. That
+margin rests on the pass bound of the interface. A pass that used the 1,150
+cycles that the specification allows would overrun the deadline.
 
 The scheduler and the replay unit register their age flags, so they see
 ``hist_frame`` one cycle late. That cycle is inside the margins above.

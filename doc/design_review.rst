@@ -3,9 +3,10 @@ Design review
 
 The plan was reviewed before design work by reviews that had only the
 requirements and the plan, each working concrete cases through it. Rows R1
-to R16 come from that review, rows S1 to S4 from a second one. The fix column
-says how the specification answers the case; the last column names the bench
-run, assertion or flow check that shows it.
+to R16 come from that review, rows S1 to S4 from a second one, and rows T1 to
+T7 from a review of the acquisition timing search and the shaped canceller
+reference. The fix column says how the specification answers the case; the
+last column names the bench run, assertion or flow check that shows it.
 
 .. list-table::
    :header-rows: 1
@@ -80,8 +81,10 @@ run, assertion or flow check that shows it.
        unshifted reference correlates to almost nothing, and dividing by the
        sample count biases the gain.
      - serious
-     - Neighbour lanes use the reference times (-1)^m; the gain is the
-       correlation over the reference's energy.
+     - Each lane regenerates the burst as its own channel sees it, from a
+       table of the channel's response (the neighbours' tables carry the
+       alternating sign); the gain is the correlation over the reference's
+       energy.
      - ``cancel`` with lone bursts at 0 and +-40 kHz against the model
    * - R8
      - The latency spread taken over all channel positions is at least 31 by
@@ -166,10 +169,13 @@ run, assertion or flow check that shows it.
      - The acquisition has no timing search, so a burst that starts inside a
        detector block is wiped with the wrong preamble symbols.
      - serious
-     - Open: a differential preamble search over the detector's timing
-       uncertainty is not built yet.
-     - listed as open in the README; the bench's bursts start on block
-       boundaries
+     - A differential preamble search over b - s = -9 .. 23 finds the
+       start to one frame before the frequency accumulation (specification,
+       "Acquisition").
+     - ``timing``: bursts at the four frame phases and whole-symbol offsets,
+       BPSK and QPSK, at the weakest level and the edges of the frequency
+       range, two in one bank's channels, against the truth; ``acquire``
+       keeps the aligned bursts
    * - S4
      - Core-window accesses are accepted while the BIST holds the core in
        reset, and an access under way at a core reset has no defined end.
@@ -178,3 +184,109 @@ run, assertion or flow check that shows it.
        access cut by a core reset completes with SLVERR.
      - ``mbist``: coefficient access at BIST entry; ``axi``: refusal during
        a core reset
+   * - T1
+     - A burst just above the threshold (R = 3) with b = 101 and no noise
+       fires at the first block end with n >= b + 15, n = 119, so s = 104 =
+       b + 3. Such a burst gives s = b to b + 3, not b - 3 to b as stated.
+       The edge levels also disagree with the stated powers: a window that
+       ends at b - 5, at -36 dB, needs about 53 dB, not 48 dB.
+     - serious
+     - The case is wrong on the sign: the detector's floor rises while the
+       window fills, and noiseless bursts just above the threshold give
+       b - s = 0 .. 3 by frame phase, as stated. The edge levels were wrong
+       and are corrected (42 and 52 dB). The searched range -9 .. 23 and
+       the survey stand.
+     - the reference model's threshold check in the vector generator, at
+       each of the four frame phases of b
+   * - T2
+     - With two lanes, pass A (L = 56, odd s) is issued in the last cycle of
+       frame s + 250, and pass B on c + 8 (the same three banks, also
+       W = 113) starts its lanes 28 cycles after A's replay starts. The
+       replay reads c - 1 beside B's estimate, waits out B's subtract on c,
+       and on c + 1 misses its last word by one cycle when B's second job
+       starts to subtract. A bank-level count gives about 1,000 cycles for
+       the replay, not 930, which leaves about 45 of the 2,049 cycles
+       rather than 138.
+     - serious
+     - The deadline still holds. The Deadlines section should state a
+       replay of about 1,000 cycles with two lanes (B's pass plus its last
+       reads) and the margin that is left after the acquisition's reads.
+     - Canceller scheduling, history banks and replay, section
+       "Deadlines": a bank-level count over every start of B, with and
+       without an earlier replay ahead of A's, and a simulation of the RTL
+       outside the bench with both lane counts (replay at most 1,001
+       cycles, 52 cycles left before the acquisition's reads). ``cancel``
+       M4 starts B just after A; no bench case starts B about 20 cycles
+       into A's replay.
+   * - T3
+     - The interface gives the pass length of a 56-symbol span as at most
+       500 and 990 cycles in "Replay" and as 491 and 981 cycles in
+       "Canceller timing". The scheduler's Deadlines section calls 1,150
+       cycles the interface's bound. A test of end - begin has no single
+       figure.
+     - minor
+     - State n (4W + 38) + 1 once, in "Canceller timing", and refer to it
+       from "Replay" and "Deadlines".
+     - text fix: the bound is stated once, in the BRX interface, section
+       "Canceller timing". The interface's "Replay", the specification's
+       "Pass timing" and the scheduler's "Deadlines" refer to it. No test
+       added.
+   * - T4
+     - The lane's divider, as described (shift left, then subtract E from
+       bits 49:18 and set bit 0), gives 2^19 - 1 in bits 18:0 for
+       corr = 16 E instead of g = 2^18, because every quotient bit lands one
+       place too high. Its shifted remainder would also need 51 bits.
+     - minor
+     - Compare and subtract first, then shift with the quotient bit in at
+       the bottom. In that order the 50-bit register gives
+       trunc(corr 2^14 / E) exactly for every corr below 32 E.
+     - text fix: Canceller lane, section "Divider", now gives the RTL's
+       order (compare and subtract, then shift), which matches the model.
+       No test added.
+   * - T5
+     - A search read and the fetch share one held request. Slot 2's search
+       presents a read on bank 1 just as a lane on channel 9 starts to
+       subtract (W = 113). The read waits about 226 cycles, and slot 1's
+       fetch on bank 0, where no pass runs, waits behind it, so slot 1's
+       correlator stalls about 150 cycles. The latency section names only
+       passes on the channel's own bank.
+     - minor
+     - The fetch has priority over a waiting search read and has its own
+       request, so a search read held by a pass never holds up another
+       slot's fetch; the acquisition document says so.
+     - no test added: no run puts a pass on the bank of a slot under search
+       while another slot fetches
+   * - T6
+     - Software sets ``PRE_LEN`` = 7, and ``axi_aresetn`` pulses while a
+       slot's correlator is at word 10 of 16. ``PRE_LEN`` returns to 15
+       under a running acquisition, which the interface forbids to
+       software. The interface does not say what that descriptor holds or
+       whether the slot completes, although the search and the correlator
+       read ``PRE_*`` word by word.
+     - minor
+     - Latching the preamble registers in each slot costs about 500
+       flip-flops. The interface states instead that an AXI reset during an
+       acquisition leaves that descriptor's fields other than channel and
+       slot unspecified while the slot completes; a hang of the search in
+       this case was found and fixed.
+     - no test added: no run asserts ``axi_aresetn`` during an acquisition
+   * - T7
+     - The tables hold a symbol's response at one input-sample phase, with
+       the hold starting 120 samples before sample 16s, and a decision
+       carries whole frames only. The clean 32-symbol QPSK burst at f = 0,
+       delayed by 8 input samples (half a channel sample), gives about
+       13 dB in channel c instead of 38.7 dB, and about 25 dB at 2 samples
+       and 19 dB at 4 (estimates from the channel response of a
+       Kaiser-windowed sinc prototype, shifted and fitted). Bursts arrive at
+       any of the 16 phases, and the Suppression section does not name
+       timing as a limit.
+     - serious
+     - State the input-sample phase of the figures and the suppression over
+       all 16 phases. Tables for several phases would need a fractional
+       start in the decision.
+     - model report: the test-vector generator prints, with the ``cancel``
+       case, the suppression of the clean burst at f = 0 and f = 83 for
+       delays of 0 to 15 input samples at the start that the timing search
+       finds (BRX specification, section "Suppression": 11.5 dB in c and
+       8.8 dB in c - 1 and c + 1 at half a channel sample). No ``cancel``
+       burst off the tables' timing; the test vectors are unchanged.

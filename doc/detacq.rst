@@ -1,9 +1,9 @@
 Detector and acquisition
 ========================
 
-``det`` turns the live samples into start events, and ``acq`` correlates the
-preamble of every started burst and sends one descriptor for it. The
-arithmetic is that of the BRX specification, sections "Detector" and
+``det`` turns the live samples into start events, and ``acq`` finds the start
+of every started burst, correlates its preamble and sends one descriptor for
+it. The arithmetic is that of the BRX specification, sections "Detector" and
 "Acquisition", and the descriptor format that of the BRX interface, section
 "Descriptors".
 
@@ -82,38 +82,169 @@ is a multiple of four.
 Acquisition
 -----------
 
+Every acquisition runs in two steps on its slot. The timing search finds the
+burst's start from the lag-four products of its history samples, and the
+correlator then wipes the preamble from that start and accumulates the 32
+preamble and frequency sums in the 256x48. One search and one correlator
+serve the eight slots, each one slot at a time. The search has its own
+control, word registers and sums but borrows the correlator's two
+multipliers, so the search of one slot and the correlation of another take
+turns.
+
 Slots
 ~~~~~
 
 An event takes the lowest free of eight slots in its own cycle. A slot holds
-the channel, the start frame (bits 15:2, the low bits being zero), the next
-word index j and two flags, and stays busy until its descriptor is taken. The
-channel and start registers are clocked only in cycles with ``evt_valid``.
+the channel, a 16-bit start, the next word index j (0 to 32), and the flags
+busy, timed (the search has ended), fetched (its last word has been read) and
+early. The start is the event's s until the search ends and the found start
+s' after it. Early is set when the event comes before ``hist_frame`` has
+first reached 255 since the core reset, and then a frame number with bit 15
+set stands for a frame before frame 0, whose samples are read as zero. A slot
+stays busy until its descriptor is taken. The channel and start registers are
+clocked only in cycles with ``evt_valid`` or in the cycle in which the search
+writes s'.
 
-The span of a slot is 2 Lp history words, j = 0 .. 2 Lp - 1, word j holding
-frames s + 2j (bits 31:0) and s + 2j + 1 (bits 63:32) at bank c mod 8,
-address 128 (c div 8) + ((s + 2j) mod 256) / 2. Because s is a multiple of
-four, every word of a span is whole and no sample is masked.
+The span of a slot is the words that hold frames s' to s' + 4 Lp - 1, word j
+holding frames 2 floor(s' / 2) + 2j (bits 31:0) and the frame after it (bits
+63:32) at bank c mod 8, address 128 (c div 8) + (floor(s' / 2) + j) mod 128.
+An even s' gives 2 Lp words. An odd s' gives 2 Lp + 1, and the correlator
+zeroes the even half of word 0 and the odd half of the last word, which lie
+outside the span.
+
+Timing search
+~~~~~~~~~~~~~
+
+Slots wait for the search in the order of their events, in a queue of eight.
+The search makes 34 passes, the 17 of BPSK and then the 17 of QPSK. Pass i
+of a preamble takes the lags t = 2i - 8 and t + 1, which share every history
+word because s is a multiple of four: word k of the pass holds frames
+s + 2i - 8 + 4k and the frame after it, k = 0 .. Lp - 1. Word k is requested
+once ``hist_frame`` has reached its odd frame. An arriving word goes into the
+newer of two word registers and moves the word there into the older one.
+
+From word 1 on, a word's products wait for the correlator's two multipliers.
+The engine gives them to the search in state SEARCH, entered when it is idle,
+no peak search is wanted and no correlator word waits. In four counts the
+multipliers form a conj(b) of the newer word's even half (a) with the older
+word's even half (b), real part and then imaginary part, and then the same of
+the odd halves. The older sample takes the place of the rotator (C, S), so
+the correlator's u = x r is exactly a conj(b), and it arrives in the rotated
+registers.
+
+===================== ========================================================
+count                 step
+===================== ========================================================
+n, n = 0 .. 3         sub-step n: a and b registered for the multiply
+n + 1                 products
+n + 2                 a conj(b), real part (n even) or imaginary part (n odd),
+                      in the rotated register
+n + 3                 part rounded, weighted and added to D of the even lag
+                      (n < 2) or of the odd lag
+===================== ========================================================
+
+The next word is requested from count 0 on, so that it arrives no earlier
+than the end of count 3, the last that reads the two registers. A word thus
+takes five cycles when the multipliers are free and its read is granted at
+once. Word 1 of a pass writes the sums rather than adding to them. The weights
+need no multiplier. For BPSK w_k is -1 when preamble bits k and k + 1
+differ. For QPSK, with bit pairs (a0, b0) of symbol k and (a1, b1) of
+symbol k + 1, w_k is imaginary when a0 xor a1 differs from b0 xor b1. A real
+w_k is -1 when a0 and a1 differ, and an imaginary one is -j when b0 and a1
+differ. A part c.re then goes to the real sum (w real) or to the imaginary
+sum (w imaginary), and c.im to the other one, added or subtracted.
+
+A rounded part is at most 2^18 in magnitude, so D needs 23 bits and M 24
+bits, and no sum overflows. After the last word of a pass its two candidates
+go through a three-stage pipeline: M = D + D, the magnitude, and the compare
+with the best so far. v = t - 2 goes first (the odd lag kept from the pass
+before, with the even lag, from the second pass of a preamble on) and then
+v = t - 1. A candidate replaces the best only when it is larger, so the first
+of equal ones stays. The odd lag's sums are then kept. After QPSK pass 16 the
+slot's start becomes s + v of the best, its timed flag is set and the next
+slot in the queue starts.
+
+====================================== ======
+register group                         bits
+====================================== ======
+queue of slots and its pointers        32
+pass control, slot, channel, s / 4,    77
+request, found start
+two word registers and their load      130
+part tags and gate enables             24
+sums D of the even and odd lag and     138
+the odd lag before (6 x 23)
+candidate, magnitude, best and offset  117
+read port owner and arrival tags       6
+slot start bits 1:0, word bit 5,       41
+timed and early flags
+total                                  565
+====================================== ======
+
+All of it is in flip-flops, with the word registers, each sum, the odd lag
+before and the candidate pipeline behind their own clock gates. Synthesis of
+the block (``LANES`` = 2) puts ``acq`` at 12,072 cells with 1,697 flip-flops,
+3,404 cells and 587 flip-flops more than before the search (8,668 and
+1,110): 2,775 cells for the search and 629 for odd starts and the shared
+read port.
+
+History reads
+~~~~~~~~~~~~~
+
+The search and the correlator's fetch share the acquisition's read request
+``ar_*``. The fetch has priority, and a search read is presented only when the
+replay did not request the same bank in the cycle before, so the search takes
+only cycles that no other requester of the bank wants. A replay whose request
+rises in the cycle in which a search read is presented on its bank loses that
+one cycle. The request is chosen again in every cycle, so a search read that
+waits, for example on a bank that a lane holds, gives way to the fetch at
+once and never delays another slot's correlation. It delays only its own
+slot's search and the slots queued behind it. The read data of both comes
+through one multiplexer on ``rd_data``, selected by the bank of the read
+that arrives.
+
+=========================== =============== =====================================
+reader                      words a burst   rate
+=========================== =============== =====================================
+timing search               34 Lp (544)     at most one in five cycles, only in
+                                            cycles that the replay leaves free
+correlator fetch            2 Lp or 2 Lp+1  about one in 72 cycles, above the
+                                            replay
+=========================== =============== =====================================
+
+A bank gives its four live writes a frame and its lanes first. The search
+then reads at most about 100 words a frame, and only from the bank of the
+slot that it serves. The replay's budget in the six-frame deadline margin
+(History-bank protocol, Deadlines) therefore loses to the search at most one
+cycle each time the replay's request rises, three times for an unstalled
+replay (once per channel). The correlator's reads keep their former rate of
+about one in 72 cycles, so the acquisition's share of that margin stays what
+it was, about 15 cycles over a replay of about 1,000 cycles.
 
 Fetch
 ~~~~~
 
-The fetch unit visits one slot a cycle in turn. A word is ready when the
-16-bit difference ``hist_frame`` - (s + 2j + 1), taken as signed, is at least
-zero. The first ready slot gets its word requested on ``ar_*`` in the next
-cycle; the word is registered two cycles after the grant and waits there
-until the correlator takes it, so the next history read overlaps the running
-word. j counts up when the read is issued, and the slot stops fetching after
-word 2 Lp - 1. ``PRE_LEN``, ``PRE_BPSK`` and ``PRE_QPSK`` are read when a
-word enters the correlator, so they must not change while acquisitions run.
+The fetch unit visits one slot a cycle in turn and serves only timed slots. A
+word is ready when the 16-bit difference ``hist_frame`` -
+(2 floor(s' / 2) + 2j + 1), taken as signed, is at least zero. The first
+ready slot gets its word requested in the next cycle; the word is registered
+two cycles after the grant and waits there until the correlator takes it, so
+the next history read overlaps the running word. j counts up when the read is
+issued, and the slot stops fetching after its last word. ``PRE_LEN``,
+``PRE_BPSK`` and ``PRE_QPSK`` are read when a word enters the correlator or
+the search, so they must not change while acquisitions run.
 
 Correlator
 ~~~~~~~~~~
 
-For a word with samples x0 (m = 2j) and x1 (m = 2j + 1) the correlator runs a
-count from 0 to 69. At count 4h + i it issues sub-step i of hypothesis h:
-i = 0 and 1 take the real and imaginary part of u = x0 r, i = 2 and 3 those of
-x1 r, with r = (C128[q], -S128[q]) and two registered 16x16 multipliers:
+For word j the samples are x0 (m = 2j - s'[0]) and x1 (m = 2j + 1 - s'[0]),
+each with its own preamble symbol m >>> 2, since an odd start puts the two
+halves of a word in different symbols at every second word. A sample outside
+the span or before frame 0 is loaded as zero, which adds exactly zero to
+every sum. The correlator runs a count from 0 to 69. At count 4h + i it issues
+sub-step i of hypothesis h: i = 0 and 1 take the real and imaginary part of
+u = x0 r, i = 2 and 3 those of x1 r, with r = (C128[q], -S128[q]) and two
+registered 16x16 multipliers:
 
     u.re = x.re C + x.im S        u.im = x.im C - x.re S
 
@@ -142,7 +273,8 @@ count                 step
 4h + 10               write A[1][h]
 ===================== =========================================================
 
-The first word of a burst reads nothing and writes its sums. A word takes 72
+The wipe signs of x0 and x1 are chosen by the count's bit 1 at the rounding
+stage. The first word of a burst reads nothing and writes its sums. A word takes 72
 cycles from one start to the next (64 of them with the port busy), and a word
 never waits for its history read when the read is granted within about 70
 cycles.
@@ -160,10 +292,12 @@ address bits   meaning
 
 A word is 24-bit re in bits 23:0 and 24-bit im in bits 47:24, both
 wrapping. The port alternates read and write in every cycle of a word, so one
-word costs 64 port cycles. Eight slots take one word every two frames each,
-256 of the 512 cycles of a frame, and each acquisition adds one peak search of
-32 reads. The correlator and the peak search own the port in turn, never
-together.
+word costs 64 port cycles, and an acquisition 2,048 (2,112 from an odd
+start) and one peak search of 32 reads. The correlator and the peak search
+own the port in turn, never together. Because the correlation now starts only
+after the search, the words of several slots no longer arrive spread over
+the preamble but wait together, and the port's 512 cycles a frame bound the
+rate at about one acquisition in 4.8 frames (see Latency).
 
 Peak search and interpolation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -201,11 +335,41 @@ dropped bursts first, lowest channel first, then the peak result. A slot is
 free again in the cycle after its descriptor is taken, so an event in the
 cycle of the transfer still finds it busy.
 
-With ``dsc_ready`` high and an idle correlator the descriptor of an
-acquisition leaves about 120 cycles after ``hist_frame`` reaches the span's
-last frame. Slots that end together follow at 105 cycles each (a word and a
-peak search), so the eighth of eight leaves about 860 cycles after that
-point, within two frames. History reads held back by lanes add to this.
+Latency
+~~~~~~~
+
+With ``dsc_ready`` high and no pass or replay on the channel's bank, a lone
+burst goes through these steps, counted from the cycle in which
+``hist_frame`` reaches s + 4 Lp + 21, the last frame that BPSK pass 16 reads.
+The figures are for Lp = 16 and were measured in the ``acquire`` run.
+
+=============================== ==============================================
+step                            cycles
+=============================== ==============================================
+BPSK passes                     each ends soon after the last frame it reads
+QPSK passes, all frames present 17 (5 (Lp - 1) + 16), search ends at 1,567
+correlator                      2 Lp or 2 Lp + 1 words at 72 cycles
+``dsc_valid``                   3,921, or 7.7 frames
+=============================== ==============================================
+
+The descriptor therefore leaves about 29 frames later than a correlation at
+the detector's start would allow (s + 93 for Lp = 16). Slots whose events
+share a block end take turns. Once the first search has ended, its slot's
+correlation holds the multipliers, so the next search waits, and each
+further descriptor needs about 3,080 cycles of search and 2,350 of
+correlation, 5,430 cycles or 10.6 frames. The eighth of eight leaves at
+about s + 4 Lp + 103 (s + 167). Lanes that hold the bank add their subtract
+phases to this.
+
+The canceller's deadline counts from the span's start (interface,
+"Canceller timing"), which the demodulator takes from the descriptor, so it
+is s' >= s - 9. The eighth descriptor then leaves by s' + 4 Lp + 112
+(s' + 176). A 56-symbol burst ends at s' + 223, after its descriptor, so
+decisions returned within 24 frames of a burst's last sample still meet the
+deadline of f - s' <= 250. A burst of 44 symbols or fewer can end before its
+descriptor leaves, and the demodulator then has at least 74 frames from the
+descriptor to the deadline. The search and correlator read frames s - 10 to
+s + 4 Lp + 23, all of them younger than 256 frames while they are read.
 
 A ninth burst
 ~~~~~~~~~~~~~
@@ -223,11 +387,13 @@ Clock gating
 ~~~~~~~~~~~~
 
 Register groups that load rarely are clocked through ``cgate``, each enabled
-by a flop: the slot channel and start registers (at events), the fetched word
-and the running word, the correlator pipeline (while a word runs), the
-rotated, even and sum groups (one count in two or four), the accumulator word
-beside the macro (after each read) and the peak search registers (while a
-search runs).
+by a flop: the slot channel and start registers (at events and when a search
+ends), the fetched word and the running word, the correlator pipeline (while a
+word runs), the rotated, even and sum groups (one count in two or four), the
+accumulator word beside the macro (after each read), the peak search
+registers (while a search runs), and in the timing search the word registers
+(at arrivals), each sum (in the cycle it takes a part), the odd lag before
+and the candidate pipeline (at the end of a pass).
 
 Assertions
 ----------
@@ -237,7 +403,10 @@ unit               rule
 ================== ============================================================
 ``det``            no two live samples closer than four cycles
 ``det``            the energy of a sample is below 2^19
-``acq``            start frames are multiples of four
+``acq``            start events are at frames that are multiples of four
 ``acq``            no accumulator read and write in one cycle
 ``acq``            at most eight slots wait for a peak search
+``acq``            a search word arrives only after the last sub-step that
+                   reads the register it overwrites
+``acq``            at most eight slots wait for the search
 ================== ============================================================

@@ -23,27 +23,27 @@ Ports
 Clocks, resets and test
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-============== ===== ===== ====================================================
-port           dir   width description
-============== ===== ===== ====================================================
-``clk``        in    1     core clock, 120 MHz
-``rst_n``      in    1     core reset, asserts asynchronously, active low
-``axi_aclk``   in    1     AXI clock, 60 MHz, rising edges on every second
-                           rising edge of ``clk``
-``axi_aresetn`` in   1     AXI reset, asserts asynchronously, active low
-``tck``        in    1     JTAG clock, up to 25 MHz, asynchronous
-``trst_n``     in    1     JTAG reset, asserts asynchronously, active low
-``tms``        in    1     JTAG mode select, sampled on rising ``tck``
-``tdi``        in    1     JTAG data in, sampled on rising ``tck``
-``tdo``        out   1     JTAG data out, changes on falling ``tck``
-``test_mode``  in    1     0 in functional use; 1 bypasses the reset
-                           synchronizers for scan
-``scan_en``    in    1     scan shift enable; 0 in functional use
-``scan_in``    in    8     scan chain inputs
-``scan_out``   out   8     scan chain outputs; in functional use each
-                           shows the last flip-flop of its chain and has
-                           no meaning
-============== ===== ===== ====================================================
+================ ===== ===== ====================================================
+port             dir   width description
+================ ===== ===== ====================================================
+``clk``          in    1     core clock, 120 MHz
+``rst_n``        in    1     core reset, asserts asynchronously, active low
+``axi_aclk``     in    1     AXI clock, 60 MHz, rising edges on every second
+                             rising edge of ``clk``
+``axi_aresetn``  in    1     AXI reset, asserts asynchronously, active low
+``tck``          in    1     JTAG clock, up to 25 MHz, asynchronous
+``trst_n``       in    1     JTAG reset, asserts asynchronously, active low
+``tms``          in    1     JTAG mode select, sampled on rising ``tck``
+``tdi``          in    1     JTAG data in, sampled on rising ``tck``
+``tdo``          out   1     JTAG data out, changes on falling ``tck``
+``test_mode``    in    1     0 in functional use; 1 bypasses the reset
+                             synchronizers for scan
+``scan_en``      in    1     scan shift enable; 0 in functional use
+``scan_in``      in    8     scan chain inputs
+``scan_out``     out   8     scan chain outputs; in functional use each
+                             shows the last flip-flop of its chain and has
+                             no meaning
+================ ===== ===== ====================================================
 
 Streams
 ~~~~~~~
@@ -129,7 +129,9 @@ beat (it is its own first beat).
 bits     field      meaning
 ======== ========== ===========================================================
 4:0      channel    channel of the burst
-20:5     start      frame of the burst's first sample, as the detector sees it
+20:5     start      frame of the burst's first sample: the start s' that the
+                    timing search found, any frame; the detector's start s
+                    when the burst was dropped
 21       preamble   0: BPSK preamble gave the peak, 1: QPSK preamble
 25:22    hypothesis frequency hypothesis h of the peak (0 to 15)
 32:26    fine       interpolated offset in 1/64 of a hypothesis step, signed
@@ -148,8 +150,23 @@ descriptor waits for ``dsc_ready``, its slot stays busy. Drops wait as a
 channel mask with one start frame, so drops of a later block end that find
 earlier drops still waiting are counted in ``ACQ_DROP`` but send no
 descriptor; with ``dsc_ready`` high at least once every 2,000 cycles this
-cannot happen. Start frames are multiples of four. ``PRE_BPSK``,
-``PRE_QPSK`` and ``PRE_LEN`` must not change while an acquisition runs.
+cannot happen. ``PRE_BPSK``, ``PRE_QPSK`` and ``PRE_LEN`` must not change
+while an acquisition runs, and ``PRE_LEN`` must be at least 1 for the timing
+search to find anything. An ``axi_aresetn`` during an acquisition returns
+them to their reset values under it; that acquisition still ends and sends
+its descriptor, whose fields other than channel and slot are then not
+specified.
+
+An acquired start can be any frame, odd ones included, up to 9 frames before
+and 23 frames after the detector's start s (a multiple of four). The
+acquisition reads the channel's history from frame s - 10 to frame
+s + 4 Lp + 23, with Lp = ``PRE_LEN`` + 1. With ``dsc_ready`` high and no
+pass or replay on the channel's bank, the descriptor of a lone burst leaves
+about 8 frames after ``FRAME`` reaches s + 4 Lp + 21 (s + 85 for Lp = 16).
+Bursts whose events share a block end are searched and correlated one after
+the other, about 10.6 frames apart, so the eighth of eight leaves by about
+frame s + 4 Lp + 103. A decision may name the found start or any other frame;
+the canceller takes every start alike.
 
 Decisions
 ---------
@@ -221,10 +238,8 @@ bits     field      meaning
 ======== ========== ===========================================================
 
 The cycle counter is a 16-bit count of ``clk`` cycles since ``rst_n`` was
-released. The pass length is (end - begin) mod
-65,536 cycles. For a 56-symbol span it is at most 500 cycles with three lanes
-and 990 with two (the requirements allow 600 and 1,150); the six-frame
-deadline margin relies on the two-lane figure.
+released. The pass length is (end - begin) mod 65,536 cycles, and it keeps
+the bound given under "Canceller timing".
 
 If the replay has not finished when frame s + 255 begins (the live frame
 number f reaches s + 255), it stops: the beat under way completes, then one
@@ -240,17 +255,32 @@ Canceller timing
 
 Ages are the 16-bit difference f - s, where f is the number of the last frame
 written to the history. The scheduler keeps up to four pending passes. It
-issues a pass when its three channels are free, when no stronger pending pass
-shares any of those channels, when its span is complete (f - s >= 4L) and
-when at most one earlier replay is still outstanding. Of several such passes
-the one with the largest amplitude goes first, and of equal amplitudes the one
-received first. A pass leaves the table when it is issued. Its channels are
-reserved from issue until its replay has ended or been dropped. A pending pass
-is dropped and counted in ``DEC_LATE`` when f - s exceeds 250, and a decision
-that arrives with f - s already above 250 is dropped the same way. The margin
-of six frames covers the longest pass and a replay that loses bank cycles to
-the next pass (document History-bank protocol). Passes
-never overlap on a channel, so replays see only their own pass's corrections.
+issues a pass when no other pass runs, when its three channels are free,
+when no stronger pending pass shares any of those channels, when its span is
+complete (f - s >= 4L) and when at most one earlier replay is still
+outstanding. Of several such passes the one with the largest amplitude goes
+first, and of equal amplitudes the one received first. A pass leaves the
+table when it is issued. Its channels are reserved from issue until its
+replay has ended or been dropped. A pending pass is dropped and counted in
+``DEC_LATE`` when f - s exceeds 250, and a decision that arrives with f - s
+already above 250 is dropped the same way. Passes never overlap on a channel,
+so replays see only their own pass's corrections.
+
+Every pass keeps a bound set by its span. With W = 2L + (s mod 2) the number
+of history words of the span, the pass length (end - begin of its replay
+header, modulo 65,536) is at most
+
+    n (4W + 38) + 1 cycles
+
+where n is 1 with three lanes and 2 with two. For a 56-symbol span that
+starts on an odd frame (W = 113) the bound is 491 cycles with three lanes and
+981 with two, within the 600 and 1,150 cycles that the specification allows.
+The BRX specification derives the bound (section "Canceller", "Pass
+timing"). The margin of six frames between the last issue at f - s = 250 and
+the end of a replay at f - s = 255 rests on it. It covers a pass at this
+bound, a replay that waits for an earlier one and loses bank cycles to the
+next pass, and the acquisition's reads (Canceller scheduling, history banks
+and replay, section "Deadlines").
 
 Request collisions
 ------------------
@@ -280,35 +310,35 @@ Registers
 The registers sit on the AXI4-Lite port. Offsets are in bytes. Unlisted
 offsets read 0 and ignore writes, with OKAY.
 
-========== ============ ==== ======= ===========================================
-offset     name         kind reset   description
-========== ============ ==== ======= ===========================================
-0x000      ``ID``       RO   0x42525801 block identifier
-0x004      ``CTRL``     RW   0x3     bit 0 ``det_en``: detector finds bursts;
-                                     bit 1 ``canc_en``: decisions are accepted
-                                     (when 0, ``dec_ready`` stays high and
-                                     packets are discarded uncounted)
-0x008      ``STATUS``   RO/W1C 0x1   bit 0 ``coef_lost``: set by every core
-                                     reset and memory BIST run, cleared by
-                                     writing 1; bit 1 ``core_reset``: the core
-                                     is in reset (port or BIST), read-only
-0x00C      ``DET_THR``  RW   0x2040  bits 7:0 ``thr_on``, bits 15:8 ``thr_off``
-0x010      ``NOISE_INIT`` RW 0x400   bits 23:0, the noise floor a channel
-                                     starts from
-0x014      ``PRE_BPSK`` RW   0x0000  bits 15:0, BPSK preamble, symbol i in bit i
-0x018      ``PRE_QPSK`` RW   0x0     bits 31:0, QPSK preamble, symbol i in
-                                     bits 2i+1:2i
-0x01C      ``PRE_LEN``  RW   0xF     bits 3:0, preamble length in symbols
-                                     minus one
-0x020      ``ACQ_DROP`` RO   0       bursts dropped for want of a slot, 16 bits
-0x024      ``DEC_LATE`` RO   0       passes dropped at their deadline, 16 bits
-0x028      ``DEC_BAD``  RO   0       malformed decision packets, 16 bits
-0x02C      ``RPL_ABORT`` RO  0       replays ended early, 16 bits
-0x030      ``FRAME``    RO   0xFFFF  number of the last frame written to the
-                                     history, 16 bits; 0xFFFF before the first
-0x400      ``COEF[k]``  RW   --      coefficient k at 0x400 + 4k, k = 0 to
- - 0x7FC                             255, bits 15:0, signed
-========== ============ ==== ======= ===========================================
+========== ============== ====== ========== ===========================================
+offset     name           kind   reset      description
+========== ============== ====== ========== ===========================================
+0x000      ``ID``         RO     0x42525801 block identifier
+0x004      ``CTRL``       RW     0x3        bit 0 ``det_en``: detector finds bursts;
+                                            bit 1 ``canc_en``: decisions are accepted
+                                            (when 0, ``dec_ready`` stays high and
+                                            packets are discarded uncounted)
+0x008      ``STATUS``     RO/W1C 0x1        bit 0 ``coef_lost``: set by every core
+                                            reset and memory BIST run, cleared by
+                                            writing 1; bit 1 ``core_reset``: the core
+                                            is in reset (port or BIST), read-only
+0x00C      ``DET_THR``    RW     0x2040     bits 7:0 ``thr_on``, bits 15:8 ``thr_off``
+0x010      ``NOISE_INIT`` RW     0x400      bits 23:0, the noise floor a channel
+                                            starts from
+0x014      ``PRE_BPSK``   RW     0x0000     bits 15:0, BPSK preamble, symbol i in bit i
+0x018      ``PRE_QPSK``   RW     0x0        bits 31:0, QPSK preamble, symbol i in
+                                            bits 2i+1:2i
+0x01C      ``PRE_LEN``    RW     0xF        bits 3:0, preamble length in symbols
+                                            minus one
+0x020      ``ACQ_DROP``   RO     0          bursts dropped for want of a slot, 16 bits
+0x024      ``DEC_LATE``   RO     0          passes dropped at their deadline, 16 bits
+0x028      ``DEC_BAD``    RO     0          malformed decision packets, 16 bits
+0x02C      ``RPL_ABORT``  RO     0          replays ended early, 16 bits
+0x030      ``FRAME``      RO     0xFFFF     number of the last frame written to the
+                                            history, 16 bits; 0xFFFF before the first
+0x400      ``COEF[k]``    RW     --         coefficient k at 0x400 + 4k, k = 0 to
+- 0x7FC                                     255, bits 15:0, signed
+========== ============== ====== ========== ===========================================
 
 ``CTRL``, ``DET_THR``, ``NOISE_INIT``, ``PRE_*`` and ``STATUS`` are in the AXI
 clock's domain and are reset by ``axi_aresetn`` alone. The counters, ``FRAME``
@@ -326,32 +356,33 @@ registers in the AXI domain are never refused.
 Resets
 ------
 
-========== =====================================================================
-reset      what it does alone
-========== =====================================================================
-``rst_n``  Everything on ``clk`` stops at once: ``live_valid``, ``dsc_valid``,
-           ``rpl_valid`` and ``dec_ready`` fall asynchronously; pending passes,
-           the replay, acquisition slots, detector state, counters and the
-           frame numbering are discarded; the coefficients and all history are
-           lost and ``coef_lost`` is set. The release takes effect through a
-           two-stage synchronizer: the reset ends at the second rising edge of
-           ``clk`` after ``rst_n`` rises, and an ``rx_valid`` before that edge
-           is ignored. The sample count starts again at the first
-           ``rx_valid`` after the reset has ended. A packet cut by the reset is not
-           finished; the first beat after release must be a first beat.
-           Registers in the AXI domain keep their values.
+=============== =====================================================================
+reset           what it does alone
+=============== =====================================================================
+``rst_n``       Everything on ``clk`` stops at once: ``live_valid``, ``dsc_valid``,
+                ``rpl_valid`` and ``dec_ready`` fall asynchronously; pending passes,
+                the replay, acquisition slots, detector state, counters and the
+                frame numbering are discarded; the coefficients and all history are
+                lost and ``coef_lost`` is set. The release takes effect through a
+                two-stage synchronizer: the reset ends at the second rising edge of
+                ``clk`` after ``rst_n`` rises, and an ``rx_valid`` before that edge
+                is ignored. The sample count starts again at the first
+                ``rx_valid`` after the reset has ended. A packet cut by the reset is not
+                finished; the first beat after release must be a first beat.
+                Registers in the AXI domain keep their values.
 ``axi_aresetn`` The AXI slave and its registers return to their reset values,
-           and an access under way is dropped without a response. A
-           coefficient write whose address and data had both been accepted
-           before the reset asserted is performed once, whole; one that lacked
-           either has no effect. No other coefficient changes. The
-           core keeps running with the reset values of ``CTRL``, ``DET_THR``,
-           ``NOISE_INIT`` and ``PRE_*``.
-``trst_n`` The TAP goes to Test-Logic-Reset and its instruction becomes
-           ``IDCODE``. A memory BIST run under way is stopped: the engine
-           leaves BIST mode as at its normal end, and the core restarts from
-           reset.
-========== =====================================================================
+                and an access under way is dropped without a response. A
+                coefficient write is performed once, whole, if its address and
+                data had both been accepted and a rising edge of ``axi_aclk``
+                followed that handshake before the reset asserted; otherwise it
+                has no effect. No other coefficient changes. The
+                core keeps running with the reset values of ``CTRL``, ``DET_THR``,
+                ``NOISE_INIT`` and ``PRE_*``.
+``trst_n``      The TAP goes to Test-Logic-Reset and its instruction becomes
+                ``IDCODE``. A memory BIST run under way is stopped: the engine
+                leaves BIST mode as at its normal end, and the core restarts from
+                reset.
+=============== =====================================================================
 
 Every reset releases through a two-stage synchronizer on its own clock: the
 logic leaves reset at the second rising edge of that clock after the port

@@ -2,14 +2,15 @@ Canceller lane
 ==============
 
 A ``canc_lane`` cancels one decoded burst from the history of one channel. The
-scheduler gives it a job, a channel and a flag that marks the channel as a
-neighbour of the burst's own, and the lane works through three phases on that
-channel's span: it correlates the span with the regenerated burst, divides the
-correlation by the reference energy to get the leakage gain, and sends one
-read-modify-write per history word with the correction of its two samples.
-The arithmetic is that of the BRX specification, section "Canceller", bit for
-bit. One set of four 20 x 13 multipliers serves both the correlation and the
-correction, and the span is taken at one sample a cycle in both.
+scheduler gives it a job, a channel and the channel's place beside the
+burst's own (c - 1, c or c + 1), and the lane works through three phases on
+that channel's span: it correlates the span with the burst as that channel
+sees it, divides the correlation by the reference energy to get the leakage
+gain, and sends one read-modify-write per history word with the correction of
+its two samples. The arithmetic is that of the BRX specification, section
+"Canceller", bit for bit. One set of four 20 x 13 multipliers serves both the
+correlation and the correction, and the span is taken at one sample a cycle in
+both.
 
 Ports
 -----
@@ -19,7 +20,8 @@ port            dir   width description
 =============== ===== ===== ====================================================
 ``lj_start``    in    1     starts a job, taken only while the lane is idle
 ``lj_chan``     in    5     channel of the job, taken with ``lj_start``
-``lj_nb``       in    1     1 for a neighbour channel, taken with ``lj_start``
+``lj_nb``       in    1     1 for a neighbour channel, taken with ``lj_start``;
+                            in the next cycle, 1 for c + 1 and 0 for c - 1
 ``lj_done``     out   1     one cycle, the write-back cycle of the last word
 ``pass_start``  in    16    first frame s of the span (bits 7:0 are used)
 ``pass_len``    in    6     L, 1 to 56 symbols
@@ -36,6 +38,10 @@ port            dir   width description
 ``rd_data``     in    8x64  read data of every bank
 ``scan_en``     in    1     test input of the lane's clock gates
 =============== ===== ===== ====================================================
+
+The side of a neighbour comes on ``lj_nb`` in the cycle after ``lj_start``,
+because the top level gives each lane a single bit. The lane takes it only
+when ``lj_nb`` was 1 with ``lj_start``.
 
 ``pass_*`` must hold their values from ``lj_start`` until ``lj_done``. A
 ``lj_start`` while the lane is busy, or with a length outside 1 to 56, is an
@@ -94,25 +100,52 @@ span that starts on an odd frame.
 Reference
 ---------
 
-The reference is generated in the cycle in which a slot is issued and is
-registered beside the multipliers. The slot counters hold the sample index m
-(incremented for slots inside the span), the phase (f m) mod 8192, which grows
-by f for every such slot, and the parity of the slot. The symbol is selected
-from ``pass_sym`` by m >> 2.
+The reference is built in two registered stages, shape and rotation, ahead of
+the multipliers. A slot is issued into the shape stage, whose registers and
+the rotation's are clocked together with the products. The slot counters
+hold the sample index m (incremented for slots inside the span), the phase
+(f m) mod 8192, which grows by f for every such slot, the parity of the slot,
+and a window of the three symbols that meet in sample m: j - 1, j and j + 1
+with j = m >> 2, each with a flag that it lies in 0 .. L - 1. At the start of
+a phase the window holds no symbol, symbol 0 and symbol 1 (if L >= 2). After
+the slot with m mod 4 = 3 it moves on by one symbol and takes symbol j + 2
+from ``pass_sym``.
 
-The rotator table is kept as a quarter wave, T[j] = rnd(32767 cos(2 pi j /
-128)) for j = 0 to 32, because C128 and S128 of the specification follow from
-it exactly. With q = 32 u + k (u = 0 to 3, k = 0 to 31), C128[q] takes T[k] for
-even u and T[32 - k] for odd u and is negative for u = 1 and 2. S128[q] takes
-the other entry and is negative for u = 2 and 3. This has been checked for all
-128 entries.
+Shape. With p = m mod 4, symbols j + 1, j and j - 1 take the table entries
+T_d[p], T_d[p + 4] and T_d[p + 8] of the specification. With (a, b) the
+symbol's value, each term is a table constant or the sum or difference of
+two, with the sign of a:
 
-With A = 2048 every symbol part is 0 or plus or minus 2^11, so each part of
-the reference is (v + 8) >>> 4, where v is a signed sum of one or two table
-entries. A negated part is formed as (7 - v) >>> 4, which equals -((v + 8) >>>
-4) for every integer v. The lane uses this for the neighbour's factor (-1)^m
-on both parts, and in SUBTRACT also for the imaginary part (see "Products").
-No reference part exceeds 2,896 in magnitude, so it is held in 13 bits.
+============= ========================= =========================
+symbol        real part                 imaginary part
+============= ========================= =========================
+BPSK          a Tre                     a Tim
+QPSK, b = a   a (Tre - Tim)             a (Tre + Tim)
+QPSK, b = -a  a (Tre + Tim)             a (Tim - Tre)
+============= ========================= =========================
+
+The lane holds Tre, Tim, Tre + Tim and Tre - Tim of T_0 and T_+1 as constant
+functions of k, in 9 bits. For c - 1 it negates Tim, which exchanges the sum
+and the difference. A symbol outside 0 .. L - 1 adds 0, and a slot outside
+the span gets s = 0. The same stage looks up the rotator entries of the
+angle q = phase >> 6. The rotator table is kept as a quarter wave, R[j] =
+rnd(63 cos(2 pi j / 128)) for j = 0 to 32, from which RC and RS of the
+specification follow exactly: with q = 32 u + k (u = 0 to 3, k = 0 to 31),
+RC[q] takes R[k] for even u and R[32 - k] for odd u and is negative for u = 1
+and 2; RS[q] takes the other entry and is negative for u = 2 and 3. This has
+been checked for all 128 entries. The stage registers the two 10-bit parts
+of s, RC, RC + RS and RS - RC, and a flag that negates the imaginary part.
+
+Rotation. Three products give the complex product s (RC + j RS):
+
+    k1 = (s.re + s.im) RC,  k2 = s.re (RS - RC),  k3 = s.im (RC + RS)
+    ref.re = (k1 - k3 + 4) >>> 3
+    ref.im = (k1 + k2 + 4) >>> 3
+
+The negated imaginary part that SUBTRACT needs (see "Products") is formed as
+(~P + 4) >>> 3 with P = k1 + k2, which equals -((P + 4) >>> 3) for every
+integer P. No reference part exceeds 2,869 in magnitude, so it is held in 13
+bits.
 
 Products
 --------
@@ -139,52 +172,58 @@ A read granted in cycle t moves through the lane as follows.
 cycle     step
 ========= ==================================================================
 t         read granted
-t + 1     ``ln_req`` low, address advances
+t + 1     ``ln_req`` low, address advances; shape of the even slot
 t + 2     word in ``rd_data``: even sample into the operands, odd sample into
-          the half register, reference of the even slot
-t + 3     even products, odd sample into the operands, reference of the odd
+          the half register; rotation of the even slot, shape of the odd slot
+t + 3     even products, odd sample into the operands, rotation of the odd
           slot, energy of the even slot
 t + 4     even products into the correlation, odd products, energy of the odd
           slot
 t + 5     odd products into the correlation
 ========= ==================================================================
 
-The next read can be granted at t + 2, so a word every two cycles keeps the
-multipliers busy every cycle. The phase ends when every word has been granted
-and the last products have been added.
+The shape stage works from the grant, so the reference of a slot reaches the
+multipliers with its sample and the extra stage costs no cycle. The next read
+can be granted at t + 2, so a word every two cycles keeps the multipliers busy
+every cycle. The phase ends when every word has been granted and the last
+products have been added.
 
 Divider
 -------
 
-The correlation parts need 36 bits and the energy E 31 bits (table below). In
+The correlation parts need 35 bits and the energy E 31 bits (table below). In
 DIVIDE each part is divided in place in its 50-bit correlation register by a
 restoring divider. The load cycle replaces the correlation by its magnitude
-times 2^14 and keeps its sign. Each of the 19 steps then shifts the register
-left by one, subtracts E from its upper 32 bits where the difference is not
-negative, and shifts the quotient bit in at the bottom, so after the last step
-bits 18:0 hold the magnitude of g. The gain load applies the sign.
+times 2^14 (bit 49 is then 0), keeps its sign, and flags the part as saturated
+when its magnitude is at least 32 E, that is when the quotient would reach
+2^19. Each of the 19 steps first compares bits 49:18 with E and, where the
+difference is not negative, replaces them by it. It then shifts the register
+left by one and takes the quotient bit (1 where E was subtracted) in at bit 0.
+The remainder is always below E, so it fits 31 bits and the shifted register
+stays within 50 bits. After the last step bits 18:0 hold the magnitude of g,
+trunc(\|corr\| 2^14 / E), for every magnitude below 32 E. The gain load
+applies the sign, or gives 2^19 - 1 or -2^19 for a saturated part.
 
 =================== ================= =========================================
 quantity            largest magnitude reason
 =================== ================= =========================================
-reference part      2,896             over all q, symbols and signs
-\|ref\|^2           8,391,265         over all q, symbols and signs
-E                   1,879,643,360     224 times the above, below 2^31
-correlation part    30,064,771,072    224 x 32,768 x 4,096, below 2^35
-g                   370,767           see below
+reference part      2,869             over all symbols, positions and angles
+\|ref\|^2           8,231,161         the same
+E                   1,843,780,064     224 times the above, below 2^31
+correlation part    29,484,908,544    224 x 32,768 x 4,017, below 2^35
 =================== ================= =========================================
 
-The limit of g to -2^19 .. 2^19 - 1 in the specification is never reached, and
-the lane has no logic for it. Each term of a correlation part is at most 32,768
-(\|c\| + \|d\|) and each term of E is c^2 + d^2. Over every reference value the
-ratio (\|c\| + \|d\|) / (c^2 + d^2) is at most 1/1448, so \|g\| <= 16384 x
-32768 / 1448 = 370,767, which needs 19 quotient bits.
+The figure 4,017 is the largest \|ref.re\| + \|ref.im\|. Unlike a reference of
+held symbols, the shaped reference has small samples, so g can reach the
+limit of the specification when the channel holds much more than the burst's
+leakage.
 
 Subtract
 --------
 
-The slots are issued from the start of the span again, one per cycle. A slot's
-reference is registered at the end of its issue cycle, its products one cycle
+The slots are issued from the start of the span again, one per cycle. The
+first slot enters the shape stage in the cycle that loads the gain. A slot's
+reference is registered one cycle after its shape, its products one cycle
 later, and its correction c = sat16((dot + 8192) >>> 14) per part one cycle
 after that. An even correction goes to the half register. An odd correction
 goes, with the half register, into the head register, which drives
@@ -192,11 +231,11 @@ goes, with the half register, into the head register, which drives
 
 The head word is replaced at the end of the cycle after its grant. When the
 product registers hold an odd slot and the head word will still be waiting in
-the next cycle, the reference, product and counter registers hold for that
-cycle. The lane decides this a cycle ahead from ``ln_gnt``, so every stage is
-held by its clock gate and no enable depends on a grant in the same cycle. The
-first request follows the gain load by five cycles, and after that a word can
-be granted every second cycle.
+the next cycle, the shape, reference, product and counter registers hold for
+that cycle. The lane decides this a cycle ahead from ``ln_gnt``, so every
+stage is held by its clock gate and no enable depends on a grant in the same
+cycle. The first request follows the gain load by five cycles, and after that
+a word can be granted every second cycle.
 
 Cycle count
 -----------
@@ -212,8 +251,8 @@ cycle              event
 2W + 4             last products added
 2W + 5             divider load
 2W + 6 to 2W + 24  divider steps
-2W + 25            gain into the operands
-2W + 26            first subtract slot issued
+2W + 25            gain into the operands, first subtract slot shaped
+2W + 26            first subtract slot rotated
 2W + 30            first read-modify-write requested and granted
 4W + 28            last read-modify-write granted
 4W + 29            write-back of the last word, ``lj_done``
@@ -230,7 +269,9 @@ per 512-cycle frame, 32 cycles apart, so a job shorter than 512 cycles meets
 at most four, and loses at most 8 cycles.
 
 The longest job has L = 56 and an odd s, so W = 113 and it takes at most
-4 x 113 + 29 + 8 = 489 cycles.
+4 x 113 + 29 + 8 = 489 cycles. With the scheduler's cycles this gives the
+pass bound n (4W + 38) + 1 of the BRX interface, section "Canceller timing",
+n being the number of channels that one lane takes.
 
 ===== ========================================== ====== ==========
 lanes longest lane work in a pass (cycles)        bound  left
@@ -255,10 +296,11 @@ group       registers                          bits  clocked when
 =========== ================================== ===== ==========================
 operand     operands                           40    a slot is issued in
                                                      ESTIMATE, the gain load
-pipe        reference, products                94    every ESTIMATE cycle,
-                                                     SUBTRACT cycles not held
-work        correlation and divider, signs     102   clear, accumulation,
-                                                     divider load and steps
+pipe        shape, rotator entries, reference, 138   every ESTIMATE cycle, the
+            products                                 gain load, SUBTRACT cycles
+                                                     not held
+work        correlation and divider, signs,    104   clear, accumulation,
+            saturation flags                         divider load and steps
 energy      E                                  31    clear, accumulation
 half        half register                      32    odd sample of a read,
                                                      even correction
@@ -270,11 +312,18 @@ All six are off while the lane is idle.
 Size and timing
 ---------------
 
-Synthesis of the lane alone at the slow corner (1.08 V, 125 C) with an
-8.333 ns clock gives 9,038 cells, 436 of them registers, and meets the clock by
-0.15 ns on the synthesis estimate of wires and clock tree. The two longest
-paths are the energy accumulation and the divider step, both about 7.7 ns.
-Synthesized against a 5.5 ns clock the lane still meets it on the same
-estimate, with 10,262 cells, so no stage needs more than 5.5 ns of logic.
-These figures come before placement. The four multipliers and the two squares
-take about 43% of the area.
+The lane was synthesized alone at the slow corner (1.08 V, 125 C) against an
+8.333 ns clock, with 5% derate and 0.25 ns uncertainty.
+
+============================== ======= ========= ===========================
+lane                           cells   registers slack, synthesis estimate
+============================== ======= ========= ===========================
+held symbols (before)          9,038   436       +0.15 ns
+shaped reference               10,513  495       +0.14 ns
+============================== ======= ========= ===========================
+
+The shaped reference adds 1,475 cells a lane, most of them in the rotator's
+three products and the shape stage's adders. The two longest paths are still the divider
+step and the energy accumulation, both about 7.7 ns. The estimate counts the
+wires, the clock tree and the buffers at the ports; it comes before
+placement.

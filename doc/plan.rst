@@ -154,31 +154,114 @@ their next block end. In frame 0 after a core reset the detector starts every
 channel from N = ``NOISE_INIT``, P = 0, B1 = B2 = B3 = 0, idle, instead of
 its state memory.
 
+Start uncertainty
+~~~~~~~~~~~~~~~~~
+
+The start s = n - 15 marks where the window begins, not where the burst
+begins. Let b be a burst's first frame (its first symbol is centred on frames
+b to b + 3) and R the ratio of the window that the burst alone would give, 16
+of its samples, to N. Without noise the channel becomes active at the first
+block end at which 16 (N + the burst's part of the window) exceeds N thr_on.
+
+A burst at the threshold, R = thr_on / 16 - 1 (3, or 4.8 dB, with the reset
+value of ``DET_THR``), needs nearly all 16 samples of the window. While the
+window fills, the idle channel's floor rises by a sixteenth of the excess at
+every block end, so the weakest burst that fires does so at the block end
+between b + 12 and b + 15, and s is b - 3 to b (a model check with a noiseless
+burst and a floor held by constant samples gives b - s = 0, 1, 2 and 3 for the
+four phases of b). A stronger burst needs only part of the window and fires
+earlier, at the latest when its first block is whole, so s is b - 15 to b - 12
+once R is about 16 times the threshold's ratio. A very strong burst fires on
+the leading edge of its channel response. With the prototype of the test
+vectors, frame b - 1 carries 12 dB less power than the burst, frames b - 2 and
+b - 3 about 27 dB less and frames b - 4 and b - 5 about 36 dB less, so the
+edge alone reaches the threshold from R of about 29 dB (a window ending at
+frame b - 1), 42 dB (b - 3) and 52 dB (b - 5), and s goes down to b - 20.
+Noise moves the event by whole blocks: forward, while the window is still
+filling, and backward, near the threshold, when the first whole window falls
+short.
+
+The acquisition searches b - s = -9 .. 23. That covers a burst at the
+threshold that fires one block after its first whole window, and a strong
+burst whose leading edge fires the detector up to eight frames before b.
+The model gives these ranges of b - s for 224 bursts a level, BPSK and QPSK,
+seven frequency offsets and all four start phases, in channel 0 so that no
+other channel's event takes its slot (``model/gen_cases.py --survey``). The
+strongest levels lower the noise to sigma 50, because a full-scale burst
+cannot reach them at sigma 100; the floor N is then only about 9, and the
+edge fires the detector earlier than the derivation above gives.
+
+=========== ======= ============ =========== ======================
+R           sigma   detected     b - s       outside -9 .. 23
+=========== ======= ============ =========== ======================
+3 (4.8 dB)  100     102 of 224   -21 .. 12   5
+4 (6.0 dB)  100     163 of 224   -21 .. 12   4
+6 (7.8 dB)  100     214 of 224   -21 .. 13   3
+12 (10.8)   100     224 of 224   6 .. 14     0
+100 (20.0)  100     224 of 224   11 .. 15    0
+1,000 (30)  50      223 of 224   13 .. 23    0
+20,000 (43) 50      224 of 224   15 .. 23    0
+=========== ======= ============ =========== ======================
+
+Near the threshold a burst that the detector misses for several blocks can
+still fire later, outside the searched range; its descriptor then carries a
+wrong start.
+
 Acquisition
 -----------
 
 A start event takes the lowest free of eight slots; with none free, a
 descriptor with ``acquired`` = 0 is sent and ``ACQ_DROP`` counts it. A slot
-correlates the Lp = ``PRE_LEN`` + 1 preamble symbols, 4 Lp samples
-x[m] = X_c[s + m], m = 0 .. 4 Lp - 1, against both preambles and 16
-frequency hypotheses h = 0 .. 15:
+first searches the burst's start around s and then correlates its preamble,
+from the start it found, against both preambles and 16 frequency hypotheses.
+Lp = ``PRE_LEN`` + 1 is the preamble length in symbols, and x[f] is the
+history sample of the slot's channel c in frame f. A frame before frame 0
+(only while the first ten frames after a core reset are searched) gives
+x[f] = 0.
 
-- preamble symbol i: BPSK pr = 1 - 2 PRE_BPSK[i], pi = 0; QPSK
-  pr = 1 - 2 PRE_QPSK[2i], pi = 1 - 2 PRE_QPSK[2i+1];
+Preamble symbol i is p_i = (pr, pi), for BPSK pr = 1 - 2 PRE_BPSK[i], pi = 0,
+and for QPSK pr = 1 - 2 PRE_QPSK[2i], pi = 1 - 2 PRE_QPSK[2i+1].
+
+Timing search. The differential weight of symbols k and k + 1 is
+w_k = p_k conj(p_(k+1)), divided by 2 for QPSK, so it is 1, -1, j or -j. For
+each preamble P (0 BPSK, 1 QPSK) and each lag t = -8 .. 25, with
+a = x[s + t + 4k + 4] and b = x[s + t + 4k]:
+
+    c_k.re = (a.re b.re + a.im b.im + 4096) >>> 13
+    c_k.im = (a.im b.re - a.re b.im + 4096) >>> 13
+    D[P](t) = sum of w_k c_k over k = 0 .. Lp - 2        (exact)
+
+where each sum of two products is kept in 32 bits, wrapping (it reaches
+2^31 only when both samples are -32,768 in both parts).
+
+For each offset v = -9 .. 23 the candidate is M[P](v) = D[P](v + 1) +
+D[P](v + 2), and its magnitude is mag(M) as in the peak search below. The
+found start is s' = s + v for the largest magnitude, and of equal ones the
+first in the order P = 0 then 1 and, within one P, v = -9 to 23. s' is
+16 bits and wraps like every frame number. The search needs no frequency
+hypothesis, since the offset turns every product by the same angle.
+D alone is flat over the middle of a symbol, where the channel filter leaves
+the samples whole, and largest at its two middle samples, frames b + 1 and
+b + 2, so the sum of two neighbouring lags peaks at v = b - s. With
+``PRE_LEN`` = 0 every D is 0 and s' = s - 9.
+
+Frequency search. From the found start, the 4 Lp samples
+x[m] = x[s' + m], m = 0 .. 4 Lp - 1, are correlated with 16 frequency
+hypotheses h = 0 .. 15:
+
 - wiped sample y = x conj(p[m >>> 2]): y.re = x.re pr + x.im pi,
   y.im = x.im pr - x.re pi;
 - rotator index q = ((h - 8) m) mod 128, r = (C128[q], -S128[q]);
 - z.re = (y.re r.re - y.im r.im + 16384) >>> 15, z.im = (y.re r.im +
   y.im r.re + 16384) >>> 15;
-- A[P][h] = sum of z over m, kept in 24 bits (wrapping), P = 0 for BPSK, 1 for
-  QPSK.
+- A[P][h] = sum of z over m, kept in 24 bits (wrapping).
 
 The slot reads one history word (two samples) per read-modify-write of each
 accumulator, and the first word of a burst writes its sum rather than adding
 it, so no clearing pass is needed. Samples of a word outside the span are
-left out.
+left out, so a span that starts at an odd frame takes 2 Lp + 1 words.
 
-Peak search: mag = max(|re|, |im|) + (min(|re|, |im|) >>> 2) for each of the
+Peak search: mag = max(\|re\|, \|im\|) + (min(\|re\|, \|im\|) >>> 2) for each of the
 32 accumulators; the peak (P*, h*) is the largest, and of equal ones the first
 in the order P = 0 then 1, h = 0 to 15. With m0 the peak, m- and m+ the
 magnitudes at h* - 1 and h* + 1 of the same preamble (0 beyond the ends),
@@ -186,32 +269,100 @@ d = 2 m0 - m- - m+:
 
     fine = 0 if d = 0, else trunc(32 (m+ - m-) / d), limited to -31 .. 31
 
-where trunc rounds toward zero. The descriptor carries P*, h*, fine and m0
-(saturated to 24 bits).
+where trunc rounds toward zero. The descriptor carries s', P*, h*, fine and
+m0 (saturated to 24 bits).
+
+Tolerances. For a burst whose b - s lies in the searched range and whose R
+is at least 4 (6 dB), with Lp = 16, the acquisition meets these limits. The
+frequency error is that of ((h* - 8) 64 + fine) against the burst's
+frequency f, both in 1/8192 cycles per sample. The last column gives the
+largest error of the survey above over every level from R = 3 on.
+
+=============================== ============= ==============
+quantity                        limit         survey
+=============================== ============= ==============
+start, s' - b                   -1 .. 1 frame -1 .. 1
+frequency, f in -448 .. 384     16            13
+frequency, f in -512 .. 448     24            16
+frequency, f in -544 .. 480     48            30
+=============================== ============= ==============
+
+Inside the centres of hypotheses 1 and 14 the peak has a neighbour on each
+side. Beyond them the missing neighbour counts as 0, which biases fine, most
+of all half a step past the outer centres.
 
 Canceller
 ---------
 
 A pass cancels one decoded burst of L symbols (4L samples, L at most 56) in
-channels c - 1, c and c + 1 over frames s .. s + 4L - 1.
+channels c - 1, c and c + 1 over frames s .. s + 4L - 1. Each channel gets
+its own lane job, which regenerates the burst as that channel sees it,
+estimates the burst's complex gain in the channel's history and subtracts it.
+The job's relative channel is d = -1, 0 or +1 for c - 1, c and c + 1.
 
-Reference. With A = 2048, symbol d_i = (A (1 - 2 b0), A (1 - 2 b1) for QPSK
-or 0 for BPSK), the burst's frequency f (13-bit signed, 1/8192 cycles per
-sample), phase_m = (f m) mod 8192 and q = phase_m >>> 6:
+Reference. Symbol i (i = 0 .. L - 1) with bits b0 and b1 has the value
+(a_i, b_i) = (1 - 2 b0, 1 - 2 b1) for QPSK, and (1 - 2 b0, 0) for BPSK. The
+table T_d[k], k = 0 .. 11, holds the response of channel c + d to symbol i
+alone at the sample 4i + k - 4, so each symbol covers the symbol before it,
+its own four samples and the symbol after it. For m = 0 .. 4L - 1 and
+j = m >>> 2, the shaped sample is
 
-    r.re = (d.re C128[q] - d.im S128[q] + 16384) >>> 15
-    r.im = (d.re S128[q] + d.im C128[q] + 16384) >>> 15
+    s.re = sum over i of (a_i Tre_d[m - 4i + 4] - b_i Tim_d[m - 4i + 4])
+    s.im = sum over i of (a_i Tim_d[m - 4i + 4] + b_i Tre_d[m - 4i + 4])
 
-with d = d_(m >>> 2), for m = 0 .. 4L - 1. The lane of channel c uses
-ref = r. The lanes of c - 1 and c + 1 use ref = (-1)^m r, since a burst at
-the centre of channel c lies half a channel's sample rate from theirs.
+where i takes the values j - 1, j and j + 1 that lie in 0 .. L - 1. With the
+burst's frequency f (13-bit signed, 1/8192 cycles per sample),
+phase_m = (f m) mod 8192, q = phase_m >>> 6 and the rotator tables
+RC[q] = rnd(63 cos(2 pi q / 128)) and RS[q] = rnd(63 sin(2 pi q / 128)):
+
+    ref.re = (s.re RC[q] - s.im RS[q] + 4) >>> 3
+    ref.im = (s.re RS[q] + s.im RC[q] + 4) >>> 3
+
+=== ======== ============ ============
+k   ``T_0``  ``T_+1``     ``T_-1``
+=== ======== ============ ============
+0   3        9 - 8j       9 + 8j
+1   -11      23 + 5j      23 - 5j
+2   -8       -29 + 24j    -29 - 24j
+3   52       -114 + 10j   -114 - 10j
+4   157      -126 - 23j   -126 + 23j
+5   236      -50 - 37j    -50 + 37j
+6   236      56 - 27j     56 + 27j
+7   157      129          129
+8   52       110 + 31j    110 - 31j
+9   -8       24 + 29j     24 - 29j
+10  -11      -24 + 1j     -24 - 1j
+11  3        -7 - 9j      -7 + 9j
+=== ======== ============ ============
+
+The tables are computed by the reference model from the transmit pulse and
+the prototype of the test signals (the 256-tap Kaiser-windowed sinc, beta 6,
+described with the test vectors). A single symbol, a hold of 64 input samples
+that starts 120 samples before input sample 16s, is placed at the centre of
+channel c and passed through the channelizer's arithmetic without rounding,
+and channel c + d is taken in frames s - 4 .. s + 7. Each table is turned by a
+constant phase so that its largest entry is real and positive, scaled so that
+the worst sum of sqrt(2) \|T_d[k]\| over the three entries that meet in one
+sample (k, k + 4, k + 8) is 360, and rounded with rnd. ``T_0`` is real, and
+``T_-1`` is the complex conjugate of ``T_+1``. A constant factor in a table only
+changes the gain g, which the estimate absorbs. The channel d = +1 sees the
+burst half its sample rate away from its centre, so the alternating signs of
+``T_+1`` and ``T_-1`` take the place of a separate (-1)^m. With these tables
+every part of s lies within -360 .. 360 for any symbols, and over all symbols
+and angles every reference part lies within -2,869 .. 2,869 and
+\|ref\|^2 <= 8,231,161. A prototype other than that of the test signals
+needs new tables.
 
 Estimate. Over the span, for the lane's own channel x[m] = history sample of
 frame s + m:
 
     corr = sum of x[m] conj(ref[m])     (complex, exact)
-    E    = sum of |ref[m]|^2            (exact)
+    E    = sum of \|ref[m]\|^2          (exact)
     g    = trunc(corr * 16384 / E)      per part, limited to -2^19 .. 2^19 - 1
+
+E is never 0, because in the first sample of a span T_d[4] outweighs the
+only other term. The limit of g is reached when \|corr\| >= 32 E, which a
+history near full scale that follows the reference can cause.
 
 Subtract. Each sample of the span becomes
 
@@ -223,10 +374,122 @@ Samples outside the span keep their value (the write-back masks the other
 half of a word). With two lanes, one lane takes channel c and the other takes
 c - 1 and then c + 1, with the same results.
 
-Pass timing. The lanes estimate first, reading one word every two cycles and
-taking one sample a cycle; then each divides, then each sends one correction
-word every two cycles, and the slice performs the read, the subtract and
-clamp of the four parts, and the write-back in two consecutive cycles.
+Suppression
+~~~~~~~~~~~
+
+The suppression in a channel is the power of its span before the pass over
+the power after it. For a clean burst (no noise, no other burst, correct
+decisions) of 32 QPSK symbols at amplitude 300, whose hold starts 120 input
+samples before input sample 16s as in the tables, the model gives:
+
+===================== ======= ======= ======= ==================================
+burst frequency       c - 1   c       c + 1   limited by
+===================== ======= ======= ======= ==================================
+0                     27.9 dB 38.7 dB 27.9 dB length of the tables
++2.4 kHz (f = 83)     24.8 dB 33.3 dB 24.4 dB response at the burst's frequency,
+                                              steps of the rotation angle
+-2.4 kHz (f = -83)    25.9 dB 33.3 dB 25.2 dB the same
++9.2 kHz (f = 320)    15.3 dB 27.5 dB 17.8 dB response at the burst's frequency
+-9.2 kHz (f = -320)   18.3 dB 26.7 dB 13.5 dB the same
++14.6 kHz (f = 512)   10.0 dB 22.4 dB 13.7 dB the same
++40 kHz (f = 1398)    0.7 dB  7.8 dB  2.6 dB  the same
+-40 kHz (f = -1398)   2.2 dB  7.8 dB  0.8 dB  the same
+===================== ======= ======= ======= ==================================
+
+The tables hold the channels' response to a burst at the centre of channel
+c. A burst away from the centre meets another part of the prototype's
+response, which the rotation by f does not model, and this sets the figure
+wherever it is below about 30 dB. Near 40 kHz, a third of the channel
+spacing, the burst lies on the prototype's edge and the shape in every
+channel differs entirely from the tables. At the centre the tables' length
+limits the figures: the responses reach further than one symbol either side
+(tables of 16 entries would give about 42 and 53 dB). The 128 steps of the
+rotation angle cost about 2 dB in channel c at +2.4 kHz. Rounding of the
+tables and the rotator costs at most 0.3 dB. The span covers the
+burst's own symbols only, so the response of its first and last symbols
+outside the span (four samples either side) stays in the history. That part
+lies outside the span and outside these figures.
+
+Within about 15 kHz of the centre, the timing of a burst within the frame
+limits the suppression more than its frequency does. The tables hold a
+symbol's response at one timing, and a decision names whole frames only, while
+a burst can start at any of the 16 input samples of a frame. A burst that
+starts d input samples after the tables' timing reaches every channel d/16 of
+a channel sample away from its reference, and neither the tables nor the gain
+can follow that shift. The acquisition's timing search gives the nearest frame
+as the start: s up to d = 7 and s + 1 from d = 9 on, and at d = 8 either, with
+the same figures. For the clean burst above, with that start, the model gives:
+
+=== ======= ====== ====== ======== ====== ====== ========
+d   start   f = 0                  f = 83 (+2.4 kHz)
+--- ------- ---------------------- ----------------------
+\           c - 1  c      c + 1    c - 1  c      c + 1
+=== ======= ====== ====== ======== ====== ====== ========
+0   s       27.9   38.7   27.9     24.8   33.3   24.4
+1   s       24.2   28.9   24.0     22.5   28.0   22.4
+2   s       19.9   23.3   19.7     19.2   23.0   19.1
+3   s       16.9   19.8   16.7     16.5   19.7   16.4
+4   s       14.5   17.4   14.4     14.3   17.3   14.2
+5   s       12.7   15.5   12.6     12.6   15.4   12.5
+6   s       11.2   13.9   11.1     11.1   13.9   11.1
+7   s       10.0   12.6   9.8      9.9    12.6   9.8
+8   s       8.9    11.5   8.8      8.8    11.5   8.8
+9   s + 1   10.0   12.6   9.9      10.0   12.6   9.9
+10  s + 1   11.3   13.9   11.2     11.2   13.9   11.1
+11  s + 1   12.8   15.5   12.7     12.7   15.4   12.5
+12  s + 1   14.6   17.4   14.6     14.5   17.3   14.3
+13  s + 1   17.0   19.8   16.9     16.6   19.7   16.5
+14  s + 1   20.1   23.3   20.0     19.4   23.0   19.2
+15  s + 1   24.5   28.9   24.3     22.8   27.9   22.5
+=== ======= ====== ====== ======== ====== ====== ========
+
+All figures are in dB. Half a channel sample (d = 8) leaves 11.5 dB in c and
+8.8 dB in c - 1 and c + 1 at either frequency. Bursts take every timing alike,
+and the power left in the span, averaged over the 16 timings, gives 16.2 dB in
+c and 13.4 and 13.3 dB in c - 1 and c + 1 at f = 0 (16.1, 13.3 and 13.2 dB at
+f = 83). Only tables for several timings, with a start finer than a frame in
+the decision, could remove this loss.
+
+The start matters as much. A decision that names frame s for d = 9 to 15
+instead of the nearest frame gets less, from 10.5 dB in c at d = 9 down to
+6.4 dB at d = 15, and from 7.8 down to 4.0 dB in the neighbours. A start a
+whole frame off, which the acquisition's tolerance allows under noise, leaves
+5.9 dB in c and 3.7 and 3.6 dB in c - 1 and c + 1 at d = 0.
+
+The generator of the test vectors (``model/gen_cases.py``) prints these
+figures with the ``cancel`` case. Its timing search takes the burst's first 16
+symbols as the preamble and a detector start 12 frames early, and the figures
+at f = 0 and f = 83 come from bursts that start in frames 40 and 41 of channel
+30.
+
+The ``cancel`` test vectors carry one such burst, in channel 7 from frame
+333 with f = 83, in which the model gives 22.97 dB in c - 1, 32.53 dB in c
+and 24.95 dB in c + 1. The testbench measures the three figures from the
+live output (the history before the pass) and the replay (the history after
+it), and they must equal the model's to 0.01 dB. Every burst of the test
+vectors starts at the tables' timing, so the testbench does not measure the
+loss from timing.
+
+Pass timing
+~~~~~~~~~~~
+
+The lanes estimate first, reading one word every two cycles and taking one
+sample a cycle; then each divides, then each sends one correction word every
+two cycles, and the slice performs the read, the subtract and clamp of the
+four parts, and the write-back in two consecutive cycles.
+
+A pass lasts from its begin stamp to its end stamp, and the BRX interface,
+section "Canceller timing", bounds that length by n (4W + 38) + 1 cycles,
+with W = 2L + (s mod 2) the number of history words of the span and n the
+number of channels that one lane takes in turn (1 with three lanes, 2 with
+two). The bound is made up as follows. A lane job takes 4W + 29 cycles and
+loses at most 8 to the bank's live writes, one cycle separates two jobs of
+one lane, and the stamps add two (Canceller lane, section "Cycle count";
+Canceller scheduling, history banks and replay, section "Pass timing"). A
+56-symbol span has W <= 113, so a pass takes at most 491 cycles with three
+lanes and 981 with two, inside the 600 and 1,150 cycles of the requirements.
+The spans of the collision storm have at most 44 symbols (W <= 89), so a
+pass there takes at most 789 cycles with two lanes.
 
 Clocks, resets and modes
 ------------------------
@@ -261,7 +524,7 @@ combinational cells only.
 ===================================== ============ ============ ============
 figure, at each corner                ``clk``      ``axi_aclk`` ``tck``
 ===================================== ============ ============ ============
-insertion of every sink               at most 2.5  at most 2.5  at most 2.5
+insertion of every sink               at most 3.0  at most 3.0  at most 3.0
                                       ns           ns           ns
 every sink, port registers included,  within 0.5   within 0.5   within 1.2
 from the mean                         ns           ns           ns
@@ -286,12 +549,12 @@ synchronized release or the BIST hold. In ``test_mode`` each reset comes from
 its port through the multiplexer in ``reset_sync``, and the BIST hold is off,
 so scan shift never resets a chain.
 
-============ =============== ========== ==============================================
+============ =============== =========== ==============================================
 mode         ``test_mode``   ``scan_en`` clocks
-============ =============== ========== ==============================================
-``func``     0               0          as above
-``shift``    1               1          all three at 40 ns; every port 40% of its clock
-============ =============== ========== ==============================================
+============ =============== =========== ==============================================
+``func``     0               0           as above
+``shift``    1               1           all three at 40 ns; every port 40% of its clock
+============ =============== =========== ==============================================
 
 Memory BIST runs in ``func`` (interface document, "JTAG and memory BIST").
 Scan is full scan: every flip-flop is replaced by its scan twin after the

@@ -97,14 +97,16 @@ unstalled replay is aborted. With the planned figures the pass takes at most
 banks that is 940 cycles and G = 4 would leave 85 cycles. The replay,
 however, reads at the lowest priority, and the next pass may sit on channels
 that share all three banks (c + 8, c + 16, c + 24). Its estimate phase leaves
-half of each bank's cycles and its subtract phase none, so the replay can
-lose about 112 cycles to that estimate, 240 to the subtract and another
-224 to the estimate of the pass after it, which is about 930 cycles in all.
-Pass and replay then need about 1,530 cycles, and G is set to 6, which gives
-2,049 cycles and leaves about 500 for acquisition reads and live writes. A
-pass is therefore started only while f <= s + 250. A 224-sample span returned
+half of each bank's cycles and its subtract phase none. G is set to 6, which
+gives 2,049 cycles. With two lanes a 56-symbol pass takes at most 981 cycles
+and its replay, delayed by the next pass, about 1,000, which leaves about 50
+cycles; with three lanes about 670 are left (Canceller scheduling, history
+banks and replay, "Deadlines"). A pass is therefore started only while
+f <= s + 250. A 224-sample span returned
 24 frames after its last sample is 248 frames old, so the decision time
-stated for the demodulator still holds.
+stated for the demodulator still holds. A shorter burst can end before its
+descriptor leaves, and its decision is then due 24 frames after the
+descriptor (Detector and acquisition, "Latency").
 
 Models
 ------

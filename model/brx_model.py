@@ -235,6 +235,76 @@ def magnitude(acc):
     return max(a, b) + (min(a, b) >> 2)
 
 
+# timing search
+
+SEARCH_FIRST = -9
+SEARCH_PASSES = 17
+SEARCH_LAST = SEARCH_FIRST + 2 * SEARCH_PASSES - 2
+
+# cycle figures of the slot schedule, measured on the RTL
+FRAME_CYCLES = 512
+EVENT_LEAD = 120
+READ_CYCLES = 3
+SEARCH_LOAD_CYCLES = 2
+SEARCH_WORD_CYCLES = 5
+SEARCH_PASS_CYCLES = 13
+SEARCH_END_CYCLES = 2
+CORRELATOR_START_CYCLES = 9
+CORRELATOR_WORD_CYCLES = 72
+PEAK_PORT_CYCLES = 33
+PEAK_CYCLES = 40
+
+
+def differential_weights(symbols):
+    # p_k conj(p_k+1), which is 2, -2, 2j or -2j for QPSK
+    weights = []
+    for (a_re, a_im), (b_re, b_im) in zip(symbols, symbols[1:]):
+        w_re = a_re * b_re + a_im * b_im
+        w_im = a_im * b_re - a_re * b_im
+        scale = max(abs(w_re), abs(w_im))
+        weights.append((w_re // scale, w_im // scale))
+    return weights
+
+
+def lag_product(late, early):
+    # 32 bits, as the rotated registers; only two samples of -32768 in both parts wrap
+    re = signed(late[0] * early[0] + late[1] * early[1], 32)
+    im = signed(late[1] * early[0] - late[0] * early[1], 32)
+    return (re + 4096) >> 13, (im + 4096) >> 13
+
+
+def lag_sums(read, start, weights, lag):
+    products = [lag_product(read(start + lag + 4 * k + 4), read(start + lag + 4 * k))
+                for k in range(len(weights[0]))]
+    sums = []
+    for row in weights:
+        re = 0
+        im = 0
+        for (c_re, c_im), (w_re, w_im) in zip(products, row):
+            re += c_re * w_re - c_im * w_im
+            im += c_im * w_re + c_re * w_im
+        sums.append((re, im))
+    return sums
+
+
+def timing_search(read, start, pre_bpsk, pre_qpsk, pre_len):
+    # read(frame) gives the channel's history sample of that frame
+    weights = [differential_weights(symbols)
+               for symbols in preamble_symbols(pre_bpsk, pre_qpsk, pre_len + 1)]
+    lags = range(SEARCH_FIRST + 1, SEARCH_LAST + 3)
+    sums = {lag: lag_sums(read, start, weights, lag) for lag in lags}
+    best = None
+    for preamble in range(2):
+        for offset in range(SEARCH_FIRST, SEARCH_LAST + 1):
+            first = sums[offset + 1][preamble]
+            second = sums[offset + 2][preamble]
+            value = magnitude((first[0] + second[0], first[1] + second[1]))
+            if best is None or value > best["magnitude"]:
+                best = {"offset": offset, "preamble": preamble, "magnitude": value}
+    best["start"] = (start + best["offset"]) & 0xFFFF
+    return best
+
+
 def acquire(samples, pre_bpsk, pre_qpsk, pre_len):
     length = pre_len + 1
     if len(samples) != 4 * length:
@@ -283,25 +353,94 @@ def descriptor_word(channel, start, result=None, slot=0):
 
 # canceller
 
-AMPLITUDE_REF = 2048
+# the tables cover samples 4i - 4 .. 4i + 7 of symbol i, so three symbols
+# overlap every sample
+SHAPE_TAPS = 12
+SHAPE_LEAD = 4
+SHAPE_LIMIT = 360
+SHAPE_CHANNEL = 12
+SHAPE_FRAME = 40
+
+
+def channel_output(wave, coef, frame, channel):
+    # the channelizer without rounding
+    last = FRAME_SAMPLES * frame + 15
+    acc = [0j] * CHANNELS
+    for b in range(CHANNELS):
+        for t in range(8):
+            m = last - 32 * t - b
+            if m >= 0:
+                acc[(b + 16 * (frame % 2)) % CHANNELS] += coef[32 * t + b] * wave[m]
+    total = 0j
+    for i in range(CHANNELS):
+        total += acc[i] * complex(math.cos(2 * math.pi * i * channel / 32),
+                                  -math.sin(2 * math.pi * i * channel / 32))
+    return total / (8192 * 32)
+
+
+def symbol_response(channel_offset):
+    import signals
+
+    coef = signals.prototype()
+    first = SHAPE_FRAME - SHAPE_LEAD
+    frames = first + SHAPE_TAPS
+    burst = {"channel": SHAPE_CHANNEL, "start": SHAPE_FRAME, "symbols": [0], "qpsk": False,
+             "offset": 0.0, "amplitude": 1.0}
+    wave = list(signals.burst_wave(FRAME_SAMPLES * frames, burst))
+    channel = (SHAPE_CHANNEL + channel_offset) % CHANNELS
+    return [channel_output(wave, coef, first + k, channel) for k in range(SHAPE_TAPS)]
+
+
+def shape_table(channel_offset):
+    response = symbol_response(channel_offset)
+    # only a constant factor is free, since the gain absorbs it: turn the
+    # largest entry real and positive
+    peak = max(response, key=abs)
+    turn = abs(peak) / peak
+    response = [value * turn for value in response]
+    worst = max(sum(abs(response[k]) for k in range(position, SHAPE_TAPS, 4))
+                for position in range(4))
+    scale = SHAPE_LIMIT / (math.sqrt(2) * worst)
+    table = [(rnd(value.real * scale), rnd(value.imag * scale)) for value in response]
+    if channel_offset == 0:
+        table = [(re, 0) for re, _ in table]
+    return table
+
+
+SHAPE = {0: shape_table(0), 1: shape_table(1)}
+SHAPE[-1] = [(re, -im) for re, im in SHAPE[1]]
+
+RC = [rnd(63 * math.cos(2 * math.pi * q / 128)) for q in range(128)]
+RS = [rnd(63 * math.sin(2 * math.pi * q / 128)) for q in range(128)]
 
 
 def symbol_value(bits, qpsk):
-    re = AMPLITUDE_REF * (1 - 2 * (bits & 1))
-    im = AMPLITUDE_REF * (1 - 2 * ((bits >> 1) & 1)) if qpsk else 0
+    re = 1 - 2 * (bits & 1)
+    im = 1 - 2 * ((bits >> 1) & 1) if qpsk else 0
     return re, im
 
 
-def reference(symbols, qpsk, frequency, neighbour):
+def shaped_sample(symbols, qpsk, table, m):
+    s_re = 0
+    s_im = 0
+    for i in range((m >> 2) - 1, (m >> 2) + 2):
+        if not 0 <= i < len(symbols):
+            continue
+        a, b = symbol_value(symbols[i], qpsk)
+        t_re, t_im = table[m - 4 * i + SHAPE_LEAD]
+        s_re += a * t_re - b * t_im
+        s_im += a * t_im + b * t_re
+    return s_re, s_im
+
+
+def reference(symbols, qpsk, frequency, relative):
+    table = SHAPE[relative]
     ref = []
     for m in range(4 * len(symbols)):
-        d_re, d_im = symbol_value(symbols[m >> 2], qpsk)
+        s_re, s_im = shaped_sample(symbols, qpsk, table, m)
         q = ((frequency * m) % 8192) >> 6
-        r_re = (d_re * C128[q] - d_im * S128[q] + 16384) >> 15
-        r_im = (d_re * S128[q] + d_im * C128[q] + 16384) >> 15
-        if neighbour and m % 2:
-            r_re = -r_re
-            r_im = -r_im
+        r_re = (s_re * RC[q] - s_im * RS[q] + 4) >> 3
+        r_im = (s_re * RS[q] + s_im * RC[q] + 4) >> 3
         ref.append((r_re, r_im))
     return ref
 
@@ -340,7 +479,7 @@ def cancel_pass(history, decision):
     samples_in_span = 4 * decision["length"]
     lanes = []
     for lane, lane_channel in enumerate(lane_channels(channel)):
-        ref = reference(decision["symbols"], decision["qpsk"], decision["frequency"], lane != 1)
+        ref = reference(decision["symbols"], decision["qpsk"], decision["frequency"], lane - 1)
         span = [history.read(lane_channel, start + m) for m in range(samples_in_span)]
         gain = lane_gain(span, ref)
         cleaned = lane_subtract(span, ref, gain)
@@ -419,6 +558,10 @@ class Brx:
         self.history = History()
         self.detector = Detector(self.regs[REG_NOISE_INIT])
         self.slots = [None] * 8
+        self.pending = []
+        self.search_free = 0
+        self.correlator_free = 0
+        self.correlator_busy = []
         self.frame_number = -1
         self.live = []
         self.events = []
@@ -431,17 +574,66 @@ class Brx:
     def acquisition_samples(self):
         return 4 * (self.pre_len + 1)
 
-    def slot_release(self, start):
-        # the last word is written in frame s + 4Lp - 1; the peak search and the
-        # descriptor follow, so the slot takes a new event from frame s + 4Lp + 1
-        return start + self.acquisition_samples() + 1
+    def history_sample(self, channel, frame):
+        # frames before frame 0 read as zero
+        if frame < 0:
+            return (0, 0)
+        return self.history.read(channel, frame)
+
+    def engine_free(self, time):
+        # the correlator's words hold the shared multipliers; a search product waits them out
+        for first, last in self.correlator_busy:
+            if first <= time < last:
+                time = last
+        return time
+
+    def schedule_acquisition(self, slot):
+        # cycle estimate of the search and the correlator, each taking slots in
+        # turn and sharing the multipliers, with hist_frame reaching frame f at
+        # cycle 512 f
+        length = self.pre_len + 1
+        start = slot["start"]
+        time = max(FRAME_CYCLES * slot["event"] - EVENT_LEAD, self.search_free) + SEARCH_LOAD_CYCLES
+        for preamble in range(2):
+            for index in range(SEARCH_PASSES):
+                job = None
+                for word in range(length):
+                    ready = FRAME_CYCLES * (start + SEARCH_FIRST + 2 + 2 * index + 4 * word)
+                    if word == 0:
+                        request = max(time, ready)
+                    elif word == 1:
+                        request = max(arrival + 1, ready)
+                    else:
+                        request = max(job + 1, ready)
+                    arrival = request + READ_CYCLES
+                    if word:
+                        earliest = arrival + 1 if job is None else max(arrival + 1, job + SEARCH_WORD_CYCLES)
+                        job = self.engine_free(earliest)
+                time = (job if job is not None else arrival) + SEARCH_PASS_CYCLES
+        time += SEARCH_END_CYCLES
+        self.search_free = time
+        slot["searched_cycle"] = time
+
+        found = slot["start"] + slot["offset"]
+        words = 2 * length + (found & 1)
+        time = max(time + CORRELATOR_START_CYCLES, self.correlator_free)
+        first = time
+        for word in range(words):
+            ready = FRAME_CYCLES * ((found & ~1) + 2 * word + 1) + READ_CYCLES
+            time = max(time, ready) + CORRELATOR_WORD_CYCLES
+        self.correlator_free = time + PEAK_PORT_CYCLES
+        self.correlator_busy.append((first, self.correlator_free))
+        time += PEAK_CYCLES
+        slot["descriptor_cycle"] = time
+        slot["finish"] = (time + EVENT_LEAD) // FRAME_CYCLES
+        slot["release"] = slot["finish"] + 1
 
     def start_acquisitions(self, frame, events):
         for channel, start, window, noise in events:
             self.events.append({"frame": frame, "channel": channel, "start": start,
                                 "window": window, "noise": noise})
             for index, slot in enumerate(self.slots):
-                if slot is not None and frame >= slot["release"]:
+                if slot is not None and frame >= slot.get("release", frame + 1):
                     self.slots[index] = None
             free = [index for index, slot in enumerate(self.slots) if slot is None]
             if not free:
@@ -450,26 +642,33 @@ class Brx:
                                          "acquired": False,
                                          "word": descriptor_word(channel, start)})
                 continue
-            slot = {"channel": channel, "start": start, "event": frame,
-                    "release": self.slot_release(start), "index": free[0]}
+            slot = {"channel": channel, "start": start, "event": frame, "index": free[0]}
+            # the search reads frames up to s + 4 Lp + 19, and the correlator
+            # up to s' + 4 Lp, so the whole acquisition is known once those
+            # frames are in; the data of later frames is not needed
+            slot["complete"] = start + self.acquisition_samples() + SEARCH_LAST - 1
             self.slots[free[0]] = slot
             self.acquisitions.append(slot)
+            self.pending.append(slot)
 
     def finish_acquisitions(self, frame):
-        for slot in self.slots:
-            if slot is None or "result" in slot:
-                continue
-            last = slot["start"] + self.acquisition_samples() - 1
-            if frame_diff(frame, last) != 0:
-                continue
-            samples = [self.history.read(slot["channel"], slot["start"] + m)
+        while self.pending and frame >= self.pending[0]["complete"]:
+            slot = self.pending.pop(0)
+            channel = slot["channel"]
+            search = timing_search(lambda f: self.history_sample(channel, f), slot["start"],
+                                   self.pre_bpsk, self.pre_qpsk, self.pre_len)
+            slot["search"] = search
+            slot["offset"] = search["offset"]
+            slot["found"] = search["start"]
+            samples = [self.history_sample(channel, slot["start"] + search["offset"] + m)
                        for m in range(self.acquisition_samples())]
             result = acquire(samples, self.pre_bpsk, self.pre_qpsk, self.pre_len)
             slot["result"] = result
-            slot["finish"] = frame
-            self.descriptors.append({"channel": slot["channel"], "start": slot["start"],
-                                     "frame": frame, "acquired": True, "result": result,
-                                     "word": descriptor_word(slot["channel"], slot["start"], result)})
+            self.schedule_acquisition(slot)
+            self.descriptors.append({"channel": channel, "start": slot["found"],
+                                     "frame": slot["finish"], "acquired": True, "result": result,
+                                     "detected": slot["start"],
+                                     "word": descriptor_word(channel, slot["found"], result)})
 
     def take_decision(self, frame, decision):
         record = {"decision": decision, "arrival": frame}

@@ -15,7 +15,7 @@ import signals as sg
 PRE_BPSK = 0x6836
 PRE_QPSK = 0xA54DFED3
 
-SCENARIOS = ["live", "detect", "acquire", "cancel", "workload", "backpressure", "overflow"]
+SCENARIOS = ["live", "detect", "acquire", "cancel", "workload", "backpressure", "overflow", "timing"]
 
 FILE_WIDTHS = {
     "meta.hex": 32,
@@ -26,6 +26,8 @@ FILE_WIDTHS = {
     "dsc.hex": 64,
     "dec.hex": 64,
     "rpl.hex": 68,
+    "clean.hex": 32,
+    "truth.hex": 48,
 }
 
 # noise power in a channel is 0.895 sigma^2 for this prototype, and the
@@ -55,6 +57,8 @@ class Case:
         self.storm = (0, 0)
         self.stall_free = False
         self.lone = []
+        self.truth = []
+        self.clean = None
         self.rng = sg.Random(seed)
         self.notes = []
 
@@ -124,6 +128,128 @@ class Case:
         return block, rx, clipped
 
 
+# timing survey
+
+START_TOLERANCE = 1
+# frames either side of the model's estimate of a slot's release
+SLOT_SPREAD = 2
+# the detector needs a floor of several units of e, so the strongest levels
+# lower the noise only to sigma 50
+SURVEY_LEVELS = [(3, 100.0), (4, 100.0), (6, 100.0), (12, 100.0), (100, 100.0), (1000, 50.0),
+                 (20000, 50.0)]
+SURVEY_OFFSETS = [-8.25, -7.9, -3.3, 0.0, 4.1, 6.8, 7.25]
+
+
+def frequency_truth(burst):
+    return int(round(burst["offset"] * 8192))
+
+
+def frequency_tolerance(frequency):
+    if -448 <= frequency <= 384:
+        return 16
+    if -512 <= frequency <= 448:
+        return 24
+    return 48
+
+
+def descriptor_frequency(result):
+    return (result["hypothesis"] - 8) * 64 + result["fine"]
+
+
+def level_amplitude(ratio, sigma):
+    # the burst alone gives a window of amplitude^2 / 16, the noise WINDOW_PER_SIGMA2 sigma^2
+    return math.sqrt(16 * ratio * WINDOW_PER_SIGMA2) * sigma
+
+
+def threshold_starts(noise=256, first_level=400):
+    # a noiseless burst at the lowest level that the detector finds, in steps
+    # of 2, in a channel whose floor is held by a constant sample, at every
+    # phase of b
+    leads = []
+    for phase in range(4):
+        start = 60 + phase
+        for level in range(first_level, 4 * noise, 2):
+            detector = bm.Detector(16 * ((noise * noise) >> 12))
+            found = None
+            for frame in range(start + 24):
+                value = level if frame >= start else noise
+                events = detector.frame(frame, [(value, 0)] + [(noise, 0)] * 31, 1, 64, 32)
+                if events and found is None:
+                    found = events[0][1]
+            if found is not None:
+                leads.append(start - found)
+                break
+        else:
+            leads.append(None)
+    return leads
+
+
+def check_threshold_starts():
+    # the floor rises while the window fills, so the weakest burst fires one
+    # block before its first whole window whenever b is not block aligned
+    leads = threshold_starts()
+    if leads != [0, 1, 2, 3]:
+        raise ValueError("bursts at the threshold give b - s %s, not 0 .. 3 by phase" % leads)
+
+
+def survey_trial(job):
+    ratio, sigma, seed, phase, qpsk, offset = job
+    coef = sg.prototype()
+    start = 40 + phase
+    case = Case("survey", frames=start + 112, seed=seed)
+    case.sigma = sigma
+    case.noise_init = window_estimate(sigma)
+    # channel 0 comes first at every block end, so a strong burst's leakage
+    # into other channels never takes its slot
+    burst = case.burst(0, start, 24, qpsk, offset / 128, level_amplitude(ratio, sigma))
+    block, _, _ = case.run(coef)
+    slots = [slot for slot in block.acquisitions if slot["channel"] == 0]
+    if not slots:
+        return ("missed",)
+    slot = slots[0]
+    if slot["event"] < start - 8:
+        return ("early",)
+    if "result" not in slot:
+        return ("missed",)
+    frequency = frequency_truth(burst)
+    error = descriptor_frequency(slot["result"]) - frequency
+    return ("found", start - slot["start"], slot["found"] - start, frequency, error)
+
+
+def survey(threads):
+    import multiprocessing
+    jobs = []
+    for ratio, sigma in SURVEY_LEVELS:
+        for seed in range(4):
+            for phase in range(4):
+                for qpsk in (False, True):
+                    for offset in SURVEY_OFFSETS:
+                        jobs.append((ratio, sigma, 1000 * seed + 100 * phase + 10 * int(qpsk)
+                                     + SURVEY_OFFSETS.index(offset), phase, qpsk, offset))
+    with multiprocessing.Pool(threads) as pool:
+        results = pool.map(survey_trial, jobs)
+    print("R dB, detected of bursts (early events), b - s range, outside %d .. %d, "
+          "s' - b inside the range, largest frequency error by tolerance band"
+          % (bm.SEARCH_FIRST, bm.SEARCH_LAST))
+    for ratio, sigma in SURVEY_LEVELS:
+        rows = [result for job, result in zip(jobs, results) if job[:2] == (ratio, sigma)]
+        found = [row for row in rows if row[0] == "found"]
+        early = sum(1 for row in rows if row[0] == "early")
+        leads = [row[1] for row in found]
+        inside = [row for row in found if bm.SEARCH_FIRST <= row[1] <= bm.SEARCH_LAST]
+        errors = {}
+        for row in inside:
+            errors[row[2]] = errors.get(row[2], 0) + 1
+        bands = {}
+        for row in inside:
+            band = frequency_tolerance(row[3])
+            bands[band] = max(bands.get(band, 0), abs(row[4]))
+        print("  %6d %5.1f  %3d of %3d (%d)  %+d .. %+d  outside %d  start %s  frequency %s"
+              % (ratio, 10 * math.log10(ratio), len(found), len(rows), early, min(leads), max(leads),
+                 len(found) - len(inside), dict(sorted(errors.items())),
+                 ", ".join("%d: %d" % (band, bands[band]) for band in sorted(bands))))
+
+
 # amplitude search
 
 def first_event(block, channel, after=0):
@@ -191,7 +317,7 @@ def case_live(coef):
 
 
 def case_detect(coef):
-    case = Case("detect", frames=120, seed=201)
+    case = Case("detect", frames=150, seed=201)
     case.pre_len = 7
 
     def sigma(frame):
@@ -237,7 +363,7 @@ def case_detect(coef):
 
 
 def case_acquire(coef):
-    case = Case("acquire", frames=92, seed=301)
+    case = Case("acquire", frames=112, seed=301)
     case.sigma = 25.0
     case.noise_init = 1200
     offsets = [-7.6, -5.3, -3.1, -0.8, 0.4, 2.7, 4.9, 6.6]
@@ -254,6 +380,7 @@ def case_acquire(coef):
         event = first_event(block, burst["channel"])
         if event is None or event["start"] != burst["start"]:
             raise ValueError("burst on channel %d is not detected at its start" % burst["channel"])
+    case.truth = bursts
     for burst in bursts:
         case.notes.append("channel %2d %s offset %+.2f steps, level %.1f"
                           % (burst["channel"], "QPSK" if burst["qpsk"] else "BPSK",
@@ -262,8 +389,9 @@ def case_acquire(coef):
 
 
 def case_cancel(coef):
-    case = Case("cancel", frames=314, seed=401)
-    case.sigma = 100.0
+    case = Case("cancel", frames=466, seed=401)
+    quiet = 310
+    case.sigma = lambda frame: 100.0 if frame < quiet else 0.0
     case.noise_init = window_estimate(100.0)
     case.det_thr = 0x20C0
     step = 1 / 128
@@ -281,6 +409,12 @@ def case_cancel(coef):
     case.decide(late, late["start"] + bm.DEADLINE_FRAMES + 1, 2600)
     case.decide(second, second["start"] + 4 * second["length"] + 1, 2500)
     case.lone = [centre, above, below]
+
+    # no noise reaches a channel sample from frame quiet + 16 on, and every
+    # other burst has ended by then
+    clean = case.burst(7, quiet + 23, 32, True, 1.3 * step, 300.0)
+    case.decide(clean, clean["start"] + 4 * clean["length"] + 1, 2400)
+    case.clean = clean
     return case
 
 
@@ -305,8 +439,34 @@ def case_backpressure(coef):
     return case
 
 
+def case_timing(coef):
+    case = Case("timing", frames=238, seed=807)
+    case.sigma = 100.0
+    case.noise_init = window_estimate(100.0)
+    # channel, first frame, QPSK, offset in hypothesis steps, R. A burst above
+    # about 20 dB also fires the channels around it, whose events take the
+    # free slots or are dropped, and raises their floors for a long time. So
+    # the weak bursts come first, and a strong one is placed where its own
+    # event comes before those of its leakage.
+    layout = [
+        (9, 20, True, 3.1, 4.0),
+        (17, 21, False, -7.9, 6.0),
+        (25, 22, True, 6.8, 12.0),
+        (13, 23, False, -2.2, 5.5),
+        (5, 22, True, -8.25, 4.5),
+        (21, 21, True, 0.6, 3.5),
+        (16, 155, False, 7.25, 300.0),
+        (0, 160, True, -5.6, 300.0),
+    ]
+    for channel, start, qpsk, offset, ratio in layout:
+        burst = case.burst(channel, start, 17, qpsk, offset / 128, level_amplitude(ratio, case.sigma))
+        burst["ratio"] = ratio
+        case.truth.append(burst)
+    return case
+
+
 def case_overflow(coef):
-    case = Case("overflow", frames=100, seed=601)
+    case = Case("overflow", frames=192, seed=601)
     case.sigma = 150.0
     case.noise_init = window_estimate(150.0)
     step = 1 / 128
@@ -315,7 +475,8 @@ def case_overflow(coef):
         offset = (-6.5 + 1.7 * index) * step
         bursts[channel] = case.burst(channel, 20, 18, index % 2 == 0, offset, 190.0 + 10 * index)
     case.burst(24, 36, 16, True, 3.3 * step, 220.0)
-    send = 20 + 4 * 18 + 2
+    # the decisions wait until the eight acquisitions have read their frames
+    send = 184
     for index, channel in enumerate(range(10, 15)):
         case.decide(bursts[channel], send, 6000 - 500 * index)
     # a span that would have started before the first frame, 260 frames old
@@ -324,13 +485,13 @@ def case_overflow(coef):
 
 
 def case_workload(coef):
-    case = Case("workload", frames=320, seed=701)
+    case = Case("workload", frames=345, seed=701)
     case.sigma = 120.0
     case.noise_init = window_estimate(120.0)
     case.det_thr = 0x3040
     case.stall_free = True
     step = 1 / 128
-    first = 256
+    first = 240
 
     # any ten neighbours in this order have disjoint triples
     order = [(3 * i) % 32 for i in range(32)]
@@ -340,20 +501,25 @@ def case_workload(coef):
     for channel in range(32):
         index = position[channel]
         length = 44 if index < 16 else 36
-        start = 12 + math.ceil(2.7 * index)
+        # all first events come before the first slot is released, so no drop
+        # depends on when a slot frees
+        start = 12 + math.ceil(2.0 * index)
         offset = (case.rng.uniform() * 12 - 6) * step
         amplitude = 72 + 16 * case.rng.uniform()
         old[channel] = case.burst(channel, start, length, channel % 2 == 1, offset, amplitude)
 
+    # the second bursts start late enough that the timing search, which reads
+    # from eight frames before the detector's start, sees none of the spans
+    # that the passes rewrite
     for channel in range(32):
-        start = first - 8 + (5 * channel) % 8
+        start = first + 8 + (5 * channel) % 8
         offset = (case.rng.uniform() * 12 - 6) * step
         amplitude = 72 + 16 * case.rng.uniform()
         case.burst(channel, start, 20, channel % 2 == 0, offset, amplitude)
 
     for index, channel in enumerate(order):
         case.decide(old[channel], first + 4 * (index // 11), 40000 - 500 * index)
-    case.storm = (first, first + 19)
+    case.storm = (first + 20, first + 39)
     return case
 
 
@@ -365,6 +531,7 @@ BUILDERS = {
     "workload": case_workload,
     "backpressure": case_backpressure,
     "overflow": case_overflow,
+    "timing": case_timing,
 }
 
 
@@ -373,6 +540,7 @@ BUILDERS = {
 def check_case(case, block):
     records = block.passes
     schedule.worst_case_times(records)
+    check_acquisitions(case, block)
     schedule.check_deadlines(records)
     schedule.check_order(records, case.stall_free)
     schedule.check_hazards(block, records, block.acquisition_samples())
@@ -383,6 +551,66 @@ def check_case(case, block):
     done = max([record["done_frame"] for record in records if record["outcome"] == "pass"] or [0])
     needed = done - case.frames + (1 if case.stall_free else 5)
     case.tail = max(case.tail, needed)
+
+
+def truth_slot(block, burst):
+    # the slot whose detector start puts the burst inside the searched range
+    for slot in block.acquisitions:
+        lead = bm.frame_diff(burst["start"], slot["start"])
+        if slot["channel"] == burst["channel"] and bm.SEARCH_FIRST <= lead <= bm.SEARCH_LAST:
+            return slot
+    return None
+
+
+def check_acquisitions(case, block):
+    # frames stop with the input, so an acquisition that needs a frame past the
+    # run never ends and keeps its slot
+    for slot in block.acquisitions:
+        if "finish" in slot:
+            continue
+        if slot["complete"] < case.frames:
+            raise ValueError("acquisition of channel %d, start %d has its frames but no result"
+                             % (slot["channel"], slot["start"]))
+        slot["release"] = case.frames + case.tail + 1000
+
+    for burst in case.truth:
+        slot = truth_slot(block, burst)
+        if slot is None or "result" not in slot:
+            raise ValueError("burst on channel %d, start %d has no finished acquisition that searches "
+                             "its start" % (burst["channel"], burst["start"]))
+        frequency = frequency_truth(burst)
+        error = descriptor_frequency(slot["result"]) - frequency
+        if abs(bm.frame_diff(slot["found"], burst["start"])) > START_TOLERANCE:
+            raise ValueError("burst on channel %d, start %d found at %d"
+                             % (burst["channel"], burst["start"], slot["found"]))
+        if abs(error) > frequency_tolerance(frequency):
+            raise ValueError("burst on channel %d, start %d: frequency %d off by %d"
+                             % (burst["channel"], burst["start"], frequency, error))
+
+    # the search and the correlator read frames s - 10 to s + 4 Lp + 21 of their
+    # channel until the slot is released, so no pass may write there meanwhile
+    length = block.pre_len + 1
+    for record in block.passes:
+        if record["outcome"] != "pass":
+            continue
+        decision = record["decision"]
+        channels = set(bm.lane_channels(decision["channel"]))
+        span_first = decision["start"]
+        span_last = span_first + 4 * decision["length"] - 1
+        for slot in block.acquisitions:
+            if slot["channel"] not in channels:
+                continue
+            if slot["start"] + bm.SEARCH_LAST + 4 * length < span_first - 1:
+                continue
+            if slot["start"] + bm.SEARCH_FIRST - 1 > span_last:
+                continue
+            if slot["release"] + SLOT_SPREAD < record["arrival"] or slot["event"] > record["done_frame"]:
+                continue
+            raise ValueError("pass on channel %d writes frames that the acquisition of channel %d, "
+                             "start %d reads" % (decision["channel"], slot["channel"], slot["start"]))
+
+    last = max([slot["release"] for slot in block.acquisitions if "finish" in slot] or [0])
+    case.tail = max(case.tail, last - case.frames + SLOT_SPREAD)
 
 
 # output
@@ -429,6 +657,13 @@ def case_files(case, block, rx, coef):
         case.tail,
     ]
     samples = [((q & 0xFFF) << 12) | (i & 0xFFF) for i, q in rx]
+    clean = []
+    if case.clean is not None:
+        record = clean_pass(case, block)
+        decision = record["decision"]
+        clean.append((decision["channel"] & 0x1F) | ((decision["start"] & 0xFFFF) << 5)
+                     | ((decision["length"] & 0x3F) << 21))
+        clean.extend(int(round(100 * figure)) for figure in suppression(record))
     return {
         "meta.hex": meta,
         "regs.hex": regs,
@@ -438,7 +673,22 @@ def case_files(case, block, rx, coef):
         "dsc.hex": descriptors,
         "dec.hex": decisions,
         "rpl.hex": replay,
+        "clean.hex": clean,
+        "truth.hex": truth_lines(case),
     }
+
+
+def truth_lines(case):
+    lines = [len(case.truth)]
+    for burst in case.truth:
+        frequency = frequency_truth(burst)
+        word = (burst["channel"] & 0x1F) | ((burst["start"] & 0xFFFF) << 5)
+        word |= (frequency & 0x1FFF) << 21
+        word |= (1 if burst["qpsk"] else 0) << 34
+        word |= START_TOLERANCE << 35
+        word |= frequency_tolerance(frequency) << 37
+        lines.append(word)
+    return lines
 
 
 def write_case(folder, files):
@@ -460,6 +710,18 @@ def decibels(value, reference):
     return 10 * math.log10(value / reference)
 
 
+def clean_pass(case, block):
+    burst = case.clean
+    return next(record for record in block.passes
+                if record["outcome"] == "pass" and record["decision"]["channel"] == burst["channel"]
+                and record["decision"]["start"] == burst["start"])
+
+
+def suppression(record):
+    # power before over power after, in each of c - 1, c and c + 1
+    return [decibels(power(lane["before"]), power(lane["after"])) for lane in record["lanes"]]
+
+
 def residual_report(case, block, quiet_block):
     lines = []
     for burst in case.lone:
@@ -474,6 +736,107 @@ def residual_report(case, block, quiet_block):
             lines.append("  channel %2d %+6.1f kHz %-10s %s"
                          % (burst["channel"], burst["offset"] * sg.CHANNEL_RATE / 1e3, label,
                             ", ".join(parts)))
+    return lines
+
+
+# the clean bursts of the suppression table: 32 QPSK symbols from seed 5 in
+# channel 30, at 0 and 1.3 hypothesis steps (f = 0 and 83) from frames 40 and 41
+DELAY_BURSTS = [(0.0, 40), (1.3, 41)]
+DELAY_CHANNEL = 30
+DELAY_SYMBOLS = 32
+
+
+def delay_burst(steps, start):
+    return {"channel": DELAY_CHANNEL, "start": start, "qpsk": True, "offset": steps / 128,
+            "amplitude": 300.0, "phase": 0.7,
+            "symbols": sg.Random(5).symbols(DELAY_SYMBOLS, True)}
+
+
+def delayed_frames(coef, burst, delay):
+    frames = burst["start"] + 4 * DELAY_SYMBOLS + 2
+    wave = np.concatenate([np.zeros(delay, dtype=complex), sg.burst_wave(16 * frames, burst)])
+    rx, _ = sg.quantize(wave[:16 * frames])
+    channelizer = bm.Channelizer(coef)
+    live = {}
+    # no channel sample ahead of frame start - 8 sees the burst, so those
+    # frames are only pushed, which saves a quarter of the run
+    for frame in range(frames):
+        samples = rx[16 * frame:16 * frame + 16]
+        if frame < burst["start"] - 8:
+            for sample in samples:
+                channelizer.push(*sample)
+        else:
+            live[frame] = channelizer.frame(frame, samples)
+    return live
+
+
+def fresh_history(live):
+    history = bm.History()
+    for frame, samples in live.items():
+        history.write_live(frame, samples)
+    return history
+
+
+def found_start(live, burst):
+    # the burst's first 16 symbols stand in for the QPSK preamble, and a
+    # strong burst fires the detector about 12 frames ahead of its start
+    history = fresh_history(live)
+    preamble = sum(bits << (2 * i) for i, bits in enumerate(burst["symbols"][:16]))
+    detected = (burst["start"] - 12) & ~3
+    search = bm.timing_search(lambda frame: history.read(DELAY_CHANNEL, frame), detected,
+                              PRE_BPSK, preamble, 15)
+    return search["start"]
+
+
+def delayed_suppression(live, burst, start):
+    decision = {"channel": DELAY_CHANNEL, "start": start, "length": DELAY_SYMBOLS, "qpsk": True,
+                "frequency": int(round(burst["offset"] * 8192)), "symbols": burst["symbols"]}
+    return suppression({"lanes": bm.cancel_pass(fresh_history(live), decision)})
+
+
+def delay_trial(job):
+    steps, start, delay = job
+    burst = delay_burst(steps, start)
+    live = delayed_frames(sg.prototype(), burst, delay)
+    found = found_start(live, burst)
+    figures = delayed_suppression(live, burst, found)
+    own_frame = figures if found == start else delayed_suppression(live, burst, start)
+    neighbours = []
+    if delay == 0:
+        neighbours = [delayed_suppression(live, burst, start + step) for step in (-1, 1)]
+    return found - start, figures, own_frame, neighbours
+
+
+def delay_report(threads=2):
+    import multiprocessing
+    jobs = [(steps, start, delay) for delay in range(16) for steps, start in DELAY_BURSTS]
+    with multiprocessing.Pool(threads) as pool:
+        results = pool.map(delay_trial, jobs)
+    lines = ["  suppression of the clean burst delayed by d input samples, c-1 c c+1 in dB,",
+             "  at the start found by the timing search and at the burst's own start frame:"]
+    for delay in range(16):
+        parts = []
+        pair = results[2 * delay:2 * delay + 2]
+        for (steps, _), (offset, figures, own_frame, _) in zip(DELAY_BURSTS, pair):
+            parts.append("f %2d found %+d %4.1f %4.1f %4.1f, own frame %4.1f %4.1f %4.1f"
+                         % ((int(round(steps * 64)), offset) + tuple(figures) + tuple(own_frame)))
+        lines.append("  d %2d: %s" % (delay, "; ".join(parts)))
+
+    # bursts arrive at every delay alike, so the residual powers are averaged
+    parts = []
+    for index, (steps, _) in enumerate(DELAY_BURSTS):
+        figures = [results[2 * delay + index][1] for delay in range(16)]
+        mean = [-10 * math.log10(sum(10 ** (-row[lane] / 10) for row in figures) / 16)
+                for lane in range(3)]
+        parts.append("f %2d %4.1f %4.1f %4.1f" % ((int(round(steps * 64)),) + tuple(mean)))
+    lines.append("  over the 16 delays at the found start: %s" % "; ".join(parts))
+
+    parts = []
+    for (steps, _), result in zip(DELAY_BURSTS, results[:2]):
+        for step, figures in zip((-1, 1), result[3]):
+            parts.append("f %2d start %+d %4.1f %4.1f %4.1f"
+                         % ((int(round(steps * 64)), step) + tuple(figures)))
+    lines.append("  d  0 a frame off: %s" % "; ".join(parts))
     return lines
 
 
@@ -497,6 +860,15 @@ def summary(case, block, files, clipped):
                      % (descriptor["channel"], descriptor["start"],
                         "QPSK" if result["preamble"] else "BPSK", result["hypothesis"],
                         result["fine"], result["peak"], frequency))
+    for burst in case.truth:
+        slot = truth_slot(block, burst)
+        frequency = frequency_truth(burst)
+        level = "R %4.1f dB" % (10 * math.log10(burst["ratio"])) if "ratio" in burst else "level %.0f" % burst["amplitude"]
+        lines.append("  truth channel %2d start %3d %s %s: detector %3d (b - s %+3d), found %+d, "
+                     "frequency %+4d off by %+3d, descriptor in frame %d"
+                     % (burst["channel"], burst["start"], "QPSK" if burst["qpsk"] else "BPSK", level,
+                        slot["start"], burst["start"] - slot["start"], slot["found"] - burst["start"],
+                        frequency, descriptor_frequency(slot["result"]) - frequency, slot["finish"]))
     for record in block.passes:
         decision = record["decision"]
         text = "  decision channel %2d start %5d L %2d sent %d: %s" % (
@@ -522,8 +894,14 @@ def main():
     parser.add_argument("--out", default="tests/cases")
     parser.add_argument("--only", nargs="*", default=SCENARIOS)
     parser.add_argument("--quiet", action="store_true")
+    parser.add_argument("--survey", action="store_true")
     args = parser.parse_args()
 
+    if args.survey:
+        survey(3)
+        return 0
+
+    check_threshold_starts()
     coef = sg.prototype()
     for name in args.only:
         case = BUILDERS[name](coef)
@@ -539,6 +917,13 @@ def main():
             quiet_block, _, _ = case.run(coef, sigma=0.0)
             print("  residual power over the span, relative to the burst in channel c:")
             for line in residual_report(case, block, quiet_block):
+                print(line)
+            burst = case.clean
+            print("  suppression of the clean burst in channel %d, frames %d to %d: "
+                  "c-1 %.2f dB, c %.2f dB, c+1 %.2f dB"
+                  % ((burst["channel"], burst["start"], burst["start"] + 4 * burst["length"] - 1)
+                     + tuple(suppression(clean_pass(case, block)))))
+            for line in delay_report():
                 print(line)
     return 0
 
