@@ -20,6 +20,8 @@ module acq (
   output logic [8:0]       ar_addr,
   input  logic             ar_gnt,
   input  logic [7:0][63:0] rd_data,
+  input  logic             rp_req,
+  input  logic [2:0]       rp_bank,
 
   // descriptors
   output logic             dsc_valid,
@@ -93,9 +95,11 @@ module acq (
   // slots
   logic [7:0]       slot_busy;
   logic [7:0]       slot_done;
-  logic [7:0][4:0]  slot_word;
+  logic [7:0]       slot_timed;
+  logic [7:0]       slot_early;
+  logic [7:0][5:0]  slot_word;
   logic [7:0][4:0]  slot_chan;
-  logic [7:0][13:0] slot_block;
+  logic [7:0][15:0] slot_start;
 
   logic       slot_free;
   logic [2:0] free_index;
@@ -117,12 +121,28 @@ module acq (
   assign take_event = evt_valid && slot_free;
   assign drop_event = evt_valid && !slot_free;
 
-  // channel and start block of a slot, clocked only at events
+  // frames with bit 15 set are before frame 0 until the history first reaches frame 255
+  logic young;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      young <= 1'b1;
+    end else if (hist_frame == 16'd255) begin
+      young <= 1'b0;
+    end
+  end
+
+  // timing search result, written into the slot's start
+  logic        search_write;
+  logic [2:0]  search_slot;
+  logic [15:0] search_found;
+
+  // channel and start of a slot, clocked only at events and search results
   logic slot_clk;
 
   cgate u_slot_gate (
     .clk     (clk),
-    .enable  (evt_valid),
+    .enable  (evt_valid || search_write),
     .scan_en (scan_en),
     .gclk    (slot_clk)
   );
@@ -130,16 +150,20 @@ module acq (
   always_ff @(posedge slot_clk) begin
     if (take_event) begin
       slot_chan[free_index]  <= evt_chan;
-      slot_block[free_index] <= evt_start[15:2];
+      slot_start[free_index] <= evt_start;
+    end
+    if (search_write) begin
+      slot_start[search_slot] <= search_found;
     end
   end
 
-  // accumulator port owner
-  typedef enum logic [1:0] {
+  // accumulator port and multiplier owner
+  typedef enum logic [2:0] {
     IDLE,
     LOAD,
     WORD,
-    PEAK
+    PEAK,
+    SEARCH
   } engine_t;
 
   engine_t    engine;
@@ -159,8 +183,14 @@ module acq (
   fetch_t     fetch;
   logic [2:0] scan_index;
   logic [2:0] fetch_slot;
-  logic [4:0] fetch_word;
-  logic [1:0] grant_delay;
+  logic [5:0] fetch_word;
+  logic       fetch_odd;
+  logic       fetch_last;
+  logic       fetch_zero;
+  logic [2:0] fetch_bank;
+  logic [8:0] fetch_addr;
+  logic       fetch_granted;
+  logic       fetch_arrive;
 
   // finished slots wait for the peak search in the order they finished
   logic [7:0][2:0] finish_slot;
@@ -185,9 +215,11 @@ module acq (
 
   // one look into the slot table: the scan, or the slot of a starting peak search
   logic [2:0]         look_index;
-  logic [4:0]         look_word;
+  logic [5:0]         look_word;
   logic [4:0]         look_chan;
   logic [15:0]        look_start;
+  logic [14:0]        look_pair;
+  logic [5:0]         look_last;
   logic signed [15:0] look_lead;
   logic               look_ready;
   logic               fetch_start;
@@ -195,11 +227,13 @@ module acq (
   assign look_index = peak_capture ? peak_slot : scan_index;
   assign look_word  = slot_word[look_index];
   assign look_chan  = slot_chan[look_index];
-  assign look_start = {slot_block[look_index], 2'b00};
+  assign look_start = slot_start[look_index];
+  assign look_pair  = look_start[15:1] + 15'(look_word);
+  assign look_last  = {1'b0, pre_len, 1'b1} + 6'(look_start[0]);
 
   // a word is ready once its odd frame is in the history
-  assign look_lead   = hist_frame - (look_start + {10'b0, look_word, 1'b1});
-  assign look_ready  = slot_busy[look_index] && !slot_done[look_index] && look_lead >= 0;
+  assign look_lead   = hist_frame - {look_pair, 1'b1};
+  assign look_ready  = slot_busy[look_index] && slot_timed[look_index] && !slot_done[look_index] && look_lead >= 0;
   assign fetch_start = fetch == SCAN && !peak_capture && look_ready;
 
   // descriptor port: a drop or the peak result is shown until taken
@@ -212,34 +246,49 @@ module acq (
 
   // job of the correlator
   logic [2:0] job_slot;
-  logic [4:0] job_word;
+  logic [5:0] job_word;
+  logic       job_odd;
   logic       job_first;
   logic       job_last;
-  logic       wipe_bpsk;
-  logic       wipe_qpsk_re;
-  logic       wipe_qpsk_im;
+  logic       job_mask_even;
+  logic       job_mask_odd;
   logic       word_begin;
 
   assign word_begin = engine == IDLE && !peak_wanted && fetch == FULL;
 
+  logic search_ready;
+  logic search_job;
+  logic search_issue;
+
+  // the search's products take the correlator's multipliers when no correlator word waits
+  assign search_job   = engine == IDLE && !peak_wanted && fetch != FULL && search_ready;
+  assign search_issue = engine == SEARCH;
+
   // slot control
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      slot_busy <= '0;
-      slot_done <= '0;
-      slot_word <= '0;
+      slot_busy  <= '0;
+      slot_done  <= '0;
+      slot_timed <= '0;
+      slot_early <= '0;
+      slot_word  <= '0;
     end else begin
       if (dsc_taken && show_result) begin
         slot_busy[peak_slot] <= 1'b0;
       end
       if (take_event) begin
-        slot_busy[free_index] <= 1'b1;
-        slot_done[free_index] <= 1'b0;
-        slot_word[free_index] <= '0;
+        slot_busy[free_index]  <= 1'b1;
+        slot_done[free_index]  <= 1'b0;
+        slot_timed[free_index] <= 1'b0;
+        slot_early[free_index] <= young;
+        slot_word[free_index]  <= '0;
+      end
+      if (search_write) begin
+        slot_timed[search_slot] <= 1'b1;
       end
       if (fetch_start) begin
-        slot_word[look_index] <= look_word + 5'd1;
-        slot_done[look_index] <= look_word >= {pre_len, 1'b1};
+        slot_word[look_index] <= look_word + 6'd1;
+        slot_done[look_index] <= look_word >= look_last;
       end
     end
   end
@@ -269,16 +318,16 @@ module acq (
   // fetch
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      fetch       <= SCAN;
-      scan_index  <= '0;
-      fetch_slot  <= '0;
-      fetch_word  <= '0;
-      ar_req      <= 1'b0;
-      ar_bank     <= '0;
-      ar_addr     <= '0;
-      grant_delay <= '0;
+      fetch      <= SCAN;
+      scan_index <= '0;
+      fetch_slot <= '0;
+      fetch_word <= '0;
+      fetch_odd  <= 1'b0;
+      fetch_last <= 1'b0;
+      fetch_zero <= 1'b0;
+      fetch_bank <= '0;
+      fetch_addr <= '0;
     end else begin
-      grant_delay <= {grant_delay[0], ar_req && ar_gnt};
       case (fetch)
         SCAN: begin
           if (!peak_capture) begin
@@ -287,20 +336,21 @@ module acq (
           if (fetch_start) begin
             fetch_slot <= look_index;
             fetch_word <= look_word;
-            ar_req     <= 1'b1;
-            ar_bank    <= look_chan[2:0];
-            ar_addr    <= {look_chan[4:3], look_start[7:1] + {2'b0, look_word}};
+            fetch_odd  <= look_start[0];
+            fetch_last <= look_word >= look_last;
+            fetch_zero <= slot_early[look_index] && look_pair[14];
+            fetch_bank <= look_chan[2:0];
+            fetch_addr <= {look_chan[4:3], look_pair[6:0]};
             fetch      <= READ;
           end
         end
         READ: begin
-          if (ar_gnt) begin
-            ar_req <= 1'b0;
-            fetch  <= WAIT;
+          if (fetch_granted) begin
+            fetch <= WAIT;
           end
         end
         WAIT: begin
-          if (grant_delay[1]) begin
+          if (fetch_arrive) begin
             fetch <= FULL;
           end
         end
@@ -313,58 +363,485 @@ module acq (
     end
   end
 
+  // timing search: slots wait in the order of their events
+  logic [7:0][2:0] search_queue;
+  logic [3:0]      search_head;
+  logic [3:0]      search_tail;
+
+  always_ff @(posedge clk) begin
+    if (take_event) begin
+      search_queue[search_tail[2:0]] <= free_index;
+    end
+  end
+
+  typedef enum logic [2:0] {
+    S_IDLE,
+    S_LOAD,
+    S_PASS,
+    S_COMPARE,
+    S_END
+  } search_t;
+
+  search_t     search;
+  logic [4:0]  search_chan;
+  logic [13:0] search_base;
+  logic        search_early;
+  logic        search_preamble;
+  logic [4:0]  search_pass;
+  logic [4:0]  request_word;
+  logic [4:0]  arrived_word;
+  logic [4:0]  preamble_length;
+  logic [1:0]  compare_step;
+  logic        search_pending;
+  logic        search_granted;
+  logic        search_arrive;
+  logic        search_zero;
+  logic        arrive_zero;
+  logic [8:0]  search_addr;
+  logic        older_busy;
+  logic        t0_valid;
+  logic        t1_valid;
+  logic        t2_valid;
+  logic [1:0]  arrive_pipe;
+  logic [1:0]  owner_pipe;
+  logic [63:0] read_word;
+
+  assign preamble_length = {1'b0, pre_len} + 5'd1;
+
+  // the next word holds frames s - 8 + 2 pass + 4 word and the one after
+  logic signed [7:0]  request_offset;
+  logic [14:0]        request_pair;
+  logic signed [15:0] request_lead;
+  logic               search_request;
+  logic               pass_done;
+
+  assign request_offset = 8'({request_word, 1'b0}) + 8'(search_pass) - 8'sd4;
+  assign request_pair   = {search_base, 1'b0} + 15'(request_offset);
+  assign request_lead   = hist_frame - {request_pair, 1'b1};
+
+  // the next word is asked for from sub-step 0 on, so it arrives after sub-step 3 has read both registers
+  assign search_request = search == S_PASS && !search_pending && request_word < preamble_length
+                          && request_word == arrived_word && request_lead >= 0 && !older_busy;
+
+  // at least, so that a shorter preamble written under a running pass cannot hold it
+  assign pass_done = search == S_PASS && arrived_word >= preamble_length && !search_ready && !search_job
+                     && !search_issue && !t0_valid && !t1_valid && !t2_valid;
+
+  logic [23:0] search_best;
+  logic [5:0]  best_offset;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      search          <= S_IDLE;
+      search_head     <= '0;
+      search_tail     <= '0;
+      search_slot     <= '0;
+      search_chan     <= '0;
+      search_base     <= '0;
+      search_early    <= 1'b0;
+      search_preamble <= 1'b0;
+      search_pass     <= '0;
+      request_word    <= '0;
+      arrived_word    <= '0;
+      compare_step    <= '0;
+      search_pending  <= 1'b0;
+      search_zero     <= 1'b0;
+      search_addr     <= '0;
+      search_write    <= 1'b0;
+      search_found    <= '0;
+    end else begin
+      search_write   <= 1'b0;
+      search_pending <= (search_pending && !search_granted) || search_request;
+      if (take_event) begin
+        search_tail <= search_tail + 4'd1;
+      end
+      if (search_request) begin
+        request_word <= request_word + 5'd1;
+        search_zero  <= search_early && request_pair[14];
+        search_addr  <= {search_chan[4:3], request_pair[6:0]};
+      end
+      if (search_arrive) begin
+        arrived_word <= arrived_word + 5'd1;
+      end
+      case (search)
+        S_IDLE: begin
+          if (search_head != search_tail) begin
+            search_slot <= search_queue[search_head[2:0]];
+            search_head <= search_head + 4'd1;
+            search      <= S_LOAD;
+          end
+        end
+        S_LOAD: begin
+          search_chan     <= slot_chan[search_slot];
+          search_base     <= slot_start[search_slot][15:2];
+          search_early    <= slot_early[search_slot];
+          search_preamble <= 1'b0;
+          search_pass     <= '0;
+          request_word    <= '0;
+          arrived_word    <= '0;
+          search          <= S_PASS;
+        end
+        S_PASS: begin
+          compare_step <= '0;
+          if (pass_done) begin
+            search <= S_COMPARE;
+          end
+        end
+        S_COMPARE: begin
+          compare_step <= compare_step + 2'd1;
+          if (compare_step == 2'd3) begin
+            search_pass  <= search_pass == 5'd16 ? '0 : search_pass + 5'd1;
+            request_word <= '0;
+            arrived_word <= '0;
+            if (search_pass == 5'd16) begin
+              search_preamble <= 1'b1;
+            end
+            search <= search_pass == 5'd16 && search_preamble ? S_END : S_PASS;
+          end
+        end
+        default: begin
+          search_write <= 1'b1;
+          search_found <= {search_base, 2'b00} + 16'(best_offset) - 16'd9;
+          search       <= S_IDLE;
+        end
+      endcase
+    end
+  end
+
+  // an arriving word moves the newer word to the older register
+  logic        load_words;
+  logic        words_clk;
+  logic [63:0] newer_word;
+  logic [63:0] older_word;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      load_words  <= 1'b0;
+      arrive_zero <= 1'b0;
+    end else begin
+      load_words  <= arrive_pipe[0] && owner_pipe[0];
+      arrive_zero <= search_zero;
+    end
+  end
+
+  cgate u_words_gate (.clk(clk), .enable(load_words), .scan_en(scan_en), .gclk(words_clk));
+
+  always_ff @(posedge words_clk) begin
+    newer_word <= arrive_zero ? '0 : read_word;
+    older_word <= newer_word;
+  end
+
+  // weight of symbols k - 1 and k: for bpsk -1 when the bits differ, for qpsk imaginary when the
+  // bit pairs differ in one part only
+  logic [3:0] search_symbol;
+  logic [1:0] bpsk_pair;
+  logic [3:0] qpsk_pair;
+  logic       weight_imaginary;
+  logic       weight_negative;
+
+  assign search_symbol    = arrived_word[3:0] - 4'd1;
+  assign bpsk_pair        = pre_bpsk[search_symbol +: 2];
+  assign qpsk_pair        = pre_qpsk[{search_symbol, 1'b0} +: 4];
+  assign weight_imaginary = search_preamble && ((qpsk_pair[0] ^ qpsk_pair[2]) ^ (qpsk_pair[1] ^ qpsk_pair[3]));
+  assign weight_negative  = !search_preamble ? bpsk_pair[0] ^ bpsk_pair[1]
+                          : weight_imaginary ? qpsk_pair[1] ^ qpsk_pair[2] : qpsk_pair[0] ^ qpsk_pair[2];
+
+  // a word with products waits for the correlator's multipliers, with its weight and whether it is
+  // the pass's word 1, which writes the sums rather than adding
+  logic [1:0] job_weight;
+  logic       job_write;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      search_ready <= 1'b0;
+      older_busy   <= 1'b0;
+      job_weight   <= '0;
+      job_write    <= 1'b0;
+    end else begin
+      if (search_job) begin
+        search_ready <= 1'b0;
+        older_busy   <= 1'b0;
+      end
+      if (search_arrive && arrived_word != '0) begin
+        search_ready <= 1'b1;
+        older_busy   <= 1'b1;
+        job_weight   <= {weight_imaginary, weight_negative};
+        job_write    <= arrived_word == 5'd1;
+      end
+    end
+  end
+
+  // parts of the products leave the correlator's rotated registers two cycles after their sub-step
+  logic [1:0] t0_sub;
+  logic [1:0] t1_sub;
+  logic [1:0] t2_sub;
+  logic [1:0] t0_weight;
+  logic [1:0] t1_weight;
+  logic [1:0] t2_weight;
+  logic       t0_write;
+  logic       t1_write;
+  logic       t2_write;
+  logic [3:0] sum_go;
+  logic       previous_go;
+  logic       compare_go;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      t0_valid    <= 1'b0;
+      t1_valid    <= 1'b0;
+      t2_valid    <= 1'b0;
+      t0_sub      <= '0;
+      t1_sub      <= '0;
+      t2_sub      <= '0;
+      t0_weight   <= '0;
+      t1_weight   <= '0;
+      t2_weight   <= '0;
+      t0_write    <= 1'b0;
+      t1_write    <= 1'b0;
+      t2_write    <= 1'b0;
+      sum_go      <= '0;
+      previous_go <= 1'b0;
+      compare_go  <= 1'b0;
+    end else begin
+      t0_valid  <= search_issue;
+      t0_sub    <= count[1:0];
+      t0_weight <= job_weight;
+      t0_write  <= job_write;
+      t1_valid  <= t0_valid;
+      t1_sub    <= t0_sub;
+      t1_weight <= t0_weight;
+      t1_write  <= t0_write;
+      t2_valid  <= t1_valid;
+      t2_sub    <= t1_sub;
+      t2_weight <= t1_weight;
+      t2_write  <= t1_write;
+
+      // gate enables for the cycle after
+      sum_go <= '0;
+      if (t1_valid) begin
+        sum_go[{t1_sub[1], t1_sub[0] ^ t1_weight[1]}] <= 1'b1;
+      end
+      previous_go <= search == S_COMPARE && compare_step == 2'd0;
+      compare_go  <= pass_done || (search == S_COMPARE && compare_step != 2'd3);
+    end
+  end
+
+  // lag sums D of the pass's even and odd lag, index {odd lag, imaginary part}
+  logic signed [31:0] rotated_part;
+  logic signed [19:0] lag_part;
+  logic signed [22:0] sum [4];
+  logic signed [22:0] previous_re;
+  logic signed [22:0] previous_im;
+  logic signed [22:0] sum_base;
+  logic signed [22:0] sum_next;
+  logic               sum_negate;
+
+  assign rotated_part = t2_sub[0] ? rotated_im : rotated_re;
+  assign lag_part     = 20'((33'(rotated_part) + 33'sd4096) >>> 13);
+  assign sum_negate   = t2_weight[0] ^ (t2_weight[1] && t2_sub[0]);
+  assign sum_base     = t2_write ? '0 : sum[{t2_sub[1], t2_sub[0] ^ t2_weight[1]}];
+  assign sum_next     = sum_negate ? sum_base - 23'(lag_part) : sum_base + 23'(lag_part);
+
+  for (genvar i = 0; i < 4; i++) begin : g_sum
+    logic               sum_clk;
+    logic signed [22:0] value;
+
+    cgate u_sum_gate (.clk(clk), .enable(sum_go[i]), .scan_en(scan_en), .gclk(sum_clk));
+
+    always_ff @(posedge sum_clk) begin
+      value <= sum_next;
+    end
+
+    assign sum[i] = value;
+  end
+
+  logic previous_clk;
+
+  cgate u_previous_gate (.clk(clk), .enable(previous_go), .scan_en(scan_en), .gclk(previous_clk));
+
+  always_ff @(posedge previous_clk) begin
+    previous_re <= sum[2];
+    previous_im <= sum[3];
+  end
+
+  // candidates M = D + D, the odd lag before with the even lag and then the pass's two lags; a
+  // one-symbol preamble has no products, and every candidate is 0
+  logic               compare_clk;
+  logic               candidate_issue;
+  logic               candidate_valid;
+  logic               size_valid;
+  logic               best_empty;
+  logic signed [22:0] first_re;
+  logic signed [22:0] first_im;
+  logic signed [23:0] candidate_re;
+  logic signed [23:0] candidate_im;
+  logic [23:0]        size_re;
+  logic [23:0]        size_im;
+  logic [23:0]        candidate_size;
+  logic [5:0]         candidate_offset;
+  logic [5:0]         size_offset;
+
+  cgate u_compare_gate (.clk(clk), .enable(compare_go), .scan_en(scan_en), .gclk(compare_clk));
+
+  assign candidate_issue = search == S_COMPARE && (compare_step == 2'd1 || (compare_step == 2'd0 && search_pass != '0));
+  assign first_re        = compare_step[0] ? sum[2] : previous_re;
+  assign first_im        = compare_step[0] ? sum[3] : previous_im;
+  assign size_re         = candidate_re[23] ? 24'(-candidate_re) : 24'(candidate_re);
+  assign size_im         = candidate_im[23] ? 24'(-candidate_im) : 24'(candidate_im);
+
+  always_ff @(posedge compare_clk) begin
+    candidate_re     <= pre_len == '0 ? '0 : 24'(first_re) + 24'(sum[0]);
+    candidate_im     <= pre_len == '0 ? '0 : 24'(first_im) + 24'(sum[1]);
+    candidate_size   <= (size_re > size_im ? size_re : size_im) + ((size_re > size_im ? size_im : size_re) >> 2);
+    candidate_offset <= {search_pass, 1'b0} - 6'(!compare_step[0]);
+    size_offset      <= candidate_offset;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      candidate_valid <= 1'b0;
+      size_valid      <= 1'b0;
+      best_empty      <= 1'b1;
+      search_best     <= '0;
+      best_offset     <= '0;
+    end else begin
+      candidate_valid <= candidate_issue;
+      size_valid      <= candidate_valid;
+      if (search == S_LOAD) begin
+        best_empty <= 1'b1;
+      end else if (size_valid && (best_empty || candidate_size > search_best)) begin
+        best_empty  <= 1'b0;
+        search_best <= candidate_size;
+        best_offset <= size_offset;
+      end
+    end
+  end
+
+  // read port: the correlator's fetch first; a search read only on a bank the replay did not ask for
+  logic ar_owner;
+  logic fetch_next;
+  logic search_next;
+  logic replay_clash;
+  logic fetch_load;
+
+  assign fetch_granted  = ar_req && ar_gnt && !ar_owner;
+  assign search_granted = ar_req && ar_gnt && ar_owner;
+  assign fetch_next     = (fetch == READ && !fetch_granted) || fetch_start;
+  assign search_next    = (search_pending && !search_granted) || search_request;
+  assign replay_clash   = rp_req && rp_bank == search_chan[2:0];
+  assign fetch_arrive   = arrive_pipe[1] && !owner_pipe[1];
+  assign search_arrive  = arrive_pipe[1] && owner_pipe[1];
+  assign read_word      = rd_data[owner_pipe[1] ? search_chan[2:0] : fetch_bank];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ar_req      <= 1'b0;
+      ar_owner    <= 1'b0;
+      ar_bank     <= '0;
+      ar_addr     <= '0;
+      arrive_pipe <= '0;
+      owner_pipe  <= '0;
+      fetch_load  <= 1'b0;
+    end else begin
+      ar_req      <= fetch_next || (search_next && !replay_clash);
+      ar_owner    <= !fetch_next;
+      arrive_pipe <= {arrive_pipe[0], ar_req && ar_gnt};
+      owner_pipe  <= {owner_pipe[0], ar_owner};
+      fetch_load  <= arrive_pipe[0] && !owner_pipe[0];
+      if (fetch_start) begin
+        ar_bank <= look_chan[2:0];
+        ar_addr <= {look_chan[4:3], look_pair[6:0]};
+      end else if (fetch_next) begin
+        ar_bank <= fetch_bank;
+        ar_addr <= fetch_addr;
+      end else if (search_request) begin
+        ar_bank <= search_chan[2:0];
+        ar_addr <= {search_chan[4:3], request_pair[6:0]};
+      end else begin
+        ar_bank <= search_chan[2:0];
+        ar_addr <= search_addr;
+      end
+    end
+  end
+
   // fetched word, both samples, clocked only when it arrives
   logic        fetched_clk;
   logic [63:0] fetched;
 
   cgate u_fetched_gate (
     .clk     (clk),
-    .enable  (grant_delay[1]),
+    .enable  (fetch_load),
     .scan_en (scan_en),
     .gclk    (fetched_clk)
   );
 
   always_ff @(posedge fetched_clk) begin
-    fetched <= rd_data[ar_bank];
+    fetched <= read_word;
   end
 
   // accumulator port owner
   logic peak_run;
   logic word_run;
   logic load_samples;
+  logic wipe_bpsk_even;
+  logic wipe_bpsk_odd;
+  logic wipe_qpsk_re_even;
+  logic wipe_qpsk_re_odd;
+  logic wipe_qpsk_im_even;
+  logic wipe_qpsk_im_odd;
+  logic [3:0] symbol_even;
+  logic [3:0] symbol_odd;
+
+  // preamble symbols of the two halves, m >>> 2 with m = 2j - s'[0] and 2j + 1 - s'[0]
+  assign symbol_even = 4'(({fetch_word, 1'b0} - 7'(fetch_odd)) >> 2);
+  assign symbol_odd  = 4'(({fetch_word, 1'b1} - 7'(fetch_odd)) >> 2);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      engine       <= IDLE;
-      count        <= '0;
-      job_slot     <= '0;
-      job_word     <= '0;
-      job_first    <= 1'b0;
-      job_last     <= 1'b0;
-      wipe_bpsk    <= 1'b0;
-      wipe_qpsk_re <= 1'b0;
-      wipe_qpsk_im <= 1'b0;
-      load_samples <= 1'b0;
-      word_run     <= 1'b0;
-      peak_run     <= 1'b0;
+      engine            <= IDLE;
+      count             <= '0;
+      job_slot          <= '0;
+      job_word          <= '0;
+      job_odd           <= 1'b0;
+      job_first         <= 1'b0;
+      job_last          <= 1'b0;
+      job_mask_even     <= 1'b0;
+      job_mask_odd      <= 1'b0;
+      wipe_bpsk_even    <= 1'b0;
+      wipe_bpsk_odd     <= 1'b0;
+      wipe_qpsk_re_even <= 1'b0;
+      wipe_qpsk_re_odd  <= 1'b0;
+      wipe_qpsk_im_even <= 1'b0;
+      wipe_qpsk_im_odd  <= 1'b0;
+      load_samples      <= 1'b0;
+      word_run          <= 1'b0;
+      peak_run          <= 1'b0;
     end else begin
       load_samples <= word_begin;
-      word_run     <= engine == LOAD || (word_run && !job_end);
+      word_run     <= engine == LOAD || (engine == WORD && !job_end) || search_job || search_issue;
       case (engine)
         IDLE: begin
           count <= '0;
           if (peak_wanted) begin
             engine   <= PEAK;
             peak_run <= 1'b1;
+          end else if (search_job) begin
+            engine <= SEARCH;
           end else if (fetch == FULL) begin
-            job_slot     <= fetch_slot;
-            job_word     <= fetch_word;
-            job_first    <= fetch_word == '0;
-            job_last     <= fetch_word >= {pre_len, 1'b1};
-            wipe_bpsk    <= pre_bpsk[fetch_word[4:1]];
-            wipe_qpsk_re <= pre_qpsk[{fetch_word[4:1], 1'b0}];
-            wipe_qpsk_im <= pre_qpsk[{fetch_word[4:1], 1'b1}];
-            engine       <= LOAD;
+            job_slot          <= fetch_slot;
+            job_word          <= fetch_word;
+            job_odd           <= fetch_odd;
+            job_first         <= fetch_word == '0;
+            job_last          <= fetch_last;
+            job_mask_even     <= fetch_zero || (fetch_odd && fetch_word == '0);
+            job_mask_odd      <= fetch_zero || (fetch_odd && fetch_last);
+            wipe_bpsk_even    <= pre_bpsk[symbol_even];
+            wipe_bpsk_odd     <= pre_bpsk[symbol_odd];
+            wipe_qpsk_re_even <= pre_qpsk[{symbol_even, 1'b0}];
+            wipe_qpsk_re_odd  <= pre_qpsk[{symbol_odd, 1'b0}];
+            wipe_qpsk_im_even <= pre_qpsk[{symbol_even, 1'b1}];
+            wipe_qpsk_im_odd  <= pre_qpsk[{symbol_odd, 1'b1}];
+            engine            <= LOAD;
           end
         end
         LOAD: begin
@@ -373,6 +850,12 @@ module acq (
         WORD: begin
           count <= count + 7'd1;
           if (job_end) begin
+            engine <= IDLE;
+          end
+        end
+        SEARCH: begin
+          count <= count + 7'd1;
+          if (count == 7'd3) begin
             engine <= IDLE;
           end
         end
@@ -389,13 +872,13 @@ module acq (
     end
   end
 
-  // samples of the running word, and rotator phases of its two samples
+  // samples of the running word, halves outside the span or before frame 0 zeroed, and rotator phases
   logic        samples_clk;
   logic [63:0] samples;
   logic [6:0]  phase_even;
   logic [6:0]  phase_odd;
-  logic [5:0]  step_even;
-  logic [5:0]  step_odd;
+  logic [6:0]  step_even;
+  logic [6:0]  step_odd;
 
   cgate u_samples_gate (
     .clk     (clk),
@@ -405,19 +888,19 @@ module acq (
   );
 
   always_ff @(posedge samples_clk) begin
-    samples <= fetched;
+    samples <= {job_mask_odd ? 32'b0 : fetched[63:32], job_mask_even ? 32'b0 : fetched[31:0]};
   end
 
-  assign step_even = {job_word, 1'b0};
-  assign step_odd  = {job_word, 1'b1};
+  assign step_even = {job_word, 1'b0} - 7'(job_odd);
+  assign step_odd  = {job_word, 1'b1} - 7'(job_odd);
 
   always_ff @(posedge clk) begin
     if (engine == LOAD) begin
-      phase_even <= {3'(-job_word), 4'b0};
+      phase_even <= {4'(-step_even), 3'b0};
       phase_odd  <= {4'(-step_odd), 3'b0};
     end else if (engine == WORD && count[1:0] == 2'd3) begin
-      phase_even <= phase_even + 7'(step_even);
-      phase_odd  <= phase_odd + 7'(step_odd);
+      phase_even <= phase_even + step_even;
+      phase_odd  <= phase_odd + step_odd;
     end
   end
 
@@ -438,11 +921,19 @@ module acq (
   logic signed [15:0] cosine;
   logic signed [15:0] sine_value;
 
-  assign sample_re  = count[1] ? samples[47:32] : samples[15:0];
-  assign sample_im  = count[1] ? samples[63:48] : samples[31:16];
+  // a search sub-step multiplies the newer word's half by the older one's, which stands in for the
+  // rotator, so the rotated registers hold a conj(b) exactly
+  logic [31:0] late_sample;
+  logic [31:0] early_sample;
+
+  assign late_sample  = count[1] ? newer_word[63:32] : newer_word[31:0];
+  assign early_sample = count[1] ? older_word[63:32] : older_word[31:0];
+
+  assign sample_re  = search_issue ? late_sample[15:0] : count[1] ? samples[47:32] : samples[15:0];
+  assign sample_im  = search_issue ? late_sample[31:16] : count[1] ? samples[63:48] : samples[31:16];
   assign phase      = count[1] ? phase_odd : phase_even;
-  assign cosine     = sine(phase + 7'd32);
-  assign sine_value = sine(phase);
+  assign cosine     = search_issue ? early_sample[15:0] : sine(phase + 7'd32);
+  assign sine_value = search_issue ? early_sample[31:16] : sine(phase);
 
   logic signed [15:0] factor_x1;
   logic signed [15:0] factor_c;
@@ -514,6 +1005,15 @@ module acq (
   logic signed [17:0] round_bpsk_im;
   logic signed [18:0] round_qpsk_re;
   logic signed [18:0] round_qpsk_im;
+
+  // the two halves of a word can sit in different symbols, so the wipe follows the half
+  logic wipe_bpsk;
+  logic wipe_qpsk_re;
+  logic wipe_qpsk_im;
+
+  assign wipe_bpsk    = count[1] ? wipe_bpsk_odd : wipe_bpsk_even;
+  assign wipe_qpsk_re = count[1] ? wipe_qpsk_re_odd : wipe_qpsk_re_even;
+  assign wipe_qpsk_im = count[1] ? wipe_qpsk_im_odd : wipe_qpsk_im_even;
 
   assign same_sign = wipe_qpsk_re == wipe_qpsk_im;
   assign qpsk_re   = same_sign ? 33'(rotated_re) + 33'(rotated_im) : 33'(rotated_re) - 33'(rotated_im);
@@ -824,6 +1324,14 @@ module acq (
       if (evt_valid) begin
         assert (evt_start[1:0] == 2'd0)
           else $error("%m: start frame not at a block boundary");
+      end
+      if (take_event) begin
+        assert (search_tail - search_head < 4'd8)
+          else $error("%m: search queue overflow");
+      end
+      if (search_arrive) begin
+        assert (!(search_issue && count[1:0] != 2'd3) && !search_ready)
+          else $error("%m: search word overwrites a register that the products still read");
       end
       assert (!(acc_men && acc_wen && acc_ren))
         else $error("%m: accumulator read and write in one cycle");

@@ -400,6 +400,8 @@ module brx #(
     .ar_addr      (ar_addr),
     .ar_gnt       (ar_gnt),
     .rd_data      (rd_data),
+    .rp_req       (rp_req),
+    .rp_bank      (rp_bank),
     .dsc_valid    (dsc_valid),
     .dsc_ready    (dsc_ready),
     .dsc_data     (dsc_data),

@@ -366,6 +366,7 @@ module canc_sched #(
   assign pass_sym   = pass.sym;
 
   // lane jobs: three lanes take c-1, c, c+1 at once; with two, lane 1 takes c-1 and then c+1
+  // lj_nb marks a neighbour with lj_start and gives its side (1 for c+1) in the next cycle
   logic             jobs_go;
   logic [LANES-1:0] open_jobs;
   logic [LANES-1:0] final_done;
@@ -391,14 +392,14 @@ module canc_sched #(
     assign lj_start    = {jobs_go || again, jobs_go};
     assign lj_chan[0]  = pass.chan;
     assign lj_chan[1]  = second ? pass.chan + 5'd1 : pass.chan - 5'd1;
-    assign lj_nb       = 2'b10;
+    assign lj_nb       = {lj_start[1] || second, 1'b0};
     assign final_done  = {lj_done[1] && second, lj_done[0]};
   end else if (LANES == 3) begin : g_three
     assign lj_start    = {3{jobs_go}};
     assign lj_chan[0]  = pass.chan - 5'd1;
     assign lj_chan[1]  = pass.chan;
     assign lj_chan[2]  = pass.chan + 5'd1;
-    assign lj_nb       = 3'b101;
+    assign lj_nb       = {1'b1, 1'b0, jobs_go};
     assign final_done  = lj_done;
   end else begin : g_lanes_unsupported
     lanes_must_be_two_or_three u_stop ();
