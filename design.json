@@ -75,6 +75,7 @@
    "+test=resets",
    "+test=backpressure",
    "+test=overflow",
+   "+test=timing",
    "+test=mbist"
   ],
   "timescale": "1ns/1ps"

@@ -14,7 +14,6 @@ module brx_tb;
 
   localparam int LIVE_LIMIT = 1536;
   localparam int PASS_LIMIT = 1150;
-  localparam int LONG_PASS_LIMIT = 990;
   localparam int AXI_TIMEOUT = 2000;
   localparam int DEC_WAIT_LIMIT = 300000;
   localparam int MAX_PRINTED = 30;
@@ -167,6 +166,38 @@ module brx_tb;
   int tail_frames = 0;
   logic [31:0] ctrl_value = 32'h3;
 
+  // the clean burst of cancel and the power of its span in c - 1, c and c + 1, before the pass
+  // from live_* and after it from the replay
+  logic [31:0] clean_mem [0:3];
+  bit clean_defined = 1'b0;
+  int clean_channel = 0;
+  int clean_start = 0;
+  int clean_length = 0;
+  longint clean_before [0:2] = '{0, 0, 0};
+  longint clean_after [0:2] = '{0, 0, 0};
+  int clean_before_samples [0:2] = '{0, 0, 0};
+  int clean_after_samples [0:2] = '{0, 0, 0};
+  bit clean_replayed [0:2] = '{1'b0, 1'b0, 1'b0};
+  int clean_capture = -1;
+
+  function automatic longint sample_power(input logic [31:0] sample);
+    longint re;
+    longint im;
+    re = longint'($signed(sample[15:0]));
+    im = longint'($signed(sample[31:16]));
+    return re * re + im * im;
+  endfunction
+
+  function automatic bit in_clean_span(input int frame);
+    return frame >= clean_start && frame < clean_start + 4 * clean_length;
+  endfunction
+
+  // bursts as sent, for the descriptors of acquire and timing: channel, first frame b, frequency,
+  // mode and the tolerances for that frequency
+  localparam int TRUTH_MAX = 64;
+  logic [47:0] truth_mem [0:TRUTH_MAX];
+  int n_truth = 0;
+
   // reporting: $finish lets the current time step run on, so the caller is parked and later reports are muted
   bit finished = 1'b0;
 
@@ -189,6 +220,17 @@ module brx_tb;
   function automatic void fail_live(input string text);
     live_errors++;
     if (live_errors <= 8)
+      fail(text);
+    else
+      errors++;
+  endfunction
+
+  // replay data mismatches too, so that the checks after them still print
+  int replay_errors = 0;
+
+  function automatic void fail_replay(input string text);
+    replay_errors++;
+    if (replay_errors <= 8)
       fail(text);
     else
       errors++;
@@ -247,6 +289,7 @@ module brx_tb;
   task automatic load_vectors();
     string folder;
     bit complete;
+    int lines;
     folder = {cases_dir, "/", scenario, "/"};
     if (!vector_file_ok("meta.hex", 9))
       finish_run();
@@ -295,6 +338,45 @@ module brx_tb;
       $readmemh({folder, "dec.hex"}, dec_mem);
     if (n_rpl > 0)
       $readmemh({folder, "rpl.hex"}, rpl_mem);
+
+    // clean.hex holds four lines for a clean burst, else a single zero word
+    lines = count_lines({folder, "clean.hex"});
+    if (lines < 0) begin
+      fail($sformatf("%sclean.hex is missing", folder));
+      finish_run();
+    end
+    if (lines != 1 && lines != 4) begin
+      fail($sformatf("%sclean.hex has %0d lines, expected 1 or 4", folder, lines));
+      finish_run();
+    end
+    clean_mem = '{0, 0, 0, 0};
+    $readmemh({folder, "clean.hex"}, clean_mem, 0, lines - 1);
+    clean_defined = lines == 4;
+    if (lines == 1 && clean_mem[0] !== '0)
+      fail($sformatf("%sclean.hex names a burst but gives no suppression figures", folder));
+    if (clean_defined) begin
+      clean_channel = int'(clean_mem[0][4:0]);
+      clean_start = int'(clean_mem[0][20:5]);
+      clean_length = int'(clean_mem[0][26:21]);
+      if (clean_length < 1 || clean_length > 56)
+        fail($sformatf("clean.hex gives a burst of %0d symbols", clean_length));
+    end
+
+    lines = count_lines({folder, "truth.hex"});
+    if (lines < 0) begin
+      fail($sformatf("%struth.hex is missing", folder));
+      finish_run();
+    end
+    if (lines < 1 || lines > TRUTH_MAX + 1) begin
+      fail($sformatf("%struth.hex has %0d lines", folder, lines));
+      finish_run();
+    end
+    $readmemh({folder, "truth.hex"}, truth_mem, 0, lines - 1);
+    n_truth = int'(truth_mem[0]);
+    if (n_truth != lines - 1) begin
+      fail($sformatf("%struth.hex counts %0d bursts in %0d lines", folder, n_truth, lines));
+      finish_run();
+    end
   endtask
 
   // segment state: a segment runs from one core reset to the next
@@ -308,6 +390,7 @@ module brx_tb;
   longint live_window_cycle = 0;
   bit live_compare = 1'b0;
   int live_first_frame = 0;
+  int live_offset = 0;
   int skip_from [0:SKIP_MAX-1];
   int skip_to [0:SKIP_MAX-1];
   int skip_count = 0;
@@ -362,6 +445,7 @@ module brx_tb;
     live_frame = 0;
     live_next_chan = 0;
     live_first_frame = 0;
+    live_offset = 0;
     skip_count = 0;
     first_cycle_sample = 1'b0;
   endfunction
@@ -374,8 +458,9 @@ module brx_tb;
     end
   endfunction
 
+  // live.hex frame n is expected in frame n + live_offset of the segment
   function automatic bit frame_compared(input int frame);
-    if (!live_compare || frame >= n_live_frames || frame < live_first_frame)
+    if (!live_compare || frame - live_offset >= n_live_frames || frame < live_first_frame || frame < live_offset)
       return 1'b0;
     for (int index = 0; index < skip_count; index++)
       if (frame >= skip_from[index] && frame <= skip_to[index])
@@ -400,6 +485,7 @@ module brx_tb;
   function automatic void check_live();
     longint latency;
     int chan;
+    int lane;
     logic [31:0] expected;
     if (live_valid !== 1'b1) begin
       if (live_next_chan != 0 && cycle == live_last_cycle + 4 && !bist_window)
@@ -448,8 +534,16 @@ module brx_tb;
         fail_live($sformatf("frame %0d took %0d cycles to its last live sample, limit %0d", live_frame, latency, LIVE_LIMIT));
     end
 
+    if (clean_defined && segment == 0 && in_clean_span(live_frame)) begin
+      lane = (chan - clean_channel + 33) % 32;
+      if (lane < 3) begin
+        clean_before[lane] += sample_power({live_q, live_i});
+        clean_before_samples[lane]++;
+      end
+    end
+
     if (frame_compared(live_frame)) begin
-      expected = live_mem[32 * live_frame + chan];
+      expected = live_mem[32 * (live_frame - live_offset) + chan];
       live_compared++;
       if ({live_q, live_i} !== expected)
         fail_live($sformatf("live frame %0d channel %0d: got i %h q %h, expected i %h q %h",
@@ -475,12 +569,15 @@ module brx_tb;
   int dsc_dropped = 0;
   bit dsc_waiting = 1'b0;
   logic [63:0] dsc_held = '0;
+  logic [63:0] dsc_seen [0:DSC_MAX-1];
 
   function automatic void take_descriptor(input logic [63:0] got);
     int found;
     bit seen_before;
     logic [63:0] expected;
     logic [63:0] mask;
+    if (dsc_received < DSC_MAX)
+      dsc_seen[dsc_received] = got;
     dsc_received++;
     if (east_quiet)
       fail("dsc_valid during a memory BIST run");
@@ -548,6 +645,17 @@ module brx_tb;
   int pass_cycles = -1;
   bit pass_timing_check = 1'b1;
 
+  // each pass against its own bound, n (4W + 38) + 1 cycles, where one lane takes n channels in turn
+  int lanes = 2;
+  int pass_checked = 0;
+  int pass_over = 0;
+  int pass_margin = 0;
+  string pass_closest = "";
+
+  function automatic int pass_bound(input int words);
+    return (lanes == 3 ? 1 : 2) * (4 * words + 38) + 1;
+  endfunction
+
   // where the last pass of each channel c and the last abort showed on the port, in beats
   int pass_header_beat [0:31];
   logic [15:0] pass_header_begin [0:31];
@@ -568,10 +676,47 @@ module brx_tb;
     rpl_waiting = 1'b0;
   endfunction
 
+  // the first replay of the clean burst's pass, channel by channel; a word's even half is frame
+  // 2w and its odd half frame 2w + 1
+  function automatic void capture_clean_replay(input logic [66:0] got);
+    int lane;
+    int frame;
+    if (got[65]) begin
+      clean_capture = -1;
+      return;
+    end
+    if (got[64]) begin
+      clean_capture = -1;
+      lane = int'(got[29:28]);
+      if (lane < 3 && !clean_replayed[lane] && int'(got[4:0]) == (clean_channel + lane + 31) % 32
+          && int'(got[20:5]) == clean_start && int'(got[26:21]) == clean_length) begin
+        clean_capture = lane;
+        clean_after[lane] = 0;
+        clean_after_samples[lane] = 0;
+      end
+      return;
+    end
+    if (clean_capture < 0)
+      return;
+    frame = 2 * (clean_start / 2 + rpl_packet_beats - 1);
+    for (int half = 0; half < 2; half++)
+      if (in_clean_span(frame + half)) begin
+        clean_after[clean_capture] += sample_power(got[32 * half +: 32]);
+        clean_after_samples[clean_capture]++;
+      end
+    if (got[66]) begin
+      clean_replayed[clean_capture] = 1'b1;
+      clean_capture = -1;
+    end
+  endfunction
+
   function automatic void take_replay(input logic [66:0] got);
     logic [66:0] expected;
     logic [66:0] mask;
     int length;
+    int channel;
+    int words;
+    int bound;
     rpl_beats++;
     if (east_quiet)
       fail("rpl_valid during a memory BIST run");
@@ -605,12 +750,23 @@ module brx_tb;
         pass_header_begin[(int'(got[4:0]) + 1) % 32] = got[47:32];
         pass_header_end[(int'(got[4:0]) + 1) % 32] = got[63:48];
         length = int'(16'(got[63:48] - got[47:32]));
+        channel = (int'(got[4:0]) + 1) % 32;
+        words = 2 * int'(got[26:21]) + int'(got[5]);
+        bound = pass_bound(words);
         if (length > pass_cycles)
           pass_cycles = length;
         if (length > PASS_LIMIT)
-          fail($sformatf("pass on channel %0d took %0d cycles", got[4:0], length));
-        if (got[26:21] == 6'd56 && length > LONG_PASS_LIMIT)
-          fail($sformatf("56-symbol pass on channel %0d took %0d cycles, limit %0d", (int'(got[4:0]) + 1) % 32, length, LONG_PASS_LIMIT));
+          fail($sformatf("pass on channel %0d took %0d cycles, limit %0d", channel, length, PASS_LIMIT));
+        if (length > bound) begin
+          pass_over++;
+          fail($sformatf("pass on channel %0d (start %0d, %0d symbols, W = %0d) took %0d cycles, bound %0d",
+                         channel, got[20:5], got[26:21], words, length, bound));
+        end
+        if (pass_checked == 0 || bound - length < pass_margin) begin
+          pass_margin = bound - length;
+          pass_closest = $sformatf("channel %0d, W = %0d: %0d of %0d cycles", channel, words, length, bound);
+        end
+        pass_checked++;
         if (pass_timing_check && 16'(16'(rel_cycle) + 16'd8 - got[63:48]) >= 16'h8000)
           fail($sformatf("replay header %h names an end stamp after its own cycle %0d", got, rel_cycle));
         if (storm_start >= 0.0 && $realtime >= storm_start && (storm_end < 0.0 || $realtime <= storm_end))
@@ -620,6 +776,8 @@ module brx_tb;
                        got, pass_begin, pass_end));
       end
     end
+    if (clean_defined)
+      capture_clean_replay(got);
     rpl_in_packet = !got[66];
     rpl_packet_beats = got[66] ? 0 : rpl_packet_beats + 1;
 
@@ -638,7 +796,7 @@ module brx_tb;
     end
     mask = replay_mask(expected, rpl_expect_data[rpl_index]);
     if (((got ^ expected) & mask) !== '0)
-      fail($sformatf("replay beat %0d: got last %b data %h, expected last %b data %h",
+      fail_replay($sformatf("replay beat %0d: got last %b data %h, expected last %b data %h",
                      rpl_index, got[66], got[65:0], expected[66], expected[65:0]));
     rpl_index++;
   endfunction
@@ -1701,7 +1859,7 @@ module brx_tb;
     end
     rpl_expected = n_rpl;
     dsc_vectors = 1'b1;
-    dsc_drop_ok = test_name == "overflow" || test_name == "workload";
+    dsc_drop_ok = test_name == "overflow" || test_name == "workload" || test_name == "timing";
     rpl_abort_ok = backpressure;
     pass_timing_check = !backpressure;
     live_compare = n_live_frames > 0;
@@ -1785,8 +1943,14 @@ module brx_tb;
       stronger_pending_first();
       stronger_arrives_later();
     end
-    if (test_name == "cancel")
+    if (test_name == "timing" && n_truth == 0)
+      fail("truth.hex of timing holds no burst");
+    if (n_truth > 0)
+      check_truth(test_name == "timing");
+    if (test_name == "cancel") begin
+      report_suppression();
       long_passes_at_live_windows();
+    end
     if (test_name == "overflow") begin
       full_table();
       malformed_decisions();
@@ -2193,7 +2357,138 @@ module brx_tb;
         fail("56-symbol decision for channel 2 not taken");
       wait_replays(6000);
       length = int'(16'(pass_header_end[2] - pass_header_begin[2]));
-      note($sformatf("56-symbol pass on channel 2 across live windows took %0d cycles (limit %0d)", length, LONG_PASS_LIMIT));
+      note($sformatf("56-symbol pass on channel 2 across live windows took %0d cycles (bound %0d)",
+                     length, pass_bound(2 * 56 + start % 2)));
+    end
+  endtask
+
+  // Each burst of truth.hex against the acquired descriptor of its channel whose start lies
+  // nearest the burst's first frame b. A found start s' = s + v with b - s and v both in
+  // -9 .. 23 lies within 32 frames of b.
+  localparam int START_TOLERANCE = 1;
+  localparam int START_REACH = 32;
+
+  function automatic int frequency_tolerance(input int frequency);
+    if (frequency >= -448 && frequency <= 384)
+      return 16;
+    if (frequency >= -512 && frequency <= 448)
+      return 24;
+    if (frequency >= -544 && frequency <= 480)
+      return 48;
+    return -1;
+  endfunction
+
+  function automatic int magnitude(input int value);
+    return value < 0 ? -value : value;
+  endfunction
+
+  task automatic check_truth(input bit figures);
+    logic [63:0] got;
+    int channel;
+    int first;
+    int frequency;
+    int tolerance;
+    int found;
+    int start_error;
+    int estimate;
+    int frequency_error;
+    int worst_start;
+    int worst_frequency;
+    bit qpsk;
+    worst_start = 0;
+    worst_frequency = 0;
+    for (int burst = 1; burst <= n_truth; burst++) begin
+      channel = int'(truth_mem[burst][4:0]);
+      first = int'(truth_mem[burst][20:5]);
+      frequency = int'($signed(truth_mem[burst][33:21]));
+      qpsk = truth_mem[burst][34];
+      tolerance = frequency_tolerance(frequency);
+      if (tolerance < 0) begin
+        fail($sformatf("burst on channel %0d from frame %0d has f = %0d, outside the bands with a frequency tolerance",
+                       channel, first, frequency));
+        continue;
+      end
+      if (int'(truth_mem[burst][36:35]) != START_TOLERANCE || int'(truth_mem[burst][43:37]) != tolerance)
+        fail($sformatf("truth.hex gives channel %0d tolerances of %0d frames and %0d, the specification %0d and %0d",
+                       channel, truth_mem[burst][36:35], truth_mem[burst][43:37], START_TOLERANCE, tolerance));
+
+      found = -1;
+      for (int index = 0; index < dsc_received && index < DSC_MAX; index++) begin
+        got = dsc_seen[index];
+        if (int'(got[4:0]) != channel || got[57] !== 1'b1)
+          continue;
+        start_error = int'(shortint'(got[20:5] - 16'(first)));
+        if (magnitude(start_error) > START_REACH)
+          continue;
+        if (found < 0 || magnitude(start_error) < magnitude(int'(shortint'(dsc_seen[found][20:5] - 16'(first)))))
+          found = index;
+      end
+      if (found < 0) begin
+        fail($sformatf("burst on channel %0d from frame %0d: no acquired descriptor with a start within %0d frames",
+                       channel, first, START_REACH));
+        continue;
+      end
+
+      got = dsc_seen[found];
+      start_error = int'(shortint'(got[20:5] - 16'(first)));
+      estimate = (int'(got[25:22]) - 8) * 64 + int'($signed(got[32:26]));
+      frequency_error = estimate - frequency;
+      note($sformatf("burst on channel %0d from frame %0d, %s, f %0d: start %0d (error %0d, tolerance %0d), frequency %0d (error %0d, tolerance %0d), %s preamble",
+                     channel, first, qpsk ? "QPSK" : "BPSK", frequency, got[20:5], start_error, START_TOLERANCE,
+                     estimate, frequency_error, tolerance, got[21] ? "QPSK" : "BPSK"));
+      if (magnitude(start_error) > START_TOLERANCE)
+        fail($sformatf("burst on channel %0d from frame %0d found at frame %0d, %0d frames off, tolerance %0d",
+                       channel, first, got[20:5], start_error, START_TOLERANCE));
+      if (magnitude(frequency_error) > tolerance)
+        fail($sformatf("burst on channel %0d from frame %0d with f %0d acquired at %0d, %0d off, tolerance %0d",
+                       channel, first, frequency, estimate, frequency_error, tolerance));
+      if (magnitude(start_error) > worst_start)
+        worst_start = magnitude(start_error);
+      if (magnitude(frequency_error) > worst_frequency)
+        worst_frequency = magnitude(frequency_error);
+    end
+    if (figures) begin
+      note("frequency errors are in 1/8192 cycles per sample");
+      $display("FIGURE timing_start_error_frames %0d", worst_start);
+      $display("FIGURE timing_frequency_error %0d", worst_frequency);
+    end
+  endtask
+
+  // suppression of the clean burst: power of the span before the pass over its power after it
+  task automatic report_suppression();
+    string names [0:2];
+    real model_db;
+    real measured_db;
+    names = '{"lower", "own", "upper"};
+    if (!clean_defined) begin
+      fail("clean.hex of cancel names no clean burst, so the suppression was not measured");
+      return;
+    end
+    for (int lane = 0; lane < 3; lane++) begin
+      model_db = real'(int'(clean_mem[lane + 1])) / 100.0;
+      if (clean_before_samples[lane] != 4 * clean_length || clean_after_samples[lane] != 4 * clean_length
+          || !clean_replayed[lane]) begin
+        fail($sformatf("clean burst, channel %0d: %0d samples seen on live_* and %0d in the replay, expected %0d each",
+                       (clean_channel + lane + 31) % 32, clean_before_samples[lane], clean_after_samples[lane],
+                       4 * clean_length));
+        continue;
+      end
+      if (clean_after[lane] == 0 || clean_before[lane] == 0) begin
+        fail($sformatf("clean burst, channel %0d: span power %0d before and %0d after the pass",
+                       (clean_channel + lane + 31) % 32, clean_before[lane], clean_after[lane]));
+        continue;
+      end
+      measured_db = 10.0 * $log10(real'(clean_before[lane]) / real'(clean_after[lane]));
+      note($sformatf("clean burst on channel %0d from frame %0d, channel %0d: span power %0d before and %0d after the pass, %0.3f dB, model %0.2f dB",
+                     clean_channel, clean_start, (clean_channel + lane + 31) % 32, clean_before[lane],
+                     clean_after[lane], measured_db, model_db));
+      $display("FIGURE cancel_%s_db %0.2f", names[lane], measured_db);
+      if (measured_db < model_db - 0.01)
+        fail($sformatf("suppression in channel %0d is %0.3f dB, below the %0.2f dB of the specification",
+                       (clean_channel + lane + 31) % 32, measured_db, model_db));
+      else if (measured_db > model_db + 0.01)
+        fail($sformatf("suppression in channel %0d is %0.3f dB, the model gives %0.2f dB",
+                       (clean_channel + lane + 31) % 32, measured_db, model_db));
     end
   endtask
 
@@ -2394,13 +2689,239 @@ module brx_tb;
       fail("no live sample compared");
   endtask
 
+  // points at which axi_aresetn cuts a coefficient write
+  localparam int CUT_UNTAKEN = 0;
+  localparam int CUT_DATA_TAKEN = 1;
+  localparam int CUT_ADDRESS_TAKEN = 2;
+  localparam int CUT_BOTH_TAKEN = 3;
+
+  // the access made in the first cycle after axi_aresetn ends
+  localparam int FIRST_READ_CUT = 0;
+  localparam int FIRST_WRITE_CUT = 1;
+  localparam int FIRST_WRITE_CONFIG = 2;
+  localparam int FIRST_READ_FRAME = 3;
+
+  bit cut_response_waiting = 1'b0;
+
+  // Drives a write of value to COEF[k] until it reaches the cut point, then asserts axi_aresetn
+  // 2 ns after the clk edge that comes delay cycles later; an odd delay cuts in the second clk
+  // cycle of axi_aclk. With split the data follows two axi_aclk cycles after the address.
+  task automatic cut_coefficient_write(input int k, input logic [15:0] value, input int point, input int delay,
+                                       input bit split);
+    bit address_done;
+    bit data_done;
+    bit reached;
+    int waited;
+    while (axi_write_busy) begin
+      @(posedge axi_aclk);
+      #1;
+    end
+    axi_write_busy = 1'b1;
+    axi_align();
+    s_axi_awaddr = REG_COEF + 12'(4 * k);
+    s_axi_wdata = coefficient_word(value);
+    s_axi_wstrb = 4'hF;
+    s_axi_bready = 1'b0;
+    s_axi_awvalid = point != CUT_DATA_TAKEN;
+    s_axi_wvalid = point != CUT_ADDRESS_TAKEN && !split;
+    address_done = 1'b0;
+    data_done = 1'b0;
+    reached = point == CUT_UNTAKEN;
+    waited = 0;
+    while (!reached) begin
+      @(posedge axi_aclk);
+      if (s_axi_awvalid && s_axi_awready === 1'b1)
+        address_done = 1'b1;
+      if (s_axi_wvalid && s_axi_wready === 1'b1)
+        data_done = 1'b1;
+      if (point == CUT_DATA_TAKEN)
+        reached = data_done;
+      else if (point == CUT_ADDRESS_TAKEN)
+        reached = address_done;
+      else
+        reached = address_done && data_done;
+      waited++;
+      if (waited > 40) begin
+        fail($sformatf("coefficient %0d write: address taken %b, data taken %b after %0d cycles of axi_aclk",
+                       k, address_done, data_done, waited));
+        break;
+      end
+      #1;
+      if (address_done)
+        s_axi_awvalid = 1'b0;
+      if (data_done)
+        s_axi_wvalid = 1'b0;
+      if (split && address_done && !data_done && waited >= 2)
+        s_axi_wvalid = 1'b1;
+    end
+
+    cut_response_waiting = 1'b0;
+    if (delay == 0) begin
+      #1.0;
+    end else begin
+      repeat (delay) begin
+        @(posedge clk);
+        cut_response_waiting |= s_axi_bvalid === 1'b1;
+      end
+      #2.0;
+    end
+    axi_aresetn = 1'b0;
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    s_axi_wdata = 32'($urandom());
+    axi_write_busy = 1'b0;
+  endtask
+
+  // Whether the cut write counts is fixed by what had been taken when axi_aresetn asserted, and
+  // the check reads all 256 coefficients to show that no other one changed.
+  task automatic check_cut_write(input int k, input int point, input int delay, input bit split, input int first);
+    logic [15:0] old_value;
+    logic [15:0] new_value;
+    logic [15:0] later_value;
+    logic [15:0] expected;
+    logic [31:0] data;
+    logic [1:0] response;
+    string names [0:3];
+    string detail;
+    int frames;
+    int wrong;
+    names = '{"before either handshake", "after the data alone was taken", "after the address alone was taken",
+              "after address and data were taken"};
+    old_value = coef_mem[k];
+    new_value = ~old_value;
+    later_value = old_value ^ 16'h0FF0;
+    // a cut write counts only if a rising edge of axi_aclk followed the handshake before the reset,
+    // which the cut reaches from two clk cycles on
+    expected = point == CUT_BOTH_TAKEN && delay >= 2 ? new_value : old_value;
+    frames = rx_frames;
+
+    cut_coefficient_write(k, new_value, point, delay, split);
+    repeat (3)
+      @(posedge axi_aclk);
+    #1;
+    axi_aresetn = 1'b1;
+    repeat (2)
+      @(posedge axi_aclk);
+    #1;
+
+    // first cycle after the reset ended, where a write that counts may not have been performed yet
+    case (first)
+      FIRST_READ_CUT: begin
+        axi_read(REG_COEF + 12'(4 * k), data, response);
+        if (response !== OKAY || (data[15:0] !== expected && data[15:0] !== old_value))
+          fail($sformatf("coefficient %0d read in the first cycle after axi_aresetn answered %b with %h, expected OKAY with %h or %h",
+                         k, response, data[15:0], old_value, expected));
+      end
+      FIRST_WRITE_CUT: begin
+        axi_write(REG_COEF + 12'(4 * k), coefficient_word(later_value), 4'hF, response);
+        if (response !== OKAY)
+          fail($sformatf("coefficient %0d write in the first cycle after axi_aresetn answered %b", k, response));
+        expected = later_value;
+      end
+      FIRST_WRITE_CONFIG: begin
+        axi_write(REG_DET_THR, 32'h1F3C, 4'hF, response);
+        if (response !== OKAY)
+          fail($sformatf("DET_THR write in the first cycle after axi_aresetn answered %b", response));
+        expect_register(REG_DET_THR, 32'h1F3C);
+        write_register(REG_DET_THR, 32'h2040);
+      end
+      default:
+        check_frame_register();
+    endcase
+
+    // registers in the axi domain are back at their reset values
+    expect_register(REG_ID, ID_VALUE);
+    expect_register(REG_CTRL, 32'h3);
+    expect_register(REG_STATUS, 32'h1);
+    expect_register(REG_DET_THR, 32'h2040);
+    expect_register(REG_NOISE_INIT, 32'h400);
+    expect_register(REG_PRE_BPSK, 32'h0);
+    expect_register(REG_PRE_QPSK, 32'h0);
+    expect_register(REG_PRE_LEN, 32'hF);
+
+    // read-back of every coefficient
+    wrong = 0;
+    for (int index = 0; index < 256; index++) begin
+      read_register(REG_COEF + 12'(4 * index), data);
+      if (index == k && data[15:0] !== expected)
+        fail($sformatf("coefficient %0d reads %h after axi_aresetn cut its write %s (%0d clk cycles later), old %h, written %h, expected %h",
+                       k, data[15:0], names[point], delay, old_value, new_value, expected));
+      if (index != k && data[15:0] !== coef_mem[index]) begin
+        wrong++;
+        fail($sformatf("coefficient %0d reads %h after axi_aresetn cut a write to coefficient %0d, expected %h",
+                       index, data[15:0], k, coef_mem[index]));
+      end
+    end
+    detail = split ? ", data sent after the address" : "";
+    if (cut_response_waiting)
+      detail = {detail, ", response waiting"};
+    note($sformatf("axi_aresetn cut a write to coefficient %0d %s, %0d clk cycles later%s: expected %h, %0d other coefficients changed",
+                   k, names[point], delay, detail, expected, wrong));
+
+    if (expected !== old_value) begin
+      write_register(REG_COEF + 12'(4 * k), coefficient_word(old_value));
+      skip_frames(frames - 1, rx_frames);
+    end
+    restore_registers();
+    write_register(REG_STATUS, 32'h1);
+  endtask
+
+  // after the cuts, a coefficient read followed by writes elsewhere, and writes followed by reads
+  task automatic accesses_after_cuts();
+    logic [31:0] data;
+    logic [31:0] kept [0:3];
+    logic [11:0] addresses [0:3];
+    logic [31:0] values [0:3];
+    addresses = '{REG_DET_THR, REG_NOISE_INIT, REG_PRE_LEN, REG_PRE_QPSK};
+    values = '{32'h3355, 32'h00AB_CDEF, 32'h9, 32'h9C63_1E87};
+    for (int index = 0; index < 4; index++)
+      read_register(addresses[index], kept[index]);
+    expect_register(REG_COEF + 12'(4 * 5), coefficient_word(coef_mem[5]), 32'hFFFF);
+    for (int index = 0; index < 4; index++)
+      write_register(addresses[index], values[index]);
+    expect_register(REG_COEF + 12'(4 * 250), coefficient_word(coef_mem[250]), 32'hFFFF);
+    write_register(REG_STATUS, 32'h1);
+    write_register(REG_COEF + 12'(4 * 9), coefficient_word(coef_mem[9]));
+    expect_register(REG_ID, ID_VALUE);
+    for (int index = 0; index < 4; index++)
+      expect_register(addresses[index], values[index]);
+    read_register(REG_COEF + 12'(4 * 128), data);
+    write_register(REG_PRE_LEN, 32'h3);
+    expect_register(REG_PRE_LEN, 32'h3);
+    if (data[15:0] !== coef_mem[128])
+      fail($sformatf("coefficient 128 reads %h, expected %h", data[15:0], coef_mem[128]));
+    for (int index = 0; index < 4; index++)
+      write_register(addresses[index], kept[index]);
+    check_coefficients();
+    expect_register(REG_STATUS, 32'h0, 32'h3);
+  endtask
+
+  // Sends rx.hex again from an even frame after at least 16 frames of zeros, when the delay line
+  // holds nothing else, so that live.hex applies from frame live_offset on. The offset must be
+  // even because the filter bank corrects odd frames.
+  task automatic repeat_live_vectors();
+    int compared;
+    wait (rx_count >= n_samples + 256 && rx_count % 32 == 0);
+    stop_stream();
+    repeat (40)
+      next_cycle();
+    live_offset = rx_count / 16;
+    live_first_frame = live_offset;
+    compared = live_compared;
+    fork
+      stream(stream_limit);
+    join_none
+    #0;
+    wait_live_frames(live_offset + n_live_frames);
+    if (live_compared - compared != 32 * n_live_frames)
+      fail($sformatf("%0d of %0d live samples compared after the coefficient writes cut by axi_aresetn",
+                     live_compared - compared, 32 * n_live_frames));
+    note($sformatf("rx.hex sent again from frame %0d: %0d live samples compared", live_offset, live_compared - compared));
+  endtask
+
   task automatic run_resets();
     logic [1:0] response;
-    logic [31:0] data;
-    logic [15:0] old_value;
-    int frames;
     int sent;
-    int k;
     bit captured;
     bit complete;
     bit cut_complete;
@@ -2483,54 +3004,20 @@ module brx_tb;
     join_none
     wait_live_frames(18);
 
-    // axi_aresetn while a coefficient write is with the core, on each clk phase of axi_aclk
-    for (int phase = 0; phase < 2; phase++) begin
-      k = 40 + 70 * phase;
-      old_value = coef_mem[k];
-      frames = rx_frames;
-      fork
-        axi_write(REG_COEF + 12'(4 * k), coefficient_word(~old_value), 4'hF, response);
-        begin
-          wait (s_axi_awvalid && s_axi_awready === 1'b1);
-          @(posedge axi_aclk);
-          if (phase == 1)
-            @(negedge axi_aclk);
-          #2.0;
-          axi_aresetn = 1'b0;
-        end
-      join
-      if (!axi_write_dropped && response !== OKAY)
-        fail($sformatf("coefficient write before axi_aresetn answered %b", response));
-      repeat (3)
-        @(posedge axi_aclk);
-      #1;
-      axi_aresetn = 1'b1;
-      repeat (2)
-        @(posedge axi_aclk);
-      #1;
-      check_frame_register();
-      expect_register(REG_ID, ID_VALUE);
-      expect_register(REG_CTRL, 32'h3);
-      expect_register(REG_STATUS, 32'h1);
-      expect_register(REG_DET_THR, 32'h2040);
-      expect_register(REG_NOISE_INIT, 32'h400);
-      expect_register(REG_PRE_BPSK, 32'h0);
-      expect_register(REG_PRE_QPSK, 32'h0);
-      expect_register(REG_PRE_LEN, 32'hF);
-      check_frame_register();
-      read_register(REG_COEF + 12'(4 * k), data);
-      if (data[15:0] !== old_value && data[15:0] !== ~old_value)
-        fail($sformatf("coefficient %0d reads %h after axi_aresetn cut its write, neither old %h nor new %h",
-                       k, data[15:0], old_value, ~old_value));
-      note($sformatf("axi_aresetn on clk phase %0d of axi_aclk: coefficient %0d kept its %s value",
-                     phase, k, data[15:0] === old_value ? "old" : "new"));
-      write_register(REG_COEF + 12'(4 * k), coefficient_word(old_value));
-      restore_registers();
-      write_register(REG_STATUS, 32'h1);
-      check_coefficients();
-      snapshot_registers();
-      skip_frames(frames - 1, rx_frames);
-    end
+    // axi_aresetn at each point of a coefficient write, on both clk cycles of axi_aclk, and an
+    // access in the first cycle after each release
+    check_cut_write(3, CUT_UNTAKEN, 0, 1'b0, FIRST_READ_CUT);
+    check_cut_write(77, CUT_DATA_TAKEN, 1, 1'b0, FIRST_WRITE_CONFIG);
+    check_cut_write(129, CUT_ADDRESS_TAKEN, 0, 1'b0, FIRST_READ_CUT);
+    check_cut_write(160, CUT_ADDRESS_TAKEN, 3, 1'b0, FIRST_WRITE_CUT);
+    check_cut_write(200, CUT_BOTH_TAKEN, 0, 1'b0, FIRST_READ_CUT);
+    check_cut_write(201, CUT_BOTH_TAKEN, 1, 1'b0, FIRST_READ_FRAME);
+    check_cut_write(222, CUT_BOTH_TAKEN, 2, 1'b1, FIRST_READ_CUT);
+    check_cut_write(240, CUT_BOTH_TAKEN, 7, 1'b0, FIRST_WRITE_CONFIG);
+    check_cut_write(0, CUT_BOTH_TAKEN, 60, 1'b0, FIRST_READ_CUT);
+    accesses_after_cuts();
+    snapshot_registers();
+    repeat_live_vectors();
     wait_live_frames(live_frame + 3);
 
     // trst_n during a memory BIST run, with TMS low on the two release edges, where it would
@@ -2747,6 +3234,9 @@ module brx_tb;
     end
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("cases=%s", cases_dir));
+    void'($value$plusargs("lanes=%d", lanes));
+    if (lanes != 2 && lanes != 3)
+      fail($sformatf("+lanes=%0d: the pass bound is given for two and three lanes", lanes));
     void'($urandom(seed));
     for (int chan = 0; chan < 32; chan++) begin
       latency_seen[chan] = 1'b0;
@@ -2757,7 +3247,7 @@ module brx_tb;
     note($sformatf("run %s, clk period %0.3f ns, seed %0d", test_name, period_ns, seed));
 
     case (test_name)
-      "workload", "live", "detect", "acquire", "cancel", "backpressure", "overflow": begin
+      "workload", "live", "detect", "acquire", "cancel", "backpressure", "overflow", "timing": begin
         scenario = test_name;
         run_vectors();
       end
@@ -2776,6 +3266,9 @@ module brx_tb;
       default:
         fail($sformatf("unknown run %s", test_name));
     endcase
+    if (pass_checked > 0)
+      note($sformatf("%0d passes within n (4W + 38) + 1 cycles for %0d lanes, %0d over; closest %s",
+                     pass_checked - pass_over, lanes, pass_over, pass_closest));
     finish_run();
   end
 
