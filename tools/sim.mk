@@ -1,6 +1,6 @@
 # simulation: Poppy, compiled two-state through its Verilator interface, and four-state with poppy sim
 SIM_DIR := $(BUILD)/sim
-SIM_RUNS := workload live detect acquire cancel axi resets backpressure overflow mbist
+SIM_RUNS := workload live detect acquire cancel axi resets backpressure overflow mbist timing
 SIM_PERIOD_NS ?= 8.333
 SIM_PLUSARGS ?=
 SIM_THREADS ?= 2
