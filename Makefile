@@ -184,8 +184,10 @@ own-outline:
 	python3 scripts/outline_check.py $(FINAL_DEF)
 
 # everything from a clean checkout to GDS, then the sign-off command and the own scripts
+SIGNOFF_ARGS ?=
+
 signoff: layout views
-	signoff run signoff/brx.toml
+	signoff run signoff/brx.toml $(SIGNOFF_ARGS)
 	$(MAKE) -k own-checks
 
 .PHONY: own-checks $(OWN_CHECKS) signoff

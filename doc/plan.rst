@@ -712,19 +712,26 @@ cycle after a BIST read, and registers the result in ``bist_miss``.
 RTL freeze
 ----------
 
-The RTL is frozen at the first complete pass (runs 07 and 08): from here a
-change to rtl/ needs a reason from a report, a review or a failing test.
-The figures for the outline, from the final layout:
+The RTL was frozen at the first complete pass (runs 07 and 08) and opened
+again for three reasons: the acquisition had no timing search (review case
+S3), the canceller's reference held each symbol for four samples and left 8
+to 11 dB of suppression in the burst's own channel, and two surviving
+mutants asked for rules that the interface did not state (a coefficient
+write cut by the AXI reset, the pass bound). With those changes made and
+reviewed (rows T1 to T7) the RTL is frozen again: a change to rtl/ needs a
+reason from a report, a review or a failing test. The figures for the
+outline, from the final layout (run 13):
 
 =============================================== =======================
 figure                                          value
 =============================================== =======================
-cells after synthesis (LANES = 2)               58,295
-standard cells placed, fill and decap aside     68,045, 1.022 mm2
+cells after synthesis (LANES = 2)               64,838, 922,405 um2
+standard cells placed, fill and decap aside     75,545, 1.133 mm2
+growth from synthesis to the final layout       1.2286
 macros                                          13, 1.450 mm2
-core at 53% and 1.6:1 from these areas          2,732 x 1,708 um
-core and die of the current outline             2,792 x 1,735 um, die 2,812 x 1,758 um
-utilization of the current outline              51.0%
+core at 53% and 1.6:1 from these areas          2,798.40 x 1,738.80 um
+die                                             2,818.56 x 1,761.48 um
+utilization of the final layout                 53.10%
 =============================================== =======================
 
 Unit designs

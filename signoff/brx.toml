@@ -1,6 +1,6 @@
 include = "signoff/brx.limits.toml"
 design = "design.json"
-patience = 4
+patience = 8
 
 # axi_aclk is divided from clk's source outside the block and timed with it
 related_clocks = [["clk", "axi_aclk"]]
@@ -76,5 +76,22 @@ extra_rules = false
 
 # each supply is fed at its five topmetal1 pins: the quarter points of the north and south edges, and the center
 [power]
-sources.VDD = [["TopMetal1", 698.08, 5.0], ["TopMetal1", 2104.24, 5.0], ["TopMetal1", 698.08, 1752.7], ["TopMetal1", 2104.24, 1752.7], ["TopMetal1", 1401.16, 878.85]]
-sources.VSS = [["TopMetal1", 708.08, 5.0], ["TopMetal1", 2114.24, 5.0], ["TopMetal1", 708.08, 1752.7], ["TopMetal1", 2114.24, 1752.7], ["TopMetal1", 1411.16, 878.85]]
+sources.VDD = [["TopMetal1", 699.62, 5.0], ["TopMetal1", 2108.86, 5.0], ["TopMetal1", 699.62, 1756.48], ["TopMetal1", 2108.86, 1756.48], ["TopMetal1", 1404.24, 880.74]]
+sources.VSS = [["TopMetal1", 709.62, 5.0], ["TopMetal1", 2118.86, 5.0], ["TopMetal1", 709.62, 1756.48], ["TopMetal1", 2118.86, 1756.48], ["TopMetal1", 1414.24, 880.74]]
+
+# hand-off views: make views builds them, and make views-commit copies them here from the final layout
+[[rebuilt]]
+committed = "views/brx.lef"
+built = "build/layout/views/brx.lef"
+
+[[rebuilt]]
+committed = "views/brx_slow.lib"
+built = "build/layout/views/brx_slow.lib"
+
+[[rebuilt]]
+committed = "views/brx_typ.lib"
+built = "build/layout/views/brx_typ.lib"
+
+[[rebuilt]]
+committed = "views/brx_fast.lib"
+built = "build/layout/views/brx_fast.lib"
