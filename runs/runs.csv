@@ -11,4 +11,4 @@ run,date,commit,stage reached,WNS ns,TNS ns,worst hold ns,overflow,DRC count,cor
 10-congestion-at-the-gap,2026-12-20,4f5c93a (trials),global route,0.153,0.000,0.067,"38 regions to none",,,"street without cells, pin edges on gcell lines, narrow rail stacks; regions after the plan's floorplan made it worse (5,506 to 13,895)"
 11-first-layout-of-the-new-flow,2026-12-20,37b1a25 (interim RTL),GDS,0.095,0.000,0.055,none,0,4980000,"67,318 cells; 53.11%; slack and electrical groups passed; clock report misses led to the lead window and the insertion bar"
 12-locked-outline-trial,2026-12-20,37b1a25 (interim RTL),global route (stopped),-0.290,-0.582,0.070,1 congested gcell,,4619144,"die 4,712,620 um2 at 56.3%: not closed; the 53% outline is kept"
-13-re-frozen-layout,2026-12-21,see run 14,GDS,0.043,0.000,0.047,none,0,4865879,"64,838 cells; gap widened to 57.6 um after 2 congested gcells; 53.10%; shift hold +0.086 ns at fast"
+13-re-frozen-layout,2026-12-21,see run 14,GDS,0.043,0.000,0.047,none,0,4865859,"64,838 cells; gap widened to 57.6 um after 2 congested gcells; 53.10%; shift hold +0.086 ns at fast"
