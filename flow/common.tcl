@@ -21,7 +21,19 @@ proc read_timing_setup {} {
         error "constraints: [llength $missing] objects not found in $sdc_file, first: [lindex $missing 0]"
     }
     source $kit_platform/setRC.tcl
+    kit_cuts
     set_dont_use $dont_use
+}
+
+# the kit's cut resistances, for extraction and for the estimates before it
+proc kit_cuts {} {
+    global cut_resistance
+    foreach {layer ohms} $cut_resistance {
+        [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+        if {$layer ne "Cont"} {
+            set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}]
+        }
+    }
 }
 
 # every endpoint timed, every register clocked, no loop

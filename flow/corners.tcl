@@ -39,6 +39,7 @@ proc read_mode_setup {} {
     }
     set_mode [lindex $timing_modes 0]
     source $kit_platform/setRC.tcl
+    kit_cuts
     set_dont_use $dont_use
 }
 

@@ -195,13 +195,17 @@ set antenna_margin 30
 set route_threads 8
 set route_time_limit 900
 
-# eco: sign-off reads slow-corner wires with 12% more capacitance than the flow's extraction
-set eco_limit_margin 15
+# eco: sign-off reads the slow corner's wires with about 11% more resistance and capacitance than the
+# flow's extraction, so the stage repairs every path and pin inside these margins
+set eco_limit_margin 20
 set eco_setup_margin 0.4
 
 # finish
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2}
 set extraction_rules $kit_platform/rcx_patterns.rules
+# the kit's resistance of one cut in ohms, which sign-off's extraction and drop analysis use; the platform's
+# views give a tenth of it, which read a 2.5 ns slew on a long net as 1.4 ns (run 14)
+set cut_resistance {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
 
 # hand-off views, each corner in a session of its own
 set view_corners {

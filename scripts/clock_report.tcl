@@ -87,11 +87,14 @@ if {$spef_file ne ""} {
     read_checked $spef_file read_spef $spef_file
     set parasitics "from $spef_file"
 } elseif {$routed} {
+    foreach {layer ohms} $cut_resistance {
+        [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+    }
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $extraction_rules
     write_spef $out_dir/$corner_name.spef
     read_spef $out_dir/$corner_name.spef
-    set parasitics "extracted with the platform's nominal rules"
+    set parasitics "extracted with the platform's nominal rules and the kit's cut resistances"
 } else {
     source $kit_platform/setRC.tcl
     estimate_parasitics -placement
