@@ -128,7 +128,21 @@ $(LAYOUT_DIR)/finish.sha: $(LAYOUT_DIR)/detail_route.odb flow/finish.tcl $(ROUTE
 $(LAYOUT_DIR)/eco.sha: $(LAYOUT_DIR)/finish.odb flow/eco.tcl $(ROUTE_COMMON) FORCE
 	$(call stamp)
 
-$(FINAL_DEF) $(FINAL_NETLIST): $(LAYOUT_DIR)/eco.odb
+# the last repair, on sign-off's own parasitics of the routed layout
+ECO_PARASITICS := $(BUILD)/signoff/eco_parasitics
+$(LAYOUT_DIR)/signoff_eco.sha: $(LAYOUT_DIR)/eco.odb flow/signoff_eco.tcl $(ROUTE_COMMON) signoff/brx.toml FORCE
+	$(call stamp)
+$(LAYOUT_DIR)/signoff_eco.odb: export SIGNOFF_PARASITICS = $(ECO_PARASITICS)/parasitics
+$(LAYOUT_DIR)/signoff_eco.odb: $(LAYOUT_DIR)/signoff_eco.sha
+	cp $(LAYOUT_DIR)/eco.def $(FINAL_DEF)
+	cp $(LAYOUT_DIR)/eco.v $(FINAL_NETLIST)
+	signoff run signoff/brx.toml --only parasitics --out $(ECO_PARASITICS) > $(LAYOUT_DIR)/eco_parasitics.log 2>&1 \
+		|| { tail -5 $(LAYOUT_DIR)/eco_parasitics.log; exit 1; }
+	$(call run_layout,signoff_eco)
+
+signoff_eco: $(LAYOUT_DIR)/signoff_eco.odb
+
+$(FINAL_DEF) $(FINAL_NETLIST): $(LAYOUT_DIR)/signoff_eco.odb
 	@test -s $@
 
 # the merged layout, streamed from the final DEF with the cells' and macros' own drawings
@@ -142,7 +156,7 @@ VIEW_STAMPS := $(foreach corner,slow typ fast,$(VIEWS_DIR)/timing_$(corner).done
 
 views: $(VIEW_STAMPS)
 
-$(VIEWS_DIR)/%.done: $(LAYOUT_DIR)/eco.odb flow/views.tcl $(ROUTE_COMMON) constraints/brx_shift.sdc
+$(VIEWS_DIR)/%.done: $(LAYOUT_DIR)/signoff_eco.odb flow/views.tcl $(ROUTE_COMMON) constraints/brx_shift.sdc
 	$(call run_views,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)))
 	@touch $@
 
@@ -154,7 +168,7 @@ routed-picture: $(ROUTED_PICTURE)
 $(ROUTED_PICTURE): $(FINAL_DEF) scripts/layout_picture.tcl
 	DEF=$< PICTURE=$@ QT_QPA_PLATFORM=offscreen openroad -exit scripts/layout_picture.tcl > $(LAYOUT_DIR)/routed_picture.log 2>&1
 
-.PHONY: cts global_route detail_route finish eco gds layout views routed-picture
+.PHONY: cts global_route detail_route finish eco signoff_eco gds layout views routed-picture
 
 # the project's own sign-off scripts, outside CI
 FINAL_SIGNOFF := build/signoff/brx

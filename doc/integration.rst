@@ -69,54 +69,54 @@ interleave within a span, so the exact places come from the LEF.
 ===== ================== ========= ====== ==== ===========================
 edge  ports              direction layer  pins centres along the edge (um)
 ===== ================== ========= ====== ==== ===========================
-north scan_in[7:0]       input     Metal4 8    1.92 to 2800.32
-north tdi                input     Metal4 1    479.52
-north tms                input     Metal4 1    491.52
-north tck                input     Metal4 1    496.32
-north tdo                output    Metal4 1    501.12
-north trst_n             input     Metal4 1    525.12
-north rst_n              input     Metal4 1    1012.32
-north test_mode          input     Metal4 1    1113.12
-north scan_en            input     Metal4 1    1617.12
-north clk                input     Metal4 1    1619.52
-north axi_aresetn        input     Metal4 1    1621.92
-north s_axi_rresp[1:0]   output    Metal4 2    1624.32 to 1638.72
-north s_axi_bresp[1:0]   output    Metal4 2    1626.72 to 1631.52
-north s_axi_rready       input     Metal4 1    1629.12
-north s_axi_bvalid       output    Metal4 1    1633.92
-north s_axi_bready       input     Metal4 1    1636.32
-north s_axi_rvalid       output    Metal4 1    1641.12
-north s_axi_araddr[11:0] input     Metal4 12   1643.52 to 2809.92
-north s_axi_awvalid      input     Metal4 1    1648.32
-north s_axi_awaddr[11:0] input     Metal4 12   1653.12 to 2805.12
-north s_axi_arvalid      input     Metal4 1    1660.32
-north s_axi_wvalid       input     Metal4 1    1665.12
-north s_axi_awready      output    Metal4 1    1677.12
-north s_axi_arready      output    Metal4 1    1681.92
-north s_axi_rdata[31:0]  output    Metal4 32   1689.12 to 1888.32
-north s_axi_wdata[31:0]  input     Metal4 32   1691.52 to 1840.32
-north s_axi_wready       output    Metal4 1    1693.92
-north s_axi_wstrb[3:0]   input     Metal4 4    1777.92 to 1823.52
-north scan_out[7:0]      output    Metal4 8    1809.12 to 1864.32
-north axi_aclk           input     Metal4 1    1861.92
-west  rx_q[11:0]         input     Metal3 12   127.68 to 167.58
-west  rx_i[11:0]         input     Metal3 12   129.78 to 175.98
-west  rx_valid           input     Metal3 1    178.08
-east  live_i[15:0]       output    Metal3 16   402.78 to 514.08
-east  live_q[15:0]       output    Metal3 16   411.18 to 518.28
-east  live_chan[4:0]     output    Metal3 5    417.48 to 535.08
-east  dsc_data[63:0]     output    Metal3 64   539.28 to 1438.08
-east  live_valid         output    Metal3 1    562.38
-east  dsc_valid          output    Metal3 1    667.38
-east  dsc_ready          input     Metal3 1    682.08
-east  dec_data[32:0]     input     Metal3 33   740.88 to 988.68
-east  dec_ready          output    Metal3 1    778.68
-east  dec_valid          input     Metal3 1    782.88
-east  dec_last           input     Metal3 1    787.08
-east  rpl_valid          output    Metal3 1    871.08
-east  rpl_ready          input     Metal3 1    910.98
-east  rpl_data[65:0]     output    Metal3 66   921.48 to 1351.98
-east  rpl_last           output    Metal3 1    1204.98
+north scan_in[7:0]       input     Metal4 8    1.92 to 18.72
+north s_axi_awaddr[11:0] input     Metal4 12   21.12 to 1967.52
+north tdi                input     Metal4 1    441.12
+north tms                input     Metal4 1    460.32
+north tdo                output    Metal4 1    465.12
+north tck                input     Metal4 1    467.52
+north trst_n             input     Metal4 1    520.32
+north rst_n              input     Metal4 1    743.52
+north test_mode          input     Metal4 1    832.32
+north axi_aresetn        input     Metal4 1    1221.12
+north scan_out[7:0]      output    Metal4 8    1341.12 to 1365.12
+north clk                input     Metal4 1    1691.52
+north scan_en            input     Metal4 1    1722.72
+north s_axi_rdata[31:0]  output    Metal4 32   1861.92 to 2106.72
+north s_axi_araddr[11:0] input     Metal4 12   1873.92 to 2814.72
+north s_axi_awready      output    Metal4 1    1907.52
+north s_axi_arready      output    Metal4 1    1931.52
+north s_axi_wvalid       input     Metal4 1    1933.92
+north s_axi_wdata[31:0]  input     Metal4 32   1938.72 to 2087.52
+north s_axi_awvalid      input     Metal4 1    1941.12
+north s_axi_arvalid      input     Metal4 1    1972.32
+north s_axi_rready       input     Metal4 1    1991.52
+north s_axi_wstrb[3:0]   input     Metal4 4    1996.32 to 2065.92
+north s_axi_bready       input     Metal4 1    1998.72
+north s_axi_bresp[1:0]   output    Metal4 2    2001.12 to 2005.92
+north s_axi_rresp[1:0]   output    Metal4 2    2008.32 to 2013.12
+north s_axi_rvalid       output    Metal4 1    2010.72
+north s_axi_bvalid       output    Metal4 1    2015.52
+north s_axi_wready       output    Metal4 1    2039.52
+north axi_aclk           input     Metal4 1    2094.72
+west  rx_q[11:0]         input     Metal3 12   123.48 to 171.78
+west  rx_i[11:0]         input     Metal3 12   133.98 to 163.38
+west  rx_valid           input     Metal3 1    173.88
+east  live_i[15:0]       output    Metal3 16   335.58 to 451.08
+east  live_q[15:0]       output    Metal3 16   346.08 to 446.88
+east  live_chan[4:0]     output    Metal3 5    398.58 to 478.38
+east  live_valid         output    Metal3 1    425.88
+east  dsc_data[63:0]     output    Metal3 64   543.48 to 1511.58
+east  dec_data[32:0]     input     Metal3 33   650.58 to 860.58
+east  dec_last           input     Metal3 1    835.38
+east  dec_valid          input     Metal3 1    837.48
+east  dec_ready          output    Metal3 1    839.58
+east  rpl_valid          output    Metal3 1    1081.08
+east  rpl_ready          input     Metal3 1    1085.28
+east  rpl_data[65:0]     output    Metal3 66   1087.38 to 1242.78
+east  dsc_valid          output    Metal3 1    1089.48
+east  dsc_ready          input     Metal3 1    1091.58
+east  rpl_last           output    Metal3 1    1116.78
 ===== ================== ========= ====== ==== ===========================
 
 Supply pins, centres and sizes in um:
@@ -124,16 +124,16 @@ Supply pins, centres and sizes in um:
 === ========= ======= ======= ==========
 net layer     x       y       size
 === ========= ======= ======= ==========
-VDD TopMetal1 698.08  5.00    6.0 x 10.0
-VDD TopMetal1 2104.24 5.00    6.0 x 10.0
-VDD TopMetal1 1401.16 878.85  6.0 x 10.0
-VDD TopMetal1 698.08  1752.70 6.0 x 10.0
-VDD TopMetal1 2104.24 1752.70 6.0 x 10.0
-VSS TopMetal1 708.08  5.00    6.0 x 10.0
-VSS TopMetal1 2114.24 5.00    6.0 x 10.0
-VSS TopMetal1 1411.16 878.85  6.0 x 10.0
-VSS TopMetal1 708.08  1752.70 6.0 x 10.0
-VSS TopMetal1 2114.24 1752.70 6.0 x 10.0
+VDD TopMetal1 699.62  5.00    6.0 x 10.0
+VDD TopMetal1 2108.86 5.00    6.0 x 10.0
+VDD TopMetal1 1404.24 880.74  6.0 x 10.0
+VDD TopMetal1 699.62  1756.48 6.0 x 10.0
+VDD TopMetal1 2108.86 1756.48 6.0 x 10.0
+VSS TopMetal1 709.62  5.00    6.0 x 10.0
+VSS TopMetal1 2118.86 5.00    6.0 x 10.0
+VSS TopMetal1 1414.24 880.74  6.0 x 10.0
+VSS TopMetal1 709.62  1756.48 6.0 x 10.0
+VSS TopMetal1 2118.86 1756.48 6.0 x 10.0
 === ========= ======= ======= ==========
 
 .. pin table end

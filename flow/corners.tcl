@@ -33,7 +33,8 @@ proc read_mode_setup {} {
         }
         dict for {corner files} $corner_libraries {
             if {"${mode}_$corner" in $timing_scenes} continue
-            define_scene ${mode}_$corner -mode $mode -liberty $files
+            set parasitics [expr {[info exists ::scene_parasitics] ? [list -spef [dict get $::scene_parasitics $corner]] : {}}]
+            define_scene ${mode}_$corner -mode $mode -liberty $files {*}$parasitics
             lappend timing_scenes ${mode}_$corner
         }
     }

@@ -38,8 +38,8 @@ global_connect
 check_placement -verbose
 
 save_stage eco
-write_def $layout_dir/${top}_final.def
-write_verilog $layout_dir/${top}_final.v
+write_def $layout_dir/eco.def
+write_verilog $layout_dir/eco.v
 puts "eco: [router_violations $layout_dir/eco_drc.rpt] router violations, [check_antennas] antenna violations"
 
 extract_parasitics -ext_model_file $extraction_rules -for_timing

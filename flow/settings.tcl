@@ -200,6 +200,11 @@ set route_time_limit 900
 set eco_limit_margin 20
 set eco_setup_margin 0.4
 
+# eco on sign-off's parasitics: a path of 2 ns of wire across the die read +0.060 ns on the flow's extraction
+# and -0.333 ns at sign-off (run 15), so the last repair reads sign-off's own, and keeps these margins
+set signoff_eco_margin 0.05
+set signoff_eco_limit_margin 5
+
 # finish
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2}
 set extraction_rules $kit_platform/rcx_patterns.rules

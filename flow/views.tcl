@@ -41,7 +41,7 @@ if {![dict exists $view_corners $corner]} {
 set timing_corners [dict create $corner [dict get $view_corners $corner]]
 set timing_modes [list [expr {$part eq "design" ? $name : "func"}] $sdc_file]
 
-open_corner_stage eco
+open_corner_stage signoff_eco
 
 # constraints by mode, with the abstract and the netlist; else parasitics and the timing view of one corner
 if {$part eq "design"} {

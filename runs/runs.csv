@@ -12,3 +12,5 @@ run,date,commit,stage reached,WNS ns,TNS ns,worst hold ns,overflow,DRC count,cor
 11-first-layout-of-the-new-flow,2026-12-20,37b1a25 (interim RTL),GDS,0.095,0.000,0.055,none,0,4980000,"67,318 cells; 53.11%; slack and electrical groups passed; clock report misses led to the lead window and the insertion bar"
 12-locked-outline-trial,2026-12-20,37b1a25 (interim RTL),global route (stopped),-0.290,-0.582,0.070,1 congested gcell,,4619144,"die 4,712,620 um2 at 56.3%: not closed; the 53% outline is kept"
 13-re-frozen-layout,2026-12-21,see run 14,GDS,0.043,0.000,0.047,none,0,4865859,"64,838 cells; gap widened to 57.6 um after 2 congested gcells; 53.10%; shift hold +0.086 ns at fast"
+14-first-signoff-of-the-re-frozen-layout,2026-12-21,cb6f3cd (clean clone),sign-off (stopped after 27 checks),-0.275,-0.519,0.035,none,0,4865859,"slack and electrical failed (setup, slew 2.52 ns on 2 pins); the platform's cut resistances are a tenth of the kit's; DRC, LVS, ir, gatesim and the rest passed"
+15-signoff-parasitics-eco,2026-12-21,95608fc and a scratch ECO,sign-off slack and electrical,0.059,0.000,0.086,none,0,4865859,"-0.333 ns with the kit's cuts alone; an ECO stage on sign-off's parasitics then passed both groups"
