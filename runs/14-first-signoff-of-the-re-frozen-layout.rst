@@ -31,5 +31,5 @@ repairs slew and load inside a 20% margin and setup inside 0.4 ns (run 15).
 The other checks of this run passed: design, size, structure, equiv,
 bench (16 runs), placement, parasitics, corners, crossings, antenna, grid,
 coverage, exceptions, constrained, clocks, sdc, gatesim (22 runs), power,
-routing, macros and ir. DRC, LVS, mutants and faults had not ended when the
-run was stopped for the next layout.
+routing, macros, ir, rtl, LVS and DRC. Mutants and faults had not ended when
+the run was stopped for the next layout.

@@ -3,49 +3,117 @@
 BRX is the 32-channel burst receiver with interference cancellation of a
 store-and-forward satellite SoC. It splits the downconverter's 3.75 Msps
 complex input into 32 channels with a 2x-oversampled polyphase filter bank,
-detects and acquires BPSK and QPSK bursts, streams the channels east to the
-demodulator, and, when the demodulator returns a burst's decisions, subtracts
-that burst's leakage from the stored histories of its channel and both
-neighbours and replays the cleaned histories. It is one flat block, `brx`, in
-IHP SG13G2 at 120 MHz, with 13 SRAM macros.
+detects bursts, finds each preamble's start and frequency, streams the
+channels east to the demodulator, and, when the demodulator returns a burst's
+decisions, subtracts that burst's leakage from the stored histories of its
+channel and both neighbours and replays the cleaned histories. It is one flat
+block, `brx`, in IHP SG13G2 at 120 MHz, with 13 SRAM macros.
 
-![Routed layout of brx: the history field's eight banks in two columns at the west with the two bus channels, the front end's four macros along the south edge, the acquisition macro at the north-east corner](doc/pictures/routed.png)
+![Routed layout of brx: the history field's eight banks in two columns at the west with the two bus channels and the empty street between them, the front end's four macros along the south edge, the acquisition macro at the north-east corner](doc/pictures/routed.png)
 
 ## Targets and results
 
-Layout and sign-off figures come from runs 07 to 09 in `runs/`: the
-layout of commit 0f30498, signed off with the bench of commit 195871f (the
-frozen RTL of dc23837 differs from that layout's only in one assertion).
-The bench figures are the sign-off command's. The design is **not signed
-off**: the recorded whole run (run 09) ends `SIGNOFF OPEN`, 29 checks
-passed, with one goal open, listed below and in `signoff/pending`.
+Figures come from run 16 in `runs/`: `make signoff` on a clean clone of
+commit a249894 (the re-frozen RTL and the flow that laid it out), with the
+sign-off figures recorded in `runs/signoff.csv`. Later commits change only
+documents, the pending list and the equivalence job of CI. The design is
+**not signed off**: the whole run ends `SIGNOFF OPEN`, 29 checks passed, with
+the die area goal open, and the own clock report lists misses; both stand in
+`signoff/pending`.
 
-| target | requirement | measured | source |
+| target | requirement | measured (run 16) | source |
 |---|---|---|---|
-| setup, slow 1.08 V 125 C, 5% OCV, 250 ps | slack >= 0, every mode | +0.004 ns | run 08 |
-| hold, slow and fast | slack >= 0, every mode | +0.046 ns | run 08 |
+| setup, slow 1.08 V 125 C, 5% OCV, 250 ps | slack >= 0, every mode | +0.031 ns | sign-off |
+| hold, slow and fast | slack >= 0, every mode | +0.086 ns | sign-off |
 | live latency | at most 1,536 cycles, identical for every sample | 620 cycles, spread 0 | bench `workload` |
-| bank read, subtract and clamp, write-back | two cycles | two cycles; A_DOUT to A_DIN +0.026 to +0.192 ns (flow) | runs 07, 08 |
-| canceller pass | 600 cycles with three lanes, 1,150 with two | 783 in the storm, 979 for a 56-symbol span, with two lanes; the sign-off goal of 600 is open | bench `workload` |
-| static IR drop at 1.25 x storm power | within 2% per rail | 0.62% VDD, 0.66% VSS | run 08, own drop script |
-| current density in straps and vias | under 70% of the DC limit | at most 47.7% VDD, 57.0% VSS | run 08, own drop script |
-| power over the storm window | | 49.7 mW | run 08 |
-| outline | 1.6:1 at 53% | 1.600:1, 51.0% (die 2,812 x 1,758 um) | run 08, outline script |
-| cells | about 33,000, LANES 2 to 4 | 58,295 synthesized with LANES = 2 | runs 01, 07 |
-| DRC, LVS, routing, antennas | clean | clean (DRC without the kit's extra rules) | run 08 |
-| BIST on the final netlist | passes, catches a stuck bit | passes; the planted stuck bit fails it | run 08 (gatesim, faults) |
-| scan | eight chains flush | all eight flush on the final netlist | run 08, scan flush script |
-| RTL coverage | 90% lines and branches | 98.9% lines, 98.3% branches | `signoff run --only coverage` |
-| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 16 of 20 | `signoff run --only mutants` |
+| bank read, subtract and clamp, write-back | two cycles | two cycles | bench, specification |
+| canceller pass | 1,150 cycles with two lanes | 775 in the storm, 981 for a 56-symbol span (bound n (4W + 38) + 1 held by every pass) | bench `workload`, `cancel` |
+| acquisition | start and frequency of the preamble | start exact, frequency within 26 of 1/8192 on the `timing` bursts | bench `timing` |
+| suppression of a clean burst, c - 1 / c / c + 1 | stated in the specification | 22.97 / 32.53 / 24.95 dB | bench `cancel` |
+| static IR drop at 1.25 x storm power | within 2% per rail | 0.59% VDD, 0.62% VSS | own drop script |
+| current density in straps and vias | under 70% of the DC limit | at most 31.1% VDD, 29.4% VSS | own drop script |
+| power over the storm window | | 48.3 mW | sign-off |
+| outline | 1.6:1 at 53% | 1.6001:1, 53.22% | outline script |
+| die area (goal of the limits) | at most 4,770,000 um2 | 4,964,866 um2 (2,818.56 x 1,761.48 um), open | sign-off, `signoff/pending` |
+| cells | about 33,000, LANES 2 to 4 | 64,825 synthesized with LANES = 2 | sign-off |
+| DRC, LVS, routing, antennas | clean | clean (DRC without the kit's extra rules) | sign-off |
+| BIST on the final netlist | passes, catches a damaged macro | passes; a stuck cell in each of the 13 macros is named by the TAP | sign-off gatesim, own BIST script |
+| scan | every chain flushes | all eight chains | own scan script |
+| clock trees | the specification's clock figures | port registers within 0.185 ns; one register 0.024 ns outside its window at slow, and the clock pins of two macros lagging by up to 0.041 ns at fast, open | own clock report |
+| RTL coverage | 90% lines and branches | 98.8% lines, 97.5% branches | sign-off |
+| mutants | 85% of 30, 70% of 20 in control | 29 of 30, 16 of 20 | sign-off |
+
 
 ## Status
 
-The RTL is frozen again (see the specification, "RTL freeze"), after the
-acquisition's timing search, the shaped canceller reference and the rules
-for a coefficient write cut by the AXI reset and for the pass bound. The
-table above is from the layout before those changes; the re-frozen design's
-layout (run 13) routed without overflow or violations at 53.10% utilization,
-and its whole sign-off is the next run.
+The RTL is frozen again (see the specification, "RTL freeze") after the
+acquisition's timing search, the shaped canceller reference and the
+interface rules for a coefficient write cut by the AXI reset and for the
+pass bound; a review of those changes found seven faults (T1 to T7 in the
+review table), answered in the specification.
+
+Closed: the specification, interface and review documents; the protocol
+models; the reference model and its vectors; the RTL at full size with two
+lanes; the self-checking bench (eleven runs, about 56 s in Verilator);
+constraints for both modes, both repaired by the flow; the flow from
+synthesis through clock trees, routing without overflow, two ECO stages (the
+last on sign-off's own parasitics) and GDS; the hand-off views, whose LEF and
+Liberty copies under `views/` the sign-off holds to the rebuilt ones; the
+whole sign-off; and the own scripts for drop, current density and tap
+currents, scan, reset, outline and BIST on the final netlist. CI runs the
+vector check, the sign-off groups lock, design, bench, mutants and coverage,
+the flow through scan stitching, the equivalence proof of that netlist, the
+early sign-off of the placed DEF and the floorplan check; it passed on a
+clean clone of commit cb093e7 in 16 minutes.
+
+Open:
+
+- The die area goal of the limits, 4,770,000 um2, was set from the cells
+  before the function changes. The outline at 53% and 1.6:1 is 4,964,866
+  um2; the locked outline (56%) left one congested gcell and setup at
+  -0.290 ns after global routing (run 12). Listed in `signoff/pending`.
+- The clock report: at slow one register lies 0.524 ns after the registers'
+  mean against a 0.5 ns window, and at fast the clocks of bank 6 and the
+  delay line's macro lag the mean by up to 0.041 ns, where the specification
+  asks for a lead of 0 to 0.3 ns. The tree aims the lead at 0.1 to 0.2 ns on
+  its estimate, and routing moves it by up to 0.09 ns. Listed in
+  `signoff/pending`; the sign-off command's clock checks pass.
+- The release run (`signoff run --release`) has not been made; it would fail
+  on the open goal.
+- The design is 64,825 cells against the plan's estimate of 33,000: the
+  lanes (10,500 cells each), the acquisition (12,000) and the history
+  datapath are two to three times their planned sizes.
+- Suppression of the shaped reference holds at the tables' timing and near
+  the channel's centre: averaged over the 16 input-sample timings of a burst
+  it is 16.2 dB in its own channel and about 13 dB in the neighbours at
+  f = 0, and away from the centre the filter's response at the burst's
+  frequency lowers it (22.6 dB in its own channel and 10 to 14 dB in the
+  neighbours at 14.6 kHz; specification, "Suppression").
+- The acquisition misses the start of a few bursts near the threshold (5, 4
+  and 3 of 224 at 4.8, 6 and 7.8 dB) whose detector start lies outside the
+  searched range, and its descriptors leave about 29 frames later than
+  before. The `timing` run covers b - s up to 15; 16 to 23 rest on the
+  model's survey.
+- The acquisition reads past the preamble registers for the pair after the
+  last preamble symbol; the x reaches no output (sign-off's RTL match
+  passes), and the equivalence job counts the golden's x as don't care.
+- Review rows T3 to T6 have no test of their own, and no run starts a pass
+  about 20 cycles into a replay on the same banks (T2).
+- The bench takes about 56 s for its eleven runs against the sign-off tool's
+  guideline of 40 s, since the cases grew with the timing search and the
+  clean burst.
+- Not run: the kit's extra DRC rules and density rules.
+
+Surviving mutants (run 16), and why no port shows them in the bench's runs:
+
+| mutant | effect |
+|---|---|
+| `u_acq.search_early` stuck at 1 (all, 34) | marks every search as one that may reach frames before frame 0, which are those with bit 15 of their number set until the history first reaches frame 255; it reads such frames as zero. A search meets them again only from frame 32,768 on, 16.8 million cycles after a reset, beyond any run; ports would show it there. |
+| `u_acq.young` stuck at 1 (control, 100) | the same flag at its source, with the same reach. |
+| `u_acq.read_last` never reset (control, 95) | the enable of the clock gate of the accumulator word beside the 256x48; the first cycle after reset loads a word that is overwritten before any read uses it, so no port can see it. |
+| `g_lane[0].u_canc_lane.start` stuck at 1 for `chan` (control, 97) | lane 0 loads its channel and neighbour flag every cycle, but with two lanes the scheduler holds lane 0's channel and a zero neighbour flag for the whole pass, so the values loaded never change; no port can see it. |
+| `hw_soon_bank == THIS_BANK` stuck at 1 in bank 1's `live_near` (control, 101) | bank 1's slice yields to every bank's live write, which lengthens passes that use bank 1; the bench's passes on bank 1 stay within their bound with it. Not yet caught: a run whose longest pass uses bank 1 would. |
+
 
 ## Using the repository
 
@@ -54,11 +122,11 @@ and its whole sign-off is the next run.
 | `make ci` | the test command: what CI runs (`.ci/run` calls it) |
 | `make cases` | regenerates the bench vectors from the reference model |
 | `make sim` | runs every bench run in the simulator |
-| `make synth`, `make place`, `make layout` | synthesis; the layout flow through detailed placement; through ECO and GDS |
-| `make views` | the hand-off views: LEF, netlist, SDC by mode, Liberty and SPEF by corner |
-| `make own-checks` | the own scripts on the last sign-off run (drop and density maps, tap currents, scan, reset, clocks, outline) |
+| `make synth`, `make place`, `make layout` | synthesis; the layout flow through detailed placement; through both ECO stages and GDS |
+| `make views`, `make views-check`, `make views-commit` | the hand-off views (LEF, netlist, SDC by mode, Liberty and SPEF by corner); their checks; the copies under `views/` |
+| `make own-checks` | the own scripts on the last sign-off run (drop and density maps with tap currents, scan flush, four-state reset, clock report, outline, BIST on the final netlist, views) |
 | `make model` | the protocol models (needs the Debian package rumur; outside CI) |
-| `make signoff` | rebuilds everything and runs the sign-off command and the own scripts |
+| `make signoff` | rebuilds everything and runs the sign-off command and the own scripts (`SIGNOFF_ARGS=--record` records its figures) |
 
 The project needs the installed `signoff` command (the sign-off tool), the
 IHP SG13G2 kit in `$PDK_ROOT`, Python 3 with NumPy, and the team's
@@ -72,4 +140,5 @@ folder outside the checkout before the first run.
 - `doc/interface.rst`: ports, packets and registers
 - `doc/design_review.rst`: the review findings and the tests that cover them
 - `doc/integration.rst`: notes for chip integration
+- `views/`: the LEF abstract and the Liberty views of the final layout
 - `runs/`: the record of layout and sign-off runs
