@@ -1,26 +1,34 @@
 BRX integration notes
 =====================
 
-``brx`` is a hard block of 2,812.32 x 1,757.70 um (run 07) with 13 SRAM
-macros inside, on one supply (VDD and VSS at 1.2 V nominal). It is clocked by
-``clk`` at 120 MHz, ``axi_aclk`` at 60 MHz and ``tck`` at up to 25 MHz. Ports
-and registers are specified in the BRX interface document, and the block's
-clocks, floorplan and grid in the BRX specification.
+``brx`` is a hard block of 2,818.56 x 1,761.48 um with a core of 2,798.40 x
+1,738.80 um (run 16), and has 13 SRAM macros inside. It runs on one supply
+(VDD and VSS at 1.2 V nominal) and is clocked by ``clk`` at 120 MHz,
+``axi_aclk`` at 60 MHz and ``tck`` at up to 25 MHz. Ports and registers are
+specified in the BRX interface document, and the block's clocks, floorplan
+and grid in the BRX specification.
 
-Unless a section says otherwise, the figures here come from the layout of
-run 07 (commit 0f30498) and its sign-off in runs 08 and 09. The views,
-crossing slacks and BIST runs were made from that layout's final database
-with the make targets named below. Each figure that depends on the layout
-names the make target that renews it.
+Unless a section says otherwise, the figures here come from run 16 (commit
+a249894), which built the final layout from a clean checkout with ``make
+signoff`` and ran the sign-off command and the project's own checks on it.
+The views, the scan flush and the BIST runs were made from that layout's
+final database with the make targets named below. Each figure that depends
+on the layout names the make target that renews it.
+
+The sign-off of run 16 is open on one goal, the die area (4,964,866 um2
+against the specification's 4,770,000 um2), and passes every other check
+group that applies. Of the project's own checks only the clock report
+misses, at both corners (see "Clocks").
 
 Deliverables
 ------------
 
-All views are built from the final database ``build/layout/eco.odb`` by
-``make views`` (``flow/views.tcl``), one corner or mode in a session of its
-own. ``make views-check`` holds them to the layout, and ``make
-views-commit`` copies the four committed files into ``views/``, where the
-sign-off's rebuilt check compares them with a fresh build.
+All views are built from the final database
+``build/layout/signoff_eco.odb`` by ``make views`` (``flow/views.tcl``), one
+corner or mode in a session of its own. ``make views-check`` holds them to
+the layout, and ``make views-commit`` copies the four committed files into
+``views/``, where the sign-off's rebuilt check compares them with a fresh
+build.
 
 ==================================== ========================================== ===========
 file                                 contents                                   kept in git
@@ -39,7 +47,9 @@ file                                 contents                                   
 
 The committed views are copies of ``build/layout/views/brx.lef`` and
 ``brx_CORNER.lib`` from the final layout, so that the chip can start from a
-checkout. The DEF, GDS, netlist and SPEF stay in the build folder.
+checkout. They are those of run 16, which passed ``make views-check`` and
+whose sign-off found all four equal to a fresh build. The DEF, GDS, netlist
+and SPEF stay in the build folder.
 
 Placement, pins and layers
 --------------------------
@@ -147,30 +157,31 @@ chip's TopMetal2 straps must drop onto all ten pins with TopVia2 arrays.
 Inside the block the grid is TopMetal1 straps north-south over everything,
 Metal5 straps east-west between the rows, and Metal1 rails.
 
-The storm workload drew 49.7 mW over its window in the sign-off of run 08.
+The storm workload drew 48.3 mW over its window in the sign-off of run 16.
 The current of each tap at 1.25 times that power, from the project's drop
-script on run 08 (``runs/reports/supply_taps.csv``), is:
+script on run 16 (``runs/reports/supply_taps.csv``), is:
 
 ============ =============== =============== ========
 tap          VDD (mA)        VSS (mA)        share
 ============ =============== =============== ========
-south W/4    5.27            5.40            10%
-south 3W/4   13.00           11.69           24%
-north W/4    5.55            6.06            11%
-north 3W/4   8.19            8.66            16%
-centre       19.73           19.93           38%
-total        51.74           51.74
+south W/4    5.40            5.55            11%
+south 3W/4   12.13           11.04           23%
+north W/4    5.85            6.66            12%
+north 3W/4   6.76            7.43            14%
+centre       20.16           19.61           40%
+total        50.29           50.29
 ============ =============== =============== ========
 
 The centre tap carries the largest share because it feeds the street
 between the bank rows. The block's drop and density were checked only with
 all ten pins fed, so the chip must reach every one of them.
 
-The block's own static drop at 1.25 times the storm power is 0.62% of the
-supply on VDD and 0.66% on VSS, measured from ideal sources at the ten
-pins. The specification allows 2% per rail at this power. In the chip the
-drop from the supply to these pins adds to the block's, so the chip's share
-is at most 1.34% of the supply at each pin (2% less the block's 0.66%).
+The block's own static drop at 1.25 times the storm power is 7.14 mV
+(0.595% of the supply) on VDD and 7.43 mV (0.619%) on VSS, measured from
+ideal sources at the ten pins. The specification allows 2% per rail at this
+power. In the chip the drop from the supply to these pins adds to the
+block's, so the chip's share is at most 1.38% of the supply at each pin (2%
+less the block's 0.62%).
 
 The worst segment or via of each layer, as a share of the technology LEF's
 DC limit at the same power, is below. The limit is 70%.
@@ -178,22 +189,31 @@ DC limit at the same power, is below. The limit is 70%.
 =========== ======== ========
 layer       VDD      VSS
 =========== ======== ========
-Metal1      47.7%    57.0%
-Via1        3.0%     1.0%
-Metal2      2.9%     2.2%
-Via2        3.0%     1.9%
-Metal3      0.5%     0.4%
-Via3        3.0%     1.9%
-Metal4      21.8%    18.7%
-Via4        10.2%    8.7%
-Metal5      47.7%    33.5%
-TopVia1     12.0%    8.8%
-TopMetal1   14.4%    13.0%
+Metal1      19.3%    26.3%
+Via1        7.5%     8.4%
+Metal2      none     none
+Via2        7.5%     8.4%
+Metal3      none     none
+Via3        7.5%     8.4%
+Metal4      22.4%    19.4%
+Via4        10.5%    9.1%
+Metal5      31.1%    29.4%
+TopVia1     21.9%    27.5%
+TopMetal1   13.5%    12.3%
 =========== ======== ========
+
+Metal2 and Metal3 carry the grid's current only inside the via stacks from
+Metal1 to Metal4, so the run's grid model has no segment on them. The worst
+item of either rail is a VDD segment on Metal5 beside the south 3W/4 pin, at
+(2103.4, 17.4) um, and the worst via is a VSS TopVia1 array under the centre
+pin.
 
 Every figure of this section rests on the sign-off run's ``ir`` check and
 is renewed after the final layout by ``make signoff``, whose ``own-ir``
-target rewrites ``build/own/ir/taps.csv`` and ``summary.csv``.
+target rewrites ``build/own/ir/taps.csv`` and ``summary.csv`` and draws the
+maps of drop and current density of each rail. The copies kept in
+``runs/reports/`` (``supply_taps.csv`` and ``grid_summary.csv``) and the VDD
+drop and VSS density maps in ``doc/pictures/`` are those of run 16.
 
 Clocks
 ------
@@ -214,51 +234,71 @@ therefore bring the two clocks to the block's pins with their common edges
 aligned. The crossing paths are internal to the block and are not in the
 timing views, so the chip's timing of the views does not see this skew.
 The slack of those paths, with the edges aligned at the pins and the
-uncertainty of the functional constraints already taken, was:
+uncertainty of the functional constraints already taken, is:
 
 ================================ ============= =============
 crossing                         setup, slow   hold, fast
 ================================ ============= =============
-``clk`` to ``axi_aclk``          5.374 ns      0.600 ns
-``axi_aclk`` to ``clk``          1.965 ns      0.182 ns
+``clk`` to ``axi_aclk``          4.547 ns      0.154 ns
+``axi_aclk`` to ``clk``          2.846 ns      0.269 ns
 ================================ ============= =============
 
 An ``axi_aclk`` that arrives late eats the hold slack of the first row, and
 one that arrives early eats the hold slack of the second. The chip must
-hold ``axi_aclk`` at the pin within 0.18 ns before and 0.60 ns after
-``clk``. These slacks come from a session of the layout tool on the run 07
-database with the flow's own extraction (the SPEF of ``make views``), and
-change with the layout.
+hold ``axi_aclk`` at the pin within 0.26 ns before and 0.15 ns after
+``clk``. These slacks come from a timing session on the final DEF of run 16
+with that run's sign-off parasitics, register to register in both
+directions. No make target renews them, so they must be read again after
+every new layout.
 
 Insertion delay from the pin to the registers and macros, from the
-project's clock report at the slow corner on run 09's parasitics:
+project's clock report on run 16 with the sign-off parasitics, is below.
+Earliest, latest and skew are taken over every sink (the registers and both
+clock pins of every macro), and the mean over the registers alone:
 
-============ ========== ========== ========== ======================
-clock        earliest   latest     mean       registers
-============ ========== ========== ========== ======================
-``clk``      1.312 ns   2.406 ns   1.996 ns   6,694
-``axi_aclk`` 1.941 ns   1.967 ns   1.952 ns   222
-``tck``      1.390 ns   1.397 ns   1.393 ns   80
-============ ========== ========== ========== ======================
+============ ====== ========== ========== ========== ========== =========
+clock        corner earliest   latest     mean       skew       registers
+============ ====== ========== ========== ========== ========== =========
+``clk``      slow   1.992 ns   2.724 ns   2.200 ns   0.732 ns   7,386
+``clk``      fast   0.844 ns   1.262 ns   0.934 ns   0.418 ns   7,386
+``axi_aclk`` slow   2.201 ns   2.225 ns   2.210 ns   0.024 ns   222
+``axi_aclk`` fast   0.944 ns   0.960 ns   0.950 ns   0.016 ns   222
+``tck``      slow   1.253 ns   1.285 ns   1.281 ns   0.033 ns   80
+``tck``      fast   0.583 ns   0.600 ns   0.598 ns   0.017 ns   80
+============ ====== ========== ========== ========== ========== =========
 
 The earliest ``clk`` arrival is the detector's macro, since the SRAM
-macros' clock pins lead the registers by design. The timing views
-carry the insertion of each corner as clock-tree arcs (``min_clock_tree_path``
-and ``max_clock_tree_path``), at an input transition of 0.1 ns:
+macros' clock pins lead the registers by design. Their lead on the
+register mean is 0.047 to 0.208 ns at the slow corner and -0.041 to
+0.090 ns at the fast corner, against the specification's 0 to 0.3 ns.
+
+The clock report of run 16 misses at both corners. At the slow corner the
+latest ``clk`` register (``g_bank[5].u_hist_slice.write_addr[3]``) arrives
+at 2.724 ns, 0.024 ns past the specification's window of 0.5 ns around the
+mean. At the fast corner both clock pins of history bank 6 lag the mean by
+0.041 and 0.039 ns, and those of the delay-line macro by 0.015 ns. The
+sign-off's slack check, which times the macro and register paths with these
+arrivals, passed at both corners.
+
+The timing views carry the insertion of each corner as clock-tree arcs
+(``min_clock_tree_path`` and ``max_clock_tree_path``), at an input transition
+of 0.1 ns:
 
 ============ ================ ================ ================
 clock        slow             typical          fast
 ============ ================ ================ ================
-``clk``      1.158 to 2.094   0.760 to 1.402   0.526 to 0.985
-``axi_aclk`` 1.904 to 1.927   1.220 to 1.235   0.839 to 0.850
-``tck``      1.185 to 1.187   0.818 to 0.820   0.599 to 0.601
+``clk``      1.832 to 2.496   1.222 to 1.762   0.869 to 1.317
+``axi_aclk`` 2.212 to 2.231   1.426 to 1.439   0.989 to 1.007
+``tck``      1.174 to 1.206   0.818 to 0.842   0.610 to 0.628
 ============ ================ ================ ================
 
-A chip that balances its own tree against the block should aim the block's
-``clk`` pin about 2.0 ns (slow) ahead of the chip registers that exchange
+The views are timed on the flow's own extraction, not on the sign-off
+parasitics, so their arcs differ from the clock report. A chip that balances
+its own tree against the block should aim the block's ``clk`` pin about
+2.2 ns (slow) or 0.93 ns (fast) ahead of the chip registers that exchange
 data with it, so that the block's mean register arrival meets theirs. The
-clock report is renewed by ``make own-checks`` and the view figures by
-``make views``.
+clock report is renewed by ``make own-checks`` (``own-clocks``) and the view
+figures by ``make views``.
 
 Ports
 -----
@@ -282,19 +322,20 @@ ports                          clock        budget outside the block     load
 
 Every input was timed with an ``sg13g2_buf_2`` driver. The timing views
 leave that driver out, so the chip's own drivers count. The worst arcs of
-the views, read back by ``make views-check`` (``scripts/check_liberty.tcl``),
+the views of run 16, read back by ``make views-check``
+(``scripts/check_liberty.tcl``, 336 port arcs at each corner, all passed),
 are:
 
 ============================== ========== ========== ==========
 arc                            slow       typical    fast
 ============================== ========== ========== ==========
-east clock-to-output           4.790 ns   3.010 ns   1.994 ns
-east setup                     1.924 ns   1.199 ns   0.776 ns
-``rx_*`` setup                 1.036 ns   0.616 ns   0.381 ns
-AXI clock-to-output            3.352 ns   2.115 ns   1.420 ns
-AXI setup                      0.666 ns   0.389 ns   0.233 ns
-``tdo`` from the falling edge  1.577 ns   1.061 ns   0.755 ns
-``tms``, ``tdi`` setup         1.105 ns   0.641 ns   0.367 ns
+east clock-to-output           4.792 ns   3.050 ns   2.073 ns
+east setup                     1.724 ns   1.040 ns   0.632 ns
+``rx_*`` setup                 0.565 ns   0.331 ns   0.206 ns
+AXI clock-to-output            3.376 ns   2.144 ns   1.449 ns
+AXI setup                      0.069 ns   0.020 ns   -0.041 ns
+``tdo`` from the falling edge  1.632 ns   1.107 ns   0.794 ns
+``tms``, ``tdi`` setup         0.349 ns   0.155 ns   0.043 ns
 ============================== ========== ========== ==========
 
 The setup figures of single pins are often negative, because the clock
@@ -330,14 +371,13 @@ Scan
 ~~~~
 
 Every flip-flop is a scan flop in one of eight chains, each on one clock.
-Lengths from the stitch of the run 07 layout (``scan_chains.txt`` beside
+Lengths from the stitch of the run 16 layout (``scan_chains.txt`` beside
 the final netlist, renewed by ``make layout``):
 
 ====== ============ ====== ============================================
 chain  clock        flops  ports
 ====== ============ ====== ============================================
-0 to 5 ``clk``      1,113  ``scan_in[0..5]``, ``scan_out[0..5]``
-       or 1,114
+0 to 5 ``clk``      1,231  ``scan_in[0..5]``, ``scan_out[0..5]``
 6      ``axi_aclk`` 222    ``scan_in[6]``, ``scan_out[6]``
 7      ``tck``      80     ``scan_in[7]``, ``scan_out[7]``
 ====== ============ ====== ============================================
@@ -350,7 +390,8 @@ after as many shift cycles as the chain has flops, except chain 7, whose
 last flop (``tdo``'s register) works on the falling edge and gives the bit
 one cycle earlier. While ``scan_en`` is 1 the macros are disabled. The
 project's scan flush (``make own-checks``, ``own-scan``) shifts every chain
-of the final netlist this way. Only shift is a timed mode of the block.
+of the final netlist this way, and on run 16 every chain flushed after its
+length (chain 7 after 79 cycles). Only shift is a timed mode of the block.
 Capture cycles with ``test_mode`` at 1 and ``scan_en`` at 0 are not covered
 by its constraints.
 
@@ -402,13 +443,14 @@ bit      name         meaning
 ======== ============ ===================================================
 
 A good part reads 0x0002. The bench's ``mbist`` run passes on the final
-netlist of run 07 in four-state gate-level simulation (``make own-bist``,
+netlist of run 16 in four-state gate-level simulation (``make own-bist``,
 ``scripts/bist_netlist.sh``), with ``done`` seen at the TAP 5,395 ``clk``
-cycles after ``run`` was written. With one cell of one macro stuck at 0 or
-1 in the simulation model, each of the 13 macros in turn, the run failed
-and ``MBIST_STAT`` read 0x0006 plus exactly that macro's bit (for example
-0x4006 for bank 6, word 37, bit 5 stuck at 0). The status names the
-failing macro, not the word or bit.
+cycles after ``run`` was written and the core held (``dec_ready`` low) for
+5,126 cycles. With one cell of one macro stuck at 0 or 1 in the simulation
+model, each of the 13 macros in turn, the run failed and ``MBIST_STAT``
+read 0x0006 plus exactly that macro's bit (for example 0x4006 for bank 6,
+word 37, bit 5 stuck at 0). The status names the failing macro, not the
+word or bit.
 
 Using the timing views
 ----------------------

@@ -43,6 +43,21 @@ clock report                fail: slow, one register 0.524 ns after the mean
                             macro clocks lag by up to 0.041 ns
 =========================== ======================================================
 
+The BIST script forced one cell of one macro's array at a time in the
+final netlist; each run failed, and the TAP's result register named exactly
+that macro::
+
+    bist_netlist: clean netlist: PASS, MBIST_STAT 0002
+    bist_netlist: u_sram_delay word 201 bit 17 stuck at 1: MBIST_STAT 000e, bit 3 alone, the bench fails the run
+    bist_netlist: u_sram_coef word 12 bit 3 stuck at 0: MBIST_STAT 0016, bit 4 alone, the bench fails the run
+    bist_netlist: u_sram_fft word 63 bit 60 stuck at 1: MBIST_STAT 0026, bit 5 alone, the bench fails the run
+    bist_netlist: u_sram_det word 0 bit 0 stuck at 0: MBIST_STAT 0046, bit 6 alone, the bench fails the run
+    bist_netlist: u_sram_acq word 140 bit 47 stuck at 1: MBIST_STAT 0086, bit 7 alone, the bench fails the run
+    bist_netlist: g_bank[0].u_sram word 511 bit 63 stuck at 0: MBIST_STAT 0106, bit 8 alone, the bench fails the run
+    ...
+    bist_netlist: g_bank[7].u_sram word 128 bit 40 stuck at 1: MBIST_STAT 8006, bit 15 alone, the bench fails the run
+    bist_netlist: PASS
+
 The clock report's misses are listed in the pending list with their figures:
 the tree aims the macros' lead at 0.1 to 0.2 ns on its slow estimate, and
 routing moved two leads below zero at the fast corner. The sign-off
