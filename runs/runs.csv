@@ -15,3 +15,4 @@ run,date,commit,stage reached,WNS ns,TNS ns,worst hold ns,overflow,DRC count,cor
 14-first-signoff-of-the-re-frozen-layout,2026-12-21,cb6f3cd (clean clone),sign-off (stopped after 27 checks),-0.275,-0.519,0.035,none,0,4865859,"slack and electrical failed (setup, slew 2.52 ns on 2 pins); the platform's cut resistances are a tenth of the kit's; DRC, LVS, ir, gatesim and the rest passed"
 15-signoff-parasitics-eco,2026-12-21,95608fc and a scratch ECO,sign-off slack and electrical,0.059,0.000,0.086,none,0,4865859,"-0.333 ns with the kit's cuts alone; an ECO stage on sign-off's parasitics then passed both groups"
 16-recorded-signoff,2026-12-21,a249894 (clean clone),sign-off (recorded),0.031,0.000,0.086,none,0,4865859,"SIGNOFF OPEN: 29 passed, goal die_area_um2 open; 48.3 mW; drop 0.59%/0.62% and density 31.1%/29.4% at 1.25 x; clock report misses listed; 61 min"
+17-release-run,2026-12-21,a249894 (build of run 16),sign-off (release),0.031,0.000,0.086,none,0,4865859,"SIGNOFF FAIL: 30 passed, goals failed on die_area_um2 under the release bars; 47 min"

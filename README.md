@@ -63,8 +63,8 @@ whole sign-off; and the own scripts for drop, current density and tap
 currents, scan, reset, outline and BIST on the final netlist. CI runs the
 vector check, the sign-off groups lock, design, bench, mutants and coverage,
 the flow through scan stitching, the equivalence proof of that netlist, the
-early sign-off of the placed DEF and the floorplan check; it passed on a
-clean clone of commit cb093e7 in 16 minutes.
+early sign-off of the placed DEF and the floorplan check; it passed on
+clean clones of commits cb093e7 and 6390c60 in 16 minutes each.
 
 Open:
 
@@ -78,8 +78,10 @@ Open:
   asks for a lead of 0 to 0.3 ns. The tree aims the lead at 0.1 to 0.2 ns on
   its estimate, and routing moves it by up to 0.09 ns. Listed in
   `signoff/pending`; the sign-off command's clock checks pass.
-- The release run (`signoff run --release`) has not been made; it would fail
-  on the open goal.
+- The release run (`signoff run --release` on the build of run 16, commit
+  a249894; run 17) ends `SIGNOFF FAIL`: 30 checks passed, and the die area
+  goal fails, since nothing may stand open at a release. Release 1.0 is not
+  declared.
 - The design is 64,825 cells against the plan's estimate of 33,000: the
   lanes (10,500 cells each), the acquisition (12,000) and the history
   datapath are two to three times their planned sizes.
