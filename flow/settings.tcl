@@ -205,6 +205,14 @@ set eco_setup_margin 0.4
 set signoff_eco_margin 0.05
 set signoff_eco_limit_margin 5
 
+# the clock figures of the specification on sign-off's parasitics at both corners: routing moved macro leads
+# by up to 0.09 ns and made one gated branch 0.5 ns late through a detour (run 16), so the stage aims inside
+# the specification's window of 0.5 ns and lead of 0 to 0.3 ns by these margins
+set clock_window 0.5
+set clock_window_margin 0.05
+set clock_lead_aim {0.04 0.26}
+set clock_fix_rounds 4
+
 # finish
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2}
 set extraction_rules $kit_platform/rcx_patterns.rules
