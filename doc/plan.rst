@@ -541,7 +541,8 @@ the tree. A macro holds its address and data inputs about 1 ns after its
 clock edge at the slow corner, and the registers that take its read data gain
 the same time, so its clock may lead by up to 0.3 ns. It must not lag,
 because a lag adds to that hold time. The clock tree step moves a late macro
-pin up the tree and delays an early one with buffers.
+pin up the tree and delays an early one with buffers, and the last ECO stage
+does the same on the routed layout at both corners.
 
 The resets ``rst_n``, ``axi_aresetn`` and ``trst_n`` assert asynchronously and
 release through their own ``reset_sync``. The core reset is ``rst_n``'s
