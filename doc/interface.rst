@@ -237,8 +237,10 @@ bits     field      meaning
 65:64    01
 ======== ========== ===========================================================
 
-The cycle counter is a 16-bit count of ``clk`` cycles since ``rst_n`` was
-released. The pass length is (end - begin) mod 65,536 cycles, and it keeps
+The cycle counter is a 16-bit count of ``clk`` cycles since the core reset
+ended. It is 0 in the first cycle after the core reset, which ends at the
+second ``clk`` edge after ``rst_n`` rises, or when memory BIST releases the
+core. The pass length is (end - begin) mod 65,536 cycles, and it keeps
 the bound given under "Canceller timing".
 
 If the replay has not finished when frame s + 255 begins (the live frame

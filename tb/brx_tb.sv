@@ -656,6 +656,81 @@ module brx_tb;
     return (lanes == 3 ? 1 : 2) * (4 * words + 38) + 1;
   endfunction
 
+  // exact pass length from the live writes seen on live_*
+  // A live write reaches its macro three cycles after its live_valid. That cycle's stamp counter
+  // value is rel_cycle at the edge where the monitor sees the live_valid, so the table is indexed
+  // by rel_cycle. Memory BIST restarts the counter alone, so passes after a BIST run are not timed.
+  logic [3:0] bank_write [0:65535];
+  bit stamps_aligned = 1'b1;
+  int pass_timed = 0;
+  int pass_untimed = 0;
+  int pass_mistimed = 0;
+
+  function automatic bit bank_written(input int at, input int bank);
+    return bank_write[at & 32'hFFFF] == 4'(8 + bank);
+  endfunction
+
+  // a read waits out a live write at its macro, a read-modify-write also one in the next cycle
+  function automatic int job_done(input int start, input int bank, input int words);
+    int grant;
+
+    // estimate
+    grant = start + 1;
+    for (int word = 0; word < words; word++) begin
+      if (word > 0)
+        grant += 2;
+      while (bank_written(grant, bank))
+        grant++;
+    end
+
+    // divide, then subtract from 31 cycles after the last read
+    grant += 31;
+    for (int word = 0; word < words; word++) begin
+      if (word > 0)
+        grant += 2;
+      while (bank_written(grant, bank) || bank_written(grant + 1, bank))
+        grant++;
+    end
+    return grant + 1;
+  endfunction
+
+  // lj_start one cycle after the begin stamp, the end stamp one cycle after the last lj_done
+  function automatic int expected_pass_length(input int channel, input int words, input logic [15:0] begin_stamp);
+    int start;
+    int own_done;
+    int lower_done;
+    int upper_done;
+    int last_done;
+    start = int'(begin_stamp) + 1;
+    own_done = job_done(start, channel % 8, words);
+    lower_done = job_done(start, (channel + 7) % 8, words);
+    if (lanes == 3)
+      upper_done = job_done(start, (channel + 1) % 8, words);
+    else
+      upper_done = job_done(lower_done + 1, (channel + 1) % 8, words);
+    last_done = own_done > lower_done ? own_done : lower_done;
+    if (upper_done > last_done)
+      last_done = upper_done;
+    return last_done + 1 - int'(begin_stamp);
+  endfunction
+
+  function automatic void check_pass_length(input int channel, input int words, input logic [65:0] header);
+    int length;
+    int expected;
+    if (!stamps_aligned || 16'(16'(rel_cycle) - header[47:32]) > 16'd60000) begin
+      pass_untimed++;
+      return;
+    end
+    length = int'(16'(header[63:48] - header[47:32]));
+    expected = expected_pass_length(channel, words, header[47:32]);
+    pass_timed++;
+    if (length != expected) begin
+      pass_mistimed++;
+      fail($sformatf("pass on channel %0d (begin %0d, W = %0d) took %0d cycles, %0d from the live writes on banks %0d, %0d and %0d",
+                     channel, header[47:32], words, length, expected, (channel + 7) % 8, channel % 8, (channel + 1) % 8));
+    end
+  endfunction
+
   // where the last pass of each channel c and the last abort showed on the port, in beats
   int pass_header_beat [0:31];
   logic [15:0] pass_header_begin [0:31];
@@ -767,6 +842,7 @@ module brx_tb;
           pass_closest = $sformatf("channel %0d, W = %0d: %0d of %0d cycles", channel, words, length, bound);
         end
         pass_checked++;
+        check_pass_length(channel, words, got[65:0]);
         if (pass_timing_check && 16'(16'(rel_cycle) + 16'd8 - got[63:48]) >= 16'h8000)
           fail($sformatf("replay header %h names an end stamp after its own cycle %0d", got, rel_cycle));
         if (storm_start >= 0.0 && $realtime >= storm_start && (storm_end < 0.0 || $realtime <= storm_end))
@@ -835,8 +911,11 @@ module brx_tb;
     cycle++;
     if (rst_n)
       rel_cycle++;
-    else
+    else begin
       rel_cycle = 0;
+      stamps_aligned = 1'b1;
+    end
+    bank_write[rel_cycle & 32'hFFFF] = rst_n && live_valid === 1'b1 ? {1'b1, live_chan[2:0]} : 4'd0;
 
     // the core leaves reset at the second edge after rst_n rises and ignores inputs until then
     if (!rst_n)
@@ -1764,6 +1843,7 @@ module brx_tb;
     bist_window = 1'b1;
     hold_seen_cycle = -1;
     pass_timing_check = 1'b0;
+    stamps_aligned = 1'b0;
     bist_control(1'b1, captured);
     if (captured !== 1'b0)
       fail("MBIST_CTRL captured run = 1 before a run was started");
@@ -2327,39 +2407,44 @@ module brx_tb;
   // Two 56-symbol passes on channel 2 with an odd start (113 words a channel). Each is issued about
   // 290 cycles before a live window, so that both read-modify-write phases of the lane that takes
   // channels 1 and 3 cover a whole window, and the second one cycle later than the first, so that
-  // the grants meet the live writes in both phases.
+  // the grants meet the live writes in both phases. A third, on channel 0, leaves channel 1 for the
+  // lane's last job. Its read-modify-writes then meet a whole window that no later job follows,
+  // because the second job would take back a cycle that bank 1 lost or gained in the first.
   localparam int WINDOW_LEAD = 290;
+  localparam int LAST_JOB_LEAD = 250;
 
-  task automatic long_passes_at_live_windows();
+  task automatic pass_before_window(input int channel, input int lead);
     logic [31:0] frame;
     int start;
     int length;
     longint seen;
-    longint target;
     bit complete;
+    read_register(REG_FRAME, frame);
+    start = int'(16'(frame[15:0] - 16'd230)) | 1;
+    make_packet(channel, start, 56, 1'b0, 1000);
+    seen = live_window_cycle;
+    while (live_window_cycle == seen)
+      next_cycle();
+    while (cycle < live_window_cycle + 512 - lead - packet_beats)
+      next_cycle();
+    send_packet(channel, start, 56, 1'b0, complete);
+    if (!complete)
+      fail($sformatf("56-symbol decision for channel %0d not taken", channel));
+    wait_replays(6000);
+    length = int'(16'(pass_header_end[channel] - pass_header_begin[channel]));
+    note($sformatf("56-symbol pass on channel %0d issued %0d cycles ahead of a live window took %0d cycles (bound %0d)",
+                   channel, lead, length, pass_bound(2 * 56 + start % 2)));
+  endtask
+
+  task automatic long_passes_at_live_windows();
     dsc_vectors = 1'b0;
     fork
       stream(1 << 20, n_samples);
     join_none
     wait_live_frames(live_frame + 2);
-    for (int shift = 0; shift < 2; shift++) begin
-      read_register(REG_FRAME, frame);
-      start = int'(16'(frame[15:0] - 16'd230)) | 1;
-      make_packet(2, start, 56, 1'b0, 1000);
-      seen = live_window_cycle;
-      while (live_window_cycle == seen)
-        next_cycle();
-      target = live_window_cycle + 512 - WINDOW_LEAD - packet_beats + shift;
-      while (cycle < target)
-        next_cycle();
-      send_packet(2, start, 56, 1'b0, complete);
-      if (!complete)
-        fail("56-symbol decision for channel 2 not taken");
-      wait_replays(6000);
-      length = int'(16'(pass_header_end[2] - pass_header_begin[2]));
-      note($sformatf("56-symbol pass on channel 2 across live windows took %0d cycles (bound %0d)",
-                     length, pass_bound(2 * 56 + start % 2)));
-    end
+    pass_before_window(2, WINDOW_LEAD);
+    pass_before_window(2, WINDOW_LEAD - 1);
+    pass_before_window(0, LAST_JOB_LEAD);
   endtask
 
   // Each burst of truth.hex against the acquired descriptor of its channel whose start lies
@@ -3269,6 +3354,11 @@ module brx_tb;
     if (pass_checked > 0)
       note($sformatf("%0d passes within n (4W + 38) + 1 cycles for %0d lanes, %0d over; closest %s",
                      pass_checked - pass_over, lanes, pass_over, pass_closest));
+    if (pass_checked > 0)
+      note($sformatf("%0d passes as long as the live writes make them, %0d not; %0d not timed (after memory BIST, or too old)",
+                     pass_timed - pass_mistimed, pass_mistimed, pass_untimed));
+    if (pass_checked > 0 && pass_timed == 0)
+      fail("no pass could be timed from the live writes");
     finish_run();
   end
 
