@@ -375,6 +375,25 @@ foreach clock [all_clocks] {
     }
 }
 
+# crossings between clk and axi_aclk, registers and macros at both ends, with the edges aligned at the pins,
+# for the integration notes
+foreach {from to} {clk axi_aclk axi_aclk clk} {
+    foreach {delay label} {max setup min hold} {
+        set worst ""
+        foreach path [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay $delay \
+                -group_path_count 500 -endpoint_path_count 1 -sort_by_slack] {
+            set ends [list [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+            if {[string first / [lindex $ends 0]] < 0 || [string first / [lindex $ends 1]] < 0} continue
+            set worst [get_property $path slack]
+            break
+        }
+        if {$worst eq ""} {
+            cannot "no $label path between registers from $from to $to"
+        }
+        say [format "crossing %s to %s, worst %s slack %.3f ns" $from $to $label $worst]
+    }
+}
+
 say ""
 foreach sink $unclocked {
     say "  no clock reaches $sink"
