@@ -269,7 +269,12 @@ last column names the bench run, assertion or flow check that shows it.
        acquisition leaves that descriptor's fields other than channel and
        slot unspecified while the slot completes; a hang of the search in
        this case was found and fixed.
-     - no test added: no run asserts ``axi_aresetn`` during an acquisition
+     - ``acquire``: with ``PRE_LEN`` = 7, ``axi_aresetn`` pulses while slot
+       6's correlator is about word 10 of 16; the registers read their reset
+       values, every slot completes with its channel and slot, the live
+       output is unchanged, and after a core reset the vectors are met
+       bit-exactly. Acquisitions that start after the AXI reset without a
+       core reset are not compared.
    * - T7
      - The tables hold a symbol's response at one input-sample phase, with
        the hold starting 120 samples before sample 16s, and a decision

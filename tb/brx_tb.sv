@@ -1918,6 +1918,136 @@ module brx_tb;
     #0;
   endtask
 
+  // Case T6. rx.hex is sent once with PRE_LEN = 7, and axi_aresetn pulses while the seventh slot
+  // correlates word 10 of its 16, so PRE_LEN returns to 15 under it. The pulse is timed from the
+  // spacing of the earlier descriptors because no port shows the correlator. Every slot is busy at
+  // the pulse, so only channel and slot are compared. PRE_* are written again once every slot is
+  // free, and the vectors follow after a core reset, since they start from one.
+  localparam int CUT_SLOT = 6;
+  localparam int CUT_WORD = 10;
+  localparam int CUT_WORDS = 16;
+  localparam int WORD_CYCLES = 72;
+  localparam int LAST_WORD_TO_DESCRIPTOR = 45;
+
+  task automatic axi_reset_mid_acquisition();
+    longint taken [0:7];
+    longint stream_start;
+    longint predicted;
+    longint pulse;
+    longint limit;
+    int slot_of [0:31];
+    int rank;
+    int seen_channel [0:31];
+    logic [63:0] got;
+    if (n_dsc != 8) begin
+      fail($sformatf("acquire holds %0d descriptors, the cut under acquisition needs 8", n_dsc));
+      return;
+    end
+
+    // events of one block end come in channel order, so the k-th lowest channel takes slot k
+    for (int chan = 0; chan < 32; chan++) begin
+      slot_of[chan] = -1;
+      seen_channel[chan] = 0;
+    end
+    for (int index = 0; index < 8; index++) begin
+      rank = 0;
+      for (int other = 0; other < 8; other++)
+        rank += int'(dsc_mem[other][4:0] < dsc_mem[index][4:0]);
+      slot_of[dsc_mem[index][4:0]] = rank;
+      if (dsc_mem[index][20:5] !== dsc_mem[0][20:5])
+        fail("acquire: the eight bursts do not share a start, so their slots are not known");
+    end
+
+    watchdog_cycles += 64'(512 * 220);
+    dsc_vectors = 1'b0;
+    write_register(REG_PRE_LEN, 32'h7);
+    expect_register(REG_PRE_LEN, 32'h7);
+    stream_start = cycle;
+    fork
+      stream(n_samples);
+    join_none
+    #0;
+
+    // first six descriptors with PRE_LEN = 7; the eighth of eight is allowed until about
+    // s + 4 Lp + 103 with Lp = 16, plus eight frames
+    limit = stream_start + 64'(512 * (int'(dsc_mem[0][20:5]) + 4 * 16 + 103 + 8));
+    for (int index = 0; index < CUT_SLOT; index++) begin
+      while (dsc_received <= index && cycle < limit)
+        next_cycle();
+      taken[index] = cycle;
+    end
+    predicted = taken[CUT_SLOT - 1] + (taken[CUT_SLOT - 1] - taken[CUT_SLOT - 2]);
+    pulse = predicted - LAST_WORD_TO_DESCRIPTOR - (CUT_WORDS - CUT_WORD) * WORD_CYCLES;
+    if (dsc_received != CUT_SLOT || pulse <= cycle)
+      fail($sformatf("%0d descriptors before the cut, cut cycle %0d already passed at %0d",
+                     dsc_received, pulse, cycle));
+    while (cycle < pulse)
+      next_cycle();
+
+    axi_aresetn = 1'b0;
+    repeat (3)
+      @(posedge axi_aclk);
+    #1;
+    axi_aresetn = 1'b1;
+    repeat (2)
+      @(posedge axi_aclk);
+    #1;
+
+    // registers in the axi domain read their reset values, the core's counters are untouched
+    expect_register(REG_ID, ID_VALUE);
+    expect_register(REG_CTRL, 32'h3);
+    expect_register(REG_STATUS, 32'h1);
+    expect_register(REG_DET_THR, 32'h2040);
+    expect_register(REG_NOISE_INIT, 32'h400);
+    expect_register(REG_PRE_BPSK, 32'h0);
+    expect_register(REG_PRE_QPSK, 32'h0);
+    expect_register(REG_PRE_LEN, 32'hF);
+    check_counters("after axi_aresetn under an acquisition");
+
+    // every slot completes
+    for (int index = CUT_SLOT; index < 8; index++) begin
+      while (dsc_received <= index && cycle < limit)
+        next_cycle();
+      taken[index] = cycle;
+    end
+    if (dsc_received < 8)
+      fail($sformatf("%0d of 8 descriptors by cycle %0d after axi_aresetn at cycle %0d under an acquisition",
+                     dsc_received, limit - stream_start, pulse - stream_start));
+    if (dsc_received > 8)
+      fail($sformatf("%0d descriptors for 8 bursts after axi_aresetn under an acquisition", dsc_received));
+    for (int index = 0; index < dsc_received && index < 8; index++) begin
+      got = dsc_seen[index];
+      if (slot_of[got[4:0]] < 0)
+        fail($sformatf("descriptor %h for channel %0d, which carries no burst", got, got[4:0]));
+      else if (seen_channel[got[4:0]] > 0)
+        fail($sformatf("second descriptor %h for channel %0d", got, got[4:0]));
+      else if (got[60:58] !== 3'(slot_of[got[4:0]]))
+        fail($sformatf("descriptor %h for channel %0d from slot %0d, expected slot %0d",
+                       got, got[4:0], got[60:58], slot_of[got[4:0]]));
+      seen_channel[got[4:0]]++;
+    end
+    note($sformatf("axi_aresetn at cycle %0d under PRE_LEN = 7, %0d cycles before slot %0d's descriptor was due; it came %0d cycles after that, the eighth at cycle %0d",
+                   pulse - stream_start, predicted - pulse, CUT_SLOT, taken[CUT_SLOT] - predicted,
+                   taken[7] - stream_start));
+
+    // live output unchanged by the pulse
+    wait_live_frames(n_live_frames);
+    if (live_compared != 32 * n_live_frames)
+      fail($sformatf("%0d of %0d live samples compared in the pass with PRE_LEN = 7", live_compared, 32 * n_live_frames));
+
+    // the vectors after a core reset, with the registers written again
+    restore_registers();
+    write_register(REG_STATUS, 32'h1);
+    snapshot_registers();
+    core_reset(RESTART_NONE);
+    reload_coefficients();
+    next_cycle();
+    live_compared = 0;
+    dsc_received = 0;
+    dsc_dropped = 0;
+    dsc_vectors = 1'b1;
+  endtask
+
   // runs
   task automatic run_vectors();
     bit backpressure;
@@ -1955,6 +2085,8 @@ module brx_tb;
 
     power_up();
     configure();
+    if (test_name == "acquire")
+      axi_reset_mid_acquisition();
     if (backpressure) begin
       dec_gaps = 1'b1;
       fork
