@@ -216,8 +216,13 @@ last column names the bench run, assertion or flow check that shows it.
        without an earlier replay ahead of A's, and a simulation of the RTL
        outside the bench with both lane counts (replay at most 1,001
        cycles, 52 cycles left before the acquisition's reads). ``cancel``
-       M4 starts B just after A; no bench case starts B about 20 cycles
-       into A's replay.
+       M4 starts B just after A. ``cancel`` also issues A (channel 14,
+       W = 113) in the last cycle of frame s + 250 and starts B's lanes on
+       channel 22 27 cycles into A's replay, the latest offset at which B
+       catches c + 1's last word at that live phase: the replay takes
+       1,000 cycles and ends 71 cycles before f - s = 255, with no abort.
+       Only one live phase is tried, without acquisition reads, and the
+       replayed samples are compared outside the span only.
    * - T3
      - The interface gives the pass length of a 56-symbol span as at most
        500 and 990 cycles in "Replay" and as 491 and 981 cycles in

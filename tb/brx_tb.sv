@@ -402,6 +402,10 @@ module brx_tb;
   longint bist_cut_cycle = 0;
   longint hold_seen_cycle = -1;
 
+  // live samples by frame modulo 512, and the cycle in which each frame's last live write lands
+  logic [31:0] live_seen [0:16383];
+  int frame_written [0:FRAME_MAX-1];
+
   // live latency
   longint latency_min [0:31];
   longint latency_max [0:31];
@@ -550,6 +554,10 @@ module brx_tb;
                        live_frame, chan, live_i, live_q, expected[15:0], expected[31:16]));
     end
 
+    live_seen[32 * (live_frame % 512) + chan] = {live_q, live_i};
+    if (chan == 31)
+      frame_written[live_frame % FRAME_MAX] = rel_cycle;
+
     live_last_cycle = cycle;
     if (chan == 0)
       live_window_cycle = cycle;
@@ -638,6 +646,10 @@ module brx_tb;
   bit rpl_abort_ok = 1'b0;
   bit rpl_in_packet = 1'b0;
   int rpl_packet_beats = 0;
+  int rpl_packet_channel = 0;
+  logic [63:0] rpl_first_word [0:31];
+  logic [63:0] rpl_last_word [0:31];
+  int rpl_last_taken [0:31];
   bit rpl_waiting = 1'b0;
   logic [66:0] rpl_held = '0;
   logic [15:0] pass_begin = '0;
@@ -854,6 +866,18 @@ module brx_tb;
     end
     if (clean_defined)
       capture_clean_replay(got);
+
+    // first and last word of each channel's packet
+    if (got[64])
+      rpl_packet_channel = int'(got[4:0]);
+    else if (!got[65]) begin
+      if (rpl_packet_beats == 1)
+        rpl_first_word[rpl_packet_channel] = got[63:0];
+      if (got[66]) begin
+        rpl_last_word[rpl_packet_channel] = got[63:0];
+        rpl_last_taken[rpl_packet_channel] = rel_cycle;
+      end
+    end
     rpl_in_packet = !got[66];
     rpl_packet_beats = got[66] ? 0 : rpl_packet_beats + 1;
 
@@ -2577,6 +2601,125 @@ module brx_tb;
     pass_before_window(2, WINDOW_LEAD);
     pass_before_window(2, WINDOW_LEAD - 1);
     pass_before_window(0, LAST_JOB_LEAD);
+    replay_under_next_pass(14);
+  endtask
+
+  // Pass A (W = 113) is issued in the last cycle of frame s + 250, and pass B on channel c + 8, which
+  // shares all three banks, starts its lanes 27 cycles after A's replay starts. The replay then loses
+  // bank cycles to B's estimate and subtract and must still end before f - s reaches 255. At this
+  // live phase 27 is the last offset at which B's second job takes the last word of c + 1 from the
+  // replay (1,000 cycles); from 28 on the replay ends before that job subtracts.
+  localparam int NEXT_PASS_OFFSET = 27;
+  localparam int REPLAY_LIMIT = 1001;
+
+  // first beat to issue: six beats and seven cycles in all, so a decision sent one cycle later is late
+  localparam int ISSUE_LEAD = 7;
+
+  // a stamp as rel_cycle, taking the stamp to lie in the last 65,536 cycles
+  function automatic int stamp_cycle(input logic [15:0] stamp);
+    return rel_cycle - int'(16'(16'(rel_cycle) - stamp));
+  endfunction
+
+  task automatic replay_under_next_pass(input int channel);
+    int frame;
+    int start;
+    int next_channel;
+    int next_start;
+    int aborts;
+    int passes;
+    int sent;
+    int issue_delay;
+    int first_begin;
+    int first_end;
+    int next_begin;
+    int offset;
+    int replay_done;
+    int replay_length;
+    int deadline;
+    int neighbour;
+    logic [31:0] expected;
+    bit complete;
+    aborts = rpl_aborts;
+    next_channel = (channel + 8) % 32;
+
+    // s odd, so frame s + 250 is the frame after an even one
+    frame = live_frame;
+    while (live_frame == frame || live_frame % 2 == 0)
+      next_cycle();
+    frame = live_frame - 1;
+    start = frame - 249;
+    next_start = start + 12;
+
+    // A, timed from the last live write of frame s + 249
+    make_packet(channel, start, 56, 1'b0, 1000);
+    while (rel_cycle < frame_written[frame % FRAME_MAX] + 1024 - ISSUE_LEAD)
+      next_cycle();
+    sent = rel_cycle;
+    passes = rpl_passes;
+    send_packet(channel, start, 56, 1'b0, complete);
+    if (!complete)
+      fail($sformatf("decision for channel %0d at f - s = 250 not taken", channel));
+
+    // B, from A's header and the issue delay just seen
+    while (rpl_passes == passes && rel_cycle < sent + 4000)
+      next_cycle();
+    if (rpl_passes == passes) begin
+      fail($sformatf("no replay of the pass on channel %0d issued at f - s = 250", channel));
+      return;
+    end
+    first_begin = stamp_cycle(pass_header_begin[channel]);
+    first_end = stamp_cycle(pass_header_end[channel]);
+    issue_delay = first_begin - sent;
+    if (first_begin != frame_written[(start + 251) % FRAME_MAX])
+      fail($sformatf("pass on channel %0d issued %0d cycles before the last cycle of frame s + 250",
+                     channel, frame_written[(start + 251) % FRAME_MAX] - first_begin));
+    make_packet(next_channel, next_start, 56, 1'b0, 1000);
+    if (rel_cycle > first_end + 1 + NEXT_PASS_OFFSET - issue_delay)
+      fail($sformatf("A's header came %0d cycles after its end stamp, too late to start B %0d cycles into the replay",
+                     rel_cycle - first_end, NEXT_PASS_OFFSET));
+    while (rel_cycle < first_end + 1 + NEXT_PASS_OFFSET - issue_delay)
+      next_cycle();
+    send_packet(next_channel, next_start, 56, 1'b0, complete);
+    if (!complete)
+      fail($sformatf("decision for channel %0d during a replay not taken", next_channel));
+    wait_replays(6000);
+    while (live_frame <= start + 255)
+      next_cycle();
+
+    // B's lanes start one cycle after its begin stamp, A's replay two after its end stamp
+    next_begin = stamp_cycle(pass_header_begin[next_channel]);
+    offset = next_begin + 1 - (first_end + 2);
+    if (offset < 20 || offset > 30)
+      fail($sformatf("B's lanes started %0d cycles after A's replay, not 20 to 30", offset));
+
+    // the last beat taken in cycle rel_cycle - 3 ends the replay in the next
+    replay_done = rpl_last_taken[(channel + 1) % 32] - 2;
+    replay_length = replay_done - (first_end + 2);
+    if (replay_length > REPLAY_LIMIT)
+      fail($sformatf("replay of the pass on channel %0d took %0d cycles with B on channel %0d, limit %0d",
+                     channel, replay_length, next_channel, REPLAY_LIMIT));
+    deadline = frame_written[(start + 255) % FRAME_MAX];
+    if (replay_done > deadline)
+      fail($sformatf("replay of the pass on channel %0d ended %0d cycles after f - s reached 255",
+                     channel, replay_done - deadline));
+    if (rpl_aborts != aborts)
+      fail($sformatf("%0d replay aborts where the deadline allows none", rpl_aborts - aborts));
+
+    // The halves of the first and last word outside the span keep the live samples. No earlier pass
+    // of this run writes channels 13 to 15, so those samples are still the ones sent on live_*.
+    for (int lane = 0; lane < 3; lane++) begin
+      neighbour = (channel + 31 + lane) % 32;
+      expected = live_seen[32 * ((start - 1) % 512) + neighbour];
+      if (rpl_first_word[neighbour][31:0] !== expected)
+        fail($sformatf("channel %0d frame %0d, outside the span, replayed as %h, live %h",
+                       neighbour, start - 1, rpl_first_word[neighbour][31:0], expected));
+      expected = live_seen[32 * ((start + 224) % 512) + neighbour];
+      if (rpl_last_word[neighbour][63:32] !== expected)
+        fail($sformatf("channel %0d frame %0d, outside the span, replayed as %h, live %h",
+                       neighbour, start + 224, rpl_last_word[neighbour][63:32], expected));
+    end
+    note($sformatf("pass on channel %0d issued at f - s = 250 took %0d cycles, its replay %0d with B on channel %0d from %0d cycles in, %0d cycles left before f - s = 255",
+                   channel, first_end - first_begin, replay_length, next_channel, offset, deadline - replay_done));
   endtask
 
   // Each burst of truth.hex against the acquired descriptor of its channel whose start lies

@@ -99,10 +99,10 @@ Open:
 - The acquisition reads past the preamble registers for the pair after the
   last preamble symbol; the x reaches no output (sign-off's RTL match
   passes), and the equivalence job counts the golden's x as don't care.
-- Review rows T3 to T5 have no test of their own, and no run starts a pass
-  about 20 cycles into a replay on the same banks (T2). The test of T6
-  compares acquisitions after the AXI reset only once a core reset has
-  followed.
+- Review rows T3 to T5 have no test of their own. The test of T2 tries one
+  live phase without acquisition reads, and compares the replayed samples
+  outside the span only. The test of T6 compares acquisitions after the AXI
+  reset only once a core reset has followed.
 - The bench takes about 56 s for its eleven runs against the sign-off tool's
   guideline of 40 s, since the cases grew with the timing search and the
   clean burst.
