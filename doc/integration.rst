@@ -2,23 +2,22 @@ BRX integration notes
 =====================
 
 ``brx`` is a hard block of 2,818.56 x 1,761.48 um with a core of 2,798.40 x
-1,738.80 um (run 16), and has 13 SRAM macros inside. It runs on one supply
+1,738.80 um (run 21), and has 13 SRAM macros inside. It runs on one supply
 (VDD and VSS at 1.2 V nominal) and is clocked by ``clk`` at 120 MHz,
 ``axi_aclk`` at 60 MHz and ``tck`` at up to 25 MHz. Ports and registers are
 specified in the BRX interface document, and the block's clocks, floorplan
 and grid in the BRX specification.
 
-Unless a section says otherwise, the figures here come from run 16 (commit
-a249894), which built the final layout from a clean checkout with ``make
+Unless a section says otherwise, the figures here come from run 21 (commit
+76ba4e6), which built the final layout from a clean checkout with ``make
 signoff`` and ran the sign-off command and the project's own checks on it.
 The views, the scan flush and the BIST runs were made from that layout's
 final database with the make targets named below. Each figure that depends
 on the layout names the make target that renews it.
 
-The sign-off of run 16 is open on one goal, the die area (4,964,866 um2
+The sign-off of run 21 is open on one goal, the die area (4,964,866 um2
 against the specification's 4,770,000 um2), and passes every other check
-group that applies. Of the project's own checks only the clock report
-misses, at both corners (see "Clocks").
+group that applies. Every own check of the project passes.
 
 Deliverables
 ------------
@@ -47,8 +46,8 @@ file                                 contents                                   
 
 The committed views are copies of ``build/layout/views/brx.lef`` and
 ``brx_CORNER.lib`` from the final layout, so that the chip can start from a
-checkout. They are those of run 16, which passed ``make views-check`` and
-whose sign-off found all four equal to a fresh build. The DEF, GDS, netlist
+checkout. They were rebuilt at commit fbcd6cd, passed ``make views-check``,
+and the sign-off of run 21 found all four equal to a fresh build. The DEF, GDS, netlist
 and SPEF stay in the build folder.
 
 Placement, pins and layers
@@ -157,19 +156,19 @@ chip's TopMetal2 straps must drop onto all ten pins with TopVia2 arrays.
 Inside the block the grid is TopMetal1 straps north-south over everything,
 Metal5 straps east-west between the rows, and Metal1 rails.
 
-The storm workload drew 48.3 mW over its window in the sign-off of run 16.
+The storm workload drew 48.2 mW over its window in the sign-off of run 21.
 The current of each tap at 1.25 times that power, from the project's drop
-script on run 16 (``runs/reports/supply_taps.csv``), is:
+script on run 21 (``runs/reports/supply_taps.csv``), is:
 
 ============ =============== =============== ========
 tap          VDD (mA)        VSS (mA)        share
 ============ =============== =============== ========
-south W/4    5.40            5.55            11%
-south 3W/4   12.13           11.04           23%
-north W/4    5.85            6.66            12%
+south W/4    5.39            5.54            11%
+south 3W/4   12.12           11.03           23%
+north W/4    5.84            6.66            12%
 north 3W/4   6.76            7.43            14%
-centre       20.16           19.61           40%
-total        50.29           50.29
+centre       20.14           19.60           40%
+total        50.25           50.25
 ============ =============== =============== ========
 
 The centre tap carries the largest share because it feeds the street
@@ -189,7 +188,7 @@ DC limit at the same power, is below. The limit is 70%.
 =========== ======== ========
 layer       VDD      VSS
 =========== ======== ========
-Metal1      19.3%    26.3%
+Metal1      20.1%    26.3%
 Via1        7.5%     8.4%
 Metal2      none     none
 Via2        7.5%     8.4%
@@ -213,7 +212,7 @@ is renewed after the final layout by ``make signoff``, whose ``own-ir``
 target rewrites ``build/own/ir/taps.csv`` and ``summary.csv`` and draws the
 maps of drop and current density of each rail. The copies kept in
 ``runs/reports/`` (``supply_taps.csv`` and ``grid_summary.csv``) and the VDD
-drop and VSS density maps in ``doc/pictures/`` are those of run 16.
+drop and VSS density maps in ``doc/pictures/`` are those of run 21.
 
 Clocks
 ------
@@ -239,46 +238,40 @@ uncertainty of the functional constraints already taken, is:
 ================================ ============= =============
 crossing                         setup, slow   hold, fast
 ================================ ============= =============
-``clk`` to ``axi_aclk``          4.547 ns      0.154 ns
-``axi_aclk`` to ``clk``          2.846 ns      0.269 ns
+``clk`` to ``axi_aclk``          4.547 ns      0.153 ns
+``axi_aclk`` to ``clk``          2.845 ns      0.269 ns
 ================================ ============= =============
 
 An ``axi_aclk`` that arrives late eats the hold slack of the first row, and
 one that arrives early eats the hold slack of the second. The chip must
 hold ``axi_aclk`` at the pin within 0.26 ns before and 0.15 ns after
-``clk``. These slacks come from a timing session on the final DEF of run 16
-with that run's sign-off parasitics, register to register in both
-directions. No make target renews them, so they must be read again after
-every new layout.
+``clk``. The project's clock report prints these slacks at each corner on
+the sign-off parasitics, between registers and macros in both directions,
+so every run of ``make own-checks`` (``own-clocks``) renews them.
 
 Insertion delay from the pin to the registers and macros, from the
-project's clock report on run 16 with the sign-off parasitics, is below.
+project's clock report on run 21 with the sign-off parasitics, is below.
 Earliest, latest and skew are taken over every sink (the registers and both
 clock pins of every macro), and the mean over the registers alone:
 
 ============ ====== ========== ========== ========== ========== =========
 clock        corner earliest   latest     mean       skew       registers
 ============ ====== ========== ========== ========== ========== =========
-``clk``      slow   1.992 ns   2.724 ns   2.200 ns   0.732 ns   7,386
-``clk``      fast   0.844 ns   1.262 ns   0.934 ns   0.418 ns   7,386
+``clk``      slow   1.955 ns   2.570 ns   2.199 ns   0.615 ns   7,386
+``clk``      fast   0.843 ns   1.236 ns   0.934 ns   0.393 ns   7,386
 ``axi_aclk`` slow   2.201 ns   2.225 ns   2.210 ns   0.024 ns   222
 ``axi_aclk`` fast   0.944 ns   0.960 ns   0.950 ns   0.016 ns   222
-``tck``      slow   1.253 ns   1.285 ns   1.281 ns   0.033 ns   80
-``tck``      fast   0.583 ns   0.600 ns   0.598 ns   0.017 ns   80
+``tck``      slow   1.251 ns   1.284 ns   1.280 ns   0.033 ns   80
+``tck``      fast   0.582 ns   0.599 ns   0.598 ns   0.017 ns   80
 ============ ====== ========== ========== ========== ========== =========
 
-The earliest ``clk`` arrival is the detector's macro, since the SRAM
-macros' clock pins lead the registers by design. Their lead on the
-register mean is 0.047 to 0.208 ns at the slow corner and -0.041 to
-0.090 ns at the fast corner, against the specification's 0 to 0.3 ns.
-
-The clock report of run 16 misses at both corners. At the slow corner the
-latest ``clk`` register (``g_bank[5].u_hist_slice.write_addr[3]``) arrives
-at 2.724 ns, 0.024 ns past the specification's window of 0.5 ns around the
-mean. At the fast corner both clock pins of history bank 6 lag the mean by
-0.041 and 0.039 ns, and those of the delay-line macro by 0.015 ns. The
-sign-off's slack check, which times the macro and register paths with these
-arrivals, passed at both corners.
+The earliest ``clk`` arrival is bank 6's macro at the slow corner and the
+detector's at the fast corner, since the SRAM macros' clock pins lead the
+registers by design. Their lead on the register mean is 0.115 to 0.244 ns at
+the slow corner and 0.027 to 0.091 ns at the fast corner, against the
+specification's 0 to 0.3 ns. The clock report passes at both corners. The
+last ECO stage of the flow holds these figures on the sign-off parasitics
+(layout flow notes, "Clock trees").
 
 The timing views carry the insertion of each corner as clock-tree arcs
 (``min_clock_tree_path`` and ``max_clock_tree_path``), at an input transition
@@ -287,9 +280,9 @@ of 0.1 ns:
 ============ ================ ================ ================
 clock        slow             typical          fast
 ============ ================ ================ ================
-``clk``      1.832 to 2.496   1.222 to 1.762   0.869 to 1.317
+``clk``      1.771 to 2.351   1.221 to 1.689   0.868 to 1.288
 ``axi_aclk`` 2.212 to 2.231   1.426 to 1.439   0.989 to 1.007
-``tck``      1.174 to 1.206   0.818 to 0.842   0.610 to 0.628
+``tck``      1.173 to 1.205   0.818 to 0.849   0.609 to 0.628
 ============ ================ ================ ================
 
 The views are timed on the flow's own extraction, not on the sign-off
@@ -322,20 +315,20 @@ ports                          clock        budget outside the block     load
 
 Every input was timed with an ``sg13g2_buf_2`` driver. The timing views
 leave that driver out, so the chip's own drivers count. The worst arcs of
-the views of run 16, read back by ``make views-check``
+the views of run 21, read back by ``make views-check``
 (``scripts/check_liberty.tcl``, 336 port arcs at each corner, all passed),
 are:
 
 ============================== ========== ========== ==========
 arc                            slow       typical    fast
 ============================== ========== ========== ==========
-east clock-to-output           4.792 ns   3.050 ns   2.073 ns
-east setup                     1.724 ns   1.040 ns   0.632 ns
+east clock-to-output           4.791 ns   3.049 ns   2.072 ns
+east setup                     1.733 ns   1.053 ns   0.648 ns
 ``rx_*`` setup                 0.565 ns   0.331 ns   0.206 ns
-AXI clock-to-output            3.376 ns   2.144 ns   1.449 ns
-AXI setup                      0.069 ns   0.020 ns   -0.041 ns
-``tdo`` from the falling edge  1.632 ns   1.107 ns   0.794 ns
-``tms``, ``tdi`` setup         0.349 ns   0.155 ns   0.043 ns
+AXI clock-to-output            3.377 ns   2.144 ns   1.449 ns
+AXI setup                      0.069 ns   0.019 ns   -0.041 ns
+``tdo`` from the falling edge  1.631 ns   1.106 ns   0.794 ns
+``tms``, ``tdi`` setup         0.350 ns   0.155 ns   0.044 ns
 ============================== ========== ========== ==========
 
 The setup figures of single pins are often negative, because the clock
@@ -371,7 +364,7 @@ Scan
 ~~~~
 
 Every flip-flop is a scan flop in one of eight chains, each on one clock.
-Lengths from the stitch of the run 16 layout (``scan_chains.txt`` beside
+Lengths from the stitch of the run 21 layout (``scan_chains.txt`` beside
 the final netlist, renewed by ``make layout``):
 
 ====== ============ ====== ============================================
@@ -390,7 +383,7 @@ after as many shift cycles as the chain has flops, except chain 7, whose
 last flop (``tdo``'s register) works on the falling edge and gives the bit
 one cycle earlier. While ``scan_en`` is 1 the macros are disabled. The
 project's scan flush (``make own-checks``, ``own-scan``) shifts every chain
-of the final netlist this way, and on run 16 every chain flushed after its
+of the final netlist this way, and on run 21 every chain flushed after its
 length (chain 7 after 79 cycles). Only shift is a timed mode of the block.
 Capture cycles with ``test_mode`` at 1 and ``scan_en`` at 0 are not covered
 by its constraints.
@@ -443,7 +436,7 @@ bit      name         meaning
 ======== ============ ===================================================
 
 A good part reads 0x0002. The bench's ``mbist`` run passes on the final
-netlist of run 16 in four-state gate-level simulation (``make own-bist``,
+netlist of run 21 in four-state gate-level simulation (``make own-bist``,
 ``scripts/bist_netlist.sh``), with ``done`` seen at the TAP 5,395 ``clk``
 cycles after ``run`` was written and the core held (``dec_ready`` low) for
 5,126 cycles. With one cell of one macro stuck at 0 or 1 in the simulation

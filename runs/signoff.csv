@@ -9,16 +9,16 @@ brx,bench_storm_end_ns,1.23841e+06
 brx,bench_storm_start_ns,1.15334e+06
 brx,bench_timing_frequency_error,26
 brx,bench_timing_start_error_frames,0
-brx,cell_area_um2,1.13951e+06
+brx,cell_area_um2,1.14284e+06
 brx,core_area_um2,4.86586e+06
 brx,die_area_um2,4.96484e+06
 brx,excepted_endpoints,118
 brx,exceptions,21
-brx,hold_slack_ns,0.085675
+brx,hold_slack_ns,0.085692
 brx,max_delays_ns,8.333
 brx,period_ns,8.333
-brx,power_mw,48.2759
-brx,setup_slack_ns,0.03059
+brx,power_mw,48.2433
+brx,setup_slack_ns,0.092382
 brx,synth_cells,64825
 brx,timed_endpoints,35556
-brx,wire_length_um,5.34079e+06
+brx,wire_length_um,5.33428e+06
