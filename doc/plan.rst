@@ -721,22 +721,23 @@ mutants asked for rules that the interface did not state (a coefficient
 write cut by the AXI reset, the pass bound). With those changes made and
 reviewed (rows T1 to T7) the RTL is frozen again: a change to rtl/ needs a
 reason from a report, a review or a failing test. The figures for the
-outline, from the final layout (run 16):
+outline, from the final layout (run 21):
 
 =============================================== =======================
 figure                                          value
 =============================================== =======================
 cells after synthesis (LANES = 2)               64,825, 922,405 um2
-standard cells placed, fill and decap aside     76,601, 1.140 mm2
-growth from synthesis to the final layout       1.235
+standard cells placed, fill and decap aside     76,414, 1.143 mm2
+growth from synthesis to the final layout       1.239
 macros                                          13, 1.450 mm2
 core at 53% and 1.6:1 from these areas          2,798.40 x 1,738.80 um
 die                                             2,818.56 x 1,761.48 um
-utilization of the final layout                 53.22%
+utilization of the final layout                 53.29%
 =============================================== =======================
 
 The outline is drawn from the growth of run 09 (1.2286), which the layout of
-run 13 repeated; the last ECO stage on sign-off's parasitics added the rest.
+run 13 repeated; the last ECO stage on sign-off's parasitics added the rest,
+with the clock buffers that it sizes up for the clock figures.
 
 Unit designs
 ------------

@@ -20,3 +20,4 @@ run,date,commit,stage reached,WNS ns,TNS ns,worst hold ns,overflow,DRC count,cor
 19-clock-figures-at-both-corners,2026-12-21,59cfb4b on run 16's ECO database,sign-off slack and electrical,0.092,0.000,0.086,none,0,4865859,"clock report passes at slow and fast: latest sink 2.570 ns (limit 2.699), macro leads 0.027 to 0.244 ns"
 20-rehearsal-signoff,2026-12-21,fbcd6cd (clean clone),sign-off (not recorded),0.092,0.000,0.086,none,0,4865858,"SIGNOFF OPEN: 30 passed, goal die_area_um2 open; every own script passes, clock report at both corners; 73 min"
 21-recorded-signoff,2026-12-21,76ba4e6 (clean clone),sign-off (recorded),0.092,0.000,0.086,none,0,4865858,"SIGNOFF OPEN: 29 passed, goal die_area_um2 open; every own script passes, clock report at both corners; mutants 29/30 and 17/20; 68 min"
+22-release-run,2026-12-21,76ba4e6 (build of run 21),sign-off (release),0.092,0.000,0.086,none,0,4865858,"SIGNOFF FAIL: 30 passed, goals failed on die_area_um2 alone under the release bars; record 25 of 25; 51 min"

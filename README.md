@@ -13,17 +13,18 @@ block, `brx`, in IHP SG13G2 at 120 MHz, with 13 SRAM macros.
 
 ## Targets and results
 
-Figures come from run 16 in `runs/`: `make signoff` on a clean clone of
-commit a249894 (the re-frozen RTL and the flow that laid it out), with the
-sign-off figures recorded in `runs/signoff.csv`. Later commits change only
-documents, the pending list and the equivalence job of CI. The design is
-**not signed off**: the whole run ends `SIGNOFF OPEN`, 29 checks passed, with
-the die area goal open, and the own clock report lists misses; both stand in
-`signoff/pending`.
+Figures come from run 21 in `runs/`: `make signoff` on a clean clone of
+commit 76ba4e6, with the sign-off figures recorded in `runs/signoff.csv`.
+Later commits change only documents and run records. The design is **not
+signed off**: the whole run ends `SIGNOFF OPEN`, 29 checks passed, with the
+die area goal of the limits open (listed in `signoff/pending`); every own
+script passes. The release run on the same build (run 22) ends `SIGNOFF
+FAIL`, 30 checks passed, on the same goal alone, so release 1.0 is not
+declared.
 
-| target | requirement | measured (run 16) | source |
+| target | requirement | measured (run 21) | source |
 |---|---|---|---|
-| setup, slow 1.08 V 125 C, 5% OCV, 250 ps | slack >= 0, every mode | +0.031 ns | sign-off |
+| setup, slow 1.08 V 125 C, 5% OCV, 250 ps | slack >= 0, every mode | +0.092 ns | sign-off |
 | hold, slow and fast | slack >= 0, every mode | +0.086 ns | sign-off |
 | live latency | at most 1,536 cycles, identical for every sample | 620 cycles, spread 0 | bench `workload` |
 | bank read, subtract and clamp, write-back | two cycles | two cycles | bench, specification |
@@ -32,16 +33,16 @@ the die area goal open, and the own clock report lists misses; both stand in
 | suppression of a clean burst, c - 1 / c / c + 1 | stated in the specification | 22.97 / 32.53 / 24.95 dB | bench `cancel` |
 | static IR drop at 1.25 x storm power | within 2% per rail | 0.59% VDD, 0.62% VSS | own drop script |
 | current density in straps and vias | under 70% of the DC limit | at most 31.1% VDD, 29.4% VSS | own drop script |
-| power over the storm window | | 48.3 mW | sign-off |
-| outline | 1.6:1 at 53% | 1.6001:1, 53.22% | outline script |
-| die area (goal of the limits) | at most 4,770,000 um2 | 4,964,866 um2 (2,818.56 x 1,761.48 um), open | sign-off, `signoff/pending` |
+| power over the storm window | | 48.2 mW | sign-off |
+| outline | 1.6:1 at 53% | 1.6001:1, 53.29% | outline script |
+| die area (goal of the limits) | at most 4,770,000 um2 | 4,964,866 um2 (2,818.56 x 1,761.48 um), open (runs 12, 18) | sign-off, `signoff/pending` |
 | cells | about 33,000, LANES 2 to 4 | 64,825 synthesized with LANES = 2 | sign-off |
 | DRC, LVS, routing, antennas | clean | clean (DRC without the kit's extra rules) | sign-off |
 | BIST on the final netlist | passes, catches a damaged macro | passes; a stuck cell in each of the 13 macros is named by the TAP | sign-off gatesim, own BIST script |
 | scan | every chain flushes | all eight chains | own scan script |
-| clock trees | the specification's clock figures | port registers within 0.185 ns; one register 0.024 ns outside its window at slow, and the clock pins of two macros lagging by up to 0.041 ns at fast, open | own clock report |
+| clock trees | the specification's clock figures | every sink within 0.371 ns of the registers' mean (window 0.5 ns), port registers within 0.183 ns, macro leads 0.027 to 0.244 ns (0 to 0.3 ns), at slow and fast | own clock report |
 | RTL coverage | 90% lines and branches | 98.8% lines, 97.5% branches | sign-off |
-| mutants | 85% of 30, 70% of 20 in control | 29 of 30, 16 of 20 | sign-off |
+| mutants | 85% of 30, 70% of 20 in control | 29 of 30, 17 of 20 | sign-off |
 
 
 ## Status
@@ -54,34 +55,34 @@ review table), answered in the specification.
 
 Closed: the specification, interface and review documents; the protocol
 models; the reference model and its vectors; the RTL at full size with two
-lanes; the self-checking bench (eleven runs, about 56 s in Verilator);
+lanes; the self-checking bench (eleven runs, about 55 s in Verilator), which
+holds every canceller pass to its exact length from the live writes;
 constraints for both modes, both repaired by the flow; the flow from
 synthesis through clock trees, routing without overflow, two ECO stages (the
-last on sign-off's own parasitics) and GDS; the hand-off views, whose LEF and
+last on sign-off's own parasitics, where it also holds the specification's
+clock figures at both corners) and GDS; the hand-off views, whose LEF and
 Liberty copies under `views/` the sign-off holds to the rebuilt ones; the
 whole sign-off; and the own scripts for drop, current density and tap
-currents, scan, reset, outline and BIST on the final netlist. CI runs the
+currents, scan, reset, clock figures, outline and BIST on the final
+netlist, all passing in run 21. CI runs the
 vector check, the sign-off groups lock, design, bench, mutants and coverage,
 the flow through scan stitching, the equivalence proof of that netlist, the
 early sign-off of the placed DEF and the floorplan check; it passed on
-clean clones of commits cb093e7 and 6390c60 in 16 minutes each.
+a clean clone of commit d89b060 in 15 minutes.
 
 Open:
 
 - The die area goal of the limits, 4,770,000 um2, was set from the cells
   before the function changes. The outline at 53% and 1.6:1 is 4,964,866
-  um2; the locked outline (56%) left one congested gcell and setup at
-  -0.290 ns after global routing (run 12). Listed in `signoff/pending`.
-- The clock report: at slow one register lies 0.524 ns after the registers'
-  mean against a 0.5 ns window, and at fast the clocks of bank 6 and the
-  delay line's macro lag the mean by up to 0.041 ns, where the specification
-  asks for a lead of 0 to 0.3 ns. The tree aims the lead at 0.1 to 0.2 ns on
-  its estimate, and routing moves it by up to 0.09 ns. Listed in
-  `signoff/pending`; the sign-off command's clock checks pass.
-- The release run (`signoff run --release` on the build of run 16, commit
-  a249894; run 17) ends `SIGNOFF FAIL`: 30 checks passed, and the die area
-  goal fails, since nothing may stand open at a release. Release 1.0 is not
-  declared.
+  um2. The locked outline (56%) left one congested gcell and setup at
+  -0.290 ns after global routing (run 12), and would miss the requirements'
+  53% in any case. At 53.5% the locked die needs 7.9% less placed cell
+  area, where synthesis for area gives 1.2% and all hold and tie cells are
+  3.1% (run 18). Listed in `signoff/pending`.
+- The release run (`signoff run --release` on the build of run 21, commit
+  76ba4e6; run 22) ends `SIGNOFF FAIL`: 30 checks passed and the record's 25
+  figures were met, and the die area goal fails, since nothing may stand
+  open at a release. Release 1.0 is not declared.
 - The design is 64,825 cells against the plan's estimate of 33,000: the
   lanes (10,500 cells each), the acquisition (12,000) and the history
   datapath are two to three times their planned sizes.
@@ -103,12 +104,16 @@ Open:
   live phase without acquisition reads, and compares the replayed samples
   outside the span only. The test of T6 compares acquisitions after the AXI
   reset only once a core reset has followed.
-- The bench takes about 56 s for its eleven runs against the sign-off tool's
-  guideline of 40 s, since the cases grew with the timing search and the
-  clean burst.
+- The bench takes about 55 s for its eleven runs against the sign-off tool's
+  guideline of 40 s, since the cases grew with the timing search, the clean
+  burst and the cases of review rows T2 and T6.
+- The exact pass lengths that the bench predicts follow the canceller
+  document's lane and slice timing, not the interface, which promises only
+  the bound. A change of lane or slice timing that keeps the bound needs the
+  bench's model of it changed too.
 - Not run: the kit's extra DRC rules and density rules.
 
-Surviving mutants (run 16), and why no port shows them in the bench's runs:
+Surviving mutants (run 21), and why no port shows them in the bench's runs:
 
 | mutant | effect |
 |---|---|
@@ -116,7 +121,11 @@ Surviving mutants (run 16), and why no port shows them in the bench's runs:
 | `u_acq.young` stuck at 1 (control, 100) | the same flag at its source, with the same reach. |
 | `u_acq.read_last` never reset (control, 95) | the enable of the clock gate of the accumulator word beside the 256x48; the first cycle after reset loads a word that is overwritten before any read uses it, so no port can see it. |
 | `g_lane[0].u_canc_lane.start` stuck at 1 for `chan` (control, 97) | lane 0 loads its channel and neighbour flag every cycle, but with two lanes the scheduler holds lane 0's channel and a zero neighbour flag for the whole pass, so the values loaded never change; no port can see it. |
-| `hw_soon_bank == THIS_BANK` stuck at 1 in bank 1's `live_near` (control, 101) | bank 1's slice yields to every bank's live write, which lengthens passes that use bank 1; the bench's passes on bank 1 stay within their bound with it. Not yet caught: a run whose longest pass uses bank 1 would. |
+
+Mutant 101 (`hw_soon_bank == THIS_BANK` stuck at 1 in bank 1's
+`live_near`), which survived run 16, is caught since the bench holds every
+pass to its exact length: a 56-symbol pass on channel 0 in the `cancel` run
+takes one cycle more with it.
 
 
 ## Using the repository
