@@ -64,11 +64,11 @@ clock figures at both corners) and GDS; the hand-off views, whose LEF and
 Liberty copies under `views/` the sign-off holds to the rebuilt ones; the
 whole sign-off; and the own scripts for drop, current density and tap
 currents, scan, reset, clock figures, outline and BIST on the final
-netlist, all passing in run 21. CI runs the
-vector check, the sign-off groups lock, design, bench, mutants and coverage,
-the flow through scan stitching, the equivalence proof of that netlist, the
-early sign-off of the placed DEF and the floorplan check; it passed on
-a clean clone of commit d89b060 in 15 minutes.
+netlist, all passing in run 21. CI runs the vector check, the sign-off
+groups lock, design, bench, mutants and coverage, the flow through scan
+stitching, the equivalence proof of that netlist, the early sign-off of the
+placed DEF and the floorplan check; it passed on a clean clone of commit
+09c9edf with an empty home folder in 16 minutes.
 
 Open:
 
