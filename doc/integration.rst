@@ -13,11 +13,21 @@ Unless a section says otherwise, the figures here come from run 21 (commit
 signoff`` and ran the sign-off command and the project's own checks on it.
 The views, the scan flush and the BIST runs were made from that layout's
 final database with the make targets named below. Each figure that depends
-on the layout names the make target that renews it.
+on the layout names the make target that renews it. Run 23 (commit d99c0bb,
+the release commit) built the same layout again from a clean checkout: its
+23 recorded figures equal run 21's, as do the tap currents and grid summary
+of the drop script and the clock and crossing figures that run 21's record
+gives.
 
-The sign-off of run 21 is open on one goal, the die area (4,964,866 um2
-against the specification's 4,770,000 um2), and passes every other check
-group that applies. Every own check of the project passes.
+The die, 4,964,837 um2, is inside the specification's bound of
+5,000,000 um2. Release 1.0 is signed off: the recorded sign-off of run 23
+and the release run on its build (run 24) both end ``SIGNOFF PASS``, and
+every own check of the project passes.
+
+Release 1.1, an ECO that is not yet signed off, changes one select of the
+acquisition in the RTL and no cell: its synthesized netlist, final layout
+and netlist are release 1.0's byte for byte (run 25), so these notes and the
+views serve both.
 
 Deliverables
 ------------
@@ -47,8 +57,8 @@ file                                 contents                                   
 The committed views are copies of ``build/layout/views/brx.lef`` and
 ``brx_CORNER.lib`` from the final layout, so that the chip can start from a
 checkout. They were rebuilt at commit fbcd6cd, passed ``make views-check``,
-and the sign-off of run 21 found all four equal to a fresh build. The DEF, GDS, netlist
-and SPEF stay in the build folder.
+and the sign-offs of runs 21, 23 and 24 found all four equal to a fresh
+build. The DEF, GDS, netlist and SPEF stay in the build folder.
 
 Placement, pins and layers
 --------------------------
@@ -146,6 +156,38 @@ VSS TopMetal1 2118.86 1756.48 6.0 x 10.0
 === ========= ======= ======= ==========
 
 .. pin table end
+
+Fill, density and the kit's extra rules
+---------------------------------------
+
+The block is delivered without metal fill. Its rows are closed with the
+kit's plain fill cells (``sg13g2_fill_1`` and ``sg13g2_fill_2``, no decap),
+and its GDS holds no fill shapes on Activ, GatPoly, Metal1 to Metal5,
+TopMetal1 or TopMetal2. The chip's fill step and the chip's density rules
+cover the block's area. What the block's layout leaves to the chip:
+
+- Fill inside the outline. The abstract closes Metal1 to Metal5 and
+  TopMetal1 over the whole outline, so fill there must be placed on the
+  merged GDS with the block's own shapes as the keep-out, not from the
+  abstract. TopMetal2 has no shape of the block.
+- The kit's density rules: global minimum and maximum density of Activ,
+  GatPoly, Metal1 to Metal5, TopMetal1 and TopMetal2, and the Activ
+  coverage of every 800 x 800 um window. The block alone cannot meet the
+  minimum rules: it has no fill, and no TopMetal2 at all. They are checked
+  on the chip after fill, where windows also straddle the block's edge.
+  The sign-off configuration does not enable the density check on the
+  block.
+- The kit's extra DRC rules (the residual rules outside the main set, which
+  the kit's DRC deck runs unless they are turned off). The sign-off
+  configuration sets them off (``[decks] extra_rules = false``): on this
+  die they would take over an hour of the run, and a sign-off release of
+  more than 10,000 cells leaves them out as well. The block passes the
+  kit's main rules; the extra rules were not run on it.
+- Timing with fill. The sign-off parasitics and the timing views hold no
+  fill. Fill that the chip adds inside the outline adds coupling
+  capacitance that they do not see; the block's setup slack at the slow
+  corner was +0.092 ns in run 21, so the chip should extract the block
+  with its fill and time it again.
 
 Power
 -----

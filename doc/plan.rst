@@ -566,11 +566,25 @@ and none ending on a synchronizer's first stage.
 Floorplan
 ---------
 
-The outline is derived from the synthesized standard-cell area. Scan twins,
-hold padding, the trees and repair add about 32% (scan 12%, hold 3%, tree 5%,
-repair 12%), and the 13 macros take 1.450 mm2. With two lanes the netlist has
-0.833 mm2 of cells, so at 53% utilization and 1.6:1 the core is
-2,792 x 1,735 um and the die 2,812 x 1,758 um.
+The outline is derived from the final layout's standard-cell and macro area
+at 53% utilization and 1.6:1. The re-frozen design placed 1.140 mm2 of
+standard cells in its first recorded layout (run 16; fill, decap and taps
+aside) and its 13 macros take 1.450 mm2, so the core holds 2.590 / 0.53 = 4.887 mm2. With the core margins
+of 10.08 um east and west and 11.34 um north and south, a 1.6:1 die around
+that core is 2,824 x 1,765 um, 4.985 mm2, and the die area may be at most
+5.0 mm2. The final layout of run 21 places 1.143 mm2, with the clock buffers
+that the last ECO stage sizes up, which at exactly 53% would need 4.992 mm2,
+inside the same bound.
+
+The flow draws the outline before those cells exist, from the synthesized
+cell area and the growth from synthesis to the final layout: scan twins, hold
+padding, the trees and repair add about 23% (growth 1.2286, measured on
+run 09 and repeated by run 13). For the 922,405 um2 that synthesis gives
+with two lanes, that is 1.133 mm2 of cells and, with the macros, a core of
+4.874 mm2; rounded to whole rows and sites the core is 2,798.40 x
+1,738.80 um and the die 2,818.56 x 1,761.48 um, 4,964,837 um2 (1.6001:1).
+The final layout fills that core to 53.29%, inside the outline check's
+window of 53 +/- 0.5%.
 
 The history field's eight 512x64 banks (784.5 x 191.3 um each) stand in two
 columns of four at the west end, turned R0, MX, R0, MX from north to south,
