@@ -11,6 +11,18 @@ FLOW_COMMON := flow/common.tcl flow/settings.tcl $(FUNC_SDC)
 
 export LAYOUT_DIR SYNTH_NETLIST
 
+# release 1.1: patched copies of the RTL and bench, and the ECO on release 1.0's final database
+ECO_DIR := $(BUILD)/eco
+ECO_SOURCE_DIR := $(ECO_DIR)/src
+ECO_LAYOUT_DIR := $(ECO_DIR)/layout
+ECO_CONES := $(ECO_DIR)/cones.txt
+ECO_CONES_JSON := $(ECO_DIR)/cones.json
+ECO_FINAL_DEF := $(ECO_LAYOUT_DIR)/$(TOP)_final.def
+ECO_FINAL_NETLIST := $(ECO_LAYOUT_DIR)/$(TOP)_final.v
+ECO_FINAL_GDS := $(ECO_LAYOUT_DIR)/$(TOP).gds
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_DESIGN_FILES = $(patsubst rtl/%,$(ECO_SOURCE_DIR)/rtl/%,$(DESIGN_FILES))
+
 .PHONY: all synth floorplan scan_swap power_grid global_place scan_stitch detail_place place ci-flow check-floorplan equiv clean-flow
 .DELETE_ON_ERROR:
 
@@ -197,12 +209,14 @@ own-clocks:
 own-outline:
 	python3 scripts/outline_check.py $(FINAL_DEF)
 
-# everything from a clean checkout to GDS, then the sign-off command and the own scripts
+# everything from a clean checkout to GDS, then the sign-off command and the own scripts, for release 1.0
+# and then for the ECO of release 1.1
 SIGNOFF_ARGS ?=
 
 signoff: layout views
 	signoff run signoff/brx.toml $(SIGNOFF_ARGS)
 	$(MAKE) -k own-checks
+	$(MAKE) signoff-eco SIGNOFF_ECO_ARGS="$(SIGNOFF_ARGS)"
 
 .PHONY: own-checks $(OWN_CHECKS) signoff
 
@@ -232,8 +246,110 @@ views-commit: views-check
 pin-table: $(FINAL_DEF)
 	python3 scripts/pin_table.py $(FINAL_DEF) --update doc/integration.rst
 
+# the worst setup and hold paths over every mode and corner of the last sign-off run, with the worst slew and load items
+worst-paths:
+	python3 scripts/worst_paths.py $(FINAL_SIGNOFF)/timing
+
 # memory BIST on the final netlist, clean and with one stuck cell in each macro
 own-bist:
 	BIST_OUT=$(OWN_OUT)/bist scripts/bist_netlist.sh $(FINAL_NETLIST) tests/bist/faults.txt
 
-.PHONY: views-check views-check-lef $(addprefix views-check-,$(VIEW_CORNERS)) views-commit pin-table own-bist
+.PHONY: views-check views-check-lef $(addprefix views-check-,$(VIEW_CORNERS)) views-commit pin-table worst-paths own-bist
+
+# release 1.1: the patches applied to copies of rtl/ and tb/, synthesis of the copy, the registers
+# whose cones changed, the ECO stage on release 1.0's final database, GDS and equivalence
+eco-source: $(ECO_SOURCE_DIR)/done
+
+$(ECO_DIR)/source.sha: $(wildcard rtl/*.sv) tb/brx_tb.sv $(wildcard model/*.py) $(ECO_PATCHES) FORCE
+	$(call stamp)
+
+$(ECO_SOURCE_DIR)/done: $(ECO_DIR)/source.sha
+	rm -rf $(ECO_SOURCE_DIR)
+	mkdir -p $(ECO_SOURCE_DIR)
+	cp -r rtl tb model $(ECO_SOURCE_DIR)/
+	for patch in $(ECO_PATCHES); do patch -p1 --forward --no-backup-if-mismatch -d $(ECO_SOURCE_DIR) < $$patch || exit 1; done
+	python3 scripts/eco_design.py design.json $(ECO_SOURCE_DIR) eco/bench_runs.txt > $(ECO_DIR)/design.json
+	touch $@
+
+# the bench's vectors with the eco scenario of the patched model added
+$(ECO_DIR)/cases/done: $(ECO_SOURCE_DIR)/done tests/cases
+	rm -rf $(ECO_DIR)/cases
+	cp -r tests/cases $(ECO_DIR)/cases
+	$(MODEL_PYTHON) $(ECO_SOURCE_DIR)/model/gen_cases.py --quiet --only eco --out $(ECO_DIR)/cases
+	touch $@
+
+eco-sim: eco-sim-eco eco-sim4-search_x
+
+$(ECO_DIR)/synth.sha: $(ECO_SOURCE_DIR)/done design.json $(FUNC_SDC) $(SYNTHESIS_SCRIPT) FORCE
+	$(call stamp,LANES=$(LANES))
+
+$(ECO_DIR)/synth/$(TOP).v: $(ECO_DIR)/synth.sha
+	$(synthesize_eco)
+
+$(ECO_CONES) $(ECO_CONES_JSON) &: $(SYNTH_NETLIST) $(ECO_DIR)/synth/$(TOP).v scripts/eco_cones.py
+	python3 scripts/eco_cones.py $(SYNTH_NETLIST) $(ECO_DIR)/synth/$(TOP).v $(foreach lib,$(EQUIV_LIBERTY),--lib $(lib)) \
+		--out $(ECO_CONES).new --cones-json $(ECO_CONES_JSON).new
+	mv $(ECO_CONES_JSON).new $(ECO_CONES_JSON)
+	mv $(ECO_CONES).new $(ECO_CONES)
+
+$(ECO_DIR)/eco_change.sha: $(LAYOUT_DIR)/signoff_eco.odb $(ECO_CONES) $(ECO_CONES_JSON) flow/eco_change.tcl flow/eco_import.tcl $(ROUTE_COMMON) FORCE
+	$(call stamp)
+
+$(ECO_LAYOUT_DIR)/eco_change.odb: $(ECO_DIR)/eco_change.sha
+	$(call run_eco_layout,eco_change)
+
+$(ECO_FINAL_DEF) $(ECO_FINAL_NETLIST): $(ECO_LAYOUT_DIR)/eco_change.odb
+	@test -s $@
+
+$(ECO_FINAL_GDS): $(ECO_FINAL_DEF) scripts/gds_merge.py
+	$(PYTHON_EXE) scripts/gds_merge.py $(TOP) $< $@
+
+eco-layout: $(ECO_FINAL_DEF) $(ECO_FINAL_GDS)
+
+# with no cone changed the ECO's layout and netlist must be release 1.0's, byte for byte; this stands in
+# for the sign-off's frozen check, which refuses a start that equals the final layout
+eco-unchanged: $(ECO_FINAL_DEF) $(ECO_FINAL_NETLIST) $(ECO_CONES)
+	@grep -qx 'changed cones: 0' $(ECO_CONES) && grep -qx 'added registers: 0' $(ECO_CONES) && grep -qx 'removed registers: 0' $(ECO_CONES) \
+		|| { echo "eco-unchanged: cones changed, so the sign-off's frozen check judges the ECO and this check does not apply"; exit 1; }
+	cmp $(FINAL_DEF) $(ECO_FINAL_DEF)
+	cmp $(FINAL_NETLIST) $(ECO_FINAL_NETLIST)
+	@echo "eco-unchanged: PASS, no cone changed and the ECO's DEF and netlist equal release 1.0's"
+
+eco-equiv: $(ECO_EQUIV_RESULT)
+
+signoff-eco: eco-layout eco-equiv
+	signoff run signoff/brx_eco.toml $(SIGNOFF_ECO_ARGS)
+	$(MAKE) -k own-checks-eco eco-sim
+
+# the own scripts on the ECO's layout and its sign-off run, with their reports beside release 1.0's
+ECO_SIGNOFF := $(BUILD)/signoff/brx_eco
+ECO_OWN_OUT := $(BUILD)/own/eco
+OWN_CHECKS_ECO := eco-unchanged own-ir-eco own-scan-eco own-reset-eco own-clocks-eco own-outline-eco own-bist-eco
+
+own-checks-eco: $(OWN_CHECKS_ECO)
+
+own-ir-eco:
+	python3 scripts/ir_density.py $(ECO_SIGNOFF) --def $(ECO_FINAL_DEF) --out $(ECO_OWN_OUT)/ir
+
+own-scan-eco:
+	SCAN_OUT=$(ECO_OWN_OUT)/scan scripts/scan_flush.sh $(ECO_FINAL_NETLIST) $(LAYOUT_DIR)/scan_chains.txt
+
+own-reset-eco:
+	RESET_X_OUT=$(ECO_OWN_OUT)/reset RESET_X_RTL="$(ECO_DESIGN_FILES)" scripts/reset_x.sh $(ECO_FINAL_NETLIST)
+
+own-clocks-eco:
+	status=0; \
+	for corner in slow fast; do \
+		CLOCK_OUT=$(ECO_OWN_OUT)/clocks CLOCK_DEF=$(ECO_FINAL_DEF) CLOCK_CORNER=$$corner \
+			CLOCK_SPEF=$$(ls $(ECO_SIGNOFF)/parasitics/*$$corner*.spef | head -1) \
+			$(OWN_LAYOUT) scripts/clock_report.tcl || status=1; \
+	done; \
+	exit $$status
+
+own-outline-eco:
+	python3 scripts/outline_check.py $(ECO_FINAL_DEF)
+
+own-bist-eco:
+	BIST_OUT=$(ECO_OWN_OUT)/bist scripts/bist_netlist.sh $(ECO_FINAL_NETLIST) tests/bist/faults.txt
+
+.PHONY: eco-source eco-layout eco-equiv eco-sim signoff-eco own-checks-eco $(OWN_CHECKS_ECO)

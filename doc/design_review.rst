@@ -259,8 +259,13 @@ last column names the bench run, assertion or flow check that shows it.
      - The fetch has priority over a waiting search read and has its own
        request, so a search read held by a pass never holds up another
        slot's fetch; the acquisition document says so.
-     - no test added: no run puts a pass on the bank of a slot under search
-       while another slot fetches
+     - release 1.1 bench, run ``eco``: a 56-symbol pass on channel 5
+       (bank 5) holds channel 21's search read for 153 cycles while other
+       slots fetch; 416 fetches on banks that no lane asks for wait at most
+       1 cycle (the bound: one live write), and all 17 descriptors, the
+       replay, the live output and the counters match the model. The run
+       reads the fetch's wait inside the acquisition, so it is built with
+       ``BENCH_PROBES`` and runs outside the sign-off bench.
    * - T6
      - Software sets ``PRE_LEN`` = 7, and ``axi_aresetn`` pulses while a
        slot's correlator is at word 10 of 16. ``PRE_LEN`` returns to 15
@@ -278,8 +283,10 @@ last column names the bench run, assertion or flow check that shows it.
        6's correlator is about word 10 of 16; the registers read their reset
        values, every slot completes with its channel and slot, the live
        output is unchanged, and after a core reset the vectors are met
-       bit-exactly. Acquisitions that start after the AXI reset without a
-       core reset are not compared.
+       bit-exactly. Release 1.1 bench, run ``eco``: after the same AXI
+       reset, and with no core reset, software writes the preamble registers
+       again, and the acquisitions that start after that match the model
+       bit-exactly.
    * - T7
      - The tables hold a symbol's response at one input-sample phase, with
        the hold starting 120 samples before sample 16s, and a decision

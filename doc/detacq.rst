@@ -154,6 +154,14 @@ w_k is -1 when a0 and a1 differ, and an imaginary one is -j when b0 and a1
 differ. A part c.re then goes to the real sum (w real) or to the imaginary
 sum (w imaginary), and c.im to the other one, added or subtracted.
 
+Word k takes the weight of symbols k - 1 and k, selected by the count of
+arrived words less one. At a count of 0, and at 16 after the last word of a
+16-symbol preamble, that select points at symbol 15 and the one after it,
+which lies past the preamble registers. No word arrives in those cycles, so
+no weight is taken there, and the select reads the missing bits as 0
+(release 1.1; release 1.0 gives x in simulation and leaves the value to
+synthesis, which gives the same netlist).
+
 A rounded part is at most 2^18 in magnitude, so D needs 23 bits and M 24
 bits, and no sum overflows. After the last word of a pass its two candidates
 go through a three-stage pipeline: M = D + D, the magnitude, and the compare

@@ -152,7 +152,9 @@ earlier drops still waiting are counted in ``ACQ_DROP`` but send no
 descriptor; with ``dsc_ready`` high at least once every 2,000 cycles this
 cannot happen. ``PRE_BPSK``, ``PRE_QPSK`` and ``PRE_LEN`` must not change
 while an acquisition runs, and ``PRE_LEN`` must be at least 1 for the timing
-search to find anything. An ``axi_aresetn`` during an acquisition returns
+search to find anything. Only the first Lp symbols are used: the bits of
+``PRE_BPSK`` above bit ``PRE_LEN`` and of ``PRE_QPSK`` above bit
+2 ``PRE_LEN`` + 1 may hold any value and change nothing. An ``axi_aresetn`` during an acquisition returns
 them to their reset values under it; that acquisition still ends and sends
 its descriptor, whose fields other than channel and slot are then not
 specified.

@@ -234,6 +234,13 @@ a = x[s + t + 4k + 4] and b = x[s + t + 4k]:
 where each sum of two products is kept in 32 bits, wrapping (it reaches
 2^31 only when both samples are -32,768 in both parts).
 
+The last weight is w_(Lp-2). The last symbol and the one after it form no
+pair, so the bits of ``PRE_BPSK`` above bit Lp - 1 and of ``PRE_QPSK`` above
+bit 2 Lp - 1 take no part in the search, nor in the correlation below. A
+16-symbol preamble has no symbol after bit 15 (bits 31:30 of ``PRE_QPSK``):
+where the search's select reaches past the register, in a cycle in which no
+weight is taken, it reads 0 from release 1.1 on.
+
 For each offset v = -9 .. 23 the candidate is M[P](v) = D[P](v + 1) +
 D[P](v + 2), and its magnitude is mag(M) as in the peak search below. The
 found start is s' = s + v for the largest magnitude, and of equal ones the
