@@ -42,3 +42,43 @@ $(addprefix sim4-,$(SIM_RUNS)): sim4-%: $(SIM_BENCH) $(SIM_DESIGN)
 	poppy sim --threads $(SIM_THREADS) --top brx_tb -Irtl $(SIM_BENCH) $(SIM_DESIGN) $(SIM_SRAM) $(SIM_CELLS) +test=$* $(SIM_PLUSARGS) +period_ns=$(SIM_PERIOD_NS) \
 		> $(SIM_DIR)/four_state/$*.log 2>&1 || true
 	$(call sim_verdict,$(SIM_DIR)/four_state/$*.log,$*)
+
+# release 1.1: runs eco and search_x of the patched bench, which look inside the acquisition and are
+# built with BENCH_PROBES; eco also on the released RTL, which the review rows were first tried on
+ECO_SIM_DIR := $(ECO_DIR)/sim
+ECO_PROBES := $(ECO_DIR)/bench_probes.svh
+ECO_SIM_BENCH = $(ECO_PROBES) $(ECO_SOURCE_DIR)/tb/brx_tb.sv
+ECO_SIM_PLUSARGS = +cases=$(ECO_DIR)/cases +period_ns=$(SIM_PERIOD_NS)
+
+$(ECO_PROBES):
+	@mkdir -p $(@D)
+	echo '`define BENCH_PROBES' > $@
+
+$(ECO_SIM_DIR)/%/obj/brx_tb: $(ECO_SOURCE_DIR)/done $(ECO_PROBES)
+	@mkdir -p $(ECO_SIM_DIR)/$*
+	poppy verilate --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module brx_tb \
+		-Mdir $(ECO_SIM_DIR)/$*/obj -o brx_tb -I$(if $(filter patched,$*),$(ECO_SOURCE_DIR)/rtl,rtl) $(ECO_SIM_BENCH) \
+		$(if $(filter patched,$*),$(ECO_DESIGN_FILES),$(DESIGN_FILES)) $(SIM_SRAM) $(SIM_CELLS) \
+		> $(ECO_SIM_DIR)/$*/build.log 2>&1 || { grep -E '%Error|error' $(ECO_SIM_DIR)/$*/build.log | head -20; exit 1; }
+
+define eco_sim_run
+	$(MAKE) $(ECO_SIM_DIR)/$(1)/obj/brx_tb
+	/usr/bin/time -o $(ECO_SIM_DIR)/$(1)/eco.time -f 'eco ($(1) RTL): %e s' $(ECO_SIM_DIR)/$(1)/obj/brx_tb \
+		+test=eco $(ECO_SIM_PLUSARGS) > $(ECO_SIM_DIR)/$(1)/eco.log 2>&1 || true
+	@cat $(ECO_SIM_DIR)/$(1)/eco.time
+	$(call sim_verdict,$(ECO_SIM_DIR)/$(1)/eco.log,eco)
+endef
+
+eco-sim-eco: $(ECO_DIR)/cases/done
+	$(call eco_sim_run,patched)
+
+eco-sim-eco-released: $(ECO_DIR)/cases/done
+	$(call eco_sim_run,released)
+
+eco-sim4-search_x: $(ECO_SOURCE_DIR)/done $(ECO_PROBES)
+	@mkdir -p $(ECO_SIM_DIR)/four_state
+	poppy sim --threads $(SIM_THREADS) --top brx_tb -I$(ECO_SOURCE_DIR)/rtl $(ECO_SIM_BENCH) $(ECO_DESIGN_FILES) $(SIM_SRAM) $(SIM_CELLS) \
+		+test=search_x $(ECO_SIM_PLUSARGS) > $(ECO_SIM_DIR)/four_state/search_x.log 2>&1 || true
+	$(call sim_verdict,$(ECO_SIM_DIR)/four_state/search_x.log,search_x)
+
+.PHONY: eco-sim-eco eco-sim-eco-released eco-sim4-search_x

@@ -59,3 +59,38 @@ TOOL_COMMANDS := signoff gatesyn laypnr eqcheck poppy verilator openroad
 
 tools-check:
 	@for tool in $(TOOL_COMMANDS); do command -v $$tool >/dev/null || { echo "$$tool is not installed"; exit 1; }; done
+
+# release 1.1: synthesis of the patched copy, the ECO stage, and equivalence of the ECO's netlist
+# with the patched RTL, where the golden's x is free
+define synthesize_eco
+	@mkdir -p $(ECO_DIR)/synth
+	rm -rf $(ECO_DIR)/synth/stages
+	gatesyn --run-record $(ECO_DIR)/synth/run.json $(SYNTHESIS_SCRIPT) $(TOP) $(ECO_DIR)/synth $(LANES) $(ECO_DESIGN_FILES) \
+		> $(ECO_DIR)/synth/synth.log 2>&1 || { tail -20 $(ECO_DIR)/synth/synth.log; exit 1; }
+endef
+
+define run_eco_layout
+	@mkdir -p $(ECO_LAYOUT_DIR)
+	ECO_LAYOUT_DIR=$(ECO_LAYOUT_DIR) ECO_CONES=$(ECO_CONES) ECO_CONES_JSON=$(ECO_CONES_JSON) laypnr -exit flow/$(1).tcl > $(ECO_LAYOUT_DIR)/$(1).log 2>&1 \
+		|| { grep -E '^Error|ERROR' $(ECO_LAYOUT_DIR)/$(1).log | tail -5; tail -5 $(ECO_LAYOUT_DIR)/$(1).log; exit 1; }
+	@grep -E '^eco:' $(ECO_LAYOUT_DIR)/$(1).log || true
+endef
+
+ECO_EQUIV_DIR := $(or $(shell mkdir -p $(BUILD) && cd $(BUILD) && pwd -P),$(error cannot resolve $(BUILD)))/eco/equiv
+ECO_EQUIV_RESULT = $(ECO_EQUIV_DIR)/result.txt
+
+$(ECO_EQUIV_RESULT): $(ECO_FINAL_NETLIST) $(ECO_DIR)/synth/$(TOP).v tools/eqcheck_job.yaml tools/drop_port.py
+	rm -rf $(ECO_EQUIV_DIR)
+	mkdir -p $(ECO_EQUIV_DIR)/in
+	gatesyn ref --top $(TOP) $(EQUIV_LIBS) -G LANES=$(LANES) -I $(ECO_DIR)/src/rtl --remove-port scan_out \
+		--findings $(ECO_EQUIV_DIR)/in/findings.txt -o $(ECO_EQUIV_DIR)/in/ref.v $(ECO_DESIGN_FILES) > $(ECO_EQUIV_DIR)/ref.log 2>&1 \
+		|| { tail -20 $(ECO_EQUIV_DIR)/ref.log; exit 1; }
+	python3 tools/drop_port.py scan_out < $(ECO_FINAL_NETLIST) > $(ECO_EQUIV_DIR)/in/net.v
+	cp -r $(ECO_DIR)/synth/stages $(ECO_EQUIV_DIR)/in/stages
+	sed -e 's|@TOP@|$(TOP)|g' -e "s|@LIBS@|$(EQUIV_JOB_LIBS)|g" -e 's|^golden_x: dont_care|golden_x: free|' \
+		tools/eqcheck_job.yaml > $(ECO_EQUIV_DIR)/job.yaml
+	@grep -qx 'golden_x: free' $(ECO_EQUIV_DIR)/job.yaml || { echo "equivalence: the ECO job does not hold the golden's x free"; exit 1; }
+	cd $(ECO_EQUIV_DIR) && eqcheck --config job.yaml > eqcheck.log 2>&1; echo "exit $$?" > status.txt
+	@tail -3 $(ECO_EQUIV_DIR)/eqcheck.log
+	@grep -qx 'exit 0' $(ECO_EQUIV_DIR)/status.txt || { echo "equivalence: not proved ($$(cat $(ECO_EQUIV_DIR)/status.txt))"; exit 1; }
+	cp $(ECO_EQUIV_DIR)/eqcheck.log $@
