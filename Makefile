@@ -107,9 +107,10 @@ SIGNOFF_CI_ONLY := lock,design,bench,mutants,coverage
 signoff-ci:
 	signoff run signoff/brx.toml --only $(SIGNOFF_CI_ONLY) --out build/signoff/ci
 
-# the test command: vectors against the model, the bench and its checks, then the flow checks
+# the test command: vectors against the model, the release 1.1 bench runs on the patched copies, the bench and its checks, then the flow checks
 ci: tools-check
 	$(MAKE) cases-check
+	$(MAKE) eco-sim
 	$(MAKE) signoff-ci
 	flow/ci_flow.sh
 
@@ -213,10 +214,13 @@ own-outline:
 # and then for the ECO of release 1.1
 SIGNOFF_ARGS ?=
 
+# a failing level or own script does not stop the other level; make fails at the end if any did
 signoff: layout views
-	signoff run signoff/brx.toml $(SIGNOFF_ARGS)
-	$(MAKE) -k own-checks
-	$(MAKE) signoff-eco SIGNOFF_ECO_ARGS="$(SIGNOFF_ARGS)"
+	status=0; \
+	signoff run signoff/brx.toml $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) -k own-checks || status=1; \
+	$(MAKE) signoff-eco SIGNOFF_ECO_ARGS="$(SIGNOFF_ARGS)" || status=1; \
+	exit $$status
 
 .PHONY: own-checks $(OWN_CHECKS) signoff
 
@@ -318,8 +322,10 @@ eco-unchanged: $(ECO_FINAL_DEF) $(ECO_FINAL_NETLIST) $(ECO_CONES)
 eco-equiv: $(ECO_EQUIV_RESULT)
 
 signoff-eco: eco-layout eco-equiv
-	signoff run signoff/brx_eco.toml $(SIGNOFF_ECO_ARGS)
-	$(MAKE) -k own-checks-eco eco-sim
+	status=0; \
+	signoff run signoff/brx_eco.toml $(SIGNOFF_ECO_ARGS) || status=1; \
+	$(MAKE) -k own-checks-eco eco-sim || status=1; \
+	exit $$status
 
 # the own scripts on the ECO's layout and its sign-off run, with their reports beside release 1.0's
 ECO_SIGNOFF := $(BUILD)/signoff/brx_eco
