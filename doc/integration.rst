@@ -13,7 +13,7 @@ Unless a section says otherwise, the figures here come from run 21 (commit
 signoff`` and ran the sign-off command and the project's own checks on it.
 The views, the scan flush and the BIST runs were made from that layout's
 final database with the make targets named below. Each figure that depends
-on the layout names the make target that renews it. Run 23 (commit d99c0bb,
+on the layout names the make target that renews it. Run 23 (commit fc8ee92,
 the release commit) built the same layout again from a clean checkout: its
 23 recorded figures equal run 21's, as do the tap currents and grid summary
 of the drop script and the clock and crossing figures that run 21's record
@@ -21,12 +21,12 @@ gives.
 
 The die, 4,964,837 um2, is inside the specification's bound of
 5,000,000 um2. Release 1.0 is signed off: the recorded sign-off of run 23
-and the release run on its build (run 24) both end ``SIGNOFF PASS``, and
+and the release run on its build (run 25) both end ``SIGNOFF PASS``, and
 every own check of the project passes.
 
 Release 1.1, an ECO that is not yet signed off, changes one select of the
 acquisition in the RTL and no cell: its synthesized netlist, final layout
-and netlist are release 1.0's byte for byte (run 25), so these notes and the
+and netlist are release 1.0's byte for byte (run 23), so these notes and the
 views serve both.
 
 Deliverables

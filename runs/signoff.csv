@@ -22,3 +22,26 @@ brx,setup_slack_ns,0.092382
 brx,synth_cells,64825
 brx,timed_endpoints,35556
 brx,wire_length_um,5.33428e+06
+brx_eco,bench_cancel_lower_db,22.97
+brx_eco,bench_cancel_own_db,32.53
+brx_eco,bench_cancel_upper_db,24.95
+brx_eco,bench_live_latency_cycles,620
+brx_eco,bench_live_latency_spread_cycles,0
+brx_eco,bench_pass_cycles,775
+brx_eco,bench_storm_end_ns,1.23841e+06
+brx_eco,bench_storm_start_ns,1.15334e+06
+brx_eco,bench_timing_frequency_error,26
+brx_eco,bench_timing_start_error_frames,0
+brx_eco,cell_area_um2,1.14284e+06
+brx_eco,core_area_um2,4.86586e+06
+brx_eco,die_area_um2,4.96484e+06
+brx_eco,excepted_endpoints,118
+brx_eco,exceptions,21
+brx_eco,hold_slack_ns,0.085692
+brx_eco,max_delays_ns,8.333
+brx_eco,period_ns,8.333
+brx_eco,power_mw,48.2433
+brx_eco,setup_slack_ns,0.092382
+brx_eco,synth_cells,64825
+brx_eco,timed_endpoints,35556
+brx_eco,wire_length_um,5.33428e+06
