@@ -100,8 +100,19 @@ change would list under ``[frozen] except`` with its reason; the check counts
 11 rerouted nets where the stage counts the 9 whose wires it destroyed, and a
 goal on ``nets_rerouted`` would be set from the check's way of counting. The
 filler cells that the stage removes and puts back are not counted as moved
-or removed. The trial's netlist was not proved equal to its changed
-synthesis on this machine.
+or removed.
+
+The trial's final netlist against its changed synthesis, by the ECO's
+equivalence job (the changed netlist written as the reference, the golden's
+x free, scan outputs off), 2 minutes::
+
+    Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, ...
+
+The same job with release 1.0's final netlist, which lacks the change, in
+place of the trial's::
+
+    Verdict: INCONCLUSIVE (exit 2): difference-under-a-guessed-pairing u_acq.last[22]$_DFFE_PP_@1 ...
+    diagnosis: points that differ, with registers paired by name or behaviour (1): u_acq.last[22]$_DFFE_PP_:data
 
 The frozen check on release 1.1
 -------------------------------
