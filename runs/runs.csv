@@ -24,3 +24,4 @@ run,date,commit,stage reached,WNS ns,TNS ns,worst hold ns,overflow,DRC count,cor
 23-recorded-signoff,2026-12-21,fc8ee92 (clean clone),sign-off of both levels (recorded),0.092,0.000,0.086,none,0,4865858,"release 1.0: SIGNOFF PASS, 30 passed, figures equal run 21's; ECO level: SIGNOFF OPEN, 27 passed, frozen and the change's goals open as tool rows; no cone changed; every own script passes (drop script on a second run, after installing Matplotlib); 15 + 67 + 14 + 70 min"
 24-eco-trials,2026-12-21,fc8ee92 (scratch copies on run 23's build),ECO trials (scratch),,,,,,,"T5 and T6 pass on release 1.0's RTL; search_x fails there; six bad inputs each fail a new check; one changed NAND2 through the ECO stage: 4 cells added, 2 removed, 9 nets rerouted, router clean, EQUIVALENT to the changed netlist, frozen check gives its figures"
 25-release-run,2026-12-21,fc8ee92 (build of run 23),sign-off (release),0.092,0.000,0.086,none,0,4865858,"SIGNOFF PASS: 31 passed under the release bars; record 25 of 25; 77 min"
+26-eco-release-run,2026-12-21,fc8ee92 (build of run 23),sign-off of the ECO level (release),0.092,0.000,0.086,none,0,4865858,"SIGNOFF FAIL: 28 passed; frozen and the change's goals fail under the release bars (tool rows: the frozen check refuses an unchanged layout); record 25 of 25; 56 min"

@@ -160,7 +160,7 @@ build) and run 26 (the release run of the ECO level).
 | ECO's layout and netlist | release 1.0's (`make eco-unchanged`) | 23 |
 | equivalence with the patched RTL, golden's x free | EQUIVALENT (about 2 minutes) | 23 |
 | sign-off of the ECO level, recorded | `SIGNOFF OPEN brx_eco`: 27 passed; open: frozen, goals (the `tool:` rows below) | 23 |
-| release run of the ECO level | started on run 23's build; its verdict is not in this commit | 26 |
+| release run of the ECO level | `SIGNOFF FAIL brx_eco`: 28 passed; failed: frozen, goals (the `tool:` rows below, which the release bars don't allow open); the 25 recorded figures met | 26 |
 | own scripts on the ECO level | all pass (drop 0.59 / 0.62%, density 31.1 / 29.4%, latest sink 2.570 ns) | 23 |
 | review row T5 (run `eco`) | fetch wait at most 1 cycle over 416 fetches while a search read is held 153 cycles; passes on both RTLs | 23, 24 |
 | rest of review row T6 (run `eco`) | acquisitions after an AXI reset, without a core reset, match the model; passes on both RTLs | 23, 24 |
@@ -185,7 +185,7 @@ Open in release 1.1:
   the layout tool's database (a newer schema), so the start is its DEF. The
   five items stand in `signoff/pending` as `tool:` rows, with `make
   eco-unchanged` in their place. The ECO level therefore ends OPEN, not
-  PASS, and a release run can't pass with them open: release 1.1 is not
+  PASS, and its release run (run 26) fails on them: release 1.1 is not
   signed off.
 - The runs `eco` and `search_x` look inside the acquisition and are built
   with `BENCH_PROBES`, so they run from make (`make eco-sim`, and in CI) and
