@@ -75,10 +75,10 @@ netlist, all passing on run 23's build. CI runs the vector check, the
 release 1.1 bench runs `eco` and `search_x` on the patched copies, the
 sign-off groups lock, design, bench, mutants and coverage, the flow through
 scan stitching, the equivalence proof of that netlist, the early sign-off of
-the placed DEF and the floorplan check; it passed on a clean clone of commit
-e134744 with an empty home folder in 24 minutes (beside a sign-off run); the
-commits after it change only documents: the run records, the run numbers in
-the integration notes and the README.
+the placed DEF and the floorplan check; it passed with an empty home folder
+on clean clones of commit e134744 (24 minutes, beside a sign-off run) and of
+commit b2c96dc (20 minutes); the commit after b2c96dc changes only this
+README.
 
 Margins at hand-off (run 23): setup +0.092 ns at the slow corner on
 history bank 5's write-back, where the macro's read takes 6.761 ns of the
