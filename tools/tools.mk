@@ -27,7 +27,7 @@ endef
 
 # equivalence: eqcheck proves the stitched netlist against the RTL, with scan held off
 # it refuses paths through links and inputs in its own folder, so it runs in the real build folder with its inputs below
-EQUIV_DIR := $(or $(shell mkdir -p $(BUILD) && cd $(BUILD) && pwd -P),$(error cannot resolve $(BUILD)))/equiv
+EQUIV_DIR := $(or $(shell mkdir -p $(LEVEL_BUILD) && cd $(LEVEL_BUILD) && pwd -P),$(error cannot resolve $(LEVEL_BUILD)))/equiv
 EQUIV_RESULT = $(EQUIV_DIR)/result.txt
 KIT_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
