@@ -1,15 +1,33 @@
 TOP := brx
-LANES ?= 2
 BUILD := build
-SYNTH_DIR := $(BUILD)/synth
-LAYOUT_DIR := $(BUILD)/layout
+
+# levels: release 1.0 with two lanes, and the derivative brx_l3 with three, from the same sources
+# (make l3-TARGET builds TARGET for the derivative)
+LEVEL ?= brx
+ifeq ($(LEVEL),brx)
+LANES := 2
+LEVEL_BUILD := $(BUILD)
+FLOW_SETTINGS := flow/settings.tcl
+else ifeq ($(LEVEL),brx_l3)
+LANES := 3
+LEVEL_BUILD := $(BUILD)/l3
+FLOW_SETTINGS := flow/settings_l3.tcl
+else
+$(error LEVEL must be brx or brx_l3)
+endif
+
+SYNTH_DIR := $(LEVEL_BUILD)/synth
+LAYOUT_DIR := $(LEVEL_BUILD)/layout
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 
 DESIGN_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))" 2>/dev/null)
 FUNC_SDC := constraints/brx_func.sdc
-FLOW_COMMON := flow/common.tcl flow/settings.tcl $(FUNC_SDC)
+FLOW_COMMON := flow/common.tcl $(sort flow/settings.tcl $(FLOW_SETTINGS)) $(FUNC_SDC)
 
-export LAYOUT_DIR SYNTH_NETLIST
+export LAYOUT_DIR SYNTH_NETLIST FLOW_SETTINGS
+
+l3-%:
+	$(MAKE) LEVEL=brx_l3 $*
 
 # release 1.1: patched copies of the RTL and bench, and the ECO on release 1.0's final database
 ECO_DIR := $(BUILD)/eco
@@ -86,7 +104,7 @@ $(LAYOUT_DIR)/scan_stitch.def $(LAYOUT_DIR)/scan_stitch.v: $(LAYOUT_DIR)/scan_st
 ci-flow: $(LAYOUT_DIR)/scan_stitch.def $(LAYOUT_DIR)/scan_stitch.v
 
 check-floorplan: $(LAYOUT_DIR)/scan_stitch.def
-	python3 scripts/check_floorplan.py $<
+	python3 scripts/check_floorplan.py $< --settings $(FLOW_SETTINGS) --signoff signoff/$(LEVEL).toml
 
 equiv: $(EQUIV_RESULT)
 

@@ -1,4 +1,5 @@
-source flow/settings.tcl
+# release 1.0's settings, or a derivative's, which start from them
+source [expr {[info exists ::env(FLOW_SETTINGS)] ? $::env(FLOW_SETTINGS) : "flow/settings.tcl"}]
 
 proc read_libraries {} {
     global tech_lef cell_lef cell_lib macro_lefs macro_libs

@@ -66,9 +66,11 @@ set x1 [snap [expr {$x0 + $bank_width + $column_gap}] $site_width]
 set center_y [expr {$die_height / 2}]
 # the banks' pin edges, which face the channels, lie on the global router's gcell lines, so that no gcell
 # at a channel's edge is part channel and part macro; the street's own edges then fall between lines
+# the street is centred after that rounding, which can make it up to a gcell taller than asked
 set bank_offset [expr {fmod($bank_height, $gcell_size)}]
-set street_bottom [expr {round(($center_y - $street_height / 2 - $bank_offset) / $gcell_size) * $gcell_size + $bank_offset}]
-set street_top [expr {$street_bottom + ceil(($street_height + 2 * $bank_offset) / $gcell_size) * $gcell_size - 2 * $bank_offset}]
+set street_span [expr {ceil(($street_height + 2 * $bank_offset) / $gcell_size) * $gcell_size - 2 * $bank_offset}]
+set street_bottom [expr {round(($center_y - $street_span / 2 - $bank_offset) / $gcell_size) * $gcell_size + $bank_offset}]
+set street_top [expr {$street_bottom + $street_span}]
 set row_bottom(2) $street_top
 set row_bottom(1) [expr {$street_top + $bank_height + $channel_height}]
 set row_bottom(3) [expr {$street_bottom - $bank_height}]

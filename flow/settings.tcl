@@ -141,6 +141,11 @@ set tap_pin_size 10.0
 
 # placement
 set place_density 0.60
+
+# clock gates: a gate whose registers lie in both channels gets a clone for each channel after global
+# placement; release 1.0 leaves them as synthesis gives them
+set channel_gate_clones 0
+set channel_gate_master sg13g2_slgcp_1
 set read_split_buffer sg13g2_buf_2
 set band_density_max 0.70
 

@@ -1,5 +1,12 @@
+// LANES sets the canceller's size (2 to 4): release 1.0 is built with 2, the derivative brx_l3 with 3.
+// Synthesis sets it as a parameter; simulation and the sign-off's own reading of the RTL take it from
+// BRX_LANES, which only the derivative's design file defines.
+`ifndef BRX_LANES
+`define BRX_LANES 2
+`endif
+
 module brx #(
-  parameter int LANES = 2
+  parameter int LANES = `BRX_LANES
 ) (
   // clocks and resets
   input  logic        clk,

@@ -1,0 +1,17 @@
+source flow/settings.tcl
+
+# design
+set layout_dir [expr {[info exists ::env(LAYOUT_DIR)] ? $::env(LAYOUT_DIR) : "build/l3/layout"}]
+
+# floorplan: outline
+# growth from synthesis to the globally routed layout, measured on the derivative's first layout (run 27:
+# 1,051,256 um2 synthesized, 1.2770 mm2 placed); release 1.0's 1.239 left that layout at 52.57%
+set final_growth 1.2147
+
+# floorplan: history field
+# a third lane brings about 84 more nets into each channel's east mouth, so the channels keep release 1.0's
+# ratio of 900 wires for 717 nets
+set channel_wires 1005
+
+# placement
+set channel_gate_clones 1

@@ -1,0 +1,102 @@
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 66000
+
+# 2% at 1.25 times the workload's power is 1.6% at the power that the drop check uses
+[limits]
+ir_drop_pct = 1.6
+
+# peak power is the collision storm, which the workload run brackets with these figures
+[power]
+from_ns = "storm_start_ns"
+to_ns = "storm_end_ns"
+
+[routing]
+top_layer = "Metal5"
+top_supply_layer = "TopMetal1"
+
+[timing]
+max_delay_ns = 8.333
+
+# clocks
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 8.333
+uncertainty_ns = [0.05, 0.25]
+
+[[timing.clock]]
+name = "axi_aclk"
+modes = ["func"]
+period_ns = 16.667
+uncertainty_ns = [0.05, 0.25]
+
+[[timing.clock]]
+name = "tck"
+modes = ["func", "shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.25]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.25]
+
+# sample input, west
+[[timing.port]]
+name = ["rx_*"]
+modes = ["func"]
+input_ns = [0.0, 3.3]
+
+# live, descriptor, decision and replay streams, east
+[[timing.port]]
+name = ["live_*", "dsc_*", "dec_*", "rpl_*"]
+modes = ["func"]
+input_ns = [0.0, 3.8]
+output_ns = [0.0, 3.8]
+load_ff = 30
+
+# axi4-lite, north
+[[timing.port]]
+name = ["s_axi_*"]
+modes = ["func"]
+input_ns = [0.0, 8.3]
+output_ns = [0.0, 8.3]
+
+# jtag, north
+[[timing.port]]
+name = ["tms", "tdi", "tdo"]
+modes = ["func", "shift"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+# scan and every other port during shift
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_2"
+load_ff = 10
+
+# live latency, identical for every sample
+[[goal]]
+figure = "bench_live_latency_cycles"
+max = 1536
+
+[[goal]]
+figure = "bench_live_latency_spread_cycles"
+max = 0
+
+# canceller pass with three lanes, the planned size: the storm's longest, and the longest of every run
+[[goal]]
+figure = "bench_pass_cycles"
+max = 600
+
+[[goal]]
+figure = "bench_max_pass_cycles"
+max = 600
