@@ -14,7 +14,7 @@ endef
 define run_layout
 	@mkdir -p $(LAYOUT_DIR)
 	laypnr -exit flow/$(1).tcl > $(LAYOUT_DIR)/$(1).log 2>&1 || { grep -E '^Error|ERROR' $(LAYOUT_DIR)/$(1).log | tail -5; tail -5 $(LAYOUT_DIR)/$(1).log; exit 1; }
-	@grep -E '^(outline|channel|field|south|north|pins|macros|power grid|global placement|scan swap|scan stitch|constraints|bank|timing|clock tree|detailed route|finish|eco|views):' $(LAYOUT_DIR)/$(1).log || true
+	@grep -E '^(outline|channel|field|south|north|pins|macros|power grid|global placement|scan swap|scan stitch|clock gates|constraints|bank|timing|clock tree|detailed route|finish|eco|views):' $(LAYOUT_DIR)/$(1).log || true
 endef
 
 # hand-off views, one corner or mode a session
@@ -39,20 +39,38 @@ EQUIV_LIBS = $(foreach lib,$(EQUIV_LIBERTY),--lib $(lib))
 comma := ,
 EQUIV_JOB_LIBS = $(subst $() ,$(comma) ,$(strip $(foreach lib,$(EQUIV_LIBERTY),'$(lib)')))
 
-$(EQUIV_RESULT): $(LAYOUT_DIR)/scan_stitch.v $(SYNTH_NETLIST) tools/eqcheck_job.yaml tools/drop_port.py
+# where the flow clones clock gates, the proof has two steps: the RTL against the netlist just before the
+# clones, which the search settles in a minute (with the clones it had not ended after 21), and then that
+# netlist against the stitched one, register by register, with copies of a clock gate allowed
+EQUIV_NETLIST = $(if $(filter 1,$(GATE_CLONES)),$(LAYOUT_DIR)/scan_stitch_unclone.v,$(LAYOUT_DIR)/scan_stitch.v)
+
+$(EQUIV_RESULT): $(EQUIV_NETLIST) $(LAYOUT_DIR)/scan_stitch.v $(SYNTH_NETLIST) tools/eqcheck_job.yaml tools/eqcheck_clones_job.yaml tools/drop_port.py
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/in
 	gatesyn ref --top $(TOP) $(EQUIV_LIBS) -G LANES=$(LANES) -I rtl --remove-port scan_out \
 		--findings $(EQUIV_DIR)/in/findings.txt -o $(EQUIV_DIR)/in/ref.v $(DESIGN_FILES) > $(EQUIV_DIR)/ref.log 2>&1 \
 		|| { tail -20 $(EQUIV_DIR)/ref.log; exit 1; }
-	python3 tools/drop_port.py scan_out < $(LAYOUT_DIR)/scan_stitch.v > $(EQUIV_DIR)/in/net.v
+	python3 tools/drop_port.py scan_out < $(EQUIV_NETLIST) > $(EQUIV_DIR)/in/net.v
 	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
 	sed -e 's|@TOP@|$(TOP)|g' -e "s|@LIBS@|$(EQUIV_JOB_LIBS)|g" \
 		tools/eqcheck_job.yaml > $(EQUIV_DIR)/job.yaml
 	cd $(EQUIV_DIR) && eqcheck --config job.yaml > eqcheck.log 2>&1; echo "exit $$?" > status.txt
 	@tail -5 $(EQUIV_DIR)/eqcheck.log
 	@grep -qx 'exit 0' $(EQUIV_DIR)/status.txt || { echo "equivalence: not proved ($$(cat $(EQUIV_DIR)/status.txt))"; exit 1; }
+ifeq ($(GATE_CLONES),1)
+	mkdir -p $(EQUIV_DIR)/clones/in
+	cp $(EQUIV_DIR)/in/net.v $(EQUIV_DIR)/clones/in/golden.v
+	cp $(EQUIV_DIR)/in/ref.v.boxes $(EQUIV_DIR)/clones/in/
+	python3 tools/drop_port.py scan_out < $(LAYOUT_DIR)/scan_stitch.v > $(EQUIV_DIR)/clones/in/net.v
+	sed -e 's|@TOP@|$(TOP)|g' -e "s|@LIBS@|$(EQUIV_JOB_LIBS)|g" \
+		tools/eqcheck_clones_job.yaml > $(EQUIV_DIR)/clones/job.yaml
+	cd $(EQUIV_DIR)/clones && eqcheck --config job.yaml > eqcheck.log 2>&1; echo "exit $$?" > status.txt
+	@tail -1 $(EQUIV_DIR)/clones/eqcheck.log
+	@grep -qx 'exit 0' $(EQUIV_DIR)/clones/status.txt || { echo "equivalence of the clones: not proved ($$(cat $(EQUIV_DIR)/clones/status.txt))"; exit 1; }
+	cat $(EQUIV_DIR)/eqcheck.log $(EQUIV_DIR)/clones/eqcheck.log > $@
+else
 	cp $(EQUIV_DIR)/eqcheck.log $@
+endif
 
 # every tool that the checks call; a missing one fails here rather than as a skipped check
 TOOL_COMMANDS := signoff gatesyn laypnr eqcheck poppy verilator openroad
