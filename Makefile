@@ -8,10 +8,12 @@ ifeq ($(LEVEL),brx)
 LANES := 2
 LEVEL_BUILD := $(BUILD)
 FLOW_SETTINGS := flow/settings.tcl
+GATE_CLONES := 0
 else ifeq ($(LEVEL),brx_l3)
 LANES := 3
 LEVEL_BUILD := $(BUILD)/l3
 FLOW_SETTINGS := flow/settings_l3.tcl
+GATE_CLONES := 1
 else
 $(error LEVEL must be brx or brx_l3)
 endif
@@ -41,7 +43,7 @@ ECO_FINAL_GDS := $(ECO_LAYOUT_DIR)/$(TOP).gds
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_DESIGN_FILES = $(patsubst rtl/%,$(ECO_SOURCE_DIR)/rtl/%,$(DESIGN_FILES))
 
-.PHONY: all synth floorplan scan_swap power_grid global_place scan_stitch detail_place place ci-flow check-floorplan equiv clean-flow
+.PHONY: all synth floorplan scan_swap power_grid global_place scan_stitch detail_place place ci-flow check-floorplan equiv channel-nets clean-flow
 .DELETE_ON_ERROR:
 
 all: place
@@ -100,6 +102,10 @@ $(LAYOUT_DIR)/%.odb: $(LAYOUT_DIR)/%.sha
 $(LAYOUT_DIR)/scan_stitch.def $(LAYOUT_DIR)/scan_stitch.v: $(LAYOUT_DIR)/scan_stitch.odb
 	@test -s $@
 
+# the stitched netlist before the clock gates are cloned, where the flow clones them
+$(LAYOUT_DIR)/scan_stitch_unclone.v: $(LAYOUT_DIR)/scan_stitch.odb
+	@test -s $@
+
 # the checks that CI runs on the flow through global placement
 ci-flow: $(LAYOUT_DIR)/scan_stitch.def $(LAYOUT_DIR)/scan_stitch.v
 
@@ -107,6 +113,13 @@ check-floorplan: $(LAYOUT_DIR)/scan_stitch.def
 	python3 scripts/check_floorplan.py $< --settings $(FLOW_SETTINGS) --signoff signoff/$(LEVEL).toml
 
 equiv: $(EQUIV_RESULT)
+
+# nets across each channel's east mouth after global routing, with the units that they touch
+channel-nets: $(LAYOUT_DIR)/global_route.odb
+	CHANNEL_DB=$< CHANNEL_MASTER=$(BANK_MASTER) $(OWN_LAYOUT) scripts/channel_nets.tcl > $(LAYOUT_DIR)/channel_nets.log 2>&1; \
+		status=$$?; grep '^channel_nets:' $(LAYOUT_DIR)/channel_nets.log; exit $$status
+
+BANK_MASTER := RM_IHPSG13_1P_512x64_c2_bm_bist
 
 clean-flow:
 	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(EQUIV_DIR)
@@ -121,18 +134,26 @@ $(PICTURE): $(LAYOUT_DIR)/detail_place.def scripts/layout_picture.tcl
 
 # sign-off groups that CI runs on every landing
 SIGNOFF_CI_ONLY := lock,design,bench,mutants,coverage
+SIGNOFF_CI_L3_ONLY := lock,design,bench
 
 signoff-ci:
 	signoff run signoff/brx.toml --only $(SIGNOFF_CI_ONLY) --out build/signoff/ci
 
-# the test command: vectors against the model, the release 1.1 bench runs on the patched copies, the bench and its checks, then the flow checks
+signoff-ci-l3:
+	signoff run signoff/brx_l3.toml --only $(SIGNOFF_CI_L3_ONLY) --out build/signoff/ci_l3
+
+ci-flow-brx ci-flow-brx_l3: ci-flow-%:
+	flow/ci_flow.sh $*
+
+# the test command: vectors against the model, then side by side the release 1.1 bench runs on the patched
+# copies, the bench and its checks at both levels, and each level's flow checks
+CI_JOBS := eco-sim signoff-ci signoff-ci-l3 ci-flow-brx ci-flow-brx_l3
+
 ci: tools-check
 	$(MAKE) cases-check
-	$(MAKE) eco-sim
-	$(MAKE) signoff-ci
-	flow/ci_flow.sh
+	$(MAKE) -j $(words $(CI_JOBS)) --output-sync=target $(CI_JOBS)
 
-.PHONY: picture signoff-ci ci tools-check
+.PHONY: picture signoff-ci signoff-ci-l3 ci-flow-brx ci-flow-brx_l3 ci tools-check
 
 # clock tree, routing and finish, on both corners
 ROUTE_COMMON := $(FLOW_COMMON) flow/corners.tcl

@@ -232,6 +232,83 @@ dict for {clock chains} $scan_chains {
 close $report
 puts "scan stitch: [join [lmap chain [lsort -integer [array names lengths]] {format "chain %d %d" $chain $lengths($chain)}] {, }]"
 
+# a gate whose registers lie in both channels would drive its gated clock across a bank row through the
+# column gap, so each channel gets a gate of its own, placed among its registers. the netlist before the
+# clones is kept for the equivalence proof
+if {$channel_gate_clones} {
+    write_verilog $layout_dir/scan_stitch_unclone.v
+    set banks [find_macros $bank_master $bank_pattern]
+    set bottoms [lsort -real -unique [lmap inst $banks {microns [[$inst getBBox] yMin]}]]
+    set tops [lsort -real -unique [lmap inst $banks {microns [[$inst getBBox] yMax]}]]
+    set field_west [tcl::mathfunc::min {*}[lmap inst $banks {microns [[$inst getBBox] xMin]}]]
+    set field_east [tcl::mathfunc::max {*}[lmap inst $banks {microns [[$inst getBBox] xMax]}]]
+    set channels [dict create \
+        a [list [lindex $tops 2] [lindex $bottoms 3]] \
+        b [list [lindex $tops 0] [lindex $bottoms 1]]]
+    set street [expr {([lindex $tops 1] + [lindex $bottoms 2]) / 2}]
+    set cloned 0
+    foreach gate [$block getInsts] {
+        if {[[$gate getMaster] getName] ne $channel_gate_master} continue
+        set gated [[$gate findITerm GCLK] getNet]
+        if {$gated eq "NULL"} continue
+        set sinks [dict create north {} south {}]
+        set found [dict create a 0 b 0]
+        foreach iterm [$gated getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            lassign [$iterm getAvgXY] ok x y
+            if {!$ok} {
+                lassign [[$iterm getInst] getLocation] x y
+            }
+            set x [microns $x]
+            set y [microns $y]
+            dict lappend sinks [expr {$y > $street ? "north" : "south"}] $iterm
+            dict for {channel span} $channels {
+                lassign $span low high
+                if {$x >= $field_west && $x <= $field_east && $y >= $low && $y <= $high} {
+                    dict incr found $channel
+                }
+            }
+        }
+        if {![dict get $found a] || ![dict get $found b]} continue
+
+        # the clone takes the smaller half, channel a north of the street and channel b south of it
+        set north [dict get $sinks north]
+        set south [dict get $sinks south]
+        if {[llength $north] < [llength $south]} {
+            set moved $north
+            set suffix channel_a
+        } else {
+            set moved $south
+            set suffix channel_b
+        }
+        set clone [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_$suffix"]
+        foreach iterm [$gate getITerms] {
+            set net [$iterm getNet]
+            set pin [[$iterm getMTerm] getName]
+            if {$net eq "NULL" || $pin eq "GCLK"} continue
+            [$clone findITerm $pin] connect $net
+        }
+        set clone_net [odb::dbNet_create $block "[$gated getName]_$suffix"]
+        [$clone findITerm GCLK] connect $clone_net
+        set sum_x 0
+        set sum_y 0
+        foreach iterm $moved {
+            $iterm disconnect
+            $iterm connect $clone_net
+            lassign [[$iterm getInst] getLocation] x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        $clone setLocation [expr {$sum_x / [llength $moved]}] [expr {$sum_y / [llength $moved]}]
+        $clone setPlacementStatus PLACED
+        incr cloned
+        puts "clock gates: [$gate getName] has registers in both channels, [llength $moved] of them moved to its clone for $suffix"
+    }
+    puts "clock gates: $cloned gates cloned per channel"
+    detailed_placement
+    check_placement -verbose
+}
+
 global_connect
 check_constraints
 save_stage scan_stitch 1

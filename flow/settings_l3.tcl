@@ -9,6 +9,10 @@ set layout_dir [expr {[info exists ::env(LAYOUT_DIR)] ? $::env(LAYOUT_DIR) : "bu
 set final_growth 1.2147
 
 # floorplan: history field
+# lane 2 sits in the north band and reaches both channels' slices down the column gap, where eight gcells
+# left one over capacity at the gap's south end in row 2 (run 29)
+set column_gap 72.0
+
 # a third lane brings about 84 more nets into each channel's east mouth, so the channels keep release 1.0's
 # ratio of 900 wires for 717 nets
 set channel_wires 1005
