@@ -307,3 +307,119 @@ last column names the bench run, assertion or flow check that shows it.
        finds (BRX specification, section "Suppression": 11.5 dB in c and
        8.8 dB in c - 1 and c + 1 at half a channel sample). No ``cancel``
        burst off the tables' timing; the test vectors are unchanged.
+
+Three-lane derivative
+---------------------
+
+The derivative ``brx_l3`` (BRX specification, section "Three-lane
+derivative") was reviewed twice before its layout. Rows D1 to D3 come from a
+review of the plan's derivative section against the budgets, which also
+recomputed the pass bound, the replay deadline, the grid, the bank path and
+hold, scan and BIST and found no fault there. Rows E1 to E7 come from a
+review of the specification's new sections by one reviewer who had only the
+requirements and the plan; it also worked the pass bound, the outline
+arithmetic, the wire count, the bank pin pitch, the east third's area and the
+tap positions and found no fault in them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run
+   * - D1
+     - A die area set from the estimate (about 76,300 cells, 1.34 mm2
+       placed at growth 1.24, 5.36 mm2 at 53%) can't be trusted to 2%,
+       because the third lane is multipliers and adders and release 1.0's
+       outline set before its layout came out 4.5% short.
+     - serious
+     - The outline is drawn from the derivative's own placed count: growth
+       1.2147 to global routing, measured on its first layout, and the die
+       area joins the limits from that count.
+     - Runs 27 and 31: 52.57% with release 1.0's growth, 53.14% at global
+       routing with the derivative's (outline script).
+   * - D2
+     - A third lane adds about 84 nets to each channel's east mouth (about
+       800 against release 1.0's 717), 89% of the released 253 um channel's
+       tracks against the 79% at which it routed clean.
+     - minor
+     - Channels sized for 1,005 wires, 288.0 um in whole gcells.
+     - Run 31: global route with no overflow; the mouths' net counts
+       (``make l3-channel-nets``).
+   * - D3
+     - 1.6:1 applied to the core gives a die of 1.591:1.
+     - minor
+     - 1.6:1 is held on the die, and the taps come from that outline.
+     - Outline script on run 31: die 1.6002:1.
+   * - E1
+     - Lane k takes channel c - 1 + k, which lies in any bank, so every
+       lane reaches all eight slices alike. The section said that lane 2's
+       traffic to channel B was under 20 nets a slice, a count of the placed
+       netlist that missed the nets behind repair buffers, and lane 2 in the
+       north band must reach channel B through the column gap.
+     - serious
+     - The section states 50 to 65 nets from each lane to each slice (the
+       synthesized netlist). Holding lane 2, or all three lanes, east of the
+       field between the channels was tried and cost 0.8 and 3.4 ns at
+       global placement, so placement stays timing-driven; the column gap is
+       widened to ten gcells for the derivative after one gcell at its south
+       end overflowed.
+     - Runs 29 to 31: one congested gcell in the gap with eight gcells, none
+       with ten; region trials in run 30.
+   * - E2
+     - The bands' heights were not derived; from release 1.0's figures the
+       north and south bands would be about 178 um, and lane 2 in the north
+       band would need 1,182 um of it at 70%.
+     - minor
+     - The section gives the vertical stack of the drawn outline: south band
+       200.52 um, north band 203.94 um.
+     - Floorplan check after global placement: band density at most 70%
+       (30% north, 32% south in run 31).
+   * - E3
+     - "1.5 wires per um" is 1.5 tracks per 0.42 um, 3.57 wires per um, and
+       288.0 um is not a whole number of rows.
+     - minor
+     - Wording corrected in both levels' sections. The channel is rounded
+       to whole 7.2 um gcells on purpose, so that the banks' pin edges lie
+       on gcell lines; release 1.0's channel is 252.0 um for that reason,
+       not 253.26 um.
+     - Floorplan check: channels 288.00 um.
+   * - E4
+     - The growth was defined to the routed layout but measured after global
+       routing, which leaves out detailed routing and the ECO stages; the
+       outline window leaves 1.95% of the cell area.
+     - minor
+     - The section names the stage for both levels: release 1.0 grows 1.237
+       to global routing and 1.239 to its final layout, so the derivative's
+       final layout is expected near 53.2%.
+     - Outline script on the derivative's routed layout, in the issue that
+       routes it.
+   * - E5
+     - Cloning gates whose registers lie in both channels does not stop a
+       gated clock from crossing a bank row between a channel and a band.
+     - minor
+     - The claim is narrowed to the rule: no gated clock runs from one
+       channel to the other. A gate whose registers lie in a channel and a
+       band is left as it is.
+     - Run 31: the cloned gates are listed in the scan stitch log.
+   * - E6
+     - Cloning ran after global placement, and the section claimed the
+       equivalence unchanged without saying which proof sees the clones.
+     - minor
+     - The clones are made once the chains are stitched, and the proof
+       takes two steps: the netlist from just before the clones against the
+       RTL, then the stitched netlist with the clones against it, register
+       by register. With the clones in a single proof the search had not
+       ended after 21 minutes.
+     - ``make l3-equiv`` in CI; both steps EQUIVALENT on run 31.
+   * - E7
+     - The section did not say what the 38 cycles of the bound hold, in
+       particular the cycles that live writes can cost.
+     - minor
+     - The section states the lane job of 4W + 29 cycles, at most 8 cycles
+       lost to live writes and the stamps.
+     - ``cancel`` prints ``pass_cycles`` for its 56-symbol pass at three
+       lanes (run 33).

@@ -597,12 +597,12 @@ The history field's eight 512x64 banks (784.5 x 191.3 um each) stand in two
 columns of four at the west end, turned R0, MX, R0, MX from north to south,
 so that rows 1 and 2 face channel A and rows 3 and 4 face channel B. The
 buses enter each channel from the east on Metal3 and Metal5; with half of
-Metal3's tracks and all of Metal5's at 0.42 um, a channel takes 1.5 wires per
+Metal3's tracks and all of Metal5's at 0.42 um, a channel takes 3.57 wires per
 um of height. The plan's 460 wires gave 132.3 um, with which global routing
 left 1,363 congested regions: with two lanes the east mouth of channel A
 carries 717 nets, and they turn inside the channel to reach their pins. The
-channels are therefore sized for 900 wires, 900 x 0.42 / 1.5 = 252 um, rounded
-to 67 rows, 253.26 um; they then route with no marker. The street between rows 2 and 3 is 37.8 um
+channels are therefore sized for 900 wires, 900 x 0.42 / 1.5 = 252 um, a
+whole number of 7.2 um gcells; they then route with no marker. The street between rows 2 and 3 is 37.8 um
 tall and its centre lies within a row of the die's centre line, under the
 centre tap. The gaps west of and between the columns hold no rows, and carry
 the vertical wires that Metal2 and Metal4 can't take over the macros.
@@ -759,6 +759,157 @@ utilization of the final layout                 53.29%
 The outline is drawn from the growth of run 09 (1.2286), which the layout of
 run 13 repeated; the last ECO stage on sign-off's parasitics added the rest,
 with the clock buffers that it sizes up for the clock figures.
+
+Three-lane derivative
+---------------------
+
+The derivative ``brx_l3`` is the same RTL with ``LANES`` = 3, so that each lane
+takes one of the three channels of a pass. Synthesis sets the parameter, and
+simulation and the sign-off's own reading of the RTL take it from the macro
+``BRX_LANES``, which only the derivative's design file defines. Ports, clocks,
+modes, constraints, bench runs and figures are those of ``brx``, and the top
+module and the layout's cell keep the name ``brx``, because a chip takes one
+receiver or the other on the same pins. Release 1.0 is built from the same
+files with two lanes and is not changed by the derivative.
+
+Pass bound
+~~~~~~~~~~
+
+With n = 1 the bound of the BRX interface, section "Canceller timing", is
+4W + 39 cycles: one lane job of 4W + 29 cycles, at most 8 cycles lost to the
+bank's live writes and the two stamps (section "Pass timing" above). A
+56-symbol span (W <= 113) therefore takes at most 491 cycles and a storm span
+of at most 44 symbols (W <= 89) at most 395, against the requirements' 600.
+Every bench run that issues passes prints ``FIGURE pass_cycles`` with its
+longest pass, so the sign-off holds the storm's longest pass
+(``bench_pass_cycles``) and the longest of all runs (``bench_max_pass_cycles``)
+to 600.
+
+Size and outline
+~~~~~~~~~~~~~~~~
+
+The plan estimated about 76,300 cells and 1.09 mm2 before scan and repair.
+Synthesis gives 75,629 standard cells and 1,051,256 um2. The three lanes take
+31,549 cells and 363,469 um2 of that, about 121,000 um2 each, and the eight
+slices 4,056 cells against 4,028 with two lanes.
+
+The outline is derived as release 1.0's: the synthesized area times the
+growth, plus the macros, at 53% and 1.6:1 on the die. The growth is measured
+after global routing, where scan twins, the trees, hold cells and repair are
+in place. Release 1.0 grows 1.237 to that stage (1.1408 mm2) and 1.239 to its
+final layout (1.1428 mm2), so routing and the ECO stages add about 0.2%. A
+first derivative layout drawn with release 1.0's growth placed 1.2770 mm2
+after global routing (growth 1.2147) and came out at 52.57%, because the
+lanes' adders and multipliers need fewer scan, hold and repair cells for their
+area than the rest of the design. The derivative is drawn with its own growth:
+
+=============================================== =========================
+figure                                          value
+=============================================== =========================
+cells after synthesis (``LANES`` = 3)           75,629, 1,051,256 um2
+growth to the globally routed layout            1.2147
+standard cells planned                          1,276,961 um2
+macros                                          13, 1,450,263 um2
+core at 53%                                     2,877.12 x 1,787.94 um
+die (1.600:1)                                   2,897.28 x 1,810.62 um,
+                                                5.2459 mm2
+=============================================== =========================
+
+The core margins (10.08 um east and west, 11.34 um north and south) are those
+of release 1.0. The aspect ratio is held on the die, the core height is
+rounded to whole rows and its width to whole sites. With release 1.0's 0.2%
+after global routing the final layout is expected near 53.2%.
+
+From south to north the core holds:
+
+=================== ============= =====================================
+part                height, um    contents
+=================== ============= =====================================
+south band          200.52        front end and its four macros
+row 4               191.34        banks 6 and 7
+channel B           288.00        slices 4 to 7, buses from the east
+row 3               191.34        banks 4 and 5
+street              42.12         supply under the centre tap
+row 2               191.34        banks 2 and 3
+channel A           288.00        slices 0 to 3, buses from the east
+row 1               191.34        banks 0 and 1
+north band          203.94        256x48 and the north pins' logic
+=================== ============= =====================================
+
+The street is 37.8 um rounded up so that the banks' pin edges lie on the
+global router's gcell lines, and is centred within a row of the die's centre
+line. Placement density stays at or below 70% in every band after global
+placement.
+
+Channels and bank pins
+~~~~~~~~~~~~~~~~~~~~~~
+
+The channels are sized at release 1.0's ratio of wires to nets. Release 1.0
+sized each channel for 900 wires with 717 nets at channel A's east mouth and
+routed clean, and a third lane adds its request, address, bank, mask and
+64-bit correction buses and a grant from each slice of the channel, about 84
+nets, so a channel is sized for 900 x 801 / 717 = 1,005 wires. Half of
+Metal3's tracks and all of Metal5's at 0.42 um give 3.57 wires per um of
+height, so 1,005 wires need 281.4 um. The height is rounded up to whole gcells
+of 7.2 um, so that the bank edges lie on gcell lines, which gives 288.0 um.
+Metal5 carries no strap over a channel.
+
+Each 512x64 bank has its data-in, data-out and bit-mask buses spread along
+the whole 784.5 um pin edge on Metal2, 12.1 to 12.3 um per bit for each bus,
+and its nine address pins within 30 um at the middle of the edge. The slice
+connects about 200 signal pins per bank, one every 3.9 um on average, so the
+drops from the channel's tracks to the pins take about one Metal2 track in
+eight along the edge. The lane select is inside the slice, so a third lane
+adds no bank pin, and the channel height, not the pin pitch, decides whether
+the field routes. The block's own pins are those of ``brx`` on the same
+sides; the longer east edge spreads the 209 stream pins wider.
+
+Lanes in the east third
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The east third holds the acquisition, the scheduler, the replay and the
+lanes. A pass's channels c - 1, c and c + 1 lie in any three neighbouring
+banks, so every lane reaches every slice of both channels, with 50 to 65
+nets to each slice in the synthesized netlist. Any two lanes share 650 to
+700 nets, and each lane has about 400 with the replay and the acquisition,
+which read the same bank data. Timing-driven placement puts lanes 0 and 1
+east of the field beside the scheduler and lane 2 along the north band above
+channel A, next to lane 0. Lane 2's wires to the slices come down through the
+column gap and round the field's east side, and global routing leaves no
+overflow there.
+
+The lanes are not held in a region. A region that keeps lane 2 east of the
+field between the channels' outer edges moves lane 0 west over the field
+instead and leaves -0.781 ns at global placement; one that keeps all three
+lanes there pushes the acquisition into the north band and leaves -3.416 ns,
+against +0.054 ns without a region. The east third holds two lanes beside
+the acquisition and the scheduler at the placement density of 60%.
+
+Supply taps
+~~~~~~~~~~~
+
+The grid is release 1.0's, derived again on the new outline. The five
+TopMetal1 pins of each rail stand on the TopMetal1 straps nearest the quarter
+points of the north and south edges and the centre, VSS 10 um east of VDD:
+VDD at x = 719.29 and 2,167.87 um on both edges and at (1,443.58, 905.31) um.
+
+Clock gates
+~~~~~~~~~~~
+
+Every group of registers that the unit documents list is clocked through one
+``cgate`` (an ``sg13g2_slgcp_1``), and synthesis keeps one gate for each. In
+the derivative the flow clones a gate once the scan chains are stitched on
+the global placement, when its registers lie in both channels. The clone
+shares the gate's clock, enable and test enable, takes the registers on the
+smaller side of the street, and is placed among them, so that no gated clock
+runs from one channel to the other.
+A gate whose registers lie in one channel and a band is left as it is.
+Release 1.0 keeps its gates as synthesized; there the slice gate of bank 5
+serves registers in both channels and is held only by the last ECO stage's
+sizing. A clone computes the same gated clock as its original. The
+equivalence proof takes two steps: the stitched netlist from just before the
+clones against the RTL, then the stitched netlist with the clones against
+that one, register by register.
 
 Unit designs
 ------------
