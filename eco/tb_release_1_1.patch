@@ -2,7 +2,7 @@ Release 1.1 bench: run eco, for review row T5 and the rest of T6, and at its end
 
 --- a/tb/brx_tb.sv
 +++ b/tb/brx_tb.sv
-@@ -2072,6 +2072,515 @@
+@@ -2080,6 +2080,515 @@
      dsc_vectors = 1'b1;
    endtask
  
@@ -518,7 +518,7 @@ Release 1.1 bench: run eco, for review row T5 and the rest of T6, and at its end
    // runs
    task automatic run_vectors();
      bit backpressure;
-@@ -3623,6 +4132,19 @@
+@@ -3635,6 +4144,19 @@
          scenario = "live";
          run_mbist();
        end

@@ -1,5 +1,10 @@
 `timescale 1ns/1ps
 
+// canceller lanes as the design is built, two when the bench is compiled alone
+`ifndef BRX_LANES
+`define BRX_LANES 2
+`endif
+
 module brx_tb;
 
   // vector file capacities
@@ -12,8 +17,12 @@ module brx_tb;
   localparam int REG_MAX = 256;
   localparam int SKIP_MAX = 16;
 
+  // canceller lanes, and the channels that one lane takes in turn
+  localparam int LANES = `BRX_LANES;
+  localparam int LANE_JOBS = LANES == 3 ? 1 : 2;
+
   localparam int LIVE_LIMIT = 1536;
-  localparam int PASS_LIMIT = 1150;
+  localparam int PASS_LIMIT = LANES == 3 ? 600 : 1150;
   localparam int AXI_TIMEOUT = 2000;
   localparam int DEC_WAIT_LIMIT = 300000;
   localparam int MAX_PRINTED = 30;
@@ -658,14 +667,13 @@ module brx_tb;
   bit pass_timing_check = 1'b1;
 
   // each pass against its own bound, n (4W + 38) + 1 cycles, where one lane takes n channels in turn
-  int lanes = 2;
   int pass_checked = 0;
   int pass_over = 0;
   int pass_margin = 0;
   string pass_closest = "";
 
   function automatic int pass_bound(input int words);
-    return (lanes == 3 ? 1 : 2) * (4 * words + 38) + 1;
+    return LANE_JOBS * (4 * words + 38) + 1;
   endfunction
 
   // exact pass length from the live writes seen on live_*
@@ -716,7 +724,7 @@ module brx_tb;
     start = int'(begin_stamp) + 1;
     own_done = job_done(start, channel % 8, words);
     lower_done = job_done(start, (channel + 7) % 8, words);
-    if (lanes == 3)
+    if (LANES == 3)
       upper_done = job_done(start, (channel + 1) % 8, words);
     else
       upper_done = job_done(lower_done + 1, (channel + 1) % 8, words);
@@ -2561,11 +2569,13 @@ module brx_tb;
   endtask
 
   // Two 56-symbol passes on channel 2 with an odd start (113 words a channel). Each is issued about
-  // 290 cycles before a live window, so that both read-modify-write phases of the lane that takes
-  // channels 1 and 3 cover a whole window, and the second one cycle later than the first, so that
-  // the grants meet the live writes in both phases. A third, on channel 0, leaves channel 1 for the
-  // lane's last job. Its read-modify-writes then meet a whole window that no later job follows,
-  // because the second job would take back a cycle that bank 1 lost or gained in the first.
+  // 290 cycles before a live window, so that the read-modify-writes on channels 1 and 3 cover a whole
+  // window, in both jobs of the lane that takes them with two lanes and in each lane's one job with
+  // three. The second is issued one cycle later than the first, so that the grants meet the live
+  // writes in both phases. A third, on channel 0, gives channel 1 to the last job of a lane with two
+  // lanes. Its read-modify-writes then meet a whole window that no later job follows, because the
+  // second job would take back a cycle that bank 1 lost or gained in the first. With three lanes
+  // every job is the last of its lane, and this pass meets the window as its subtract phase begins.
   localparam int WINDOW_LEAD = 290;
   localparam int LAST_JOB_LEAD = 250;
 
@@ -2605,12 +2615,14 @@ module brx_tb;
   endtask
 
   // Pass A (W = 113) is issued in the last cycle of frame s + 250, and pass B on channel c + 8, which
-  // shares all three banks, starts its lanes 27 cycles after A's replay starts. The replay then loses
-  // bank cycles to B's estimate and subtract and must still end before f - s reaches 255. At this
-  // live phase 27 is the last offset at which B's second job takes the last word of c + 1 from the
-  // replay (1,000 cycles); from 28 on the replay ends before that job subtracts.
-  localparam int NEXT_PASS_OFFSET = 27;
-  localparam int REPLAY_LIMIT = 1001;
+  // shares all three banks, starts its lanes a few cycles after A's replay starts. The replay then
+  // loses bank cycles to B's estimate and subtract and must still end before f - s reaches 255. With
+  // two lanes, at this live phase, 27 cycles is the last offset at which B's second job takes the
+  // last word of c + 1 from the replay (1,000 cycles), and from 28 on the replay ends before that
+  // job subtracts. With three lanes B's jobs run side by side, and the replay is longest (691 cycles)
+  // when B starts 16 cycles in, the earliest that a decision sent after A's header allows.
+  localparam int NEXT_PASS_OFFSET = LANES == 3 ? 16 : 27;
+  localparam int REPLAY_LIMIT = LANES == 3 ? 691 : 1001;
 
   // first beat to issue: six beats and seven cycles in all, so a decision sent one cycle later is late
   localparam int ISSUE_LEAD = 7;
@@ -2689,8 +2701,9 @@ module brx_tb;
     // B's lanes start one cycle after its begin stamp, A's replay two after its end stamp
     next_begin = stamp_cycle(pass_header_begin[next_channel]);
     offset = next_begin + 1 - (first_end + 2);
-    if (offset < 20 || offset > 30)
-      fail($sformatf("B's lanes started %0d cycles after A's replay, not 20 to 30", offset));
+    if (offset < NEXT_PASS_OFFSET - 7 || offset > NEXT_PASS_OFFSET + 3)
+      fail($sformatf("B's lanes started %0d cycles after A's replay, not %0d to %0d", offset,
+                     NEXT_PASS_OFFSET - 7, NEXT_PASS_OFFSET + 3));
 
     // the last beat taken in cycle rel_cycle - 3 ends the replay in the next
     replay_done = rpl_last_taken[(channel + 1) % 32] - 2;
@@ -3594,9 +3607,8 @@ module brx_tb;
     end
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("cases=%s", cases_dir));
-    void'($value$plusargs("lanes=%d", lanes));
-    if (lanes != 2 && lanes != 3)
-      fail($sformatf("+lanes=%0d: the pass bound is given for two and three lanes", lanes));
+    if (LANES != 2 && LANES != 3)
+      fail($sformatf("BRX_LANES = %0d: the pass bound is given for two and three lanes", LANES));
     void'($urandom(seed));
     for (int chan = 0; chan < 32; chan++) begin
       latency_seen[chan] = 1'b0;
@@ -3626,9 +3638,13 @@ module brx_tb;
       default:
         fail($sformatf("unknown run %s", test_name));
     endcase
+
+    // the longest pass of every run that issued one, the workload's among its other figures
+    if (pass_cycles >= 0 && test_name != "workload")
+      $display("FIGURE pass_cycles %0d", pass_cycles);
     if (pass_checked > 0)
       note($sformatf("%0d passes within n (4W + 38) + 1 cycles for %0d lanes, %0d over; closest %s",
-                     pass_checked - pass_over, lanes, pass_over, pass_closest));
+                     pass_checked - pass_over, LANES, pass_over, pass_closest));
     if (pass_checked > 0)
       note($sformatf("%0d passes as long as the live writes make them, %0d not; %0d not timed (after memory BIST, or too old)",
                      pass_timed - pass_mistimed, pass_mistimed, pass_untimed));
