@@ -1,5 +1,5 @@
 # simulation: Poppy, compiled two-state through its Verilator interface, and four-state with poppy sim
-SIM_DIR := $(BUILD)/sim
+SIM_DIR := $(LEVEL_BUILD)/sim
 SIM_RUNS := workload live detect acquire cancel axi resets backpressure overflow mbist timing
 SIM_PERIOD_NS ?= 8.333
 SIM_PLUSARGS ?=
@@ -21,7 +21,7 @@ sim4: $(addprefix sim4-,$(SIM_RUNS))
 
 $(SIM_BINARY): $(SIM_BENCH) $(SIM_DESIGN)
 	@mkdir -p $(SIM_DIR)
-	poppy verilate --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module brx_tb \
+	poppy verilate --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module brx_tb -DBRX_LANES=$(LANES) \
 		-Mdir $(SIM_DIR)/obj -o brx_tb -Irtl $(SIM_BENCH) $(SIM_DESIGN) $(SIM_SRAM) $(SIM_CELLS) \
 		> $(SIM_DIR)/build.log 2>&1 || { grep -E '%Error|error' $(SIM_DIR)/build.log | head -20; exit 1; }
 
@@ -39,7 +39,7 @@ $(addprefix sim-,$(SIM_RUNS)): sim-%: $(SIM_BINARY)
 
 $(addprefix sim4-,$(SIM_RUNS)): sim4-%: $(SIM_BENCH) $(SIM_DESIGN)
 	@mkdir -p $(SIM_DIR)/four_state
-	poppy sim --threads $(SIM_THREADS) --top brx_tb -Irtl $(SIM_BENCH) $(SIM_DESIGN) $(SIM_SRAM) $(SIM_CELLS) +test=$* $(SIM_PLUSARGS) +period_ns=$(SIM_PERIOD_NS) \
+	poppy sim --threads $(SIM_THREADS) --top brx_tb -DBRX_LANES=$(LANES) -Irtl $(SIM_BENCH) $(SIM_DESIGN) $(SIM_SRAM) $(SIM_CELLS) +test=$* $(SIM_PLUSARGS) +period_ns=$(SIM_PERIOD_NS) \
 		> $(SIM_DIR)/four_state/$*.log 2>&1 || true
 	$(call sim_verdict,$(SIM_DIR)/four_state/$*.log,$*)
 
