@@ -25,3 +25,11 @@ run,date,commit,stage reached,WNS ns,TNS ns,worst hold ns,overflow,DRC count,cor
 24-eco-trials,2026-12-21,fc8ee92 (scratch copies on run 23's build),ECO trials (scratch),,,,,,,"T5 and T6 pass on release 1.0's RTL; search_x fails there; six bad inputs each fail a new check; one changed NAND2 through the ECO stage: 4 cells added, 2 removed, 9 nets rerouted, router clean, EQUIVALENT to the changed netlist, frozen check gives its figures"
 25-release-run,2026-12-21,fc8ee92 (build of run 23),sign-off (release),0.092,0.000,0.086,none,0,4865858,"SIGNOFF PASS: 31 passed under the release bars; record 25 of 25; 77 min"
 26-eco-release-run,2026-12-21,fc8ee92 (build of run 23),sign-off of the ECO level (release),0.092,0.000,0.086,none,0,4865858,"SIGNOFF FAIL: 28 passed; frozen and the change's goals fail under the release bars (tool rows: the frozen check refuses an unchanged layout); record 25 of 25; 56 min"
+27-derivative-first-layout,2026-12-21,936efef,global route (brx_l3),0.157,0.000,0.080,none,,5187415,"three lanes: 75,629 cells synthesized; release 1.0's netlist unchanged; release 1.0's growth gives 52.57% after global routing; placed +0.205 ns"
+28-derivative-own-growth,2026-12-21,936efef + growth 1.2147,global route (brx_l3),-0.344,-0.829,0.068,none,,5144118,"53.14% after global routing; floorplan check fails on the street (centre 5.49 um off H/2); placed +0.210 ns"
+29-street-centred,2026-12-21,936efef + street centred,global route (brx_l3),0.113,0.000,0.075,1 gcell,,5144118,"global route stops on one congested gcell at the column gap's south end in row 2; placed +0.180 ns"
+30-lane-region-trials,2026-12-21,run 29's power grid (scratch),global placement (brx_l3),,,,,,,"lane 2 held between the channels' mouths: -0.781 ns; all three lanes: -3.416 ns; none: +0.054 ns; lanes stay unconstrained"
+31-derivative-placed-and-routed-globally,2026-12-21,e2d2668,global route (brx_l3),0.029,0.000,0.072,none,,5144118,"column gap ten gcells, clones after stitching (8); 53.02%, placed +0.194 ns; floorplan check 15 of 15; early sign-off 4 passed on both DEFs"
+32-derivative-equivalence,2026-12-21,f9472a4,equivalence (brx_l3),,,,,,,"one-step proof with the clones stopped after 21 min; two steps EQUIVALENT in about 70 s and 2 s; a wrong clone enable ends INCONCLUSIVE"
+33-bench-three-lanes,2026-12-21,18cf9f2,sign-off groups design bench mutants coverage (both levels),,,,,,,"three lanes: all runs pass, pass 391 / 491 against 600, mutants 29 of 30 and 17 of 20, coverage 98.8% / 97.5%; two lanes: 775 / 981, same mutants and coverage"
+34-release-1.0-rebuilt,2026-12-21,e2d2668 and 19001d2 (clean clones),layout (brx) and CI,,,,,,4865858,"release 1.0's synthesized netlist, final DEF and netlist byte for byte unchanged, GDS the same cells and shapes; CI passed in 497 s"

@@ -23,11 +23,15 @@ met. Every own script passes on run 23's build (the drop
 script on its second run: the first failed for want of Matplotlib on the
 machine, see run 23). The die area bound of the limits is at most 5,000,000
 um2 (53% of the final cell and macro area at 1.6:1), and `signoff/pending`
-holds no row of release 1.0. The commits after fc8ee92 change the sign-off
-recipe (both levels now run to the end whatever fails), CI's test command
-(it also runs the release 1.1 bench runs), the run records, the run numbers in
-the integration notes and this README;
-no RTL, constraint, flow or sign-off file.
+holds no row of release 1.0. The commits after fc8ee92 add the three-lane
+derivative (below): the RTL now takes `LANES`' default from the macro
+`BRX_LANES`, the flow scripts take a derivative's settings, the bench
+follows the lane count and prints `pass_cycles` from every run that issues
+passes, and CI runs both levels. Release 1.0's synthesized netlist, final
+DEF and final netlist rebuilt from commit e2d2668 on a clean clone are byte
+for byte those built from commit 3cc0643 (whose release 1.0 files are
+fc8ee92's) on the same machine, and its GDS has the same cells and shapes
+(run 34); no constraint or sign-off file of release 1.0 changed.
 
 | target | requirement | measured (run 23, commit fc8ee92) | source |
 |---|---|---|---|
@@ -71,14 +75,14 @@ clock figures at both corners) and GDS; the hand-off views, whose LEF and
 Liberty copies under `views/` the sign-off holds to the rebuilt ones; the
 whole sign-off; and the own scripts for drop, current density and tap
 currents, scan, reset, clock figures, outline and BIST on the final
-netlist, all passing on run 23's build. CI runs the vector check, the
-release 1.1 bench runs `eco` and `search_x` on the patched copies, the
-sign-off groups lock, design, bench, mutants and coverage, the flow through
-scan stitching, the equivalence proof of that netlist, the early sign-off of
-the placed DEF and the floorplan check; it passed with an empty home folder
-on clean clones of commit e134744 (24 minutes, beside a sign-off run) and of
-commit b2c96dc (20 minutes); the commit after b2c96dc changes only this
-README.
+netlist, all passing on run 23's build. CI runs the vector check, then side
+by side the release 1.1 bench runs `eco` and `search_x` on the patched
+copies, release 1.0's sign-off groups lock, design, bench, mutants and
+coverage, the derivative's lock, design and bench, and for each level the
+flow through scan stitching, the equivalence proof of that netlist, the
+early sign-off of the placed DEF and the floorplan check. It passed with an
+empty home folder on a clean clone of commit 19001d2 in 8.3 minutes
+(run 34).
 
 Margins at hand-off (run 23): setup +0.092 ns at the slow corner on
 history bank 5's write-back, where the macro's read takes 6.761 ns of the
@@ -112,9 +116,10 @@ Open:
   RTL too but runs outside the sign-off's bench. The test of T2 tries one
   live phase without acquisition reads, and compares the replayed samples
   outside the span only.
-- The bench takes about 55 s for its eleven runs against the sign-off tool's
-  guideline of 40 s, since the cases grew with the timing search, the clean
-  burst and the cases of review rows T2 and T6.
+- The bench's eleven runs simulate for 15.9 s at two lanes and 13.5 s at
+  three (the sign-off's logs, run 33), within the sign-off tool's guideline
+  of 40 s; the bench check takes about 5.5 minutes with its compilation.
+  The earlier figure of about 55 s was not taken the same way.
 - The exact pass lengths that the bench predicts follow the canceller
   document's lane and slice timing, not the interface, which promises only
   the bound. A change of lane or slice timing that keeps the bound needs the
@@ -213,6 +218,53 @@ Open in release 1.1:
   changed in function; such an ECO needs a functional comparison to find
   the registers that changed.
 
+## Release 1.2: three-lane derivative `brx_l3` (open, through global routing)
+
+The derivative is the same RTL with `LANES` = 3 (each lane takes one of
+the pass's three channels), built as a second level from the same sources
+into `build/l3` (`make l3-TARGET`; `design_l3.json` defines `BRX_LANES`,
+`signoff/brx_l3.toml` includes the locked `signoff/brx_l3.limits.toml`).
+The top module, the cell and the pins are those of `brx`. The
+specification's section "Three-lane derivative" derives its outline,
+channels, bank pins, the lanes' place, taps and clock-gate clones; a review
+of that section found seven faults, E1 to E7 in the review table, answered
+there. This issue takes the derivative through global routing; its
+detailed routing, sign-off and release follow. Figures from runs 27 to 33
+(`runs/`):
+
+| figure | target | measured | run |
+|---|---|---|---|
+| release 1.0's synthesized netlist after the RTL reads `BRX_LANES` | unchanged | byte for byte equal (sha256 3848ffe7...) | 27 |
+| cells after synthesis, three lanes | plan's estimate about 76,300, 1.09 mm2 | 75,629, 1,051,256 um2 (a lane 10,516 cells) | 27 |
+| bench at three lanes, all eleven runs | pass | all pass, 13.5 s of simulation (15.9 s at two lanes) | 33 |
+| storm's longest pass / longest pass of any run | at most 600 cycles | 391 / 491 (the 56-symbol pass of `cancel`) | 33 |
+| mutants and coverage at `brx_l3` | 26 of 30, 14 of 20; 90% lines and branches | 29 of 30, 17 of 20; 98.8% lines, 97.5% branches | 33 |
+| standard cells after global routing | | 88,446, 1.2772 mm2 (growth 1.2149) | 31 |
+| utilization, aspect ratio | 53 +/- 0.5%, 1.6:1 on the die | 53.02%, 1.6002:1 | 31 |
+| core, die | | 2,877.12 x 1,787.94 um; 2,897.28 x 1,810.62 um, 5,245,879 um2 | 31 |
+| die at exactly 53% of the placed count | | 5.2479 mm2 (2,897.7 x 1,811.1 um) | 31 |
+| placed setup, slow corner, scan, gates, 5% OCV, 250 ps | within about 5% of the period (-0.417 ns) | +0.194 ns; A_DOUT to A_DIN +0.194 to +0.289 ns on the eight banks | 31 |
+| global route | no overflow | no congested gcell; setup +0.029 ns, hold +0.072 ns | 31 |
+| early sign-off on the placed DEF | passes | `SIGNOFF PARTIAL brx_l3`, 4 passed (lock, constrained, sdc, exceptions) | 31 |
+| floorplan check | passes | 15 of 15 | 31 |
+| equivalence at three lanes | proved | EQUIVALENT in two steps (RTL to the netlist before the clones, then to the stitched netlist with them) | 31, 32 |
+
+Open in release 1.2:
+
+- Detailed routing, the ECO stages, GDS, views and the whole sign-off of
+  `brx_l3` (the next issue). The locked limits of `brx_l3` have no die area
+  yet; this issue's placed count gives 5.2479 mm2 at exactly 53%, and the
+  drawn die is 5,245,879 um2.
+- Lane 2 lies in the north band above channel A, outside the east third:
+  holding it, or all three lanes, between the channels' mouths cost 0.8 and
+  3.4 ns at global placement (run 30), so the lanes stay unconstrained and
+  the derivative's column gap is ten gcells for lane 2's wires.
+- The clone rule splits only gates whose registers lie in both channels; a
+  gate whose registers lie in a channel and a band still crosses a bank
+  row (review row E5).
+- The equivalence proof with the clones in one step had not ended after 21
+  minutes, so it runs in two steps (run 32).
+
 ## Using the repository
 
 | command | what it does |
@@ -227,6 +279,8 @@ Open in release 1.1:
 | `make eco-layout`, `make eco-equiv`, `make eco-sim`, `make signoff-eco` | release 1.1: the patched copies, their synthesis, the cone comparison and the ECO stage on release 1.0's database; its equivalence with the golden's x free; the runs `eco` and `search_x`; the ECO level's sign-off and own scripts |
 | `make model` | the protocol models (needs the Debian package rumur; outside CI) |
 | `make signoff` | rebuilds everything and runs the sign-off command and the own scripts, for release 1.0 and then for the ECO of release 1.1 (`SIGNOFF_ARGS=--record` records the figures of both) |
+| `make l3-TARGET` | TARGET for the three-lane derivative `brx_l3`, in `build/l3` (`l3-synth`, `l3-global_route`, `l3-equiv`, `l3-check-floorplan`, `l3-picture`, `l3-sim`) |
+| `make channel-nets` | the nets across each channel's east mouth after global routing, by unit |
 
 The project needs the installed `signoff` command (the sign-off tool), the
 IHP SG13G2 kit in `$PDK_ROOT`, Python 3 with NumPy and Matplotlib (the drop
