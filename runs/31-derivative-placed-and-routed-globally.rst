@@ -78,7 +78,7 @@ channel B), the read gates of slices 4, 5 and 6 (30 registers to channel B,
 7 and 2 to channel A) and lane 2's head gate (2 registers to channel B).
 
 The script fails on a wrong input: with the 256x48 named as the bank master
-it stops with ``cannot run: 1 banks in 1 rows, expected 8 in 4`` (exit 1),
+it stops with ``cannot run: 1 banks in 1 rows, expected 8 in 4`` (exit 2),
 and on a missing database with exit 2.
 
 Die area from the placed count

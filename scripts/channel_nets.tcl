@@ -1,5 +1,5 @@
 # usage: $OWN_LAYOUT scripts/channel_nets.tcl with CHANNEL_DB (a placed database) and CHANNEL_MASTER in the environment
-# exits 1 when the database has not eight banks in four rows, so that a count is never made on a wrong floorplan
+# exits 2 when the database has not eight banks in four rows, so that a count is never made on a wrong floorplan
 foreach name {CHANNEL_DB CHANNEL_MASTER} {
     if {![info exists ::env($name)]} {
         puts "channel_nets: cannot run: $name is not set"
@@ -24,7 +24,7 @@ set bottoms [lsort -integer -unique [lmap inst $banks {[$inst getBBox] yMin}]]
 set tops [lsort -integer -unique [lmap inst $banks {[$inst getBBox] yMax}]]
 if {[llength $banks] != 8 || [llength $bottoms] != 4} {
     puts "channel_nets: cannot run: [llength $banks] banks in [llength $bottoms] rows, expected 8 in 4"
-    exit 1
+    exit 2
 }
 set west [tcl::mathfunc::min {*}[lmap inst $banks {[$inst getBBox] xMin}]]
 set east [tcl::mathfunc::max {*}[lmap inst $banks {[$inst getBBox] xMax}]]
