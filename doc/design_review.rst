@@ -394,7 +394,7 @@ tap positions and found no fault in them.
      - minor
      - The section names the stage for both levels: release 1.0 grows 1.237
        to global routing and 1.239 to its final layout, so the derivative's
-       final layout is expected near 53.2%.
+       final layout is expected near 53.1%.
      - Outline script on the derivative's routed layout, in the issue that
        routes it.
    * - E5

@@ -817,8 +817,9 @@ die (1.600:1)                                   2,897.28 x 1,810.62 um,
 
 The core margins (10.08 um east and west, 11.34 um north and south) are those
 of release 1.0. The aspect ratio is held on the die, the core height is
-rounded to whole rows and its width to whole sites. With release 1.0's 0.2%
-after global routing the final layout is expected near 53.2%.
+rounded to whole rows and its width to whole sites. The layout of run 31
+fills that core to 53.02% after global routing, and with release 1.0's 0.2%
+after that stage the final layout is expected near 53.1%.
 
 From south to north the core holds:
 
@@ -833,7 +834,7 @@ street              42.12         supply under the centre tap
 row 2               191.34        banks 2 and 3
 channel A           288.00        slices 0 to 3, buses from the east
 row 1               191.34        banks 0 and 1
-north band          203.94        256x48 and the north pins' logic
+north band          203.94        256x48, the north pins' logic, lane 2
 =================== ============= =====================================
 
 The street is 37.8 um rounded up so that the banks' pin edges lie on the
@@ -875,8 +876,10 @@ nets to each slice in the synthesized netlist. Any two lanes share 650 to
 which read the same bank data. Timing-driven placement puts lanes 0 and 1
 east of the field beside the scheduler and lane 2 along the north band above
 channel A, next to lane 0. Lane 2's wires to the slices come down through the
-column gap and round the field's east side, and global routing leaves no
-overflow there.
+column gap and round the field's east side. The derivative's column gap is
+therefore ten gcells (72.0 um) against release 1.0's eight, since eight left
+one gcell over capacity at the gap's south end (run 29), and global routing
+leaves no overflow there.
 
 The lanes are not held in a region. A region that keeps lane 2 east of the
 field between the channels' outer edges moves lane 0 west over the field
