@@ -31,7 +31,10 @@ passes, and CI runs both levels. Release 1.0's synthesized netlist, final
 DEF and final netlist rebuilt from commit e2d2668 on a clean clone are byte
 for byte those built from commit 3cc0643 (whose release 1.0 files are
 fc8ee92's) on the same machine, and its GDS has the same cells and shapes
-(run 34); no constraint or sign-off file of release 1.0 changed.
+(run 34); no constraint or sign-off file of release 1.0 changed. `make
+signoff` on that build at commit ce5112d ends `SIGNOFF PASS brx` with 31
+passed, the 25 recorded figures met and every own script passing, and the
+ECO level `SIGNOFF OPEN` on its `tool:` rows as before (run 35).
 
 | target | requirement | measured (run 23, commit fc8ee92) | source |
 |---|---|---|---|
