@@ -179,10 +179,11 @@ cover the block's area. What the block's layout leaves to the chip:
   block.
 - The kit's extra DRC rules (the residual rules outside the main set, which
   the kit's DRC deck runs unless they are turned off). The sign-off
-  configuration sets them off (``[decks] extra_rules = false``): on this
-  die they would take over an hour of the run, and a sign-off release of
-  more than 10,000 cells leaves them out as well. The block passes the
-  kit's main rules; the extra rules were not run on it.
+  configuration sets them off (``[decks] extra_rules = false``), since a
+  sign-off release of more than 10,000 cells leaves them out. They were run
+  once on the final GDS (run 36): 862 rules with the main ones, latch-up
+  among them, and no marker, in 2 hours 52 minutes. The macros are the
+  kit's and were checked at their boundary only.
 - Timing with fill. The sign-off parasitics and the timing views hold no
   fill. Fill that the chip adds inside the outline adds coupling
   capacitance that they do not see; the block's setup slack at the slow

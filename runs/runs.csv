@@ -34,3 +34,4 @@ run,date,commit,stage reached,WNS ns,TNS ns,worst hold ns,overflow,DRC count,cor
 33-bench-three-lanes,2026-12-21,18cf9f2,sign-off groups design bench mutants coverage (both levels),,,,,,,"three lanes: all runs pass, pass 391 / 491 against 600, mutants 29 of 30 and 17 of 20, coverage 98.8% / 97.5%; two lanes: 775 / 981, same mutants and coverage"
 34-release-1.0-rebuilt,2026-12-21,e2d2668 and 19001d2 (clean clones),layout (brx) and CI,,,,,,4865858,"release 1.0's synthesized netlist, final DEF and netlist byte for byte unchanged, GDS the same cells and shapes; CI passed in 497 s"
 35-signoff-after-the-derivative,2026-12-21,ce5112d (clean clone of run 34),sign-off of both levels,0.092,0.000,0.086,none,0,4865858,"release 1.0: SIGNOFF PASS, 31 passed, record 25 of 25, own scripts pass; ECO level: SIGNOFF OPEN on its tool rows, 28 passed; bench_max_pass_cycles now 981"
+36-extra-rules-on-release-1.0,2026-12-21,3cc0643 (release 1.0 layout),DRC with the extra rules (brx),,,,,0,4865858,"862 KLayout rules, no marker, 10,325 s; density rules not run"

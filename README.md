@@ -127,10 +127,13 @@ Open:
   document's lane and slice timing, not the interface, which promises only
   the bound. A change of lane or slice timing that keeps the bound needs the
   bench's model of it changed too.
-- Not run: the kit's extra DRC rules (off in the sign-off configuration, as
-  a release of over 10,000 cells leaves them out) and its density rules. The
-  block is delivered without metal fill; the integration notes say what its
-  layout leaves to the chip's fill, density and extra rules.
+- The kit's extra DRC rules are off in the sign-off configuration, as a
+  release of over 10,000 cells leaves them out. Run once on release 1.0's
+  final GDS with a configuration of their own (run 36,
+  `signoff/brx_extra_rules.toml`, `--only drc`): 862 rules, no marker, 2
+  hours 52 minutes. Not run: the density rules. The block is delivered
+  without metal fill; the integration notes say what its layout leaves to
+  the chip's fill and density rules.
 
 Surviving mutants (run 23, both levels), and why no port shows them in the bench's runs:
 
