@@ -22,13 +22,14 @@ tables, each on one core:
 part     rules   markers  seconds   rules
 ======== ======= ======== ========= ==================================================
 extra0   194     0        6,446     wells, implants, gate, contacts and contact bars,
-                                    salicide, resistors, bipolar devices, pads, seal
-                                    ring
+                                    salicide, resistors, MIM, bipolar devices, pads,
+                                    seal ring, gate and active fill
 extra1   1       0        869       LU.a (latch-up)
 extra2   1       0        766       LU.d
 extra3   1       0        767       LU.d1
 extra4   2       0        9,757     LU.c, LU.c1
-extra5   93      0        491       fill and the remaining extra rules
+extra5   93      0        491       metal slots (49), metal fill, Metal1 to Metal5
+                                    and Via1 to Via4 extra rules
 ======== ======= ======== ========= ==================================================
 
 Rule and count: every rule 0. The run took 2 hours 52 minutes beside the
