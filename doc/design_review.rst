@@ -316,8 +316,8 @@ derivative") was reviewed twice before its layout. Rows D1 to D3 come from a
 review of the plan's derivative section against the budgets, which also
 recomputed the pass bound, the replay deadline, the grid, the bank path and
 hold, scan and BIST and found no fault there. Rows E1 to E7 come from a
-review of the specification's new sections by one reviewer who had only the
-requirements and the plan; it also worked the pass bound, the outline
+review of the specification's new sections that had only the requirements
+and the plan; it also worked the pass bound, the outline
 arithmetic, the wire count, the bank pin pitch, the east third's area and the
 tap positions and found no fault in them.
 

@@ -234,8 +234,8 @@ The top module, the cell and the pins are those of `brx`. The
 specification's section "Three-lane derivative" derives its outline,
 channels, bank pins, the lanes' place, taps and clock-gate clones; a review
 of that section found seven faults, E1 to E7 in the review table, answered
-there. This issue takes the derivative through global routing; its
-detailed routing, sign-off and release follow. Figures from runs 27 to 33
+there. The derivative is placed and globally routed; its detailed routing,
+sign-off and release are still to come. Figures from runs 27 to 34
 (`runs/`):
 
 | figure | target | measured | run |
@@ -258,8 +258,8 @@ detailed routing, sign-off and release follow. Figures from runs 27 to 33
 Open in release 1.2:
 
 - Detailed routing, the ECO stages, GDS, views and the whole sign-off of
-  `brx_l3` (the next issue). The locked limits of `brx_l3` have no die area
-  yet; this issue's placed count gives 5.2479 mm2 at exactly 53%, and the
+  `brx_l3`. The locked limits of `brx_l3` have no die area
+  yet; the placed count of run 31 gives 5.2479 mm2 at exactly 53%, and the
   drawn die is 5,245,879 um2.
 - Lane 2 lies in the north band above channel A, outside the east third:
   holding it, or all three lanes, between the channels' mouths cost 0.8 and
