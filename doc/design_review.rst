@@ -312,7 +312,9 @@ Three-lane derivative
 ---------------------
 
 The derivative ``brx_l3`` (BRX specification, section "Three-lane
-derivative") was reviewed twice before its layout. Rows D1 to D3 come from a
+derivative") was reviewed twice, and the layout of run 31 takes both
+reviews' findings (the first layouts, runs 27 and 28, ran beside the second
+review). Rows D1 to D3 come from a
 review of the plan's derivative section against the budgets, which also
 recomputed the pass bound, the replay deadline, the grid, the bank path and
 hold, scan and BIST and found no fault there. Rows E1 to E7 come from a
