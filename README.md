@@ -84,8 +84,9 @@ copies, release 1.0's sign-off groups lock, design, bench, mutants and
 coverage, the derivative's lock, design and bench, and for each level the
 flow through scan stitching, the equivalence proof of that netlist, the
 early sign-off of the placed DEF and the floorplan check. It passed with an
-empty home folder on a clean clone of commit 19001d2 in 8.3 minutes
-(run 34).
+empty home folder on clean clones of commit 19001d2 in 8.3 minutes (run 34)
+and of commit 974e012 in 7.7 minutes; the commits after 974e012 change only
+this README and the review notes.
 
 Margins at hand-off (run 23): setup +0.092 ns at the slow corner on
 history bank 5's write-back, where the macro's read takes 6.761 ns of the
