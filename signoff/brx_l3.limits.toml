@@ -100,3 +100,8 @@ max = 600
 [[goal]]
 figure = "bench_max_pass_cycles"
 max = 600
+
+# 5.248 mm2 at exactly 53% of the placed cells and the macros, about 5.253 mm2 with the final layout's growth, so the ceiling admits about 52.85% and the outline script holds the 53 +/- 0.5 window
+[[goal]]
+figure = "die_area_um2"
+max = 5270000
