@@ -18,6 +18,12 @@ else
 $(error LEVEL must be brx or brx_l3)
 endif
 
+# the level's sign-off configuration, its whole run's folder, and the own scripts' reports
+SIGNOFF_CONFIG := signoff/$(LEVEL).toml
+FINAL_SIGNOFF := $(BUILD)/signoff/$(LEVEL)
+OWN_OUT ?= $(LEVEL_BUILD)/own
+SIM_DEFINES := -DBRX_LANES=$(LANES)
+
 SYNTH_DIR := $(LEVEL_BUILD)/synth
 LAYOUT_DIR := $(LEVEL_BUILD)/layout
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
@@ -26,7 +32,7 @@ DESIGN_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('d
 FUNC_SDC := constraints/brx_func.sdc
 FLOW_COMMON := flow/common.tcl $(sort flow/settings.tcl $(FLOW_SETTINGS)) $(FUNC_SDC)
 
-export LAYOUT_DIR SYNTH_NETLIST FLOW_SETTINGS
+export LAYOUT_DIR SYNTH_NETLIST FLOW_SETTINGS SIM_DEFINES
 
 l3-%:
 	$(MAKE) LEVEL=brx_l3 $*
@@ -181,14 +187,14 @@ $(LAYOUT_DIR)/eco.sha: $(LAYOUT_DIR)/finish.odb flow/eco.tcl $(ROUTE_COMMON) FOR
 	$(call stamp)
 
 # the last repair, on sign-off's own parasitics of the routed layout
-ECO_PARASITICS := $(BUILD)/signoff/eco_parasitics
-$(LAYOUT_DIR)/signoff_eco.sha: $(LAYOUT_DIR)/eco.odb flow/signoff_eco.tcl $(ROUTE_COMMON) signoff/brx.toml FORCE
+ECO_PARASITICS := $(LEVEL_BUILD)/signoff/eco_parasitics
+$(LAYOUT_DIR)/signoff_eco.sha: $(LAYOUT_DIR)/eco.odb flow/signoff_eco.tcl $(ROUTE_COMMON) $(SIGNOFF_CONFIG) FORCE
 	$(call stamp)
 $(LAYOUT_DIR)/signoff_eco.odb: export SIGNOFF_PARASITICS = $(ECO_PARASITICS)/parasitics
 $(LAYOUT_DIR)/signoff_eco.odb: $(LAYOUT_DIR)/signoff_eco.sha
 	cp $(LAYOUT_DIR)/eco.def $(FINAL_DEF)
 	cp $(LAYOUT_DIR)/eco.v $(FINAL_NETLIST)
-	signoff run signoff/brx.toml --only parasitics --out $(ECO_PARASITICS) > $(LAYOUT_DIR)/eco_parasitics.log 2>&1 \
+	signoff run $(SIGNOFF_CONFIG) --only parasitics --out $(ECO_PARASITICS) > $(LAYOUT_DIR)/eco_parasitics.log 2>&1 \
 		|| { tail -5 $(LAYOUT_DIR)/eco_parasitics.log; exit 1; }
 	$(call run_layout,signoff_eco)
 
@@ -222,26 +228,26 @@ $(ROUTED_PICTURE): $(FINAL_DEF) scripts/layout_picture.tcl
 
 .PHONY: cts global_route detail_route finish eco signoff_eco gds layout views routed-picture
 
-# the project's own sign-off scripts, outside CI
-FINAL_SIGNOFF := build/signoff/brx
+# the project's own sign-off scripts, outside CI, on the level's final layout and its whole sign-off run
 OWN_CHECKS := own-ir own-scan own-reset own-clocks own-outline own-bist views-check
 
 own-checks: $(OWN_CHECKS)
 
 own-ir:
-	python3 scripts/ir_density.py $(FINAL_SIGNOFF) --def $(FINAL_DEF)
+	python3 scripts/ir_density.py $(FINAL_SIGNOFF) --config $(SIGNOFF_CONFIG) --def $(FINAL_DEF) --out $(OWN_OUT)/ir
 
 own-scan:
-	scripts/scan_flush.sh $(FINAL_NETLIST) $(LAYOUT_DIR)/scan_chains.txt
+	SCAN_OUT=$(OWN_OUT)/scan scripts/scan_flush.sh $(FINAL_NETLIST) $(LAYOUT_DIR)/scan_chains.txt
 
 own-reset:
-	scripts/reset_x.sh $(FINAL_NETLIST)
+	RESET_X_OUT=$(OWN_OUT)/reset scripts/reset_x.sh $(FINAL_NETLIST)
 
 # both corners run, and either one's miss fails the target
 own-clocks:
 	status=0; \
 	for corner in slow fast; do \
-		CLOCK_DEF=$(FINAL_DEF) CLOCK_CORNER=$$corner CLOCK_SPEF=$$(ls $(FINAL_SIGNOFF)/parasitics/*$$corner*.spef | head -1) \
+		CLOCK_OUT=$(OWN_OUT)/clocks CLOCK_DEF=$(FINAL_DEF) CLOCK_CORNER=$$corner \
+			CLOCK_SPEF=$$(ls $(FINAL_SIGNOFF)/parasitics/*$$corner*.spef | head -1) \
 			$(OWN_LAYOUT) scripts/clock_report.tcl || status=1; \
 	done; \
 	exit $$status
@@ -249,31 +255,36 @@ own-clocks:
 own-outline:
 	python3 scripts/outline_check.py $(FINAL_DEF)
 
-# everything from a clean checkout to GDS, then the sign-off command and the own scripts, for release 1.0
-# and then for the ECO of release 1.1
+# everything from a clean checkout to GDS, then the sign-off command and the own scripts: release 1.0,
+# the ECO of release 1.1, and the derivative brx_l3 of release 1.2
 SIGNOFF_ARGS ?=
 
-# a failing level or own script does not stop the other level; make fails at the end if any did
-signoff: layout views
+# one level's layout, views, sign-off run and own scripts
+signoff-level: layout views
 	status=0; \
-	signoff run signoff/brx.toml $(SIGNOFF_ARGS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k own-checks || status=1; \
-	$(MAKE) signoff-eco SIGNOFF_ECO_ARGS="$(SIGNOFF_ARGS)" || status=1; \
 	exit $$status
 
-.PHONY: own-checks $(OWN_CHECKS) signoff
+# a failing level or own script does not stop the other levels; make fails at the end if any did
+signoff:
+	status=0; \
+	$(MAKE) LEVEL=brx signoff-level SIGNOFF_ARGS="$(SIGNOFF_ARGS)" || status=1; \
+	$(MAKE) LEVEL=brx signoff-eco SIGNOFF_ECO_ARGS="$(SIGNOFF_ARGS)" || status=1; \
+	$(MAKE) LEVEL=brx_l3 signoff-level SIGNOFF_ARGS="$(SIGNOFF_ARGS)" || status=1; \
+	exit $$status
+
+.PHONY: own-checks $(OWN_CHECKS) signoff signoff-level
 
 # hand-off views: the abstract held to the layout, each timing view read back, and the copies that are committed
 
 VIEW_CORNERS := slow typ fast
 COMMITTED_VIEWS_DIR := views
-OWN_OUT ?= $(BUILD)/own
-BUILT_VIEWS := $(VIEWS_DIR)/$(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib)
 
 views-check: views-check-lef $(addprefix views-check-,$(VIEW_CORNERS))
 
 views-check-lef: views
-	python3 scripts/check_lef.py $(VIEWS_DIR)/$(TOP).lef $(FINAL_DEF)
+	python3 scripts/check_lef.py $(VIEWS_DIR)/$(TOP).lef $(FINAL_DEF) --settings $(FLOW_SETTINGS)
 
 $(addprefix views-check-,$(VIEW_CORNERS)): views-check-%: views
 	@mkdir -p $(OWN_OUT)/liberty
@@ -283,7 +294,8 @@ $(addprefix views-check-,$(VIEW_CORNERS)): views-check-%: views
 
 views-commit: views-check
 	mkdir -p $(COMMITTED_VIEWS_DIR)
-	cp $(BUILT_VIEWS) $(COMMITTED_VIEWS_DIR)/
+	cp $(VIEWS_DIR)/$(TOP).lef $(COMMITTED_VIEWS_DIR)/$(LEVEL).lef
+	for corner in $(VIEW_CORNERS); do cp $(VIEWS_DIR)/$(TOP)_$$corner.lib $(COMMITTED_VIEWS_DIR)/$(LEVEL)_$$corner.lib || exit 1; done
 
 # the pin table of the integration notes, from the final DEF
 pin-table: $(FINAL_DEF)

@@ -35,6 +35,9 @@ array="$array.memory"
 grep -q 'reg \[P_DATA_WIDTH-1:0\] *memory' "$core" || fail "no array named memory in $core"
 
 mkdir -p "$out"
+
+# the level's defines for the bench (make passes the lane count); none gives the bench's default
+read -r -a defines <<< "${SIM_DEFINES:-}"
 status=0
 
 # MBIST_STAT as the bench read it through the TAP at the end of the run
@@ -45,7 +48,7 @@ reported() {
 # clean netlist: the bench's mbist run must pass
 log=$out/clean.log
 echo "bist_netlist: $netlist, bench run mbist, March C- on all macros started from the TAP"
-$OWN_SIM_BIST brx_tb tb/brx_tb.sv "$netlist" "${models[@]}" +test=mbist +period_ns=$period_ns < /dev/null > "$log" 2>&1
+$OWN_SIM_BIST brx_tb "${defines[@]}" tb/brx_tb.sv "$netlist" "${models[@]}" +test=mbist +period_ns=$period_ns < /dev/null > "$log" 2>&1
 result=$?
 grep -E '^(ERROR|BENCH)|memory BIST' "$log" | head -12
 stat=$(reported "$log")
@@ -82,7 +85,7 @@ while read -r macro word bit value fail_bit rest; do
     } > "$out/$name/stuck_cell.svh"
     expected=$(printf '%04x' $(( (1 << fail_bit) | 6 )))
     log=$out/$name.log
-    $OWN_SIM_BIST stuck_bit_tb -I "$out/$name" tests/bist/stuck_bit_tb.sv tb/brx_tb.sv "$netlist" "${models[@]}" \
+    $OWN_SIM_BIST stuck_bit_tb "${defines[@]}" -I "$out/$name" tests/bist/stuck_bit_tb.sv tb/brx_tb.sv "$netlist" "${models[@]}" \
         +test=mbist +period_ns=$period_ns < /dev/null > "$log" 2>&1
     stat=$(reported "$log")
     caught=$(grep -c "memory BIST ended with MBIST_STAT" "$log")

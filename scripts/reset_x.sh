@@ -39,6 +39,9 @@ for file in "${rtl[@]}" "${cells[@]}" "${macros[@]}" "$bench"; do
 done
 mkdir -p "$out"
 
+# the level's defines for the rtl (make passes the lane count); none gives the RTL's default
+read -r -a defines <<< "${SIM_DEFINES:-}"
+
 status=0
 run() {
     local name=$1
@@ -62,7 +65,7 @@ run() {
     fi
 }
 
-run rtl $OWN_SIM reset_x_tb -I rtl "$bench" "${rtl[@]}" "${cells[@]}" "${macros[@]}"
+run rtl $OWN_SIM reset_x_tb "${defines[@]}" -I rtl "$bench" "${rtl[@]}" "${cells[@]}" "${macros[@]}"
 if [ -n "$netlist" ]; then
     run netlist $OWN_SIM_GATES reset_x_tb "$bench" "$netlist" "${cells[@]}" "${macros[@]}"
 else
