@@ -82,3 +82,14 @@ eco-sim4-search_x: $(ECO_SOURCE_DIR)/done $(ECO_PROBES)
 	$(call sim_verdict,$(ECO_SIM_DIR)/four_state/search_x.log,search_x)
 
 .PHONY: eco-sim-eco eco-sim-eco-released eco-sim4-search_x
+
+# release 1.2: run search_x of the release 1.1 bench at the level's lane count, on the released RTL that the
+# level is built from and on release 1.1's patched copy
+search-x-released search-x-patched: search-x-%: $(ECO_SOURCE_DIR)/done $(ECO_DIR)/cases/done $(ECO_PROBES)
+	@mkdir -p $(SIM_DIR)/search_x
+	poppy sim --threads $(SIM_THREADS) --top brx_tb -DBRX_LANES=$(LANES) -I$(if $(filter patched,$*),$(ECO_SOURCE_DIR)/rtl,rtl) \
+		$(ECO_SIM_BENCH) $(if $(filter patched,$*),$(ECO_DESIGN_FILES),$(DESIGN_FILES)) $(SIM_SRAM) $(SIM_CELLS) \
+		+test=search_x $(ECO_SIM_PLUSARGS) > $(SIM_DIR)/search_x/$*.log 2>&1 || true
+	$(call sim_verdict,$(SIM_DIR)/search_x/$*.log,search_x on the $* RTL)
+
+.PHONY: search-x-released search-x-patched

@@ -112,3 +112,17 @@ $(ECO_EQUIV_RESULT): $(ECO_FINAL_NETLIST) $(ECO_DIR)/synth/$(TOP).v tools/eqchec
 	@tail -3 $(ECO_EQUIV_DIR)/eqcheck.log
 	@grep -qx 'exit 0' $(ECO_EQUIV_DIR)/status.txt || { echo "equivalence: not proved ($$(cat $(ECO_EQUIV_DIR)/status.txt))"; exit 1; }
 	cp $(ECO_EQUIV_DIR)/eqcheck.log $@
+
+# release 1.2: release 1.1's patched copy synthesized at the level's lane count, held byte for byte to the
+# level's own netlist, which is built from the released RTL
+ECO_LEVEL_SYNTH_DIR := $(LEVEL_BUILD)/eco_synth
+
+eco-synth-compare: $(ECO_SOURCE_DIR)/done $(SYNTH_NETLIST)
+	@mkdir -p $(ECO_LEVEL_SYNTH_DIR)
+	rm -rf $(ECO_LEVEL_SYNTH_DIR)/stages
+	gatesyn --run-record $(ECO_LEVEL_SYNTH_DIR)/run.json $(SYNTHESIS_SCRIPT) $(TOP) $(ECO_LEVEL_SYNTH_DIR) $(LANES) $(ECO_DESIGN_FILES) \
+		> $(ECO_LEVEL_SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(ECO_LEVEL_SYNTH_DIR)/synth.log; exit 1; }
+	cmp $(ECO_LEVEL_SYNTH_DIR)/$(TOP).v $(SYNTH_NETLIST)
+	@echo "eco-synth-compare: the patched RTL at $(LANES) lanes synthesizes to the level's netlist, byte for byte"
+
+.PHONY: eco-synth-compare
