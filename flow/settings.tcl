@@ -210,6 +210,10 @@ set eco_setup_margin 0.4
 set signoff_eco_margin 0.05
 set signoff_eco_limit_margin 5
 
+# ports that the modes hold constant, whose nets the last repair checks with the case analysis lifted; none in
+# release 1.0, whose layout is frozen and passed sign-off's slew and load checks
+set constant_repair_ports {}
+
 # the clock figures of the specification on sign-off's parasitics at both corners: routing moved macro leads
 # by up to 0.09 ns and made one gated branch 0.5 ns late through a detour (run 16), so the stage aims inside
 # the specification's window of 0.5 ns and lead of 0 to 0.3 ns by these margins

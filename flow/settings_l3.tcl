@@ -19,3 +19,7 @@ set channel_wires 1005
 
 # placement
 set channel_gate_clones 1
+
+# eco on sign-off's parasitics: the scan enable's and test mode's trees are constant in both modes, and an
+# inverter of the scan enable's tree drove 0.43 pF at 3.25 ns against 2.51 ns at sign-off (run 38)
+set constant_repair_ports {scan_en test_mode}

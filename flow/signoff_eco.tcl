@@ -176,6 +176,34 @@ puts "signoff eco: clock tree, $sized buffers sized up, $moved pins moved up and
     leads [format %.3f [tcl::mathfunc::min {*}$leads]] to [format %.3f [tcl::mathfunc::max {*}$leads]] ns"
 
 repair_design -slew_margin $signoff_eco_limit_margin -cap_margin $signoff_eco_limit_margin
+
+# the modes hold the test ports constant, and the flow's timing then gives the nets behind them no slew, so
+# repair passes them by; sign-off checks their slew and load all the same (an inverter driving 0.43 pF of
+# the scan enable's tree, run 38). Their limits are repaired with the case analysis lifted, and the
+# constraints' own case analysis is set again before the timing repair
+if {[llength $constant_repair_ports]} {
+    foreach {mode file} $timing_modes {
+        set_mode $mode
+        unset_case_analysis [get_ports $constant_repair_ports]
+    }
+    set_mode [lindex $timing_modes 0]
+    repair_design -slew_margin $signoff_eco_limit_margin -cap_margin $signoff_eco_limit_margin
+    set restored 0
+    foreach {mode file} $timing_modes {
+        set_mode $mode
+        set sdc [open $file]
+        foreach line [split [read $sdc] \n] {
+            if {[regexp {^\s*set_case_analysis\s} $line]} {
+                eval $line
+                incr restored
+            }
+        }
+        close $sdc
+    }
+    set_mode [lindex $timing_modes 0]
+    puts "signoff eco: limits repaired on the nets behind [join $constant_repair_ports {, }] with their case analysis lifted,\
+        $restored case analysis lines set again"
+}
 repair_timing -setup -setup_margin $signoff_eco_margin
 repair_timing -hold -hold_margin $signoff_eco_margin
 detailed_placement
