@@ -78,3 +78,20 @@ extra_rules = false
 [power]
 sources.VDD = [["TopMetal1", 719.29, 5.0], ["TopMetal1", 2167.87, 5.0], ["TopMetal1", 719.29, 1805.62], ["TopMetal1", 2167.87, 1805.62], ["TopMetal1", 1443.58, 905.31]]
 sources.VSS = [["TopMetal1", 729.29, 5.0], ["TopMetal1", 2177.87, 5.0], ["TopMetal1", 729.29, 1805.62], ["TopMetal1", 2177.87, 1805.62], ["TopMetal1", 1453.58, 905.31]]
+
+# hand-off views: make l3-views builds them, and make l3-views-commit copies them here from the final layout
+[[rebuilt]]
+committed = "views/brx_l3.lef"
+built = "build/l3/layout/views/brx.lef"
+
+[[rebuilt]]
+committed = "views/brx_l3_slow.lib"
+built = "build/l3/layout/views/brx_slow.lib"
+
+[[rebuilt]]
+committed = "views/brx_l3_typ.lib"
+built = "build/l3/layout/views/brx_typ.lib"
+
+[[rebuilt]]
+committed = "views/brx_l3_fast.lib"
+built = "build/l3/layout/views/brx_fast.lib"
