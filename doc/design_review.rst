@@ -397,8 +397,9 @@ tap positions and found no fault in them.
      - The section names the stage for both levels: release 1.0 grows 1.237
        to global routing and 1.239 to its final layout, so the derivative's
        final layout is expected near 53.1%.
-     - Outline script on the derivative's routed layout, in the issue that
-       routes it.
+     - Outline script on the derivative's routed layout: 53.08%, growth
+       1.2179 from synthesis to the final layout (runs 37 and 40; 88,736
+       standard cells, 1.2803 mm2).
    * - E5
      - Cloning gates whose registers lie in both channels does not stop a
        gated clock from crossing a bank row between a channel and a band.
@@ -406,7 +407,10 @@ tap positions and found no fault in them.
      - The claim is narrowed to the rule: no gated clock runs from one
        channel to the other. A gate whose registers lie in a channel and a
        band is left as it is.
-     - Run 31: the cloned gates are listed in the scan stitch log.
+     - Run 31: the cloned gates are listed in the scan stitch log. On the
+       routed layout (run 40) the clock report holds the specification's
+       clock figures at both corners with the clones in the tree, and the
+       scan flush passes every chain that holds their registers.
    * - E6
      - Cloning ran after global placement, and the section claimed the
        equivalence unchanged without saying which proof sees the clones.
