@@ -297,9 +297,11 @@ views-commit: views-check
 	cp $(VIEWS_DIR)/$(TOP).lef $(COMMITTED_VIEWS_DIR)/$(LEVEL).lef
 	for corner in $(VIEW_CORNERS); do cp $(VIEWS_DIR)/$(TOP)_$$corner.lib $(COMMITTED_VIEWS_DIR)/$(LEVEL)_$$corner.lib || exit 1; done
 
-# the pin table of the integration notes, from the final DEF
+# the pin table of the integration notes, from the final DEF, one table for each level
+PIN_TABLE_MARKER := $(if $(filter brx,$(LEVEL)),pin table,l3 pin table)
+
 pin-table: $(FINAL_DEF)
-	python3 scripts/pin_table.py $(FINAL_DEF) --update doc/integration.rst
+	python3 scripts/pin_table.py $(FINAL_DEF) --update doc/integration.rst --marker "$(PIN_TABLE_MARKER)"
 
 # the worst setup and hold paths over every mode and corner of the last sign-off run, with the worst slew and load items
 worst-paths:

@@ -3,8 +3,6 @@ import argparse
 import re
 import sys
 
-BEGIN = ".. pin table begin"
-END = ".. pin table end"
 EDGE_ORDER = ["north", "west", "east", "south"]
 
 
@@ -107,18 +105,20 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file", metavar="def")
     parser.add_argument("--update", metavar="RST", help="replace the table between the markers of this document")
+    parser.add_argument("--marker", default="pin table", help="the markers' name, for a second table in one document")
     args = parser.parse_args()
+    begin, end = ".. %s begin" % args.marker, ".. %s end" % args.marker
 
     die, pins = read_pins(args.def_file)
     signals = signal_rows(die, pins)
     inside = [row for row in signals if row[0] == "inside"]
     if inside:
         cannot_run("signal pins away from every edge: %s" % [row[1] for row in inside][:4])
-    lines = [BEGIN, ""]
+    lines = [begin, ""]
     lines += rst_table(["edge", "ports", "direction", "layer", "pins", "centres along the edge (um)"], signals)
     lines += ["", "Supply pins, centres and sizes in um:", ""]
     lines += rst_table(["net", "layer", "x", "y", "size"], supply_rows(die, pins))
-    lines += ["", END]
+    lines += ["", end]
     text = "\n".join(lines) + "\n"
 
     if not args.update:
@@ -129,9 +129,9 @@ def main():
             document = handle.read()
     except OSError as error:
         cannot_run(str(error))
-    pattern = re.compile(r"^%s\n.*?^%s\n" % (re.escape(BEGIN), re.escape(END)), re.M | re.S)
+    pattern = re.compile(r"^%s\n.*?^%s\n" % (re.escape(begin), re.escape(end)), re.M | re.S)
     if len(pattern.findall(document)) != 1:
-        cannot_run("%s has not exactly one pair of lines '%s' and '%s'" % (args.update, BEGIN, END))
+        cannot_run("%s has not exactly one pair of lines '%s' and '%s'" % (args.update, begin, end))
     with open(args.update, "w") as handle:
         handle.write(pattern.sub(lambda match: text, document))
     print("pin_table: %d signal groups and %d supply pins from %s written to %s"
