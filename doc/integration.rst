@@ -515,3 +515,156 @@ The slow view is the one to close setup with, and the fast view the one to
 close hold with. The typical view serves power and estimates. After every
 new layout ``make views views-check`` must pass before ``make views-commit``
 replaces the committed files.
+
+The three-lane derivative brx_l3
+--------------------------------
+
+``brx_l3`` is ``brx`` with three canceller lanes in place of two. The
+module, the cell name ``brx``, the ports, their directions, layers and edges,
+the registers, clocks, modes, scan chains, TAP and BIST are those of
+``brx``, and every section above applies to it except for the figures
+below. A chip takes one level or the other. The figures come from run 42,
+the recorded sign-off of release 1.2 (``make signoff`` from a clean
+checkout), whose layout is that of run 40.
+
+============================= ==================================== ====================================
+item                          ``brx`` (release 1.0)                ``brx_l3`` (release 1.2)
+============================= ==================================== ====================================
+die                           2,818.56 x 1,761.48 um               2,897.28 x 1,810.62 um,
+                                                                   5,245,879 um2
+core                          2,798.40 x 1,738.80 um               2,877.12 x 1,787.94 um
+LEF and Liberty               ``views/brx.lef``,                   ``views/brx_l3.lef``,
+                              ``views/brx_CORNER.lib``             ``views/brx_l3_CORNER.lib``
+built views                   ``build/layout/views``               ``build/l3/layout/views``
+power over the storm window   48.2 mW                              38.1 mW
+setup / hold slack inside     +0.092 / +0.086 ns                   +0.086 / +0.078 ns
+============================= ==================================== ====================================
+
+The LEF and Liberty copies hold the macro and cell name ``brx`` in both
+levels, so a chip reads only the pair of its level. Make builds the
+derivative's views with ``make l3-views`` and checks them with ``make
+l3-views-check``. The sign-off of release 1.2 holds the committed copies to
+a fresh build.
+
+Pins of brx_l3
+~~~~~~~~~~~~~~
+
+Every port lies on the same edge and layer as in ``brx``, with the same
+number of pins. The pin centres move with the larger outline and the
+derivative's own pin placement, so the table below, written by ``make
+l3-pin-table`` from the derivative's final DEF, replaces the one above for
+a chip that takes ``brx_l3``.
+
+.. l3 pin table begin
+
+===== ================== ========= ====== ==== ===========================
+edge  ports              direction layer  pins centres along the edge (um)
+===== ================== ========= ====== ==== ===========================
+north scan_in[7:0]       input     Metal4 8    1.92 to 18.72
+north rst_n              input     Metal4 1    784.32
+north trst_n             input     Metal4 1    808.32
+north tms                input     Metal4 1    822.72
+north tdi                input     Metal4 1    829.92
+north tdo                output    Metal4 1    844.32
+north tck                input     Metal4 1    921.12
+north test_mode          input     Metal4 1    1134.72
+north clk                input     Metal4 1    1693.92
+north scan_en            input     Metal4 1    1744.32
+north scan_out[7:0]      output    Metal4 8    1746.72 to 1763.52
+north axi_aresetn        input     Metal4 1    1830.72
+north s_axi_rdata[31:0]  output    Metal4 32   1833.12 to 2077.92
+north s_axi_wdata[31:0]  input     Metal4 32   1840.32 to 2063.52
+north s_axi_wstrb[3:0]   input     Metal4 4    1878.72 to 2037.12
+north s_axi_araddr[11:0] input     Metal4 12   1921.92 to 2893.92
+north s_axi_awaddr[11:0] input     Metal4 12   1924.32 to 2889.12
+north s_axi_wvalid       input     Metal4 1    1955.52
+north s_axi_awvalid      input     Metal4 1    1960.32
+north s_axi_awready      output    Metal4 1    1981.92
+north s_axi_arvalid      input     Metal4 1    1993.92
+north s_axi_rvalid       output    Metal4 1    1998.72
+north s_axi_bvalid       output    Metal4 1    2003.52
+north s_axi_bready       input     Metal4 1    2008.32
+north s_axi_rready       input     Metal4 1    2010.72
+north s_axi_arready      output    Metal4 1    2013.12
+north s_axi_bresp[1:0]   output    Metal4 2    2025.12 to 2027.52
+north s_axi_rresp[1:0]   output    Metal4 2    2029.92 to 2032.32
+north s_axi_wready       output    Metal4 1    2034.72
+north axi_aclk           input     Metal4 1    2053.92
+west  rx_q[11:0]         input     Metal3 12   127.68 to 175.98
+west  rx_i[11:0]         input     Metal3 12   142.38 to 167.58
+west  rx_valid           input     Metal3 1    178.08
+east  live_q[15:0]       output    Metal3 16   285.18 to 446.88
+east  live_i[15:0]       output    Metal3 16   295.68 to 474.18
+east  live_chan[4:0]     output    Metal3 5    425.88 to 476.28
+east  live_valid         output    Metal3 1    467.88
+east  dsc_data[63:0]     output    Metal3 64   570.78 to 1501.08
+east  dec_data[32:0]     input     Metal3 33   650.58 to 883.68
+east  dec_ready          output    Metal3 1    776.58
+east  dec_valid          input     Metal3 1    778.68
+east  dec_last           input     Metal3 1    787.08
+east  rpl_valid          output    Metal3 1    1074.78
+east  rpl_ready          input     Metal3 1    1081.08
+east  rpl_data[65:0]     output    Metal3 66   1087.38 to 1276.38
+east  dsc_ready          input     Metal3 1    1089.48
+east  dsc_valid          output    Metal3 1    1093.68
+east  rpl_last           output    Metal3 1    1135.68
+===== ================== ========= ====== ==== ===========================
+
+Supply pins, centres and sizes in um:
+
+=== ========= ======= ======= ==========
+net layer     x       y       size
+=== ========= ======= ======= ==========
+VDD TopMetal1 719.29  5.00    6.0 x 10.0
+VDD TopMetal1 2167.87 5.00    6.0 x 10.0
+VDD TopMetal1 1443.58 905.31  6.0 x 10.0
+VDD TopMetal1 719.29  1805.62 6.0 x 10.0
+VDD TopMetal1 2167.87 1805.62 6.0 x 10.0
+VSS TopMetal1 729.29  5.00    6.0 x 10.0
+VSS TopMetal1 2177.87 5.00    6.0 x 10.0
+VSS TopMetal1 1453.58 905.31  6.0 x 10.0
+VSS TopMetal1 729.29  1805.62 6.0 x 10.0
+VSS TopMetal1 2177.87 1805.62 6.0 x 10.0
+=== ========= ======= ======= ==========
+
+.. l3 pin table end
+
+Power of brx_l3
+~~~~~~~~~~~~~~~
+
+Each rail enters at five TopMetal1 pins, as in ``brx``: the quarter points
+of the north and south edges and the centre of the derivative's own
+outline, VDD and VSS side by side 10 um apart. The VDD pins are at x =
+719.29 and 2,167.87 um on both edges (y = 5.0 and 1,805.62 um) and at
+(1,443.58, 905.31) um, and each VSS pin lies 10 um east of its VDD pin. The
+tap currents at 1.25 times the storm power, from the drop script on run 42
+(``runs/reports/brx_l3_supply_taps.csv``), are:
+
+============ =============== =============== ========
+tap          VDD (mA)        VSS (mA)        share
+============ =============== =============== ========
+south W/4    8.70            8.07            21%
+south 3W/4   9.98            9.13            24%
+north W/4    3.66            4.12            10%
+north 3W/4   5.10            5.53            13%
+centre       12.26           12.86           32%
+total        39.70           39.70
+============ =============== =============== ========
+
+The block's own static drop at that power is 5.83 mV (0.49% of the supply)
+on VDD and 6.32 mV (0.53%) on VSS, from ideal sources at the ten pins, so
+the chip's share is at most 1.47% of the supply at each pin. The worst
+segment of each rail against the technology LEF's DC limit is 25.5% on VDD
+(Metal5 beside the south W/4 pin) and 34.5% on VSS (Metal5 beside the
+south 3W/4 pin), against the limit of 70%. The maps of drop and density are
+``doc/pictures/brx_l3_*.png``, and ``runs/reports/brx_l3_grid_summary.csv``
+holds the summary.
+
+Clocks of brx_l3
+~~~~~~~~~~~~~~~~
+
+The clock tree of ``clk`` has a mean insertion of 2.257 ns at the slow
+corner and 0.953 ns at the fast one (``brx``: 2.199 and 0.934 ns), with
+every sink within 0.25 ns of that mean. A chip that balances against the
+block's clock latency reads it from the derivative's Liberty views, whose
+clock-tree arcs hold it.

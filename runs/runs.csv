@@ -35,3 +35,7 @@ run,date,commit,stage reached,WNS ns,TNS ns,worst hold ns,overflow,DRC count,cor
 34-release-1.0-rebuilt,2026-12-21,e2d2668 and 19001d2 (clean clones),layout (brx) and CI,,,,,,4865858,"release 1.0's synthesized netlist, final DEF and netlist byte for byte unchanged, GDS the same cells and shapes; CI passed in 497 s"
 35-signoff-after-the-derivative,2026-12-21,ce5112d (clean clone of run 34),sign-off of both levels,0.092,0.000,0.086,none,0,4865858,"release 1.0: SIGNOFF PASS, 31 passed, record 25 of 25, own scripts pass; ECO level: SIGNOFF OPEN on its tool rows, 28 passed; bench_max_pass_cycles now 981"
 36-extra-rules-on-release-1.0,2026-12-21,3cc0643 (release 1.0 layout),DRC with the extra rules (brx),,,,,0,4865858,"862 KLayout rules, no marker, 10,325 s; density rules not run"
+37-derivative-routed,2026-12-22,5ad7723,signoff eco and views (brx_l3),0.173,0.000,0.094,none,0,5144118,"detailed route 0 violations; -0.132 ns after routing (lane 2's correlator), +0.133 ns after the eco stage; 88,736 cells, 53.08%; own scripts pass"
+38-derivative-first-signoff,2026-12-22,5ad7723 (work tree),whole sign-off (brx_l3),0.086,0.000,0.078,none,0,5144118,"SIGNOFF FAIL: electrical (3 pins of the scan enable's tree over the slew limit, 3.25 ns against 2.51 ns) and record; 30 passed"
+39-search-x-at-three-lanes,2026-12-22,54a09d2,four-state bench and synthesis (brx_l3),,,,,,,"patched RTL synthesizes to brx_l3's netlist byte for byte; search_x fails on the released RTL (7,755 errors) and passes on the patched copy at three lanes"
+40-derivative-signed-off-in-the-work-tree,2026-12-22,b6a8786,whole sign-off (brx_l3),0.086,0.000,0.078,none,0,5144118,"constant trees of scan_en and test_mode repaired (two inverters sized up); 31 passed, record failed only for want of a row; own scripts pass; release 1.0 netlist and DEF unchanged"

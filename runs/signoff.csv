@@ -45,3 +45,26 @@ brx_eco,setup_slack_ns,0.092382
 brx_eco,synth_cells,64825
 brx_eco,timed_endpoints,35556
 brx_eco,wire_length_um,5.33428e+06
+brx_l3,bench_cancel_lower_db,22.97
+brx_l3,bench_cancel_own_db,32.53
+brx_l3,bench_cancel_upper_db,24.95
+brx_l3,bench_live_latency_cycles,620
+brx_l3,bench_live_latency_spread_cycles,0
+brx_l3,bench_pass_cycles,391
+brx_l3,bench_storm_end_ns,1.23841e+06
+brx_l3,bench_storm_start_ns,1.15334e+06
+brx_l3,bench_timing_frequency_error,26
+brx_l3,bench_timing_start_error_frames,0
+brx_l3,cell_area_um2,1.28031e+06
+brx_l3,core_area_um2,5.14412e+06
+brx_l3,die_area_um2,5.24587e+06
+brx_l3,excepted_endpoints,118
+brx_l3,exceptions,21
+brx_l3,hold_slack_ns,0.078117
+brx_l3,max_delays_ns,8.333
+brx_l3,period_ns,8.333
+brx_l3,power_mw,38.1108
+brx_l3,setup_slack_ns,0.085636
+brx_l3,synth_cells,75629
+brx_l3,timed_endpoints,37702
+brx_l3,wire_length_um,6.11101e+06
