@@ -39,3 +39,6 @@ run,date,commit,stage reached,WNS ns,TNS ns,worst hold ns,overflow,DRC count,cor
 38-derivative-first-signoff,2026-12-22,5ad7723 (work tree),whole sign-off (brx_l3),0.086,0.000,0.078,none,0,5144118,"SIGNOFF FAIL: electrical (3 pins of the scan enable's tree over the slew limit, 3.25 ns against 2.51 ns) and record; 30 passed"
 39-search-x-at-three-lanes,2026-12-22,54a09d2,four-state bench and synthesis (brx_l3),,,,,,,"patched RTL synthesizes to brx_l3's netlist byte for byte; search_x fails on the released RTL (7,755 errors) and passes on the patched copy at three lanes"
 40-derivative-signed-off-in-the-work-tree,2026-12-22,b6a8786,whole sign-off (brx_l3),0.086,0.000,0.078,none,0,5144118,"constant trees of scan_en and test_mode repaired (two inverters sized up); 31 passed, record failed only for want of a row; own scripts pass; release 1.0 netlist and DEF unchanged"
+41-extra-rules-on-brx_l3,2026-12-22,b6a8786 (layout of run 40),DRC with the extra rules (brx_l3),,,,,0,5144118,"862 KLayout rules, no marker, 13,036 s; density rules not run"
+42-recorded-signoff-release-1.2,2026-12-22,e39c628 (clean clone),sign-off of all three levels,0.086,0.000,0.078,none,0,5144118,"brx SIGNOFF PASS 30; brx_eco OPEN on its tool rows; brx_l3 SIGNOFF PASS 30, 23 figures recorded; own scripts pass at every level; layouts equal runs 34 and 40"
+43-release-run-release-1.2,2026-12-22,e39c628 (build of run 42),release run (brx_l3),0.086,0.000,0.078,none,0,5144118,"SIGNOFF PASS brx_l3, 31 passed, record 25 of 25"

@@ -34,7 +34,11 @@ fc8ee92's) on the same machine, and its GDS has the same cells and shapes
 (run 34); no constraint or sign-off file of release 1.0 changed. `make
 signoff` on that build at commit ce5112d ends `SIGNOFF PASS brx` with 31
 passed, the 25 recorded figures met and every own script passing, and the
-ECO level `SIGNOFF OPEN` on its `tool:` rows as before (run 35).
+ECO level `SIGNOFF OPEN` on its `tool:` rows as before (run 35). The
+recorded `make signoff` of release 1.2 (run 42, commit e39c628, all three
+levels from a clean clone) rebuilt release 1.0's netlists and DEF byte for
+byte and ended `SIGNOFF PASS brx` again, 30 passed, with every own script
+passing; its recorded figures of `brx` are unchanged.
 
 | target | requirement | measured (run 23, commit fc8ee92) | source |
 |---|---|---|---|
@@ -84,9 +88,9 @@ copies, release 1.0's sign-off groups lock, design, bench, mutants and
 coverage, the derivative's lock, design and bench, and for each level the
 flow through scan stitching, the equivalence proof of that netlist, the
 early sign-off of the placed DEF and the floorplan check. It passed with an
-empty home folder on clean clones of commit 19001d2 in 8.3 minutes (run 34)
-and of commit 974e012 in 7.7 minutes; the commits after 974e012 change only
-this README and the review notes.
+empty home folder on clean clones of commit 19001d2 in 8.3 minutes (run 34),
+of commit 974e012 in 7.7 minutes and of commit 04f52da in 8.8 minutes; the
+commits after 04f52da change only this README and the run records.
 
 Margins at hand-off (run 23): setup +0.092 ns at the slow corner on
 history bank 5's write-back, where the macro's read takes 6.761 ns of the
@@ -197,7 +201,8 @@ Open in release 1.1:
   database can't stand as the start instead, since the sign-off can't read
   the layout tool's database (a newer schema), so the start is its DEF. The
   five items stand in `signoff/pending` as `tool:` rows, with `make
-  eco-unchanged` in their place. The ECO level therefore ends OPEN, not
+  eco-unchanged` in their place. Tried again in the recorded run of
+  release 1.2 (run 42), the check stops with the same message. The ECO level therefore ends OPEN, not
   PASS, and its release run (run 26) fails on them: release 1.1 is not
   signed off.
 - The runs `eco` and `search_x` look inside the acquisition and are built
@@ -225,43 +230,77 @@ Open in release 1.1:
   changed in function; such an ECO needs a functional comparison to find
   the registers that changed.
 
-## Release 1.2: three-lane derivative `brx_l3` (open, through global routing)
+## Release 1.2: three-lane derivative `brx_l3`
 
 The derivative is the same RTL with `LANES` = 3 (each lane takes one of
-the pass's three channels), built as a second level from the same sources
+the pass's three channels), built as a third level from the same sources
 into `build/l3` (`make l3-TARGET`; `design_l3.json` defines `BRX_LANES`,
 `signoff/brx_l3.toml` includes the locked `signoff/brx_l3.limits.toml`).
 The top module, the cell and the pins are those of `brx`. The
 specification's section "Three-lane derivative" derives its outline,
 channels, bank pins, the lanes' place, taps and clock-gate clones; a review
 of that section found seven faults, E1 to E7 in the review table, answered
-there. The derivative is placed and globally routed; its detailed routing,
-sign-off and release are still to come. Figures from runs 27 to 34
-(`runs/`):
+there. `make signoff` builds and signs off release 1.0, the ECO level of
+release 1.1 and then `brx_l3`, with the own scripts at each level.
 
-| figure | target | measured | run |
+![Routed layout of brx_l3: the eight history banks in two columns at the west with the two bus channels, the street and the wider column gap, the front end's macros along the south edge and the acquisition macro at the north-east corner](doc/pictures/brx_l3_routed.png)
+
+Figures come from run 42 (`make signoff SIGNOFF_ARGS="--record -j 10"` on
+a clean clone of commit e39c628, with the figures recorded in
+`runs/signoff.csv`) and run 43 (`signoff run signoff/brx_l3.toml
+--release` on that build), unless the table names another run.
+**Release 1.2 is signed off**: `brx_l3` ends `SIGNOFF PASS` in the recorded run (30 passed) and in the release run (31
+passed, the 25 recorded figures met), every own script passes at `brx_l3`,
+and release 1.0 ends `SIGNOFF PASS` in the same recorded run. The kit's
+extra DRC rules ran once on the derivative's final GDS (run 41, 862 rules,
+no marker, 3 hours 37 minutes); the density rules were not run.
+
+| target | requirement | measured | run |
 |---|---|---|---|
-| release 1.0's synthesized netlist after the RTL reads `BRX_LANES` | unchanged | byte for byte equal (sha256 3848ffe7...) | 27 |
-| cells after synthesis, three lanes | plan's estimate about 76,300, 1.09 mm2 | 75,629, 1,051,256 um2 (a lane 10,516 cells) | 27 |
-| bench at three lanes, all eleven runs | pass | all pass, 13.5 s of simulation (15.9 s at two lanes) | 33 |
-| storm's longest pass / longest pass of any run | at most 600 cycles | 391 / 491 (the 56-symbol pass of `cancel`) | 33 |
-| mutants and coverage at `brx_l3` | 26 of 30, 14 of 20; 90% lines and branches | 29 of 30, 17 of 20; 98.8% lines, 97.5% branches | 33 |
-| standard cells after global routing | | 88,446, 1.2772 mm2 (growth 1.2149) | 31 |
-| utilization, aspect ratio | 53 +/- 0.5%, 1.6:1 on the die | 53.02%, 1.6002:1 | 31 |
-| core, die | | 2,877.12 x 1,787.94 um; 2,897.28 x 1,810.62 um, 5,245,879 um2 | 31 |
-| die at exactly 53% of the placed count | | 5.2479 mm2 (2,897.7 x 1,811.1 um) | 31 |
-| placed setup, slow corner, scan, gates, 5% OCV, 250 ps | within about 5% of the period (-0.417 ns) | +0.194 ns; A_DOUT to A_DIN +0.194 to +0.289 ns on the eight banks | 31 |
-| global route | no overflow | no congested gcell; setup +0.029 ns, hold +0.072 ns | 31 |
-| early sign-off on the placed DEF | passes | `SIGNOFF PARTIAL brx_l3`, 4 passed (lock, constrained, sdc, exceptions) | 31 |
-| floorplan check | passes | 15 of 15 | 31 |
-| equivalence at three lanes | proved | EQUIVALENT in two steps (RTL to the netlist before the clones, then to the stitched netlist with them) | 31, 32 |
+| setup, slow 1.08 V 125 C, 5% OCV, 250 ps | slack >= 0, every mode | +0.086 ns (lane 2's correlator, `ref_re` to `dot_re`) | 42 |
+| hold, slow and fast | slack >= 0, every mode | +0.078 ns (the detector macro's write enable, fast) | 42 |
+| live latency | at most 1,536 cycles, identical for every sample | 620 cycles, spread 0 | 42 |
+| bank read, subtract and clamp, write-back | two cycles | two cycles (the same RTL; the bench holds every pass to its exact length) | 42 |
+| canceller pass | at most 600 cycles with three lanes | 391 in the storm, 491 for the 56-symbol span of `cancel` | 42 |
+| acquisition | start and frequency of the preamble | start exact, frequency within 26 of 1/8192 on the `timing` bursts | 42 |
+| suppression of a clean burst, c - 1 / c / c + 1 | stated in the specification | 22.97 / 32.53 / 24.95 dB | 42 |
+| static IR drop at 1.25 x storm power | within 2% per rail | 0.49% VDD, 0.53% VSS | own drop script, 42 |
+| current density in straps and vias | under 70% of the DC limit | at most 25.5% VDD, 34.5% VSS | own drop script, 42 |
+| power over the storm window | | 38.1 mW (release 1.0: 48.2 mW) | 42 |
+| outline | 1.6:1 at 53 +/- 0.5% | 1.6002:1, 53.08% | outline script, 42 |
+| die area (goal of the limits) | at most 5,270,000 um2 | 5,245,879 um2 (2,897.28 x 1,810.62 um) | 42 |
+| cells | about 33,000, LANES 2 to 4 | 75,629 synthesized with LANES = 3; 88,736 placed, 1.2803 mm2 | 42 |
+| DRC, LVS, routing, antennas | clean | clean; the kit's extra rules (run 41): 862 rules, no marker | 42, 41 |
+| BIST on the final netlist | passes, catches a damaged macro | passes; a stuck cell in each of the 13 macros is named by the TAP | sign-off gatesim, own BIST script, 42 |
+| scan | every chain flushes | all eight chains, with the cloned gates' registers | own scan script, 42 |
+| clock trees | the specification's clock figures | sinks 2.009 to 2.426 ns about a mean of 2.257 ns at slow (window 0.5 ns), port registers within 0.146 ns of it, macro leads 0.093 to 0.248 ns slow and 0.043 to 0.088 ns fast (0 to 0.3 ns) | own clock report, 42 |
+| RTL coverage | 90% lines and branches | 98.8% lines, 97.5% branches | 42 |
+| mutants | 85% of 30, 70% of 20 in control | 29 of 30, 17 of 20 | 42 |
+| four-state reset | no x after reset | passes on the RTL at three lanes and on the final netlist | own reset script, 42 |
+| hand-off views | rebuilt equal to the committed copies | `views/brx_l3.lef`, `views/brx_l3_{slow,typ,fast}.lib` equal; views check passes | 42 |
+
+Closure (runs 37 to 40): detailed routing of run 31's global route had no
+violation; lane 2's correlator then read -0.132 ns, which the eco stage's
+sizing (257 cells) closed to +0.133 ns on the flow's extraction, and the
+signoff eco stage on sign-off's own parasitics reached +0.173 ns with 284
+hold buffers. The first whole sign-off (run 38) failed on three pins of the
+scan enable's tree, which both modes hold constant so that the flow had not
+repaired them; the signoff eco stage now repairs the test ports' trees with
+their case analysis lifted (run 40). The worst setup and hold paths, and
+the worst slew and load items, are in the record of run 43 and
+`runs/reports/brx_l3_worst_paths.txt` (`make l3-worst-paths`).
+
+The derivative does not carry release 1.1's correction of the acquisition's
+weight select: it is built from the released RTL that it shares with
+release 1.0, which stays as released. At three lanes the patched RTL
+synthesizes to the derivative's netlist byte for byte (`make
+l3-eco-synth-compare`), and the run `search_x` fails on the derivative's RTL
+with 7,755 errors as at two lanes and passes on the patched copy (`make
+l3-search-x-released`, `l3-search-x-patched`, run 39). The x reaches no
+port: the sign-off's RTL match and bench pass.
 
 Open in release 1.2:
 
-- Detailed routing, the ECO stages, GDS, views and the whole sign-off of
-  `brx_l3`. The locked limits of `brx_l3` have no die area
-  yet; the placed count of run 31 gives 5.2479 mm2 at exactly 53%, and the
-  drawn die is 5,245,879 um2.
 - Lane 2 lies in the north band above channel A, outside the east third:
   holding it, or all three lanes, between the channels' mouths cost 0.8 and
   3.4 ns at global placement (run 30), so the lanes stay unconstrained and
@@ -271,6 +310,13 @@ Open in release 1.2:
   row (review row E5).
 - The equivalence proof with the clones in one step had not ended after 21
   minutes, so it runs in two steps (run 32).
+- The repair of the test ports' constant trees applies to the derivative
+  only. Release 1.0's layout is frozen and its trees pass the sign-off.
+- The reason for the lower storm power at three lanes (38.1 against 48.2
+  mW over the same window) was not analysed.
+- The earlier open items of releases 1.0 and 1.1 above apply to the
+  derivative too (cell count, T3 and T4, the pass-length model, the
+  surviving mutants, density rules not run).
 
 ## Using the repository
 
@@ -285,8 +331,9 @@ Open in release 1.2:
 | `make own-checks` | the own scripts on the last sign-off run (drop and density maps with tap currents, scan flush, four-state reset, clock report, outline, BIST on the final netlist, views) |
 | `make eco-layout`, `make eco-equiv`, `make eco-sim`, `make signoff-eco` | release 1.1: the patched copies, their synthesis, the cone comparison and the ECO stage on release 1.0's database; its equivalence with the golden's x free; the runs `eco` and `search_x`; the ECO level's sign-off and own scripts |
 | `make model` | the protocol models (needs the Debian package rumur; outside CI) |
-| `make signoff` | rebuilds everything and runs the sign-off command and the own scripts, for release 1.0 and then for the ECO of release 1.1 (`SIGNOFF_ARGS=--record` records the figures of both) |
-| `make l3-TARGET` | TARGET for the three-lane derivative `brx_l3`, in `build/l3` (`l3-synth`, `l3-global_route`, `l3-equiv`, `l3-check-floorplan`, `l3-picture`, `l3-sim`) |
+| `make signoff` | rebuilds everything and runs the sign-off command and the own scripts, for release 1.0, the ECO of release 1.1 and the derivative `brx_l3` (`SIGNOFF_ARGS=--record` records the figures of all three) |
+| `make l3-TARGET` | TARGET for the three-lane derivative `brx_l3`, in `build/l3` (`l3-synth`, `l3-layout`, `l3-views`, `l3-own-checks`, `l3-signoff-level`, `l3-worst-paths`, `l3-equiv`, `l3-check-floorplan`, `l3-routed-picture`, `l3-sim`) |
+| `make l3-search-x-released`, `make l3-search-x-patched`, `make l3-eco-synth-compare` | the run `search_x` at three lanes on the released and on the patched RTL; the patched RTL's synthesis at three lanes held to the derivative's netlist |
 | `make channel-nets` | the nets across each channel's east mouth after global routing, by unit |
 
 The project needs the installed `signoff` command (the sign-off tool), the
@@ -302,6 +349,6 @@ folder outside the checkout before the first run.
 - `doc/interface.rst`: ports, packets and registers
 - `doc/design_review.rst`: the review findings and the tests that cover them
 - `doc/integration.rst`: notes for chip integration
-- `views/`: the LEF abstract and the Liberty views of the final layout
+- `views/`: the LEF abstract and the Liberty views of the final layout, of `brx` and of `brx_l3`
 - `eco/`: the patches of release 1.1 (RTL, bench, test vectors) and the bench runs it adds
 - `runs/`: the record of layout and sign-off runs
