@@ -90,7 +90,7 @@ flow through scan stitching, the equivalence proof of that netlist, the
 early sign-off of the placed DEF and the floorplan check. It passed with an
 empty home folder on clean clones of commit 19001d2 in 8.3 minutes (run 34),
 of commit 974e012 in 7.7 minutes and of commit 04f52da in 8.8 minutes; the
-commits after 04f52da change only this README and the run records.
+commits after 04f52da change only documents and run records.
 
 Margins at hand-off (run 23): setup +0.092 ns at the slow corner on
 history bank 5's write-back, where the macro's read takes 6.761 ns of the
