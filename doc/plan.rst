@@ -495,8 +495,8 @@ one lane, and the stamps add two (Canceller lane, section "Cycle count";
 Canceller scheduling, history banks and replay, section "Pass timing"). A
 56-symbol span has W <= 113, so a pass takes at most 491 cycles with three
 lanes and 981 with two, inside the 600 and 1,150 cycles of the requirements.
-The spans of the collision storm have at most 44 symbols (W <= 89), so a
-pass there takes at most 789 cycles with two lanes.
+The spans of the collision storm have at most 53 symbols (W <= 107), so a
+pass there takes at most 933 cycles with two lanes.
 
 Clocks, resets and modes
 ------------------------
@@ -779,7 +779,7 @@ With n = 1 the bound of the BRX interface, section "Canceller timing", is
 4W + 39 cycles: one lane job of 4W + 29 cycles, at most 8 cycles lost to the
 bank's live writes and the two stamps (section "Pass timing" above). A
 56-symbol span (W <= 113) therefore takes at most 491 cycles and a storm span
-of at most 44 symbols (W <= 89) at most 395, against the requirements' 600.
+of at most 53 symbols (W <= 107) at most 467, against the requirements' 600.
 Every bench run that issues passes prints ``FIGURE pass_cycles`` with its
 longest pass, so the sign-off holds the storm's longest pass
 (``bench_pass_cycles``) and the longest of all runs (``bench_max_pass_cycles``)

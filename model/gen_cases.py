@@ -28,11 +28,13 @@ FILE_WIDTHS = {
     "rpl.hex": 68,
     "clean.hex": 32,
     "truth.hex": 48,
+    "bursts.hex": 48,
 }
 
 # noise power in a channel is 0.895 sigma^2 for this prototype, and the
 # detector window adds 16 samples of |X|^2 / 4096
-WINDOW_PER_SIGMA2 = 16 * 0.895 / 4096
+CHANNEL_NOISE_PER_SIGMA2 = 0.895
+WINDOW_PER_SIGMA2 = 16 * CHANNEL_NOISE_PER_SIGMA2 / 4096
 
 
 def window_estimate(sigma):
@@ -484,42 +486,69 @@ def case_overflow(coef):
     return case
 
 
-def case_workload(coef):
-    case = Case("workload", frames=345, seed=701)
+# the live latency of the BRX specification, section "Live latency"
+LIVE_LATENCY_CYCLES = 620
+
+# first bursts started later than their deadlines need, so that no event
+# comes within a frame of a slot's release
+WORKLOAD_DELAYS = {26: 1}
+
+
+def case_workload(coef, delays=None):
+    # the storm: decisions for every channel's first burst arrive from frame
+    # DECIDE on, so that passes run back to back from then on with either lane
+    # count, while every channel carries its second burst and eight of those are
+    # acquired; the storm window is the 20 frames after the first decision's
+    # frame
+    decide = 262
+    second = decide - 12
+    case = Case("workload", frames=second + 97, seed=701)
     case.sigma = 120.0
     case.noise_init = window_estimate(120.0)
     case.det_thr = 0x3040
     case.stall_free = True
     step = 1 / 128
-    first = 240
 
     # any ten neighbours in this order have disjoint triples
     order = [(3 * i) % 32 for i in range(32)]
-    position = {channel: index for index, channel in enumerate(order)}
+
+    # each first burst is as long as its deadline and the second bursts'
+    # acquisitions allow: it starts as early as the two-lane worst case of the
+    # schedule (schedule.worst_case_times) lets its pass be launched in time,
+    # and its span ends before frame second - 30, so that no acquisition of a
+    # second burst, which reads from ten frames before its detector's start
+    # (at most 20 frames before the burst), reads a span that a pass rewrites
+    span_last = second - 24
+    launch = decide * schedule.FRAME_CYCLES + 6
+    starts = {}
+    lengths = {}
+    for channel in order:
+        start = -(-(launch + schedule.MARGIN_CYCLES) // schedule.FRAME_CYCLES) - bm.DEADLINE_FRAMES - 1
+        start += (delays or WORKLOAD_DELAYS).get(channel, 0)
+        length = min(56, (span_last - start + 1) // 4)
+        starts[channel] = start
+        lengths[channel] = length
+        decision = {"start": start, "length": length}
+        launch += schedule.PASS_CYCLES_MAX + schedule.replay_beat_count(decision)
 
     old = {}
     for channel in range(32):
-        index = position[channel]
-        length = 44 if index < 16 else 36
-        # all first events come before the first slot is released, so no drop
-        # depends on when a slot frees
-        start = 12 + math.ceil(2.0 * index)
         offset = (case.rng.uniform() * 12 - 6) * step
         amplitude = 72 + 16 * case.rng.uniform()
-        old[channel] = case.burst(channel, start, length, channel % 2 == 1, offset, amplitude)
+        old[channel] = case.burst(channel, starts[channel], lengths[channel], channel % 2 == 1, offset,
+                                  amplitude)
 
-    # the second bursts start late enough that the timing search, which reads
-    # from eight frames before the detector's start, sees none of the spans
-    # that the passes rewrite
+    # the second bursts start in frames second to second + 7, so that all are
+    # on the air and eight are acquired when the window opens
     for channel in range(32):
-        start = first + 8 + (5 * channel) % 8
+        start = second + (5 * channel) % 8
         offset = (case.rng.uniform() * 12 - 6) * step
         amplitude = 72 + 16 * case.rng.uniform()
         case.burst(channel, start, 20, channel % 2 == 0, offset, amplitude)
 
     for index, channel in enumerate(order):
-        case.decide(old[channel], first + 4 * (index // 11), 40000 - 500 * index)
-    case.storm = (first + 20, first + 39)
+        case.decide(old[channel], decide + 4 * (index // 11), 40000 - 500 * index)
+    case.storm = (decide + 3, decide + 22)
     return case
 
 
@@ -545,12 +574,50 @@ def check_case(case, block):
     schedule.check_order(records, case.stall_free)
     schedule.check_hazards(block, records, block.acquisition_samples())
     schedule.check_slots(block)
+    if case.storm[1]:
+        check_storm(case, block)
 
     # the tail covers every replay at the two-lane bound, and four frames more
     # where the testbench stalls rpl_ready
     done = max([record["done_frame"] for record in records if record["outcome"] == "pass"] or [0])
     needed = done - case.frames + (1 if case.stall_free else 5)
     case.tail = max(case.tail, needed)
+
+
+def storm_pass_ends(case, block):
+    # passes issued one after the other from the first decision, each at its
+    # shortest: a lane job of 4W + 29 cycles run once (three lanes) or twice
+    # (two lanes), two cycles between the stamps and the jobs, and two from an
+    # end stamp to the next begin stamp; in input frames, as the storm is
+    # counted, so a decision sent when FRAME reads f leaves after frame f's
+    # live output
+    first = min(record["decision"]["send"] for record in block.passes)
+    cycles = {3: (first + 1) * schedule.FRAME_CYCLES + LIVE_LATENCY_CYCLES,
+              2: (first + 1) * schedule.FRAME_CYCLES + LIVE_LATENCY_CYCLES}
+    for record in block.passes:
+        if record["outcome"] != "pass":
+            continue
+        decision = record["decision"]
+        words = 2 * decision["length"] + decision["start"] % 2
+        cycles[3] += 4 * words + 29 + 2 + 2
+        cycles[2] += 2 * (4 * words + 29) + 1 + 2 + 2
+    return {lanes: count / schedule.FRAME_CYCLES for lanes, count in cycles.items()}
+
+
+def check_storm(case, block):
+    first, last = case.storm
+    ends = storm_pass_ends(case, block)
+    if min(ends.values()) < last + 2:
+        raise ValueError("passes may end in frame %.1f, before the storm's last frame %d is over"
+                         % (min(ends.values()), last))
+    for frame in range(first, last + 1):
+        channels = {burst["channel"] for burst in case.bursts
+                    if burst["start"] <= frame <= burst["start"] + 4 * burst["length"] - 1}
+        if len(channels) != 32:
+            raise ValueError("frame %d of the storm has bursts on %d channels" % (frame, len(channels)))
+        running = sum(1 for slot in block.acquisitions if slot["event"] < frame and frame + 1 < slot["release"])
+        if running != 8:
+            raise ValueError("frame %d of the storm has %d acquisitions running" % (frame, running))
 
 
 def truth_slot(block, burst):
@@ -675,6 +742,7 @@ def case_files(case, block, rx, coef):
         "rpl.hex": replay,
         "clean.hex": clean,
         "truth.hex": truth_lines(case),
+        "bursts.hex": burst_lines(case),
     }
 
 
@@ -688,6 +756,15 @@ def truth_lines(case):
         word |= START_TOLERANCE << 35
         word |= frequency_tolerance(frequency) << 37
         lines.append(word)
+    return lines
+
+
+def burst_lines(case):
+    noise = int(round(CHANNEL_NOISE_PER_SIGMA2 * case.sigma * case.sigma)) if not callable(case.sigma) else 0
+    lines = [len(case.bursts) | (noise << 16)]
+    for burst in case.bursts:
+        last = burst["start"] + 4 * burst["length"] - 1
+        lines.append((burst["channel"] & 0x1F) | ((burst["start"] & 0xFFFF) << 5) | ((last & 0xFFFF) << 21))
     return lines
 
 
@@ -878,10 +955,9 @@ def summary(case, block, files, clipped):
                 record["launch_slack"], record["replay_slack"])
         lines.append(text)
     if case.storm[1]:
-        # three lanes take about 8L + 46 cycles a pass
-        cycles = sum(8 * r["decision"]["length"] + 46 for r in block.passes if r["outcome"] == "pass")
-        lines.append("  passes back to back for about %d cycles (%.1f frames) with three lanes"
-                     % (cycles, cycles / schedule.FRAME_CYCLES))
+        ends = storm_pass_ends(case, block)
+        lines.append("  passes back to back until frame %.1f at the shortest with three lanes, %.1f with two; "
+                     "the storm is frames %d to %d" % (ends[3], ends[2], case.storm[0], case.storm[1]))
         running = [sum(1 for slot in block.acquisitions if slot["event"] <= frame < slot["release"])
                    for frame in range(case.storm[0], case.storm[1] + 1)]
         lines.append("  acquisitions running in the storm: %d to %d" % (min(running), max(running)))
