@@ -207,6 +207,12 @@ module brx_tb;
   logic [47:0] truth_mem [0:TRUTH_MAX];
   int n_truth = 0;
 
+  // bursts on the air, for the storm: channel, first and last frame, and the noise power of a channel
+  localparam int BURST_MAX = 256;
+  logic [47:0] burst_mem [0:BURST_MAX];
+  int n_bursts = 0;
+  longint burst_noise = 0;
+
   // reporting: $finish lets the current time step run on, so the caller is parked and later reports are muted
   bit finished = 1'b0;
 
@@ -386,6 +392,44 @@ module brx_tb;
       fail($sformatf("%struth.hex counts %0d bursts in %0d lines", folder, n_truth, lines));
       finish_run();
     end
+
+    if (storm_last > 0)
+      load_bursts(folder);
+  endtask
+
+  // Every word is set to ones first, so that a line that $readmemh could not parse shows as a
+  // word with its unused bits set.
+  task automatic load_bursts(input string folder);
+    int lines;
+    lines = count_lines({folder, "bursts.hex"});
+    if (lines < 0) begin
+      fail($sformatf("%sbursts.hex is missing", folder));
+      finish_run();
+    end
+    if (lines < 1 || lines > BURST_MAX + 1) begin
+      fail($sformatf("%sbursts.hex has %0d lines", folder, lines));
+      finish_run();
+    end
+    for (int index = 0; index <= BURST_MAX; index++)
+      burst_mem[index] = '1;
+    $readmemh({folder, "bursts.hex"}, burst_mem, 0, lines - 1);
+    n_bursts = int'(burst_mem[0][15:0]);
+    burst_noise = longint'(burst_mem[0][47:16]);
+    if ($isunknown(burst_mem[0]) || n_bursts != lines - 1) begin
+      fail($sformatf("%sbursts.hex counts %0d bursts in %0d lines", folder, n_bursts, lines));
+      finish_run();
+    end
+    if (burst_noise == 0) begin
+      fail($sformatf("%sbursts.hex gives no noise power", folder));
+      finish_run();
+    end
+    for (int index = 1; index < lines; index++)
+      if ($isunknown(burst_mem[index]) || burst_mem[index][47:37] != '0
+          || shortint'(burst_mem[index][36:21] - burst_mem[index][20:5]) < 0) begin
+        fail($sformatf("%sbursts.hex line %0d reads %h, not a channel with its first and last frame",
+                       folder, index, burst_mem[index]));
+        finish_run();
+      end
   endtask
 
   // segment state: a segment runs from one core reset to the next
@@ -426,7 +470,43 @@ module brx_tb;
   // storm window
   realtime storm_start = -1.0;
   realtime storm_end = -1.0;
-  int storm_passes = 0;
+
+  // The storm's first and last cycle in the count of the pass stamps. The counter reads
+  // rel_cycle - 2 in the cycle after an edge, so the cycle in which a sample seen at an edge was
+  // driven reads rel_cycle - 3.
+  int storm_first_cycle = -1;
+  int storm_last_cycle = -1;
+
+  // lanes: from a pass's begin stamp to its end stamp, and the next begin stamp two cycles after
+  // that end stamp at the earliest
+  localparam int STORM_GAP_LIMIT = 2;
+  localparam int STORM_PASS_MAX = 1024;
+  int storm_pass_count = 0;
+  int storm_pass_begin [0:STORM_PASS_MAX-1];
+  int storm_pass_end [0:STORM_PASS_MAX-1];
+  int storm_pass_channel [0:STORM_PASS_MAX-1];
+  bit storm_jobs_known [0:STORM_PASS_MAX-1];
+  int storm_job_end [0:STORM_PASS_MAX-1][0:2];
+
+  // acquisitions: a slot counts as running from the cycle it was last found busy until its next
+  // acquired descriptor is taken
+  localparam int STORM_SLOTS = 8;
+  bit storm_slot_counted [0:STORM_SLOTS-1];
+  longint storm_slot_since [0:STORM_SLOTS-1];
+  int storm_slot_last = -1;
+  longint storm_slot_last_cycle = 0;
+  int storm_drops = 0;
+  longint storm_frame_cycle = 0;
+  int storm_frames_counted = 0;
+  int storm_acquisitions = 0;
+  int storm_acquisitions_frame = 0;
+
+  // Channels: each one's live power over the storm frames. Noise alone averages 0 dB over
+  // 20 frames and exceeds 3 dB with a probability of about 2e-4.
+  localparam int STORM_CHANNELS = 32;
+  localparam real STORM_POWER_DB = 3.0;
+  longint storm_power [0:31];
+  int storm_power_samples [0:31];
 
   // every frame whose last input came LIVE_LIMIT cycles before the cut must have been sent
   function automatic void check_frames_sent(input longint cut_cycle);
@@ -488,6 +568,8 @@ module brx_tb;
       storm_start = $realtime;
     if (segment == 0 && rx_count == 16 * storm_last + 15 && storm_last > 0)
       storm_end = $realtime;
+    if (segment == 0 && rx_count % 16 == 0 && storm_last > 0)
+      storm_frame_begins(rx_count / 16);
     if (rx_count % 16 == 15 && rx_count / 16 < FRAME_MAX) begin
       t_last[rx_count / 16] = cycle;
       rx_frames = rx_count / 16 + 1;
@@ -555,6 +637,11 @@ module brx_tb;
       end
     end
 
+    if (storm_last > 0 && segment == 0 && live_frame >= storm_first && live_frame <= storm_last) begin
+      storm_power[chan] += sample_power({live_q, live_i});
+      storm_power_samples[chan]++;
+    end
+
     if (frame_compared(live_frame)) begin
       expected = live_mem[32 * (live_frame - live_offset) + chan];
       live_compared++;
@@ -598,6 +685,8 @@ module brx_tb;
     dsc_received++;
     if (east_quiet)
       fail("dsc_valid during a memory BIST run");
+    if (storm_last > 0 && segment == 0)
+      storm_descriptor(got);
     if ($isunknown({got[57], got[20:0]}))
       fail($sformatf("descriptor %h has unknown channel, start or acquired bits", got));
     if (got[63:61] !== 3'b000)
@@ -714,23 +803,33 @@ module brx_tb;
     return grant + 1;
   endfunction
 
-  // lj_start one cycle after the begin stamp, the end stamp one cycle after the last lj_done
-  function automatic int expected_pass_length(input int channel, input int words, input logic [15:0] begin_stamp);
+  // The last lj_done of each lane, all lanes starting one cycle after the begin stamp. With three
+  // lanes lane k takes channel c - 1 + k; with two lane 0 takes c, and lane 1 takes c - 1 and then
+  // c + 1 in the cycle after its first lj_done.
+  int lane_done [0:2];
+
+  function automatic void lane_jobs(input int channel, input int words, input logic [15:0] begin_stamp);
     int start;
-    int own_done;
-    int lower_done;
-    int upper_done;
-    int last_done;
     start = int'(begin_stamp) + 1;
-    own_done = job_done(start, channel % 8, words);
-    lower_done = job_done(start, (channel + 7) % 8, words);
-    if (LANES == 3)
-      upper_done = job_done(start, (channel + 1) % 8, words);
-    else
-      upper_done = job_done(lower_done + 1, (channel + 1) % 8, words);
-    last_done = own_done > lower_done ? own_done : lower_done;
-    if (upper_done > last_done)
-      last_done = upper_done;
+    if (LANES == 3) begin
+      lane_done[0] = job_done(start, (channel + 7) % 8, words);
+      lane_done[1] = job_done(start, channel % 8, words);
+      lane_done[2] = job_done(start, (channel + 1) % 8, words);
+    end else begin
+      lane_done[0] = job_done(start, channel % 8, words);
+      lane_done[1] = job_done(job_done(start, (channel + 7) % 8, words) + 1, (channel + 1) % 8, words);
+      lane_done[2] = start - 1;
+    end
+  endfunction
+
+  // the end stamp one cycle after the last lj_done
+  function automatic int expected_pass_length(input int channel, input int words, input logic [15:0] begin_stamp);
+    int last_done;
+    lane_jobs(channel, words, begin_stamp);
+    last_done = lane_done[0];
+    for (int lane = 1; lane < LANES; lane++)
+      if (lane_done[lane] > last_done)
+        last_done = lane_done[lane];
     return last_done + 1 - int'(begin_stamp);
   endfunction
 
@@ -749,6 +848,79 @@ module brx_tb;
       fail($sformatf("pass on channel %0d (begin %0d, W = %0d) took %0d cycles, %0d from the live writes on banks %0d, %0d and %0d",
                      channel, header[47:32], words, length, expected, (channel + 7) % 8, channel % 8, (channel + 1) % 8));
     end
+  endfunction
+
+  // storm: stamps, lane jobs, slots and the frame edges
+  function automatic void storm_pass(input int channel, input int words, input logic [65:0] header);
+    int index;
+    int begin_cycle;
+    if (storm_pass_count >= STORM_PASS_MAX) begin
+      if (storm_pass_count == STORM_PASS_MAX)
+        fail($sformatf("more than %0d passes, the storm check holds no more", STORM_PASS_MAX));
+      storm_pass_count = STORM_PASS_MAX + 1;
+      return;
+    end
+    index = storm_pass_count;
+    storm_pass_count++;
+    storm_pass_end[index] = rel_cycle - int'(16'(16'(rel_cycle) - header[63:48]));
+    begin_cycle = storm_pass_end[index] - int'(16'(header[63:48] - header[47:32]));
+    storm_pass_begin[index] = begin_cycle;
+    storm_pass_channel[index] = channel;
+
+    // the live writes behind the job model are kept for 65,536 cycles only
+    storm_jobs_known[index] = stamps_aligned && 16'(16'(rel_cycle) - header[47:32]) <= 16'd60000;
+    if (storm_jobs_known[index]) begin
+      lane_jobs(channel, words, header[47:32]);
+      for (int lane = 0; lane < 3; lane++)
+        storm_job_end[index][lane] = begin_cycle + lane_done[lane] - int'(header[47:32]);
+    end
+  endfunction
+
+  function automatic void storm_descriptor(input logic [63:0] got);
+    int start;
+    bit recent;
+    if ($isunknown(got[60:57]))
+      return;
+    if (got[57]) begin
+      storm_slot_counted[got[60:58]] = 1'b0;
+      storm_slot_last = int'(got[60:58]);
+      storm_slot_last_cycle = cycle;
+      return;
+    end
+
+    // All eight slots were busy at the drop's event, which cannot come before the samples of the
+    // detector's start frame s. Only an acquired descriptor taken after them can have freed its
+    // slot since the event.
+    storm_drops++;
+    start = int'(got[20:5]);
+    recent = storm_slot_last >= 0
+             && (start < 1 || start > rx_frames || storm_slot_last_cycle > t_last[start - 1]);
+    for (int slot = 0; slot < STORM_SLOTS; slot++)
+      if (!(recent && slot == storm_slot_last) && !storm_slot_counted[slot]) begin
+        storm_slot_counted[slot] = 1'b1;
+        storm_slot_since[slot] = cycle;
+      end
+  endfunction
+
+  // Called in the cycle of each frame's first sample, which closes the frame before. A slot counts
+  // for that frame only if it was counted from the frame's first cycle on.
+  function automatic void storm_frame_begins(input int frame);
+    int running;
+    if (frame > storm_first && frame <= storm_last + 1) begin
+      running = 0;
+      for (int slot = 0; slot < STORM_SLOTS; slot++)
+        running += int'(storm_slot_counted[slot] && storm_slot_since[slot] <= storm_frame_cycle);
+      if (storm_frames_counted == 0 || running < storm_acquisitions) begin
+        storm_acquisitions = running;
+        storm_acquisitions_frame = frame - 1;
+      end
+      storm_frames_counted++;
+    end
+    if (frame == storm_first)
+      storm_first_cycle = rel_cycle - 3;
+    if (frame == storm_last + 1)
+      storm_last_cycle = rel_cycle - 4;
+    storm_frame_cycle = cycle;
   endfunction
 
   // where the last pass of each channel c and the last abort showed on the port, in beats
@@ -865,8 +1037,8 @@ module brx_tb;
         check_pass_length(channel, words, got[65:0]);
         if (pass_timing_check && 16'(16'(rel_cycle) + 16'd8 - got[63:48]) >= 16'h8000)
           fail($sformatf("replay header %h names an end stamp after its own cycle %0d", got, rel_cycle));
-        if (storm_start >= 0.0 && $realtime >= storm_start && (storm_end < 0.0 || $realtime <= storm_end))
-          storm_passes++;
+        if (storm_last > 0 && segment == 0)
+          storm_pass(channel, words, got[65:0]);
       end else if (got[47:32] !== pass_begin || got[63:48] !== pass_end) begin
         fail($sformatf("replay header %h carries stamps other than its pass's lane 0 header (%h, %h)",
                        got, pass_begin, pass_end));
@@ -2878,14 +3050,200 @@ module brx_tb;
       fail("no replay header, so the pass length was not measured");
     if (storm_start < 0.0 || storm_end < 0.0)
       fail($sformatf("storm frames %0d to %0d were not all driven", storm_first, storm_last));
-    else if (storm_passes < 2)
-      fail($sformatf("only %0d passes inside the storm window", storm_passes));
-    note($sformatf("%0d passes inside the storm window", storm_passes));
     $display("FIGURE live_latency_cycles %0d", live_latency);
     $display("FIGURE live_latency_spread_cycles %0d", spread);
     $display("FIGURE pass_cycles %0d", pass_cycles);
     $display("FIGURE storm_start_ns %0.3f", storm_start);
     $display("FIGURE storm_end_ns %0.3f", storm_end);
+    check_storm_lanes();
+    check_storm_acquisitions();
+    check_storm_channels();
+  endtask
+
+  // a cycle of the stamp count as a frame of the storm, for messages
+  function automatic real storm_frame_of(input int at);
+    return real'(storm_first) + real'(at - storm_first_cycle) / 512.0;
+  endfunction
+
+  task automatic check_storm_lanes();
+    int passes;
+    int order [0:STORM_PASS_MAX-1];
+    int moved;
+    int window;
+    int busy;
+    int passes_in_window;
+    int gap;
+    int longest;
+    int over;
+    int first;
+    int last;
+    int clipped;
+    int job_last;
+    bit shares_known;
+    longint job_cycles [0:2];
+    passes = storm_pass_count < STORM_PASS_MAX ? storm_pass_count : STORM_PASS_MAX;
+    if (storm_first_cycle < 0 || storm_last_cycle < storm_first_cycle) begin
+      fail($sformatf("storm frames %0d to %0d have no cycle window, lanes not measured", storm_first, storm_last));
+      return;
+    end
+    window = storm_last_cycle - storm_first_cycle + 1;
+
+    // passes in begin order
+    for (int index = 0; index < passes; index++) begin
+      moved = index;
+      while (moved > 0 && storm_pass_begin[order[moved - 1]] > storm_pass_begin[index]) begin
+        order[moved] = order[moved - 1];
+        moved--;
+      end
+      order[moved] = index;
+    end
+
+    busy = 0;
+    passes_in_window = 0;
+    longest = 0;
+    over = 0;
+    shares_known = 1'b1;
+    job_cycles = '{0, 0, 0};
+    for (int rank = 0; rank < passes; rank++) begin
+      first = storm_pass_begin[order[rank]];
+      last = storm_pass_end[order[rank]];
+
+      // the idle cycles before this pass, where they touch the window
+      if (rank > 0) begin
+        gap = first - storm_pass_end[order[rank - 1]];
+        if (gap < 1)
+          fail($sformatf("passes on channels %0d and %0d overlap: begin stamp at cycle %0d, end stamp before it at cycle %0d",
+                         storm_pass_channel[order[rank - 1]], storm_pass_channel[order[rank]], first,
+                         storm_pass_end[order[rank - 1]]));
+        else if (first - 1 >= storm_first_cycle && storm_pass_end[order[rank - 1]] + 1 <= storm_last_cycle) begin
+          if (gap > longest)
+            longest = gap;
+          if (gap > STORM_GAP_LIMIT) begin
+            over++;
+            fail($sformatf("lanes idle in the storm: pass on channel %0d ends at cycle %0d, the next (channel %0d) begins at cycle %0d (about frame %0.1f), %0d cycles apart, limit %0d",
+                           storm_pass_channel[order[rank - 1]], storm_pass_end[order[rank - 1]],
+                           storm_pass_channel[order[rank]], first, storm_frame_of(first), gap, STORM_GAP_LIMIT));
+          end
+        end
+      end
+
+      // busy cycles, and each lane's jobs from one cycle after the begin stamp
+      clipped = (last < storm_last_cycle ? last : storm_last_cycle) - (first > storm_first_cycle ? first : storm_first_cycle) + 1;
+      if (clipped <= 0)
+        continue;
+      passes_in_window++;
+      busy += clipped;
+      if (!storm_jobs_known[order[rank]]) begin
+        shares_known = 1'b0;
+        continue;
+      end
+      for (int lane = 0; lane < LANES; lane++) begin
+        job_last = storm_job_end[order[rank]][lane];
+        clipped = (job_last < storm_last_cycle ? job_last : storm_last_cycle)
+                  - (first + 1 > storm_first_cycle ? first + 1 : storm_first_cycle) + 1;
+        if (clipped > 0)
+          job_cycles[lane] += clipped;
+      end
+    end
+
+    // the window's two ends
+    if (passes == 0)
+      fail($sformatf("no pass stamps seen, lanes idle through storm frames %0d to %0d", storm_first, storm_last));
+    else begin
+      if (storm_pass_begin[order[0]] > storm_first_cycle)
+        fail($sformatf("storm starts at cycle %0d (frame %0d), %0d cycles before the first pass's begin stamp (channel %0d)",
+                       storm_first_cycle, storm_first, storm_pass_begin[order[0]] - storm_first_cycle,
+                       storm_pass_channel[order[0]]));
+      if (storm_pass_end[order[passes - 1]] < storm_last_cycle)
+        fail($sformatf("storm ends at cycle %0d (end of frame %0d), %0d cycles after the last pass's end stamp (channel %0d, about frame %0.1f)",
+                       storm_last_cycle, storm_last, storm_last_cycle - storm_pass_end[order[passes - 1]],
+                       storm_pass_channel[order[passes - 1]], storm_frame_of(storm_pass_end[order[passes - 1]])));
+    end
+
+    note($sformatf("storm cycles %0d to %0d (frames %0d to %0d, %0d cycles): %0d passes, %0d cycles busy, longest gap %0d cycles from end stamp to begin stamp (limit %0d), %0d over",
+                   storm_first_cycle, storm_last_cycle, storm_first, storm_last, window, passes_in_window, busy, longest,
+                   STORM_GAP_LIMIT, over));
+    $display("FIGURE storm_lane_busy_pct %0.2f", 100.0 * real'(busy) / real'(window));
+    if (!shares_known) begin
+      note("lane job shares not modelled: a storm pass came too long after its live writes");
+      return;
+    end
+    for (int lane = 0; lane < LANES; lane++)
+      $display("FIGURE storm_lane%0d_job_pct %0.2f", lane, 100.0 * real'(job_cycles[lane]) / real'(window));
+  endtask
+
+  task automatic check_storm_acquisitions();
+    if (storm_frames_counted != storm_last - storm_first + 1) begin
+      fail($sformatf("acquisitions counted in %0d of storm frames %0d to %0d", storm_frames_counted, storm_first,
+                     storm_last));
+      return;
+    end
+    note($sformatf("acquisitions running, counted from %0d dropped descriptors: at least %0d through every storm frame, fewest in frame %0d",
+                   storm_drops, storm_acquisitions, storm_acquisitions_frame));
+    $display("FIGURE storm_min_acquisitions %0d", storm_acquisitions);
+    if (storm_acquisitions < STORM_SLOTS)
+      fail($sformatf("only %0d acquisitions counted as running through storm frame %0d, expected %0d",
+                     storm_acquisitions, storm_acquisitions_frame, STORM_SLOTS));
+  endtask
+
+  task automatic check_storm_channels();
+    logic [31:0] busy;
+    int channels;
+    int fewest;
+    int fewest_frame;
+    logic [31:0] fewest_busy;
+    int weakest;
+    real mean;
+    real weakest_mean;
+    real ratio_db;
+
+    // channels with a burst, frame by frame
+    fewest = STORM_CHANNELS + 1;
+    fewest_frame = storm_first;
+    fewest_busy = '0;
+    for (int frame = storm_first; frame <= storm_last; frame++) begin
+      busy = '0;
+      for (int index = 1; index <= n_bursts; index++)
+        if (shortint'(16'(frame) - burst_mem[index][20:5]) >= 0 && shortint'(burst_mem[index][36:21] - 16'(frame)) >= 0)
+          busy[burst_mem[index][4:0]] = 1'b1;
+      channels = $countones(busy);
+      if (channels < fewest) begin
+        fewest = channels;
+        fewest_frame = frame;
+        fewest_busy = busy;
+      end
+    end
+    $display("FIGURE storm_min_channels %0d", fewest);
+    if (fewest < STORM_CHANNELS)
+      fail($sformatf("storm frame %0d has bursts on %0d channels, expected %0d (channels without one: mask %h)",
+                     fewest_frame, fewest, STORM_CHANNELS, ~fewest_busy));
+
+    // each channel's live power over the storm frames against the noise of an idle channel
+    weakest = -1;
+    weakest_mean = 0.0;
+    for (int chan = 0; chan < 32; chan++) begin
+      if (storm_power_samples[chan] != storm_last - storm_first + 1) begin
+        fail($sformatf("channel %0d: %0d live samples in storm frames %0d to %0d", chan, storm_power_samples[chan],
+                       storm_first, storm_last));
+        return;
+      end
+      mean = real'(storm_power[chan]) / real'(storm_power_samples[chan]);
+      if (weakest < 0 || mean < weakest_mean) begin
+        weakest = chan;
+        weakest_mean = mean;
+      end
+    end
+    if (weakest_mean <= 0.0) begin
+      fail($sformatf("channel %0d carries no power in storm frames %0d to %0d", weakest, storm_first, storm_last));
+      return;
+    end
+    ratio_db = 10.0 * $log10(weakest_mean / real'(burst_noise));
+    note($sformatf("weakest channel in the storm: %0d, mean |X|^2 %0.1f against %0d of noise alone",
+                   weakest, weakest_mean, burst_noise));
+    $display("FIGURE storm_min_channel_power_db %0.2f", ratio_db);
+    if (ratio_db < STORM_POWER_DB)
+      fail($sformatf("channel %0d is %0.2f dB over the noise in the storm, at least %0.1f dB expected",
+                     weakest, ratio_db, STORM_POWER_DB));
   endtask
 
   task automatic run_axi();
