@@ -229,12 +229,19 @@ $(ROUTED_PICTURE): $(FINAL_DEF) scripts/layout_picture.tcl
 .PHONY: cts global_route detail_route finish eco signoff_eco gds layout views routed-picture
 
 # the project's own sign-off scripts, outside CI, on the level's final layout and its whole sign-off run
-OWN_CHECKS := own-ir own-scan own-reset own-clocks own-outline own-bist views-check
+OWN_CHECKS := own-ir own-power-units own-scan own-reset own-clocks own-outline own-bist views-check
 
 own-checks: $(OWN_CHECKS)
 
 own-ir:
 	python3 scripts/ir_density.py $(FINAL_SIGNOFF) --config $(SIGNOFF_CONFIG) --def $(FINAL_DEF) --out $(OWN_OUT)/ir
+
+# power over the storm window by unit, which must add up to the run's own figure
+own-power-units:
+	@mkdir -p $(OWN_OUT)
+	python3 scripts/power_units.py $(FINAL_SIGNOFF)/power/instances.tsv $(FINAL_SIGNOFF)/report.json \
+		--label $(LEVEL) > $(OWN_OUT)/power_units.csv
+	@cat $(OWN_OUT)/power_units.csv
 
 own-scan:
 	SCAN_OUT=$(OWN_OUT)/scan scripts/scan_flush.sh $(FINAL_NETLIST) $(LAYOUT_DIR)/scan_chains.txt
