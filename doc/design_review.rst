@@ -429,3 +429,36 @@ tap positions and found no fault in them.
        lost to live writes and the stamps.
      - ``cancel`` prints ``pass_cycles`` for its 56-symbol pass at three
        lanes (run 33).
+
+Peak workload
+-------------
+
+Row W1 comes from the sign-off figures of release 1.2, where the derivative
+drew less power over the storm window than release 1.0 with more cells, and
+from the case generator's own summary of the ``workload`` vectors.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run
+   * - W1
+     - The storm window (frames 260 to 279) was placed for two lanes. With
+       three lanes the 32 passes, whose decisions came in frames 240 to 248,
+       ended in frame 264, so the canceller idled for most of the window and
+       the derivative's power, drop and current density were not taken at the
+       requirements' peak. The bench only asked for two passes in the window.
+     - serious
+     - The decisions arrive from frame 262 with spans as long as the
+       deadlines and the acquisitions allow, and the window is frames 265 to
+       284, so passes run back to back through it with either lane count. The
+       generator checks the storm before it writes the vectors, and the
+       ``workload`` run measures it.
+     - ``workload`` at both lane counts: lanes busy except for the two-cycle
+       gaps between passes, eight acquisitions and 32 channels with a burst
+       in every frame of the window. On the previous vectors the run fails
+       at three lanes with the lanes busy 22.04% of the window (run 44).
