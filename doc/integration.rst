@@ -17,7 +17,8 @@ on the layout names the make target that renews it. Run 23 (commit fc8ee92,
 the release commit) built the same layout again from a clean checkout: its
 23 recorded figures equal run 21's, as do the tap currents and grid summary
 of the drop script and the clock and crossing figures that run 21's record
-gives.
+gives. The power section's figures come from run 46 (commit a67c0cd), the
+recorded sign-off of the same layout on the storm of release 1.2.1.
 
 The die, 4,964,837 um2, is inside the specification's bound of
 5,000,000 um2. Release 1.0 is signed off: the recorded sign-off of run 23
@@ -199,27 +200,28 @@ chip's TopMetal2 straps must drop onto all ten pins with TopVia2 arrays.
 Inside the block the grid is TopMetal1 straps north-south over everything,
 Metal5 straps east-west between the rows, and Metal1 rails.
 
-The storm workload drew 48.2 mW over its window in the sign-off of run 21.
-The current of each tap at 1.25 times that power, from the project's drop
-script on run 21 (``runs/reports/supply_taps.csv``), is:
+The collision storm drew 48.4 mW over its window in the sign-off of run 46,
+on the storm that holds the requirements' peak with either lane count (run
+44). The current of each tap at 1.25 times that power, from the project's
+drop script on run 46 (``runs/reports/supply_taps.csv``), is:
 
 ============ =============== =============== ========
 tap          VDD (mA)        VSS (mA)        share
 ============ =============== =============== ========
-south W/4    5.39            5.54            11%
-south 3W/4   12.12           11.03           23%
-north W/4    5.84            6.66            12%
-north 3W/4   6.76            7.43            14%
-centre       20.14           19.60           40%
-total        50.25           50.25
+south W/4    5.37            5.52            11%
+south 3W/4   12.16           11.07           23%
+north W/4    5.88            6.70            13%
+north 3W/4   6.81            7.48            14%
+centre       20.19           19.64           40%
+total        50.41           50.41
 ============ =============== =============== ========
 
 The centre tap carries the largest share because it feeds the street
 between the bank rows. The block's drop and density were checked only with
 all ten pins fed, so the chip must reach every one of them.
 
-The block's own static drop at 1.25 times the storm power is 7.14 mV
-(0.595% of the supply) on VDD and 7.43 mV (0.619%) on VSS, measured from
+The block's own static drop at 1.25 times the storm power is 7.16 mV
+(0.60% of the supply) on VDD and 7.45 mV (0.62%) on VSS, measured from
 ideal sources at the ten pins. The specification allows 2% per rail at this
 power. In the chip the drop from the supply to these pins adds to the
 block's, so the chip's share is at most 1.38% of the supply at each pin (2%
@@ -231,16 +233,16 @@ DC limit at the same power, is below. The limit is 70%.
 =========== ======== ========
 layer       VDD      VSS
 =========== ======== ========
-Metal1      20.1%    26.3%
-Via1        7.5%     8.4%
+Metal1      20.1%    26.4%
+Via1        7.6%     8.5%
 Metal2      none     none
-Via2        7.5%     8.4%
+Via2        7.6%     8.5%
 Metal3      none     none
-Via3        7.5%     8.4%
-Metal4      22.4%    19.4%
+Via3        7.6%     8.5%
+Metal4      22.5%    19.4%
 Via4        10.5%    9.1%
-Metal5      31.1%    29.4%
-TopVia1     21.9%    27.5%
+Metal5      31.2%    29.5%
+TopVia1     22.0%    27.6%
 TopMetal1   13.5%    12.3%
 =========== ======== ========
 
@@ -255,7 +257,11 @@ is renewed after the final layout by ``make signoff``, whose ``own-ir``
 target rewrites ``build/own/ir/taps.csv`` and ``summary.csv`` and draws the
 maps of drop and current density of each rail. The copies kept in
 ``runs/reports/`` (``supply_taps.csv`` and ``grid_summary.csv``) and the VDD
-drop and VSS density maps in ``doc/pictures/`` are those of run 21.
+drop and VSS density maps in ``doc/pictures/`` are those of run 46. They
+replace run 21's figures on the earlier storm (48.2 mW, drop 0.595% and
+0.619%, density 31.1% and 29.4%, centre tap 20.14 mA), which stay in that
+run's record. The block draws the same on both storms, since its two lanes
+already ran back to back through the earlier window.
 
 Clocks
 ------
@@ -536,7 +542,7 @@ core                          2,798.40 x 1,738.80 um               2,877.12 x 1,
 LEF and Liberty               ``views/brx.lef``,                   ``views/brx_l3.lef``,
                               ``views/brx_CORNER.lib``             ``views/brx_l3_CORNER.lib``
 built views                   ``build/layout/views``               ``build/l3/layout/views``
-power over the storm window   48.2 mW                              38.1 mW
+power over the storm window   48.4 mW (run 46)                     72.8 mW (run 46)
 setup / hold slack inside     +0.092 / +0.086 ns                   +0.086 / +0.078 ns
 ============================= ==================================== ====================================
 
@@ -636,29 +642,52 @@ Each rail enters at five TopMetal1 pins, as in ``brx``: the quarter points
 of the north and south edges and the centre of the derivative's own
 outline, VDD and VSS side by side 10 um apart. The VDD pins are at x =
 719.29 and 2,167.87 um on both edges (y = 5.0 and 1,805.62 um) and at
-(1,443.58, 905.31) um, and each VSS pin lies 10 um east of its VDD pin. The
-tap currents at 1.25 times the storm power, from the drop script on run 42
+(1,443.58, 905.31) um, and each VSS pin lies 10 um east of its VDD pin.
+
+The derivative draws 72.8 mW over the storm window (run 46), against
+48.4 mW for ``brx``: its three lanes run their jobs through every pass and
+read and write three banks at once, twice as fast as two lanes do. The tap
+currents at 1.25 times that power, from the drop script on run 46
 (``runs/reports/brx_l3_supply_taps.csv``), are:
 
 ============ =============== =============== ========
 tap          VDD (mA)        VSS (mA)        share
 ============ =============== =============== ========
-south W/4    8.70            8.07            21%
-south 3W/4   9.98            9.13            24%
-north W/4    3.66            4.12            10%
-north 3W/4   5.10            5.53            13%
-centre       12.26           12.86           32%
-total        39.70           39.70
+south W/4    14.79           13.80           19%
+south 3W/4   15.91           14.54           20%
+north W/4    8.79            9.73            12%
+north 3W/4   10.07           10.80           14%
+centre       26.23           26.93           35%
+total        75.79           75.80
 ============ =============== =============== ========
 
-The block's own static drop at that power is 5.83 mV (0.49% of the supply)
-on VDD and 6.32 mV (0.53%) on VSS, from ideal sources at the ten pins, so
-the chip's share is at most 1.47% of the supply at each pin. The worst
-segment of each rail against the technology LEF's DC limit is 25.5% on VDD
-(Metal5 beside the south W/4 pin) and 34.5% on VSS (Metal5 beside the
-south 3W/4 pin), against the limit of 70%. The maps of drop and density are
-``doc/pictures/brx_l3_*.png``, and ``runs/reports/brx_l3_grid_summary.csv``
-holds the summary.
+The block's own static drop at that power is 10.19 mV (0.85% of the supply)
+on VDD and 11.04 mV (0.92%) on VSS, from ideal sources at the ten pins, so
+the chip's share is at most 1.08% of the supply at each pin. The worst
+segment or via of each layer against the technology LEF's DC limit, at the
+same power, is below. The limit is 70%.
+
+=========== ======== ========
+layer       VDD      VSS
+=========== ======== ========
+Metal1      30.5%    31.1%
+Via1        12.2%    12.8%
+Via2        12.2%    12.8%
+Via3        12.2%    12.8%
+Metal4      40.5%    29.8%
+Via4        19.0%    14.0%
+Metal5      41.2%    55.2%
+TopVia1     33.0%    36.5%
+TopMetal1   17.7%    16.2%
+=========== ======== ========
+
+The worst item of either rail is a VSS segment on Metal5 beside the south
+3W/4 pin, at (2174.4, 30.0) um, where the pin's current spreads into the
+rows. The maps of drop and density are ``doc/pictures/brx_l3_*.png``, and
+``runs/reports/brx_l3_grid_summary.csv`` holds the summary. These figures
+replace run 42's on the earlier window (38.1 mW, drop 0.49% and 0.53%,
+density 25.5% and 34.5%, centre tap 12.86 mA), which stay in that run's
+record.
 
 Clocks of brx_l3
 ~~~~~~~~~~~~~~~~

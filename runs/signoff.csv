@@ -4,9 +4,15 @@ brx,bench_cancel_own_db,32.53
 brx,bench_cancel_upper_db,24.95
 brx,bench_live_latency_cycles,620
 brx,bench_live_latency_spread_cycles,0
-brx,bench_pass_cycles,775
-brx,bench_storm_end_ns,1.23841e+06
-brx,bench_storm_start_ns,1.15334e+06
+brx,bench_pass_cycles,917
+brx,bench_storm_end_ns,1.25975e+06
+brx,bench_storm_lane0_job_pct,49.18
+brx,bench_storm_lane1_job_pct,99.65
+brx,bench_storm_lane_busy_pct,99.88
+brx,bench_storm_min_acquisitions,8
+brx,bench_storm_min_channel_power_db,7.09
+brx,bench_storm_min_channels,32
+brx,bench_storm_start_ns,1.17467e+06
 brx,bench_timing_frequency_error,26
 brx,bench_timing_start_error_frames,0
 brx,cell_area_um2,1.14284e+06
@@ -17,7 +23,7 @@ brx,exceptions,21
 brx,hold_slack_ns,0.085692
 brx,max_delays_ns,8.333
 brx,period_ns,8.333
-brx,power_mw,48.2433
+brx,power_mw,48.3903
 brx,setup_slack_ns,0.092382
 brx,synth_cells,64825
 brx,timed_endpoints,35556
@@ -27,9 +33,15 @@ brx_eco,bench_cancel_own_db,32.53
 brx_eco,bench_cancel_upper_db,24.95
 brx_eco,bench_live_latency_cycles,620
 brx_eco,bench_live_latency_spread_cycles,0
-brx_eco,bench_pass_cycles,775
-brx_eco,bench_storm_end_ns,1.23841e+06
-brx_eco,bench_storm_start_ns,1.15334e+06
+brx_eco,bench_pass_cycles,917
+brx_eco,bench_storm_end_ns,1.25975e+06
+brx_eco,bench_storm_lane0_job_pct,49.18
+brx_eco,bench_storm_lane1_job_pct,99.65
+brx_eco,bench_storm_lane_busy_pct,99.88
+brx_eco,bench_storm_min_acquisitions,8
+brx_eco,bench_storm_min_channel_power_db,7.09
+brx_eco,bench_storm_min_channels,32
+brx_eco,bench_storm_start_ns,1.17467e+06
 brx_eco,bench_timing_frequency_error,26
 brx_eco,bench_timing_start_error_frames,0
 brx_eco,cell_area_um2,1.14284e+06
@@ -40,7 +52,7 @@ brx_eco,exceptions,21
 brx_eco,hold_slack_ns,0.085692
 brx_eco,max_delays_ns,8.333
 brx_eco,period_ns,8.333
-brx_eco,power_mw,48.2433
+brx_eco,power_mw,48.3903
 brx_eco,setup_slack_ns,0.092382
 brx_eco,synth_cells,64825
 brx_eco,timed_endpoints,35556
@@ -50,9 +62,16 @@ brx_l3,bench_cancel_own_db,32.53
 brx_l3,bench_cancel_upper_db,24.95
 brx_l3,bench_live_latency_cycles,620
 brx_l3,bench_live_latency_spread_cycles,0
-brx_l3,bench_pass_cycles,391
-brx_l3,bench_storm_end_ns,1.23841e+06
-brx_l3,bench_storm_start_ns,1.15334e+06
+brx_l3,bench_pass_cycles,462
+brx_l3,bench_storm_end_ns,1.25975e+06
+brx_l3,bench_storm_lane0_job_pct,99.11
+brx_l3,bench_storm_lane1_job_pct,99.19
+brx_l3,bench_storm_lane2_job_pct,99.15
+brx_l3,bench_storm_lane_busy_pct,99.74
+brx_l3,bench_storm_min_acquisitions,8
+brx_l3,bench_storm_min_channel_power_db,7.09
+brx_l3,bench_storm_min_channels,32
+brx_l3,bench_storm_start_ns,1.17467e+06
 brx_l3,bench_timing_frequency_error,26
 brx_l3,bench_timing_start_error_frames,0
 brx_l3,cell_area_um2,1.28031e+06
@@ -63,7 +82,7 @@ brx_l3,exceptions,21
 brx_l3,hold_slack_ns,0.078117
 brx_l3,max_delays_ns,8.333
 brx_l3,period_ns,8.333
-brx_l3,power_mw,38.1108
+brx_l3,power_mw,72.7561
 brx_l3,setup_slack_ns,0.085636
 brx_l3,synth_cells,75629
 brx_l3,timed_endpoints,37702

@@ -38,7 +38,14 @@ ECO level `SIGNOFF OPEN` on its `tool:` rows as before (run 35). The
 recorded `make signoff` of release 1.2 (run 42, commit e39c628, all three
 levels from a clean clone) rebuilt release 1.0's netlists and DEF byte for
 byte and ended `SIGNOFF PASS brx` again, 30 passed, with every own script
-passing; its recorded figures of `brx` are unchanged.
+passing; its recorded figures of `brx` are unchanged. Release 1.2.1 (below)
+moved the storm window of the bench's `workload` run so that it holds the
+requirements' peak with either lane count. The recorded `make signoff` of
+that release (run 46, commit a67c0cd) rebuilt release 1.0's netlists and
+DEF byte for byte again and ended `SIGNOFF PASS brx`, 30 passed, with every
+own script passing. The rows of the storm below (canceller pass, drop,
+current density and power) take its figures, marked run 46; run 23's (775
+cycles, 0.59% and 0.62%, 31.1% and 29.4%, 48.2 mW) stay in its record.
 
 | target | requirement | measured (run 23, commit fc8ee92) | source |
 |---|---|---|---|
@@ -46,12 +53,13 @@ passing; its recorded figures of `brx` are unchanged.
 | hold, slow and fast | slack >= 0, every mode | +0.086 ns | sign-off |
 | live latency | at most 1,536 cycles, identical for every sample | 620 cycles, spread 0 | bench `workload` |
 | bank read, subtract and clamp, write-back | two cycles | two cycles | bench, specification |
-| canceller pass | 1,150 cycles with two lanes | 775 in the storm, 981 for a 56-symbol span (bound n (4W + 38) + 1 held by every pass) | bench `workload`, `cancel` |
+| canceller pass | 1,150 cycles with two lanes | 917 in the storm (run 46), 981 for a 56-symbol span (bound n (4W + 38) + 1 held by every pass) | bench `workload`, `cancel` |
 | acquisition | start and frequency of the preamble | start exact, frequency within 26 of 1/8192 on the `timing` bursts | bench `timing` |
 | suppression of a clean burst, c - 1 / c / c + 1 | stated in the specification | 22.97 / 32.53 / 24.95 dB | bench `cancel` |
-| static IR drop at 1.25 x storm power | within 2% per rail | 0.59% VDD, 0.62% VSS | own drop script |
-| current density in straps and vias | under 70% of the DC limit | at most 31.1% VDD, 29.4% VSS | own drop script |
-| power over the storm window | | 48.2 mW | sign-off |
+| collision storm over its window | every channel busy, eight acquisitions, back-to-back passes | lanes busy 99.88% (only the two-cycle gaps between passes), 8 acquisitions, 32 channels with a burst (run 46) | bench `workload` |
+| static IR drop at 1.25 x storm power | within 2% per rail | 0.60% VDD, 0.62% VSS (run 46) | own drop script |
+| current density in straps and vias | under 70% of the DC limit | at most 31.2% VDD, 29.5% VSS (run 46) | own drop script |
+| power over the storm window | | 48.4 mW (run 46); clock tree 19.3%, history slices and banks 14.8%, lane 1 13.7% | sign-off, `make own-power-units` |
 | outline | 1.6:1 at 53% | 1.6001:1, 53.29% | outline script |
 | die area (goal of the limits) | at most 5,000,000 um2 | 4,964,837 um2 (2,818.56 x 1,761.48 um) | sign-off |
 | cells | about 33,000, LANES 2 to 4 | 64,825 synthesized with LANES = 2 | sign-off |
@@ -261,12 +269,13 @@ no marker, 3 hours 37 minutes); the density rules were not run.
 | hold, slow and fast | slack >= 0, every mode | +0.078 ns (the detector macro's write enable, fast) | 42 |
 | live latency | at most 1,536 cycles, identical for every sample | 620 cycles, spread 0 | 42 |
 | bank read, subtract and clamp, write-back | two cycles | two cycles (the same RTL; the bench holds every pass to its exact length) | 42 |
-| canceller pass | at most 600 cycles with three lanes | 391 in the storm, 491 for the 56-symbol span of `cancel` | 42 |
+| canceller pass | at most 600 cycles with three lanes | 462 in the storm, 491 for the 56-symbol span of `cancel` | 46 |
 | acquisition | start and frequency of the preamble | start exact, frequency within 26 of 1/8192 on the `timing` bursts | 42 |
 | suppression of a clean burst, c - 1 / c / c + 1 | stated in the specification | 22.97 / 32.53 / 24.95 dB | 42 |
-| static IR drop at 1.25 x storm power | within 2% per rail | 0.49% VDD, 0.53% VSS | own drop script, 42 |
-| current density in straps and vias | under 70% of the DC limit | at most 25.5% VDD, 34.5% VSS | own drop script, 42 |
-| power over the storm window | | 38.1 mW (release 1.0: 48.2 mW) | 42 |
+| collision storm over its window | every channel busy, eight acquisitions, back-to-back passes | lanes busy 99.74% (only the two-cycle gaps between passes), 8 acquisitions, 32 channels with a burst | bench `workload`, 46 |
+| static IR drop at 1.25 x storm power | within 2% per rail | 0.85% VDD, 0.92% VSS | own drop script, 46 |
+| current density in straps and vias | under 70% of the DC limit | at most 41.2% VDD, 55.2% VSS | own drop script, 46 |
+| power over the storm window | | 72.8 mW (release 1.0: 48.4 mW); history slices and banks 23.5%, clock tree 15.4%, lane 0 9.1% | 46 |
 | outline | 1.6:1 at 53 +/- 0.5% | 1.6002:1, 53.08% | outline script, 42 |
 | die area (goal of the limits) | at most 5,270,000 um2 | 5,245,879 um2 (2,897.28 x 1,810.62 um) | 42 |
 | cells | about 33,000, LANES 2 to 4 | 75,629 synthesized with LANES = 3; 88,736 placed, 1.2803 mm2 | 42 |
@@ -312,11 +321,48 @@ Open in release 1.2:
   minutes, so it runs in two steps (run 32).
 - The repair of the test ports' constant trees applies to the derivative
   only. Release 1.0's layout is frozen and its trees pass the sign-off.
-- The reason for the lower storm power at three lanes (38.1 against 48.2
-  mW over the same window) was not analysed.
+- The storm's figures at three lanes are release 1.2.1's (below); the
+  window of release 1.2 held the requirements' peak only with two lanes.
 - The earlier open items of releases 1.0 and 1.1 above apply to the
   derivative too (cell count, T3 and T4, the pass-length model, the
   surviving mutants, density rules not run).
+
+## Release 1.2.1: the collision storm at its peak
+
+The requirements take the peak draw as the collision storm (every channel
+busy with colliding neighbours, eight acquisitions, back-to-back passes),
+and the drop and current-density targets at 1.25 times its power over the
+bench's window. The window of releases 1.0 to 1.2 (frames 260 to 279) held
+that only with two lanes: with three the storm's 32 passes ended in frame
+264, and `brx_l3` drew 38.1 mW against `brx`'s 48.2 mW (review row W1, run
+44). The RTL, constraints, flow and layouts do not change; the bench and
+its vectors do.
+
+- The decisions now come from frame 262 with spans as long as their
+  deadlines and the acquisitions allow, and the window is frames 265 to 284
+  (`tests/cases/README.rst`). The generator checks the storm before it
+  writes the vectors.
+- The `workload` run measures the storm over the window and fails when it
+  falls short (run 44): lanes busy except for the two cycles from one end
+  stamp to the next begin stamp, eight acquisitions counted from the
+  descriptor port, and 32 channels with a burst, each at least 3 dB over the
+  noise on `live_*`. On the earlier vectors it fails at three lanes with the
+  lanes busy 22.04% of the window.
+- `make own-power-units` sums the sign-off's power by unit (run 45 gives
+  the tables of both levels on both storms, with the causes).
+
+| level | power, old window | power, new window | largest three units | drop VDD / VSS | density VDD / VSS | largest tap | lanes busy |
+|---|---|---|---|---|---|---|---|
+| `brx` | 48.2 mW (run 23) | 48.4 mW | clock tree 19.3%, banks 14.8%, lane 1 13.7% | 0.60 / 0.62% | 31.2 / 29.5% | 20.2 mA (VDD, centre) | 99.88% |
+| `brx_l3` | 38.1 mW (run 42) | 72.8 mW | banks 23.5%, clock tree 15.4%, lane 0 9.1% | 0.85 / 0.92% | 41.2 / 55.2% | 26.9 mA (VSS, centre) | 99.74% |
+
+Figures of the new window come from run 46, the recorded `make signoff` on a
+clean clone of commit a67c0cd, and the release runs on its build (runs 47
+and 48). At three lanes every lane runs its job through the whole pass and
+three banks are read and written at once, twice as fast as with two lanes,
+so the banks and lanes draw most of the 24.4 mW more than `brx`. The
+derivative's grid stays within the limits at that power, so it is kept.
+Release 1.0's and release 1.2's netlists and DEFs rebuilt byte for byte.
 
 ## Using the repository
 
@@ -328,7 +374,7 @@ Open in release 1.2:
 | `make synth`, `make place`, `make layout` | synthesis; the layout flow through detailed placement; through both ECO stages and GDS |
 | `make views`, `make views-check`, `make views-commit` | the hand-off views (LEF, netlist, SDC by mode, Liberty and SPEF by corner); their checks; the copies under `views/` |
 | `make worst-paths` | the five worst setup and hold paths over every mode and corner of the last sign-off run, the worst of each path group, and the worst slew and load items |
-| `make own-checks` | the own scripts on the last sign-off run (drop and density maps with tap currents, scan flush, four-state reset, clock report, outline, BIST on the final netlist, views) |
+| `make own-checks` | the own scripts on the last sign-off run (drop and density maps with tap currents, power by unit, scan flush, four-state reset, clock report, outline, BIST on the final netlist, views) |
 | `make eco-layout`, `make eco-equiv`, `make eco-sim`, `make signoff-eco` | release 1.1: the patched copies, their synthesis, the cone comparison and the ECO stage on release 1.0's database; its equivalence with the golden's x free; the runs `eco` and `search_x`; the ECO level's sign-off and own scripts |
 | `make model` | the protocol models (needs the Debian package rumur; outside CI) |
 | `make signoff` | rebuilds everything and runs the sign-off command and the own scripts, for release 1.0, the ECO of release 1.1 and the derivative `brx_l3` (`SIGNOFF_ARGS=--record` records the figures of all three) |
