@@ -45,3 +45,6 @@ run,date,commit,stage reached,WNS ns,TNS ns,worst hold ns,overflow,DRC count,cor
 44-storm-at-both-lane-counts,2026-12-22,19d865c,bench (RTL; two and three lanes),,,,,,,"storm window 265 to 284 with passes back to back at both lane counts (lanes busy 99.88% / 99.74%, 8 acquisitions, 32 channels); the previous vectors fail at three lanes (lanes busy 22.04%)"
 45-storm-power-and-grid,2026-12-22,19d865c (layouts of run 42),power and drop (brx; brx_l3),,,,,,,"new storm: brx 48.39 mW, drop 0.60/0.62%, density 31.2/29.5%; brx_l3 72.76 mW (was 38.11), drop 0.85/0.92%, density 41.2/55.2%; grid kept"
 46-recorded-signoff-release-1.2.1,2026-12-22,a67c0cd (clean clone),sign-off of all three levels,0.086,0.000,0.078,none,0,5144118,"brx SIGNOFF PASS 30 (48.39 mW); brx_eco OPEN on its tool rows; brx_l3 SIGNOFF PASS 30 (72.76 mW, drop 0.85/0.92%, density 41.2/55.2%); own scripts pass; layouts byte for byte"
+47-recorded-signoff-release-1.2.1-repeated,2026-12-22,a51f947 (clean clone),sign-off of all three levels,0.086,0.000,0.078,none,0,5144118,"repeat of run 46 on a replaced machine: brx SIGNOFF PASS 30; brx_eco OPEN on its tool rows; brx_l3 SIGNOFF PASS 30; recorded figures and netlists/DEFs equal run 46's"
+48-release-run-brx-release-1.2.1,2026-12-22,a51f947 (build of run 47),release run (brx),0.092,0.000,0.086,none,0,4865858,"SIGNOFF PASS brx, 31 passed, record 31 of 31"
+49-release-run-brx_l3-release-1.2.1,2026-12-22,a51f947 (build of run 47),release run (brx_l3),0.086,0.000,0.078,none,0,5144118,"SIGNOFF PASS brx_l3, 31 passed, record 32 of 32"

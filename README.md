@@ -43,9 +43,14 @@ moved the storm window of the bench's `workload` run so that it holds the
 requirements' peak with either lane count. The recorded `make signoff` of
 that release (run 46, commit a67c0cd) rebuilt release 1.0's netlists and
 DEF byte for byte again and ended `SIGNOFF PASS brx`, 30 passed, with every
-own script passing. The rows of the storm below (canceller pass, drop,
-current density and power) take its figures, marked run 46; run 23's (775
-cycles, 0.59% and 0.62%, 31.1% and 29.4%, 48.2 mW) stay in its record.
+own script passing. Run 47 repeated it on a clean clone of commit a51f947
+on a replaced machine with the same figures, netlists and DEFs, and the
+release runs on run 47's build end `SIGNOFF PASS brx`, 31 passed with the 31
+recorded figures met (run 48), and `SIGNOFF PASS brx_l3`, 31 passed with
+the 32 recorded figures met (run 49). The rows
+of the storm below (canceller pass, drop, current density and power) take
+run 46's figures, marked run 46; run 23's (775 cycles, 0.59% and 0.62%,
+31.1% and 29.4%, 48.2 mW) stay in its record.
 
 | target | requirement | measured (run 23, commit fc8ee92) | source |
 |---|---|---|---|
@@ -97,8 +102,9 @@ coverage, the derivative's lock, design and bench, and for each level the
 flow through scan stitching, the equivalence proof of that netlist, the
 early sign-off of the placed DEF and the floorplan check. It passed with an
 empty home folder on clean clones of commit 19001d2 in 8.3 minutes (run 34),
-of commit 974e012 in 7.7 minutes and of commit 04f52da in 8.8 minutes; the
-commits after 04f52da change only documents and run records.
+of commit 974e012 in 7.7 minutes, of commit 04f52da in 8.8 minutes and of
+commit a51f947 in 8.2 minutes (beside run 47); the commits after a51f947
+change only documents and run records.
 
 Margins at hand-off (run 23): setup +0.092 ns at the slow corner on
 history bank 5's write-back, where the macro's read takes 6.761 ns of the
@@ -357,8 +363,12 @@ its vectors do.
 | `brx_l3` | 38.1 mW (run 42) | 72.8 mW | banks 23.5%, clock tree 15.4%, lane 0 9.1% | 0.85 / 0.92% | 41.2 / 55.2% | 26.9 mA (VSS, centre) | 99.74% |
 
 Figures of the new window come from run 46, the recorded `make signoff` on a
-clean clone of commit a67c0cd, and the release runs on its build (runs 47
-and 48). At three lanes every lane runs its job through the whole pass and
+clean clone of commit a67c0cd. Run 47 repeated it on a clean clone of commit
+a51f947 with the same figures and layouts, and the release runs on run 47's
+build end `SIGNOFF PASS` for `brx` (run 48) and `brx_l3` (run 49). Earlier
+attempts at these runs were lost with their machines before their records
+were written and are not counted. **Release 1.2.1 is signed off**; `brx_eco` stays
+`SIGNOFF OPEN` on its `tool:` rows alone. At three lanes every lane runs its job through the whole pass and
 three banks are read and written at once, twice as fast as with two lanes,
 so the banks and lanes draw most of the 24.4 mW more than `brx`. The
 derivative's grid stays within the limits at that power, so it is kept.
