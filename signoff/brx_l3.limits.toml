@@ -105,3 +105,21 @@ max = 600
 [[goal]]
 figure = "die_area_um2"
 max = 5270000
+
+# the collision storm holds the peak through the window: passes back to back (only the two-cycle gaps between passes idle a lane), eight acquisitions and a burst on every channel in every frame
+[[goal]]
+figure = "bench_storm_lane_busy_pct"
+min = 99.0
+
+[[goal]]
+figure = "bench_storm_min_acquisitions"
+min = 8
+
+[[goal]]
+figure = "bench_storm_min_channels"
+min = 32
+
+# power over the storm window: the three-lane receiver's budget, 10% below the 72.76 mW of its first layout on the same storm
+[[goal]]
+figure = "power_mw"
+max = 65.4
