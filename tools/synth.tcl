@@ -2,7 +2,7 @@
 lassign $argv top out lanes
 set sources [lrange $argv 3 end]
 
-source flow/settings.tcl
+source [expr {[info exists ::env(FLOW_SETTINGS)] ? $::env(FLOW_SETTINGS) : "flow/settings.tcl"}]
 
 set_thread_count $thread_count
 
@@ -18,7 +18,12 @@ read_lef $cell_lef
 foreach lef $macro_lefs {
     read_lef $lef
 }
-set_dont_use $dont_use
+# where a level asks for clock gates from the registers' enables, the gate cell is freed for them
+if {$synth_clock_gating} {
+    set_dont_use [lsearch -all -inline -not -exact $dont_use $clock_gate_cell]
+} else {
+    set_dont_use $dont_use
+}
 
 # registers stay as the rtl names them, with the value of the source
 set_register_policy keep
@@ -38,7 +43,12 @@ set clock_gates [lmap cell [get_cells -hierarchical *u_cell] {
 }]
 set_dont_touch $clock_gates
 
-synthesize -stages $out/stages
+if {$synth_clock_gating} {
+    set_clock_gating -cells $clock_gate_cell
+    synthesize -power $synth_power_weight -stages $out/stages
+} else {
+    synthesize -stages $out/stages
+}
 report_results > $out/results.txt
 report_cell_usage > $out/cells_by_module.txt
 write_netlist -flat -paths $out/$top.v
