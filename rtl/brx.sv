@@ -75,6 +75,10 @@ module brx #(
   output logic [1:0]  s_axi_rresp
 );
 
+  // the derivative gates the clocks of the wide registers that the free clock loads, where their loads have
+  // an enable; release 1.0 (two lanes) keeps its registers on the free clock, and so its netlist
+  localparam bit GATE_FREE = LANES > 2;
+
   localparam int MACROS = 13;
 
   // chains are stitched after placement
@@ -280,7 +284,10 @@ module brx #(
     .dl_wdata (dl_wdata)
   );
 
-  chan_pfb u_chan_pfb (
+  chan_pfb #(
+    .GATE_FREE (GATE_FREE)
+  ) u_chan_pfb (
+    .scan_en    (scan_en),
     .clk        (clk),
     .rst_n      (core_rst_n),
     .phase      (phase),
@@ -315,7 +322,10 @@ module brx #(
     .cof_dout   (cof_dout)
   );
 
-  chan_fft u_chan_fft (
+  chan_fft #(
+    .GATE_FREE (GATE_FREE)
+  ) u_chan_fft (
+    .scan_en    (scan_en),
     .clk        (clk),
     .rst_n      (core_rst_n),
     .phase      (phase),
@@ -339,7 +349,10 @@ module brx #(
     .fbuf_dout  (fbuf_dout)
   );
 
-  live_out u_live_out (
+  live_out #(
+    .GATE_FREE (GATE_FREE)
+  ) u_live_out (
+    .scan_en      (scan_en),
     .clk          (clk),
     .rst_n        (core_rst_n),
     .fft_valid    (fft_valid),
@@ -367,7 +380,10 @@ module brx #(
   );
 
   // detection and acquisition
-  det u_det (
+  det #(
+    .GATE_FREE (GATE_FREE)
+  ) u_det (
+    .scan_en    (scan_en),
     .clk        (clk),
     .rst_n      (core_rst_n),
     .det_en     (det_en),
@@ -391,7 +407,9 @@ module brx #(
     .dst_dout   (dst_dout)
   );
 
-  acq u_acq (
+  acq #(
+    .GATE_FREE (GATE_FREE)
+  ) u_acq (
     .clk          (clk),
     .rst_n        (core_rst_n),
     .scan_en      (scan_en),
@@ -506,7 +524,8 @@ module brx #(
 
   // canceller
   canc_sched #(
-    .LANES (LANES)
+    .LANES     (LANES),
+    .GATE_FREE (GATE_FREE)
   ) u_canc_sched (
     .clk          (clk),
     .rst_n        (core_rst_n),
@@ -593,7 +612,10 @@ module brx #(
   );
 
   // registers
-  axi_regs u_axi_regs (
+  axi_regs #(
+    .GATE_FREE (GATE_FREE)
+  ) u_axi_regs (
+    .scan_en       (scan_en),
     .axi_aclk      (axi_aclk),
     .axi_rst_n     (rst_axi_n),
     .clk           (clk),
