@@ -18,7 +18,9 @@ buffer_ports -inputs -outputs
 
 # leaves of at most eight sinks, because the kit's fanout limit of 8 binds the tree too
 set_cts_config -sink_clustering_size $cts_cluster_size -buf_list $cts_buffers -root_buf $cts_root_buffer
-clock_tree_synthesis -apply_ndr none -max_skew $cts_max_skew
+# a level may set the slew that the tree aims at on register clock pins; without one the tree takes the libraries'
+set cts_slew_options [expr {[info exists cts_max_slew] && $cts_max_slew ne "" ? [list -max_slew $cts_max_slew] : {}}]
+clock_tree_synthesis -apply_ndr none -max_skew $cts_max_skew {*}$cts_slew_options
 propagate_clocks
 estimate_parasitics -placement
 

@@ -30,6 +30,12 @@ set thread_count 4
 
 # clock gates come only through the cgate wrapper, sighold is a bus keeper, and dfrbp_2 is barred as in the kit's flow
 set dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+set clock_gate_cell sg13g2_slgcp_1
+
+# synthesis: clock gates only where the RTL instantiates them; a level may let synthesis turn registers'
+# enables into gates, with a weight on power (1% of power worth that many % of area)
+set synth_clock_gating 0
+set synth_power_weight 0
 set signal_layers Metal2-Metal5
 
 # floorplan: outline
