@@ -407,14 +407,7 @@ In the derivative, more groups are gated at their loads: in the detector the
 frame attributes, the sample's imaginary part and channel (with
 ``lv_valid``), and the block sum, floor, state, threshold and write channel
 (in stage 3); in the acquisition the search queue (at a taken event) and the
-finish order (at the end of a slot's last job), the fields of a fetched word
-(when a fetch starts), the drop start (when a drop is kept), and the timing
-search's state and counters (while it runs, a slot is queued, an event is
-taken, a read is asked for, pending or arriving, or its result is written;
-otherwise none of them changes). A gate on the input register of the sample
-port was tried and left out: the bench drives ``rx_valid`` at the clock edge,
-and with the gate the sample registers took the wrong cycles in every run
-(run 51).
+finish order (at the end of a slot's last job).
 
 In the derivative with three lanes (``brx_l3``, ``GATE_FREE`` set by
 ``LANES > 2`` in ``brx``) these registers are clocked through ``cgate`` with

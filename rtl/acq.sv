@@ -1,6 +1,5 @@
 module acq #(
-  // the derivative gates the clocks of the fetch fields, the search, its queue, the finish order and the
-  // drop start at their loads
+  // the derivative gates the clocks of the search queue and the finish order, which load only at their events
   parameter bit GATE_FREE = 1'b0
 ) (
   input  logic             clk,
@@ -327,17 +326,11 @@ module acq #(
     end
   end
 
-  // fetch: the word's fields load only when a fetch starts, behind their own gate in the derivative
-  logic fetch_clk;
-
-  if (GATE_FREE) begin : g_fetch_gate
-    cgate u_gate_fetch (.clk(clk), .enable(fetch_start), .scan_en(scan_en), .gclk(fetch_clk));
-  end else begin : g_fetch_free
-    assign fetch_clk = clk;
-  end
-
-  always_ff @(posedge fetch_clk or negedge rst_n) begin
+  // fetch
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      fetch      <= SCAN;
+      scan_index <= '0;
       fetch_slot <= '0;
       fetch_word <= '0;
       fetch_odd  <= 1'b0;
@@ -345,21 +338,6 @@ module acq #(
       fetch_zero <= 1'b0;
       fetch_bank <= '0;
       fetch_addr <= '0;
-    end else if (fetch_start) begin
-      fetch_slot <= look_index;
-      fetch_word <= look_word;
-      fetch_odd  <= look_start[0];
-      fetch_last <= look_word >= look_last;
-      fetch_zero <= slot_early[look_index] && look_pair[14];
-      fetch_bank <= look_chan[2:0];
-      fetch_addr <= {look_chan[4:3], look_pair[6:0]};
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      fetch      <= SCAN;
-      scan_index <= '0;
     end else begin
       case (fetch)
         SCAN: begin
@@ -367,6 +345,13 @@ module acq #(
             scan_index <= scan_index + 3'd1;
           end
           if (fetch_start) begin
+            fetch_slot <= look_index;
+            fetch_word <= look_word;
+            fetch_odd  <= look_start[0];
+            fetch_last <= look_word >= look_last;
+            fetch_zero <= slot_early[look_index] && look_pair[14];
+            fetch_bank <= look_chan[2:0];
+            fetch_addr <= {look_chan[4:3], look_pair[6:0]};
             fetch      <= READ;
           end
         end
@@ -464,21 +449,7 @@ module acq #(
   logic [23:0] search_best;
   logic [5:0]  best_offset;
 
-  // the search's registers hold while it idles with no slot queued, no event, read or arrival, and
-  // neither a pending read nor a write of its result
-  logic search_go;
-  logic search_clk;
-
-  assign search_go = search != S_IDLE || search_head != search_tail || take_event || search_request
-                     || search_arrive || search_pending || search_write;
-
-  if (GATE_FREE) begin : g_search_gate
-    cgate u_gate_search (.clk(clk), .enable(search_go), .scan_en(scan_en), .gclk(search_clk));
-  end else begin : g_search_free
-    assign search_clk = clk;
-  end
-
-  always_ff @(posedge search_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       search          <= S_IDLE;
       search_head     <= '0;
@@ -1339,26 +1310,14 @@ module acq #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       drop_mask    <= '0;
+      drop_start   <= '0;
       acq_drop_inc <= 1'b0;
     end else begin
       drop_mask    <= drop_mask_next;
       acq_drop_inc <= drop_event;
-    end
-  end
-
-  logic drop_clk;
-
-  if (GATE_FREE) begin : g_drop_gate
-    cgate u_gate_drop (.clk(clk), .enable(drop_keep), .scan_en(scan_en), .gclk(drop_clk));
-  end else begin : g_drop_free
-    assign drop_clk = clk;
-  end
-
-  always_ff @(posedge drop_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      drop_start <= '0;
-    end else if (drop_keep) begin
-      drop_start <= evt_start;
+      if (drop_keep) begin
+        drop_start <= evt_start;
+      end
     end
   end
 
