@@ -154,27 +154,6 @@ read       ``rd_data``                            64   the cycle after a plain
                                                        read
 ========== ====================================== ==== =======================
 
-In the scheduler of the derivative:
-
-========== ====================================== ==== =======================
-group      registers                              bits clocked
-========== ====================================== ==== =======================
-staged     the staged decision header and symbols 169  a beat taken on the
-                                                       decision port
-order      amplitude order and channel overlap    24   an entry loads
-========== ====================================== ==== =======================
-
-In the derivative with three lanes (``brx_l3``, ``GATE_FREE`` set by
-``LANES > 2`` in ``brx``) these registers are clocked through ``cgate`` with
-the enable of their loads, since the analysis of the derivative's power over
-the collision storm (run 50) found that registers on the free clock drew
-13.5 mW of its 72.76 mW, most of them while their data stood still. The
-enable is the condition under which the register already loads, so every
-register holds the value that the free clock gives it, cycle for cycle; an
-equivalence proof of the derivative's netlist against the RTL of release
-1.2.1 shows it (run 51). Release 1.0 (two lanes) keeps these registers on
-the free clock, and its netlist is unchanged byte for byte.
-
 Rules checked
 ~~~~~~~~~~~~~
 

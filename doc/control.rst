@@ -142,21 +142,6 @@ write of 1 to bit 0 clears it only when the core is up, because the set wins.
 The four counters count the pulses of ``acq_drop_inc``, ``dec_late_inc``,
 ``dec_bad_inc`` and ``rpl_abort_inc`` and stop at 0xFFFF.
 
-In the derivative each counter has a clock gate, open in the cycles in
-which it counts. These registers are clocked through ``cgate`` with the enable of their loads
-in the derivative with three lanes (``brx_l3``, ``GATE_FREE`` set by
-``LANES > 2`` in ``brx``), since the analysis of the derivative's power over
-the collision storm (run 50) found that registers on the free clock drew
-13.5 mW of its 72.76 mW, most of them while their data stood still. The
-enable is the condition under which the register already loads, so every
-register holds the value that the free clock gives it, cycle for cycle; an
-equivalence proof of the derivative's netlist against the RTL of release
-1.2.1 shows it (run 51). Release 1.0 (two lanes) keeps these registers on
-the free clock, and its netlist is unchanged byte for byte.
-A gate on the configuration registers of the AXI domain was tried and
-left out: with it the bench's ``axi`` run read zero from the configuration
-registers (run 51), and the cause was not found in the time given.
-
 JTAG TAP
 --------
 

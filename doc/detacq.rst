@@ -403,23 +403,6 @@ registers (while a search runs), and in the timing search the word registers
 (at arrivals), each sum (in the cycle it takes a part), the odd lag before
 and the candidate pipeline (at the end of a pass).
 
-In the derivative, more groups are gated at their loads: in the detector the
-frame attributes, the sample's imaginary part and channel (with
-``lv_valid``), and the block sum, floor, state, threshold and write channel
-(in stage 3); in the acquisition the search queue (at a taken event) and the
-finish order (at the end of a slot's last job).
-
-In the derivative with three lanes (``brx_l3``, ``GATE_FREE`` set by
-``LANES > 2`` in ``brx``) these registers are clocked through ``cgate`` with
-the enable of their loads, since the analysis of the derivative's power over
-the collision storm (run 50) found that registers on the free clock drew
-13.5 mW of its 72.76 mW, most of them while their data stood still. The
-enable is the condition under which the register already loads, so every
-register holds the value that the free clock gives it, cycle for cycle; an
-equivalence proof of the derivative's netlist against the RTL of release
-1.2.1 shows it (run 51). Release 1.0 (two lanes) keeps these registers on
-the free clock, and its netlist is unchanged byte for byte.
-
 Assertions
 ----------
 

@@ -209,36 +209,6 @@ closest case follows its write by 2 cycles. At 492, the earliest multiple of 4
 that works, every channel's read follows the last write of its word. The
 closest case is channel 15, read at age 552 one cycle after its write.
 
-Clock gates of the derivative
------------------------------
-
-In the derivative the front end's registers that load in one slot or with a
-sample have clock gates, each open with the condition of the load:
-
-================== ============================================== ==========================
-unit               registers                                      open with
-================== ============================================== ==========================
-``chan_pfb``       coefficient and samples; products; sums;       the first, second, third
-                   branch and result                              and fourth cycle after a
-                                                                  read; the last at tap 0
-``chan_fft``       read data a and u; output; twiddles; products; the cycle after each read;
-                   t.re, t.im; results                            slots 0 and 2; 2 and 3;
-                                                                  3; 0; 1 of a step
-``live_out``       live port and detector copy data; history      ``fft_valid``;
-                   write data                                     ``hw_next``
-================== ============================================== ==========================
-
-These registers are clocked through ``cgate`` with the enable of their loads
-in the derivative with three lanes (``brx_l3``, ``GATE_FREE`` set by
-``LANES > 2`` in ``brx``), since the analysis of the derivative's power over
-the collision storm (run 50) found that registers on the free clock drew
-13.5 mW of its 72.76 mW, most of them while their data stood still. The
-enable is the condition under which the register already loads, so every
-register holds the value that the free clock gives it, cycle for cycle; an
-equivalence proof of the derivative's netlist against the RTL of release
-1.2.1 shows it (run 51). Release 1.0 (two lanes) keeps these registers on
-the free clock, and its netlist is unchanged byte for byte.
-
 Live output
 -----------
 

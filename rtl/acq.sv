@@ -1,7 +1,4 @@
-module acq #(
-  // the derivative gates the clocks of the search queue and the finish order, which load only at their events
-  parameter bit GATE_FREE = 1'b0
-) (
+module acq (
   input  logic             clk,
   input  logic             rst_n,
   input  logic             scan_en,
@@ -312,15 +309,7 @@ module acq #(
     end
   end
 
-  logic finish_clk;
-
-  if (GATE_FREE) begin : g_finish_gate
-    cgate u_gate_finish (.clk(clk), .enable(job_end && job_last), .scan_en(scan_en), .gclk(finish_clk));
-  end else begin : g_finish_free
-    assign finish_clk = clk;
-  end
-
-  always_ff @(posedge finish_clk) begin
+  always_ff @(posedge clk) begin
     if (job_end && job_last) begin
       finish_slot[finish_tail[2:0]] <= job_slot;
     end
@@ -379,15 +368,7 @@ module acq #(
   logic [3:0]      search_head;
   logic [3:0]      search_tail;
 
-  logic queue_clk;
-
-  if (GATE_FREE) begin : g_queue_gate
-    cgate u_gate_queue (.clk(clk), .enable(take_event), .scan_en(scan_en), .gclk(queue_clk));
-  end else begin : g_queue_free
-    assign queue_clk = clk;
-  end
-
-  always_ff @(posedge queue_clk) begin
+  always_ff @(posedge clk) begin
     if (take_event) begin
       search_queue[search_tail[2:0]] <= free_index;
     end

@@ -1,8 +1,4 @@
-module axi_regs #(
-  // the derivative gates the clocks of the event counters, which load only at their events
-  parameter bit GATE_FREE = 1'b0
-) (
-  input  logic        scan_en,
+module axi_regs (
   input  logic        axi_aclk,
   input  logic        axi_rst_n,
   input  logic        clk,
@@ -151,15 +147,7 @@ module axi_regs #(
   assign count_inc = {rpl_abort_inc, dec_bad_inc, dec_late_inc, acq_drop_inc};
 
   for (genvar i = 0; i < 4; i++) begin : g_count
-    logic count_clk;
-
-    if (GATE_FREE) begin : g_count_gate
-      cgate u_gate_count (.clk(clk), .enable(count_inc[i] && count[i] != 16'hFFFF), .scan_en(scan_en), .gclk(count_clk));
-    end else begin : g_count_free
-      assign count_clk = clk;
-    end
-
-    always_ff @(posedge count_clk or negedge core_rst_n) begin
+    always_ff @(posedge clk or negedge core_rst_n) begin
       if (!core_rst_n) begin
         count[i] <= '0;
       end else if (count_inc[i] && count[i] != 16'hFFFF) begin

@@ -75,10 +75,6 @@ module brx #(
   output logic [1:0]  s_axi_rresp
 );
 
-  // the derivative gates the clocks of the wide registers that the free clock loads, where their loads have
-  // an enable; release 1.0 (two lanes) keeps its registers on the free clock, and so its netlist
-  localparam bit GATE_FREE = LANES > 2;
-
   localparam int MACROS = 13;
 
   // chains are stitched after placement
@@ -284,10 +280,7 @@ module brx #(
     .dl_wdata (dl_wdata)
   );
 
-  chan_pfb #(
-    .GATE_FREE (GATE_FREE)
-  ) u_chan_pfb (
-    .scan_en    (scan_en),
+  chan_pfb u_chan_pfb (
     .clk        (clk),
     .rst_n      (core_rst_n),
     .phase      (phase),
@@ -322,10 +315,7 @@ module brx #(
     .cof_dout   (cof_dout)
   );
 
-  chan_fft #(
-    .GATE_FREE (GATE_FREE)
-  ) u_chan_fft (
-    .scan_en    (scan_en),
+  chan_fft u_chan_fft (
     .clk        (clk),
     .rst_n      (core_rst_n),
     .phase      (phase),
@@ -349,10 +339,7 @@ module brx #(
     .fbuf_dout  (fbuf_dout)
   );
 
-  live_out #(
-    .GATE_FREE (GATE_FREE)
-  ) u_live_out (
-    .scan_en      (scan_en),
+  live_out u_live_out (
     .clk          (clk),
     .rst_n        (core_rst_n),
     .fft_valid    (fft_valid),
@@ -380,10 +367,7 @@ module brx #(
   );
 
   // detection and acquisition
-  det #(
-    .GATE_FREE (GATE_FREE)
-  ) u_det (
-    .scan_en    (scan_en),
+  det u_det (
     .clk        (clk),
     .rst_n      (core_rst_n),
     .det_en     (det_en),
@@ -407,9 +391,7 @@ module brx #(
     .dst_dout   (dst_dout)
   );
 
-  acq #(
-    .GATE_FREE (GATE_FREE)
-  ) u_acq (
+  acq u_acq (
     .clk          (clk),
     .rst_n        (core_rst_n),
     .scan_en      (scan_en),
@@ -524,8 +506,7 @@ module brx #(
 
   // canceller
   canc_sched #(
-    .LANES     (LANES),
-    .GATE_FREE (GATE_FREE)
+    .LANES (LANES)
   ) u_canc_sched (
     .clk          (clk),
     .rst_n        (core_rst_n),
@@ -612,10 +593,7 @@ module brx #(
   );
 
   // registers
-  axi_regs #(
-    .GATE_FREE (GATE_FREE)
-  ) u_axi_regs (
-    .scan_en       (scan_en),
+  axi_regs u_axi_regs (
     .axi_aclk      (axi_aclk),
     .axi_rst_n     (rst_axi_n),
     .clk           (clk),

@@ -1,7 +1,5 @@
 module canc_sched #(
-  parameter int LANES     = 3,
-  // the derivative gates the clocks of its wide registers on the free clock (see the scheduler's document)
-  parameter bit GATE_FREE = 1'b0
+  parameter int LANES = 3
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
@@ -148,16 +146,8 @@ module canc_sched #(
     end
   end
 
-  // staging, one field group per beat; a beat is taken only with take, so a gate on take keeps every load
-  logic staged_clk;
-
-  if (GATE_FREE) begin : g_staged_gate
-    cgate u_gate_staged (.clk(clk), .enable(take), .scan_en(scan_en), .gclk(staged_clk));
-  end else begin : g_staged_free
-    assign staged_clk = clk;
-  end
-
-  always_ff @(posedge staged_clk) begin
+  // staging, one field group per beat
+  always_ff @(posedge clk) begin
     if (take && first) begin
       staged.chan  <= dec_data[4:0];
       staged.start <= dec_data[20:5];
@@ -214,16 +204,8 @@ module canc_sched #(
     assign entry[i] = held;
   end
 
-  // amplitude order and channel overlap against the entry being loaded, only while an entry loads
-  logic order_clk;
-
-  if (GATE_FREE) begin : g_order_gate
-    cgate u_gate_order (.clk(clk), .enable(|load_go), .scan_en(scan_en), .gclk(order_clk));
-  end else begin : g_order_free
-    assign order_clk = clk;
-  end
-
-  always_ff @(posedge order_clk) begin
+  // amplitude order and channel overlap against the entry being loaded
+  always_ff @(posedge clk) begin
     for (int n = 0; n < ENTRIES; n++) begin
       if (load_go[n]) begin
         for (int j = 0; j < ENTRIES; j++) begin

@@ -1,10 +1,6 @@
-module chan_fft #(
-  // the derivative gates the clocks of the butterfly's and the read data's registers, which load in one slot
-  parameter bit GATE_FREE = 1'b0
-) (
+module chan_fft (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        scan_en,
   input  logic [8:0]  phase,
   input  logic [15:0] frame,
   // the phase alone marks the first frame, since it waits at 511 until then
@@ -217,43 +213,16 @@ module chan_fft #(
     end
   end
 
-  logic data_a_clk;
-
-  if (GATE_FREE) begin : g_data_a_gate
-    cgate u_gate_data_a (.clk(clk), .enable(read_a_q), .scan_en(scan_en), .gclk(data_a_clk));
-  end else begin : g_data_a_free
-    assign data_a_clk = clk;
-  end
-
-  logic data_u_clk;
-
-  if (GATE_FREE) begin : g_data_u_gate
-    cgate u_gate_data_u (.clk(clk), .enable(read_u_q), .scan_en(scan_en), .gclk(data_u_clk));
-  end else begin : g_data_u_free
-    assign data_u_clk = clk;
-  end
-
-  logic out_clk;
-
-  if (GATE_FREE) begin : g_out_gate
-    cgate u_gate_out (.clk(clk), .enable(out_read_q), .scan_en(scan_en), .gclk(out_clk));
-  end else begin : g_out_free
-    assign out_clk = clk;
-  end
-
-  always_ff @(posedge data_a_clk) begin
+  always_ff @(posedge clk) begin
     if (read_a_q) begin
       data_a <= fbuf_dout[31:0];
     end
-  end
-
-  always_ff @(posedge data_u_clk) begin
     if (read_u_q) begin
       data_u <= fbuf_dout[31:0];
     end
   end
 
-  always_ff @(posedge out_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fft_re <= '0;
       fft_im <= '0;
@@ -281,15 +250,7 @@ module chan_fft #(
   logic signed [16:0] bottom_re;
   logic signed [16:0] bottom_im;
 
-  logic twiddle_clk;
-
-  if (GATE_FREE) begin : g_twiddle_gate
-    cgate u_gate_twiddle (.clk(clk), .enable(advance && !slot[0]), .scan_en(scan_en), .gclk(twiddle_clk));
-  end else begin : g_twiddle_free
-    assign twiddle_clk = clk;
-  end
-
-  always_ff @(posedge twiddle_clk) begin
+  always_ff @(posedge clk) begin
     if (advance && (slot == 2'd0)) begin
       {tw_y, tw_x} <= twiddle(bfly_twiddle(bfly_index));
     end else if (advance && (slot == 2'd2)) begin
@@ -298,15 +259,7 @@ module chan_fft #(
     end
   end
 
-  logic product_clk;
-
-  if (GATE_FREE) begin : g_product_gate
-    cgate u_gate_product (.clk(clk), .enable(advance && slot[1]), .scan_en(scan_en), .gclk(product_clk));
-  end else begin : g_product_free
-    assign product_clk = clk;
-  end
-
-  always_ff @(posedge product_clk) begin
+  always_ff @(posedge clk) begin
     if (advance && slot[1]) begin
       product_x <= $signed(data_a[15:0]) * tw_x;
       product_y <= $signed(data_a[31:16]) * tw_y;
@@ -316,29 +269,10 @@ module chan_fft #(
   // slot 3 takes a.re C - a.im S, slot 0 takes a.re S + a.im C
   assign rounded = 17'((33'(product_x) + (slot[1] ? -33'(product_y) : 33'(product_y)) + 33'sd16384) >>> 15);
 
-  logic t_re_clk;
-
-  if (GATE_FREE) begin : g_t_re_gate
-    cgate u_gate_t_re (.clk(clk), .enable(advance && (slot == 2'd3)), .scan_en(scan_en), .gclk(t_re_clk));
-  end else begin : g_t_re_free
-    assign t_re_clk = clk;
-  end
-
-  logic t_im_clk;
-
-  if (GATE_FREE) begin : g_t_im_gate
-    cgate u_gate_t_im (.clk(clk), .enable(advance && (slot == 2'd0)), .scan_en(scan_en), .gclk(t_im_clk));
-  end else begin : g_t_im_free
-    assign t_im_clk = clk;
-  end
-
-  always_ff @(posedge t_re_clk) begin
+  always_ff @(posedge clk) begin
     if (advance && (slot == 2'd3)) begin
       t_re <= rounded;
     end
-  end
-
-  always_ff @(posedge t_im_clk) begin
     if (advance && (slot == 2'd0)) begin
       t_im <= rounded;
     end
@@ -349,15 +283,7 @@ module chan_fft #(
   assign bottom_re = 17'((18'($signed(data_u[15:0])) - 18'(t_re) + 18'sd1) >>> 1);
   assign bottom_im = 17'((18'($signed(data_u[31:16])) - 18'(t_im) + 18'sd1) >>> 1);
 
-  logic result_clk;
-
-  if (GATE_FREE) begin : g_result_gate
-    cgate u_gate_result (.clk(clk), .enable(advance && (slot == 2'd1)), .scan_en(scan_en), .gclk(result_clk));
-  end else begin : g_result_free
-    assign result_clk = clk;
-  end
-
-  always_ff @(posedge result_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       result_1 <= '0;
       result_2 <= '0;

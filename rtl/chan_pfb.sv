@@ -1,10 +1,6 @@
-module chan_pfb #(
-  // the derivative gates the clocks of the multiply-accumulate registers, which load only with their reads
-  parameter bit GATE_FREE = 1'b0
-) (
+module chan_pfb (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        scan_en,
   input  logic [8:0]  phase,
   input  logic [15:0] frame,
   // the phase alone marks the first frame, since it waits at 511 until then
@@ -192,15 +188,7 @@ module chan_pfb #(
   logic signed [31:0] acc_im;
 
   // read data arrives late in the cycle after the read
-  logic operand_clk;
-
-  if (GATE_FREE) begin : g_operand_gate
-    cgate u_gate_operand (.clk(clk), .enable(read_1), .scan_en(scan_en), .gclk(operand_clk));
-  end else begin : g_operand_free
-    assign operand_clk = clk;
-  end
-
-  always_ff @(posedge operand_clk) begin
+  always_ff @(posedge clk) begin
     if (read_1) begin
       coef      <= cof_dout;
       sample_re <= dly_dout[11:0];
@@ -208,15 +196,7 @@ module chan_pfb #(
     end
   end
 
-  logic product_clk;
-
-  if (GATE_FREE) begin : g_product_gate
-    cgate u_gate_product (.clk(clk), .enable(read_2), .scan_en(scan_en), .gclk(product_clk));
-  end else begin : g_product_free
-    assign product_clk = clk;
-  end
-
-  always_ff @(posedge product_clk) begin
+  always_ff @(posedge clk) begin
     if (read_2) begin
       product_re <= coef * sample_re;
       product_im <= coef * sample_im;
@@ -224,30 +204,14 @@ module chan_pfb #(
   end
 
   // tap 7 starts the sum at the rounding constant of the final shift
-  logic sum_clk;
-
-  if (GATE_FREE) begin : g_sum_gate
-    cgate u_gate_sum (.clk(clk), .enable(read_3), .scan_en(scan_en), .gclk(sum_clk));
-  end else begin : g_sum_free
-    assign sum_clk = clk;
-  end
-
-  always_ff @(posedge sum_clk) begin
+  always_ff @(posedge clk) begin
     if (read_3) begin
       acc_re <= ((index_3[7:5] == 3'd7) ? 32'sd4096 : acc_re) + (keep_3 ? 32'(product_re) : 32'sd0);
       acc_im <= ((index_3[7:5] == 3'd7) ? 32'sd4096 : acc_im) + (keep_3 ? 32'(product_im) : 32'sd0);
     end
   end
 
-  logic branch_clk;
-
-  if (GATE_FREE) begin : g_branch_gate
-    cgate u_gate_branch (.clk(clk), .enable(read_4 && (index_4[7:5] == 3'd0)), .scan_en(scan_en), .gclk(branch_clk));
-  end else begin : g_branch_free
-    assign branch_clk = clk;
-  end
-
-  always_ff @(posedge branch_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pfb_branch <= '0;
       pfb_re     <= '0;

@@ -1,10 +1,6 @@
-module det #(
-  // the derivative gates the clocks of the registers that load only with a sample or in stage 3
-  parameter bit GATE_FREE = 1'b0
-) (
+module det (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        scan_en,
 
   // configuration
   input  logic        det_en,
@@ -63,18 +59,6 @@ module det #(
     end
   end
 
-  // gated clocks: the sample's registers load only with lv_valid, the block's only in stage 3
-  logic sample_clk;
-  logic block_clk;
-
-  if (GATE_FREE) begin : g_sample_gate
-    cgate u_gate_sample (.clk(clk), .enable(lv_valid), .scan_en(scan_en), .gclk(sample_clk));
-    cgate u_gate_block (.clk(clk), .enable(stage[3]), .scan_en(scan_en), .gclk(block_clk));
-  end else begin : g_sample_free
-    assign sample_clk = clk;
-    assign block_clk  = clk;
-  end
-
   // frame attributes, the same for all 32 channels of a frame
   logic        frame_fresh;
   logic        frame_settled;
@@ -82,7 +66,7 @@ module det #(
   logic        block_end;
   logic [15:0] start_frame;
 
-  always_ff @(posedge sample_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_fresh   <= 1'b0;
       frame_settled <= 1'b0;
@@ -106,16 +90,10 @@ module det #(
 
   always_ff @(posedge clk) begin
     sample_re <= lv_re;
-  end
-
-  always_ff @(posedge sample_clk) begin
     if (lv_valid) begin
       sample_im <= lv_im;
       chan_read <= lv_chan;
     end
-  end
-
-  always_ff @(posedge block_clk) begin
     if (stage[3]) begin
       chan_write <= chan_read;
     end
@@ -166,7 +144,7 @@ module det #(
   logic        active;
   logic [7:0]  threshold;
 
-  always_ff @(posedge block_clk) begin
+  always_ff @(posedge clk) begin
     if (stage[3]) begin
       block_sum <= partial_now + 21'(energy[18:0]);
       noise     <= noise_now;

@@ -1,10 +1,6 @@
-module live_out #(
-  // the derivative gates the clocks of the registers that load only with a sample
-  parameter bit GATE_FREE = 1'b0
-) (
+module live_out (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        scan_en,
   input  logic        fft_valid,
   input  logic [4:0]  fft_chan,
   input  logic [15:0] fft_re,
@@ -29,31 +25,15 @@ module live_out #(
   output logic [15:0] hist_frame
 );
 
-  // gated clocks: the sample's registers load only with fft_valid, the history write's with hw_next
-  logic sample_clk;
-  logic write_clk;
-
-  if (GATE_FREE) begin : g_sample_gate
-    cgate u_gate_sample (.clk(clk), .enable(fft_valid), .scan_en(scan_en), .gclk(sample_clk));
-  end else begin : g_sample_free
-    assign sample_clk = clk;
-  end
-
   // live port
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       live_valid <= 1'b0;
-    end else begin
-      live_valid <= fft_valid;
-    end
-  end
-
-  always_ff @(posedge sample_clk or negedge rst_n) begin
-    if (!rst_n) begin
       live_chan  <= '0;
       live_i     <= '0;
       live_q     <= '0;
     end else begin
+      live_valid <= fft_valid;
       if (fft_valid) begin
         live_chan <= fft_chan;
         live_i    <= fft_re;
@@ -66,18 +46,12 @@ module live_out #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       lv_valid <= 1'b0;
-    end else begin
-      lv_valid <= fft_valid;
-    end
-  end
-
-  always_ff @(posedge sample_clk or negedge rst_n) begin
-    if (!rst_n) begin
       lv_chan  <= '0;
       lv_re    <= '0;
       lv_im    <= '0;
       lv_frame <= '0;
     end else begin
+      lv_valid <= fft_valid;
       if (fft_valid) begin
         lv_chan  <= fft_chan;
         lv_re    <= fft_re;
@@ -93,29 +67,17 @@ module live_out #(
   assign hw_soon      = lv_valid;
   assign hw_soon_bank = lv_chan[2:0];
 
-  if (GATE_FREE) begin : g_write_gate
-    cgate u_gate_write (.clk(clk), .enable(hw_next), .scan_en(scan_en), .gclk(write_clk));
-  end else begin : g_write_free
-    assign write_clk = clk;
-  end
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       hw_next      <= 1'b0;
       hw_valid     <= 1'b0;
-    end else begin
-      hw_next  <= lv_valid;
-      hw_valid <= hw_next;
-    end
-  end
-
-  always_ff @(posedge write_clk or negedge rst_n) begin
-    if (!rst_n) begin
       hw_bank      <= '0;
       hw_addr      <= '0;
       hw_half      <= 1'b0;
       hw_data      <= '0;
     end else begin
+      hw_next  <= lv_valid;
+      hw_valid <= hw_next;
       if (hw_next) begin
         hw_bank <= lv_chan[2:0];
         hw_addr <= {lv_chan[4:3], lv_frame[7:1]};
