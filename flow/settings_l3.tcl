@@ -25,7 +25,7 @@ set channel_gate_clones 1
 set constant_repair_ports {scan_en test_mode}
 
 # clock tree: at the libraries' slew aim of 84 ps the tree drew 11.2 mW over the storm, with buf_8 and buf_16
-# at most levels (run 50); an aim of 150 ps at the slow corner and no buf_16 below the root build it of smaller
-# buffers (run 51: 120 ps took 1.7 mW off it); the sign-off holds the clock pins' slew to 150 ps at typical
-set cts_max_slew 0.15
+# at most levels (run 50); an aim of 120 ps at the slow corner and no buf_16 below the root build it of smaller
+# buffers, 1.7 mW less, with setup and hold met (run 51); 150 ps left the banks' read paths short of setup
+set cts_max_slew 0.12
 set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
