@@ -462,3 +462,54 @@ from the case generator's own summary of the ``workload`` vectors.
        gaps between passes, eight acquisitions and 32 channels with a burst
        in every frame of the window. On the previous vectors the run fails
        at three lanes with the lanes busy 22.04% of the window (run 44).
+
+Power of the derivative
+-----------------------
+
+Rows P1 to P4 come from the analysis of the derivative's power over the
+collision storm (run 50) and the attempts of release 1.3 (run 51), against
+the budget of 65.4 mW.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run
+   * - P1
+     - 2,859 registers stay on the free clock and draw 13.5 mW of internal
+       power, most of it at their clock pins; 1,920 of them do not change
+       over the window, and 1,815 of their bits load only with an enable.
+     - serious
+     - Clock gates at those loads, for the derivative only (``GATE_FREE``),
+       save 4.3 mW; they are not released, since no layout with them met
+       setup (P4). They are on the branch ``power-gates-more``.
+     - run 50; runs 51 R, RA, F: proved equal to release 1.2.1's RTL, bench
+       passes, 68.42 and 65.50 mW
+   * - P2
+     - The clock tree aims at a slew of 84 ps, under the 150 ps limit, and is
+       built of ``buf_8`` and ``buf_16`` at most levels: 11.2 mW.
+     - moderate
+     - The derivative's tree aims at 120 ps with no ``buf_16`` below the
+       root: 9.5 mW, timing met.
+     - run 51 A; recorded sign-off of release 1.3
+   * - P3
+     - Synthesis's clock gating takes 79 to 200 of the 1,815 enable bits,
+       and with a weight on power its netlist stopped global routing on two
+       congested regions.
+     - minor
+     - Not used; gates are written in the RTL.
+     - run 51 B
+   * - P4
+     - The banks' read data (6.76 ns of macro read in an 8.33 ns period)
+       closes by under 0.1 ns, and any new placement moves it: the gated
+       RTL missed setup by 0.05 to 0.24 ns on it, and one read pin drove
+       81 fF against 64.
+     - serious
+     - Open: the read register and the BIST compare need a place beside
+       their macro by construction before a change that moves the
+       placement is taken.
+     - run 51 R, RA, F
