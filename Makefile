@@ -243,6 +243,13 @@ own-power-units:
 		--label $(LEVEL) > $(OWN_OUT)/power_units.csv
 	@cat $(OWN_OUT)/power_units.csv
 
+# where the power over the storm window goes: by unit and kind, macro accesses, clock tree parts and gate duties,
+# repair buffers by cause, unit and region, and the nets of highest switching power (run 50); not a check
+own-power-analysis:
+	@mkdir -p $(OWN_OUT)
+	python3 scripts/power_analysis.py $(FINAL_SIGNOFF) --synth $(SYNTH_NETLIST) --netlist $(FINAL_NETLIST) --def $(FINAL_DEF) \
+		> $(OWN_OUT)/power_analysis.txt
+
 own-scan:
 	SCAN_OUT=$(OWN_OUT)/scan scripts/scan_flush.sh $(FINAL_NETLIST) $(LAYOUT_DIR)/scan_chains.txt
 
@@ -281,7 +288,7 @@ signoff:
 	$(MAKE) LEVEL=brx_l3 signoff-level SIGNOFF_ARGS="$(SIGNOFF_ARGS)" || status=1; \
 	exit $$status
 
-.PHONY: own-checks $(OWN_CHECKS) signoff signoff-level
+.PHONY: own-checks $(OWN_CHECKS) own-power-analysis signoff signoff-level
 
 # hand-off views: the abstract held to the layout, each timing view read back, and the copies that are committed
 
