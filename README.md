@@ -50,7 +50,10 @@ recorded figures met (run 48), and `SIGNOFF PASS brx_l3`, 31 passed with
 the 32 recorded figures met (run 49). The rows
 of the storm below (canceller pass, drop, current density and power) take
 run 46's figures, marked run 46; run 23's (775 cycles, 0.59% and 0.62%,
-31.1% and 29.4%, 48.2 mW) stay in its record.
+31.1% and 29.4%, 48.2 mW) stay in its record. Release 1.3 (below) changes only the derivative's clock
+tree; the recorded `make signoff` of commit e958b2d (run 52) rebuilt release
+1.0's netlists and DEF byte for byte again, and `brx` ends `SIGNOFF PASS`
+with the same figures.
 
 | target | requirement | measured (run 23, commit fc8ee92) | source |
 |---|---|---|---|
@@ -102,9 +105,10 @@ coverage, the derivative's lock, design and bench, and for each level the
 flow through scan stitching, the equivalence proof of that netlist, the
 early sign-off of the placed DEF and the floorplan check. It passed with an
 empty home folder on clean clones of commit 19001d2 in 8.3 minutes (run 34),
-of commit 974e012 in 7.7 minutes, of commit 04f52da in 8.8 minutes and of
-commit a51f947 in 8.2 minutes (beside run 47); the commits after a51f947
-change only documents and run records.
+of commit 974e012 in 7.7 minutes, of commit 04f52da in 8.8 minutes, of
+commit a51f947 in 8.2 minutes (beside run 47) and of commit d572b4c in 16
+minutes (beside run 52, which slowed it); the commits after d572b4c change
+only documents and run records.
 
 Margins at hand-off (run 23): setup +0.092 ns at the slow corner on
 history bank 5's write-back, where the macro's read takes 6.761 ns of the
@@ -115,6 +119,10 @@ and load items are in the record of run 23 (`make worst-paths`).
 
 Open:
 
+- Release 1.3: `brx_l3` draws 71.34 mW over the storm against its budget
+  of 65.4 mW; the goal is pending (section "Release 1.3" below, review rows
+  P1 to P4). The attempts that reach 68.42 and 65.50 mW miss setup on the
+  banks' read data and are not released.
 - The design is 64,825 cells against the plan's estimate of 33,000: the
   lanes (10,500 cells each), the acquisition (12,000) and the history
   datapath are two to three times their planned sizes.
@@ -281,7 +289,7 @@ no marker, 3 hours 37 minutes); the density rules were not run.
 | collision storm over its window | every channel busy, eight acquisitions, back-to-back passes | lanes busy 99.74% (only the two-cycle gaps between passes), 8 acquisitions, 32 channels with a burst | bench `workload`, 46 |
 | static IR drop at 1.25 x storm power | within 2% per rail | 0.85% VDD, 0.92% VSS | own drop script, 46 |
 | current density in straps and vias | under 70% of the DC limit | at most 41.2% VDD, 55.2% VSS | own drop script, 46 |
-| power over the storm window | | 72.8 mW (release 1.0: 48.4 mW); history slices and banks 23.5%, clock tree 15.4%, lane 0 9.1% | 46 |
+| power over the storm window | at most 65.4 mW (release 1.3's goal, pending) | 71.3 mW with release 1.3's clock tree (run 52; 72.8 mW in run 46); history slices and banks 24.0%, clock tree 13.3%, lane 0 9.3% | 52, 46 |
 | outline | 1.6:1 at 53 +/- 0.5% | 1.6002:1, 53.08% | outline script, 42 |
 | die area (goal of the limits) | at most 5,270,000 um2 | 5,245,879 um2 (2,897.28 x 1,810.62 um) | 42 |
 | cells | about 33,000, LANES 2 to 4 | 75,629 synthesized with LANES = 3; 88,736 placed, 1.2803 mm2 | 42 |
@@ -373,6 +381,85 @@ three banks are read and written at once, twice as fast as with two lanes,
 so the banks and lanes draw most of the 24.4 mW more than `brx`. The
 derivative's grid stays within the limits at that power, so it is kept.
 Release 1.0's and release 1.2's netlists and DEFs rebuilt byte for byte.
+
+## Release 1.3: power recovery of `brx_l3` (goal open)
+
+The locked limits give `brx_l3` a power budget of at most 65.4 mW over the
+collision storm (10% below release 1.2.1's 72.76 mW), with the function
+unchanged at every port, and add the storm goals (lanes busy at least 99%,
+eight acquisitions, 32 channels) at both levels. **The budget is not met**:
+the released layout draws 71.34 mW (run 52), and the goal stays in
+`signoff/pending` with the best figures of three attempts. Release 1.0's
+netlists and DEF rebuild byte for byte (run 52), and its RTL, constraints
+and flow settings are unchanged. Release 1.2.1 builds from its commit
+763852c (`git checkout 763852c`, then `make l3-layout` or `make signoff`).
+
+Analysis (run 50, `make l3-own-power-analysis`,
+`runs/reports/brx_l3_power_analysis_run50.txt`): of 72.76 mW, registers on
+the free clock draw 13.5 mW of internal power (2,859 registers, 1,920 of
+them idle over the window), the eight banks 11.4 mW (reads in 25 to 27%,
+writes in 9 to 10% of the cycles), the clock tree 11.2 mW (1,610 buffers of
+mostly `buf_8` and `buf_16` at a slew aim of 84 ps), repair buffers
+5.8 mW (4.2 mW of it the switching of long nets between the lanes and the
+banks' channels; hold buffers 0.5 mW), the lanes' logic 2.8 to 3.0 mW
+each. Review rows P1 to P4 give the findings.
+
+| fix | saving | run | released |
+|---|---|---|---|
+| clock tree at a slew aim of 120 ps, no `buf_16` below the root | 1.41 mW (tree 11.22 to 9.49 mW) | 51 A, 52 | yes |
+| clock gates at the loads of free-clock registers (scheduler, detector, acquisition, filter, FFT, live output, counters), derivative only | 4.33 mW | 51 R | no: setup -0.102 ns on a bank's read data |
+| both, the tree at 150 ps | 7.26 mW (65.50 mW) | 51 RA | no: setup -0.054 ns, a bank read pin at 81 fF |
+| synthesis's own clock gating under a weight on power | not judged | 51 B | no: global route stopped on congestion |
+
+Power by unit, mW: before (run 46) and released (run 52).
+
+| unit | run 46 | released layout (run 51 A) |
+|---|---|---|
+| history slices and banks | 17.11 | 17.09 |
+| clock tree | 11.22 | 9.49 |
+| lane 0 | 6.63 | 6.62 |
+| lane 2 | 6.51 | 6.42 |
+| lane 1 | 6.23 | 6.22 |
+| repair and port buffers | 5.79 | 5.95 |
+| front end | 5.43 | 5.41 |
+| other macros | 4.68 | 4.68 |
+| acquisition | 2.56 | 2.56 |
+| scheduler and replay | 2.45 | 2.44 |
+| detector | 2.01 | 2.01 |
+| registers, BIST and TAP | 1.46 | 1.47 |
+| other top-level cells | 0.67 | 1.00 |
+| total | 72.76 | 71.34 |
+
+The gates of attempts R, RA and F are proved equal to release 1.2.1's RTL
+and pass the bench, but each of their layouts missed setup on the banks'
+read data, whose macro read takes 6.76 ns of the 8.33 ns period and which
+closed by 0.09 ns in release 1.2.1 (review row P4). They are kept on the
+branch `power-gates-more` and in `runs/patches/power-gates-more.patch`; a
+further set there is not proved equal. What limits the figure is that read
+path: until the read register and the readers sit beside their macro by
+construction, a change that moves the placement can break it.
+
+Figures of the released layout (run 52, the recorded `make signoff` on a
+clean clone of commit e958b2d):
+
+| figure | release 1.2.1 | release 1.3 |
+|---|---|---|
+| power over the storm window | 72.76 mW (run 46) | 71.34 mW (run 52) |
+| sign-off checks of `brx_l3` | 30 passed (run 46) | every check passed but `goals`, which fails on `power_mw` alone, listed as pending (run 52; the verdict line had not been written when this session ended) |
+| setup / hold slack | +0.086 / +0.078 ns (run 42) | +0.087 / +0.095 ns (run 51, sign-off's slack check on the same layout: the ECO stage's DEF of run 52 has the same sha256) |
+| clock tree of `clk` | 1,505 buffers, skew 300 ps (run 50) | 1,626 buffers, skew 346 ps on the tree's estimate, largest slew at a register 121.8 ps at slow; sign-off's clock check passes (runs 51, 52) |
+| storm | lanes busy 99.74%, 8 acquisitions, 32 channels | the same: RTL and bench unchanged (run 52's bench passes) |
+| die, outline, cells | 5,245,879 um2, 75,629 synthesized | the same synthesized netlist and floorplan (sha256 2393a179...) |
+| drop, current density, tap currents | 0.85 / 0.92%, 41.2 / 55.2%, 26.9 mA (run 46) | sign-off's drop check passes at 71.34 mW (run 52); the own drop script's maps and tap currents were not taken this session, so the integration notes keep run 46's figures, taken at the higher power of 72.76 mW |
+
+`brx` in the same clone: `SIGNOFF PASS`, 30 passed, figures equal run 46's,
+every own script passing, its netlists and DEF byte for byte release 1.0's
+(run 52; its level was run again in the clone after a stray process of a
+stopped attempt wrote into its folder, see the record). `brx_eco` stays
+`SIGNOFF OPEN` on its `tool:` rows. Not done in this session: the release
+run of `brx_l3` (it cannot pass while the power goal is open), the own
+scripts at `brx_l3` on run 52, and the integration notes' new power
+figures.
 
 ## Using the repository
 
