@@ -542,7 +542,7 @@ core                          2,798.40 x 1,738.80 um               2,877.12 x 1,
 LEF and Liberty               ``views/brx.lef``,                   ``views/brx_l3.lef``,
                               ``views/brx_CORNER.lib``             ``views/brx_l3_CORNER.lib``
 built views                   ``build/layout/views``               ``build/l3/layout/views``
-power over the storm window   48.4 mW (run 46)                     72.8 mW (run 46)
+power over the storm window   48.4 mW (run 46)                     71.3 mW (run 52, release 1.3)
 setup / hold slack inside     +0.092 / +0.086 ns                   +0.086 / +0.078 ns
 ============================= ==================================== ====================================
 
@@ -644,7 +644,11 @@ outline, VDD and VSS side by side 10 um apart. The VDD pins are at x =
 719.29 and 2,167.87 um on both edges (y = 5.0 and 1,805.62 um) and at
 (1,443.58, 905.31) um, and each VSS pin lies 10 um east of its VDD pin.
 
-The derivative draws 72.8 mW over the storm window (run 46), against
+Release 1.3's clock tree brings the derivative's power over the storm
+window to 71.3 mW (run 52); the tap currents, drop and density below were
+taken at release 1.2.1's 72.8 mW and are not renewed yet, so they are an
+upper bound of the released layout's. The derivative drew 72.8 mW over the
+storm window (run 46), against
 48.4 mW for ``brx``: its three lanes run their jobs through every pass and
 read and write three banks at once, twice as fast as two lanes do. The tap
 currents at 1.25 times that power, from the drop script on run 46
