@@ -2,7 +2,7 @@ Recorded sign-off of release 1.3
 ================================
 
 ``make signoff SIGNOFF_ARGS="--record -j 12"`` on a clean clone of commit
-e958b2d, started 22:23; at 00:55 its ``brx_l3`` level was still in its last checks, and this record was written then.
+e958b2d, started 22:23; its ``brx_l3`` level's sign-off ended at 00:58, and this record was completed while that level's own scripts were still running.
 
 A process of an earlier attempt at this run, stopped by hand when the
 derivative's views had to be committed first, was left running and wrote
@@ -17,7 +17,7 @@ beside the rest of the run). Its verdict and own scripts are below.
 
     SIGNOFF PASS brx: 30 passed; not applicable: lock, frozen, levels, record
     SIGNOFF OPEN brx_eco (not signed off): 27 passed; open: frozen, goals; not applicable: lock, rebuilt, levels, faults, record
-    brx_l3: every check passed but goals (8 of 9 goals met; power_mw 71.344, at most 65.4, pending); the verdict line was not yet written
+    SIGNOFF OPEN brx_l3 (not signed off): 29 passed; open: goals; not applicable: lock, frozen, levels, record
 
 Release 1.0 rebuilt byte for byte: the synthesized netlist, final DEF and
 final netlist of ``brx`` have the sha256 sums of run 34 (3848ffe7...,
@@ -36,8 +36,12 @@ placement, grid, crossings, coverage, mutants, parasitics, electrical,
 slack, corners, constrained, clocks, exceptions, sdc, routing, macros,
 power, ir, drc and lvs. ``goals`` fails on ``power_mw`` alone: 71.344 mW
 against at most 65.4 mW, the pending row's item. The storm goals pass.
-Not judged before this record was written: the fault check and the record
-check, and the own scripts at ``brx_l3``.
+Figures of ``brx_l3``: power 71.344 mW, setup +0.087 ns, hold +0.095 ns,
+die 5,245,873 um2, the sign-off's static drop 0.72%, clock slew at
+typical 86.6 ps, lanes busy 99.74%, pass 462 cycles; ``runs/signoff.csv``
+holds the recorded rows (seven rows changed). The own scripts at
+``brx_l3`` were still running when the session's time ended; their
+figures are not recorded.
 
 Not run: the release run (``signoff run --release``) of ``brx_l3`` on this
 build; the session ended before it could finish. With the power goal

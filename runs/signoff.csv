@@ -74,16 +74,16 @@ brx_l3,bench_storm_min_channels,32
 brx_l3,bench_storm_start_ns,1.17467e+06
 brx_l3,bench_timing_frequency_error,26
 brx_l3,bench_timing_start_error_frames,0
-brx_l3,cell_area_um2,1.28031e+06
+brx_l3,cell_area_um2,1.28914e+06
 brx_l3,core_area_um2,5.14412e+06
 brx_l3,die_area_um2,5.24587e+06
-brx_l3,excepted_endpoints,118
+brx_l3,excepted_endpoints,120
 brx_l3,exceptions,21
-brx_l3,hold_slack_ns,0.078117
+brx_l3,hold_slack_ns,0.095141
 brx_l3,max_delays_ns,8.333
 brx_l3,period_ns,8.333
-brx_l3,power_mw,72.7561
-brx_l3,setup_slack_ns,0.085636
+brx_l3,power_mw,71.344
+brx_l3,setup_slack_ns,0.086544
 brx_l3,synth_cells,75629
-brx_l3,timed_endpoints,37702
-brx_l3,wire_length_um,6.11101e+06
+brx_l3,timed_endpoints,37703
+brx_l3,wire_length_um,6.20344e+06
