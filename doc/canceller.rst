@@ -175,11 +175,12 @@ Decision port
 The port counts the beats of a packet and knows, from the length in the first
 beat, which beat must be the last (beat 1 + ceil(L / 16), counted from 0).
 
-``dec_ready`` is low in reset and otherwise high whenever ``canc_en`` is 0, a
-table entry is free, or the next beat is not the one that the length makes the
-last. A
-first beat is therefore always taken, and only the expected last beat of a
-well-formed packet waits for a free entry.
+``dec_ready`` is low while the core is in reset and in the first cycle after
+the core reset ends, and otherwise high whenever ``canc_en`` is 0, a table
+entry is free, or the next beat is not the one that the length makes the last.
+A first beat is taken even when the pass table is full, except in the place of
+the expected last beat of a packet under way, where it waits for a free entry
+like that last beat.
 
 ============================================ ===================================
 packet                                       outcome

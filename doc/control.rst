@@ -68,8 +68,9 @@ access stays in decode while the previous handshake is still ending (see
 "Coefficient handshake").
 
 The registers in the AXI domain honour ``s_axi_wstrb`` byte by byte. A
-coefficient write needs bytes 0 and 1. Writes to ``ID``, the counters and
-``FRAME`` have no effect and answer OKAY, unless the core is in reset. A
+coefficient write needs bytes 0 and 1. Writes to ``ID`` have no effect and
+answer OKAY. Writes to the counters and ``FRAME`` have no effect and answer
+OKAY unless the core is in reset. A
 coefficient read returns the coefficient in bits 15:0 and zero in bits 31:16.
 Every access answered with SLVERR returns zero read data.
 
@@ -105,7 +106,9 @@ these cycles, the access ends with SLVERR. This gives the following rules.
   cycle after the core is seen in reset.
 - Any core-window access whose answer is not yet sent when the core reset
   begins ends with SLVERR. A coefficient write that ends so may or may not
-  have been performed.
+  have been performed. A core reset that begins less than two AXI cycles
+  before the answer is raised may leave it OKAY; a read then returns the
+  value read before the reset.
 
 Coefficient handshake
 ~~~~~~~~~~~~~~~~~~~~~

@@ -202,14 +202,16 @@ A packet is discarded and counted in ``DEC_BAD`` when its length field is 0
 or above 56, when ``dec_last`` comes on another beat than the one that the
 length gives, or when a beat with bit 32 set arrives inside a packet; in the
 last case the new beat starts a new packet. Beats without bit 32 outside a
-packet are ignored and not counted. A first beat is always taken, even when
-the pass table is full; only the last beat waits for a free entry. A packet whose span cannot be
+packet are ignored and not counted. A first beat is taken even when the pass
+table is full, except in the place of the expected last beat of a packet under
+way, where it waits for a free entry like that last beat. A packet whose span cannot be
 cancelled before it is overwritten is discarded and counted in ``DEC_LATE``
 (see "Canceller timing" below).
 
 ``dec_ready`` is high whenever the pass table has a free entry or the packet
-under way has not yet reached its last beat, and low while ``rst_n`` is
-asserted. The last beat of a packet is taken only when an entry is free.
+under way has not yet reached its last beat. ``dec_ready`` is low while the
+core is in reset and in the first cycle after the core reset ends. The last
+beat of a packet is taken only when an entry is free.
 
 Replay
 ------
@@ -219,8 +221,10 @@ packets, for channels c-1, c and c+1 in that order (channel 31 is next to
 channel 0). Each packet is a header beat followed by the history words that
 hold the span, from word floor(s / 2) to word floor((s + 4L - 1) / 2), in
 frame order, each word in one beat with the earlier (even) frame in bits
-31:0. Bit 64 is 1 on the header and 0 elsewhere; ``rpl_last`` is 1 on the
-packet's last beat.
+31:0. The half of a word outside the span holds what the history holds there
+when the word is read (in the first word of an odd s, frame s - 1, or frame
+s + 255 once that frame has been written). Bit 64 is 1 on the header and 0
+elsewhere; ``rpl_last`` is 1 on the packet's last beat.
 
 Header beat:
 
@@ -258,7 +262,9 @@ Canceller timing
 ----------------
 
 Ages are the 16-bit difference f - s, where f is the number of the last frame
-written to the history. The scheduler keeps up to four pending passes. It
+written to the history. The scheduler uses f as it was one cycle earlier, and
+drops a pending pass past its deadline at most four cycles after ``FRAME``
+changes. The scheduler keeps up to four pending passes. It
 issues a pass when no other pass runs, when its three channels are free,
 when no stronger pending pass shares any of those channels, when its span is
 complete (f - s >= 4L) and when at most one earlier replay is still
@@ -345,7 +351,9 @@ offset     name           kind   reset      description
 ========== ============== ====== ========== ===========================================
 
 ``CTRL``, ``DET_THR``, ``NOISE_INIT``, ``PRE_*`` and ``STATUS`` are in the AXI
-clock's domain and are reset by ``axi_aresetn`` alone. The counters, ``FRAME``
+clock's domain and are reset by ``axi_aresetn`` alone. ``ID`` is a constant,
+read and written like the registers in the AXI domain, also while the core is
+in reset. The counters, ``FRAME``
 and the coefficients are in the core clock's domain (the core window) and are
 cleared by a core reset (the coefficients are lost, not cleared). Counters
 stop at 0xFFFF.
@@ -354,6 +362,8 @@ A core-window access made while the core is in reset (``rst_n``
 synchronized into the AXI domain, or the BIST hold) completes at once with
 SLVERR and no effect. An access already passed to the core when a core reset
 begins completes with SLVERR; a write then may or may not have taken effect.
+A core reset that begins less than two AXI cycles before the answer is raised
+may leave it OKAY; a read then returns the value read before the reset.
 A coefficient write is performed whole or not at all. Reads of the
 registers in the AXI domain are never refused.
 
