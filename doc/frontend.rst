@@ -124,7 +124,7 @@ branch b    ready at w_b     ``pfb_valid`` at
 
 So the 32 filter writes of the FFT buffer lie at the phases of the form
 8i + 5 from 13 to 269, all but 37. Every one is odd, which keeps them off the
-output reads below.
+output reads below while frames follow each other every 512 cycles.
 
 FFT buffer
 ----------
@@ -190,17 +190,29 @@ age of frame n         accesses     content
 ====================== ============ ==========================================
 
 Stage ranges overlap because a stage's first reads come before the previous
-stage's last writes. Between ages 202 and 553 the stream holds for 28 cycles:
-9 filter writes of frame n, 3 filter writes of frame n + 1 (ages 525, 533 and
-541) and 16 output reads. Ages from 512 lie in frame n + 1, whose filter
-writes take phases 13 .. 269 of the other half, and whose stream starts at
-its age 202, long after the stream of frame n has ended. Of the 512 port
-cycles of a frame 384 are used and 128 are free.
+stage's last writes. The table is for frame n + 1 ending 512 cycles after
+frame n. Frame n + 1 then starts at age 512, and its filter writes take
+phases 13 .. 269 of the other half. Between ages 202 and 553 the stream holds
+for 28 cycles: 9 filter writes of frame n, 3 filter writes of frame n + 1
+(ages 525, 533 and 541) and 16 output reads. The stream of frame n + 1
+starts at its age 202, long after the stream of frame n has ended. Of the
+512 port cycles of a frame 384 are used and 128 are free.
 
-No cycle is booked twice. Filter writes are at odd phases, output reads at
-multiples of 4, and the stream takes only the cycles that neither uses. An
-output read that meets a filter write is skipped, which only input outside
-the specification can cause.
+A longer gap before the last sample of frame n + 1 starts that frame at age
+512 + d, and its filter writes come at ages 517 + d + 8i. For d of the form
+4m + 3 (up to 99) one of them falls on an output read of frame n. The read
+keeps the port, and the filter write waits one cycle in a hold register
+beside the port (``held_valid``, ``held_addr``, ``held_data``), where neither
+an output read nor another filter write can be. The output reads, and with
+them the live latency, never move. A later start of frame n + 1 moves its
+filter writes later and no earlier, so the stream of frame n ends no later
+than in the table, and every channel's read still follows the last write of
+its word.
+
+No cycle is booked twice. Filter writes are at odd phases of their own
+frame, output reads at multiples of 4 of theirs, a filter write that meets
+an output read follows it in the next cycle, and the stream takes only the
+cycles that none of these uses.
 
 The two start phases are the earliest that work. At 202 every stage-0 read
 comes after the filter write of its input in both halves. On odd frames the

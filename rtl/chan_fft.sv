@@ -88,12 +88,14 @@ module chan_fft (
   endfunction
 
   // output sequencer
-  // channel k is read 492 + 4k cycles into its frame, a multiple of 4, which no filter write can take
+  // Channel k is read 492 + 4k cycles into its frame. The next frame's filter writes follow that frame's
+  // own start, so one can fall on an output read when a frame ends late: the read keeps the port and the
+  // write waits one cycle in a hold register.
   logic       out_on;
   logic [6:0] out_count;
   logic       out_read;
 
-  assign out_read = out_on && (out_count[1:0] == 2'd0) && !pfb_valid;
+  assign out_read = out_on && (out_count[1:0] == 2'd0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -129,9 +131,11 @@ module chan_fft (
   logic       write_2;
   logic       bfly_access;
 
+  logic       pfb_write;
+
   assign group      = step[8:2];
   assign slot       = step[1:0];
-  assign advance    = bfly_on && !pfb_valid && !out_read;
+  assign advance    = bfly_on && !pfb_write && !out_read;
   assign bfly_index = slot[1] ? (group - 7'd1) : group;
   assign bfly_addr  = bfly_pos(bfly_index, slot[0] ~^ slot[1]);
 
@@ -160,17 +164,39 @@ module chan_fft (
 
   // frame buffer port
   // v[b] goes to u[b + 16 (n mod 2)], which is stored at the bit-reversed address
-  logic [4:0] pfb_addr;
+  logic [4:0]  pfb_addr;
+  logic        held_valid;
+  logic [5:0]  held_addr;
+  logic [31:0] held_data;
 
-  assign pfb_addr = {pfb_branch[0], pfb_branch[1], pfb_branch[2], pfb_branch[3], pfb_branch[4] ^ frame[0]};
+  assign pfb_addr  = {pfb_branch[0], pfb_branch[1], pfb_branch[2], pfb_branch[3], pfb_branch[4] ^ frame[0]};
+  assign pfb_write = (pfb_valid && !out_read) || held_valid;
 
-  assign fbuf_req = {pfb_valid, bfly_access, out_read};
-  assign fbuf_men = pfb_valid || bfly_access || out_read;
-  assign fbuf_wen = pfb_valid || write_1 || write_2;
+  // held filter write
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held_valid <= 1'b0;
+    end else begin
+      held_valid <= pfb_valid && out_read;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pfb_valid && out_read) begin
+      held_addr <= {frame[0], pfb_addr};
+      held_data <= {pfb_im, pfb_re};
+    end
+  end
+
+  assign fbuf_req = {pfb_write, bfly_access, out_read};
+  assign fbuf_men = pfb_write || bfly_access || out_read;
+  assign fbuf_wen = pfb_write || write_1 || write_2;
   assign fbuf_ren = read_a || read_u || out_read;
 
   always_comb begin
-    if (pfb_valid) begin
+    if (held_valid) begin
+      fbuf_addr = held_addr;
+    end else if (pfb_write) begin
       fbuf_addr = {frame[0], pfb_addr};
     end else if (out_read) begin
       fbuf_addr = {fft_frame[0], out_count[6:2]};
@@ -183,7 +209,9 @@ module chan_fft (
   logic [31:0] result_2;
 
   always_comb begin
-    if (pfb_valid) begin
+    if (held_valid) begin
+      fbuf_din = {32'd0, held_data};
+    end else if (pfb_write) begin
       fbuf_din = {32'd0, pfb_im, pfb_re};
     end else if (slot[0]) begin
       fbuf_din = {32'd0, result_2};
