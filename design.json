@@ -2,6 +2,7 @@
  "top": "brx",
  "files": [
   "rtl/reset_sync.sv",
+  "rtl/reset_edge.sv",
   "rtl/sync2.sv",
   "rtl/cgate.sv",
   "rtl/sram_sp.sv",

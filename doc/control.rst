@@ -39,13 +39,45 @@ The core reset is ``core_rst_n`` of ``brx``, which is low while ``rst_n``
 and of ``FRAME`` sample their ``clk`` registers at an ``axi_aclk`` edge
 without a synchronizer.
 
+Reset timing
+~~~~~~~~~~~~
+
+A reset that asserts asynchronously clears its registers at any point of a
+cycle. A register of another reset domain that samples them could then take
+a mix of old and new values. Every register whose output reaches logic of
+another reset domain therefore takes its reset synchronously, from a
+``reset_edge`` register that samples the reset's synchronized level. The
+change then reaches the other domain as an ordinary timed transfer, because
+``axi_aclk`` and ``clk`` are timed together.
+
+======================================= ========================= ==========================
+registers                               reset                     takes effect at
+======================================= ========================= ==========================
+sequencer, read data, ``CTRL`` to       ``axi_aresetn``,          the second ``axi_aclk``
+``PRE_*``, ``STATUS`` bit 0             ``u_axi_rst_edge``        edge after it asserts
+ready and valid outputs                 ``axi_aresetn``, gated    at once
+                                        with its synchronized
+                                        level
+``coef_req``, ``coef_we``               core reset,               the second ``axi_aclk``
+                                        ``u_core_rst_sync`` and   edge after it begins
+                                        ``u_core_rst_edge``
+counters, ``hist_frame``,               core reset,               the second ``clk`` edge
+``coef_ack``, ``coef_rdata``            ``u_core_rst_edge`` of    after it begins
+                                        ``brx``
+rest of the core                        core reset                at once
+======================================= ========================= ==========================
+
+Each of these resets also ends one edge later than the synchronized level
+that it samples. The AXI slave therefore leaves reset at the third rising
+edge of ``axi_aclk`` after ``axi_aresetn`` rises.
+
 Access sequence
 ~~~~~~~~~~~~~~~
 
 The slave takes one access at a time. Its ready outputs come from registers.
 ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are each high for
-exactly one cycle, the cycle after the slave, while idle, saw the matching
-valid. A write takes its address and its data in either order. A read is
+exactly one cycle, the cycle after the slave, while idle and with
+``coef_req`` and ``coef_ack`` low, saw the matching valid. A write takes its address and its data in either order. A read is
 taken only while no write address or data is held and ``s_axi_awvalid`` and
 ``s_axi_wvalid`` are low, so a write waiting beside a read goes first.
 
@@ -59,13 +91,13 @@ register in the AXI domain, unlisted offset     h + 1       h + 2
 refused core-window access                      h + 1       h + 2, SLVERR
 coefficient write without bytes 0 and 1         h + 1       h + 2, SLVERR
 counter or ``FRAME``                            h + 1       h + 5
-coefficient                                     h + 1 or    u + 4
-                                                later
+coefficient                                     h + 1       u + 4
 =============================================== =========== ====================
 
-u is the cycle in which the slave first sees ``coef_ack`` high. A coefficient
-access stays in decode while the previous handshake is still ending (see
-"Coefficient handshake").
+u is the cycle in which the slave first sees ``coef_ack`` high. The slave
+takes no new access while the previous coefficient handshake is still ending,
+so a coefficient access never waits after its handshake (see "Coefficient
+handshake").
 
 The registers in the AXI domain honour ``s_axi_wstrb`` byte by byte. A
 coefficient write needs bytes 0 and 1. Writes to ``ID`` have no effect and
@@ -79,7 +111,8 @@ Core state in the AXI domain
 
 The core reset reaches the AXI domain through a ``reset_sync`` on
 ``axi_aclk``, which holds even a reset of one ``clk`` cycle for two AXI
-edges, and then through one register and a ``sync2`` reset by the AXI reset.
+edges, and then through one register and a ``sync2`` without a reset, which follows the
+core through an AXI reset.
 The result is a level that is safe to sample and that is 1 while the core is
 up. ``STATUS`` bit 1 reads its inverse. A core-window access is accepted
 exactly when that level is 1 in its decode cycle.
@@ -116,7 +149,7 @@ Coefficient handshake
 ===== ======== ================================================================
 phase side     event
 ===== ======== ================================================================
-1     AXI      ``coef_req`` rises at the end of decode, with ``coef_we``,
+1     AXI      ``coef_req`` rises one edge after decode, with ``coef_we``,
                ``coef_addr`` and ``coef_wdata`` stable until phase 3
 2     core     ``chan_pfb`` performs the access in a free slot and raises
                ``coef_ack`` with ``coef_rdata``
@@ -125,17 +158,23 @@ phase side     event
 4     core     ``coef_ack`` falls
 ===== ======== ================================================================
 
-A request starts only while both ``coef_req`` and ``coef_ack`` are low. The
-request and its fields are cleared by the core reset through the reset
-synchronizer, and never by ``axi_aresetn``. An AXI reset therefore leaves a
-request under way to finish in the core, so a coefficient write is performed
-whole. Its answer is lost with the rest of the access. A core reset clears
-``coef_req`` at once and holds it low until two AXI edges after the core
-reset ends, so ``chan_pfb`` never sees a request from before its reset. The
-AXI side ignores ``coef_ack`` while the core is seen in reset.
+Because the slave takes an access only while ``coef_req`` and ``coef_ack``
+are low, every request finds both low. The request is cleared by the core
+reset and never by ``axi_aresetn``. An AXI reset therefore leaves a request
+under way to finish in the core, so a coefficient write is performed whole.
+Its answer is lost with the rest of the access. No request is made at the
+edge at which ``u_axi_rst_edge`` first holds the AXI reset. A write whose
+handshake was followed by an ``axi_aclk`` edge before ``axi_aresetn``
+asserted has made its request by then, and one whose handshake the reset
+follows before the next edge makes none. A core reset clears ``coef_req`` at
+the second AXI edge after it begins and holds it low until three AXI edges
+after the core reset ends. ``chan_pfb`` is in reset meanwhile, so it never
+sees a request from before its reset. The AXI side ignores ``coef_ack``
+while the core is seen in reset.
 
 The configuration outputs (``det_en`` to ``pre_len``) take their reset values
-at once when ``axi_aresetn`` is asserted, and the core goes on with them.
+at the second ``axi_aclk`` edge after ``axi_aresetn`` is asserted, and the
+core goes on with them.
 
 Status and counters
 ~~~~~~~~~~~~~~~~~~~

@@ -384,8 +384,10 @@ reset           what it does alone
                 ``rx_valid`` after the reset has ended. A packet cut by the reset is not
                 finished; the first beat after release must be a first beat.
                 Registers in the AXI domain keep their values.
-``axi_aresetn`` The AXI slave and its registers return to their reset values,
-                and an access under way is dropped without a response. A
+``axi_aresetn`` The AXI slave and its registers return to their reset values
+                at the second rising edge of ``axi_aclk`` after the assertion,
+                and an access under way is dropped without a response. The
+                ready and valid outputs fall at once. A
                 coefficient write is performed once, whole, if its address and
                 data had both been accepted and a rising edge of ``axi_aclk``
                 followed that handshake before the reset asserted; otherwise it
@@ -400,9 +402,9 @@ reset           what it does alone
 
 Every reset releases through a two-stage synchronizer on its own clock: the
 logic leaves reset at the second rising edge of that clock after the port
-rises, and inputs before that edge are ignored (an ``rx_valid``, a TMS value,
-an AXI handshake). The first cycle after a reset ends is the one that follows
-that edge.
+rises (the third for the AXI slave), and inputs before that edge are ignored
+(an ``rx_valid``, a TMS value, an AXI handshake). The first cycle after a
+reset ends is the one that follows that edge.
 
 No port accepts a transfer while the logic behind it is in reset: during
 ``axi_aresetn`` the AXI ready outputs are low; during a core reset

@@ -3,6 +3,7 @@ module axi_regs (
   input  logic        axi_rst_n,
   input  logic        clk,
   input  logic        core_rst_n,
+  input  logic        core_rst_edge_n,
   input  logic        test_mode,
 
   // axi4-lite slave
@@ -66,10 +67,23 @@ module axi_regs (
 
   localparam logic [31:0] BLOCK_ID = 32'h4252_5801;
 
+  // axi reset at an edge
+  // The slave's registers take the axi reset synchronously, one edge after it asserts, because several of them
+  // reach core logic that this reset does not clear. Only the ready and valid outputs fall at once.
+  logic axi_rst_edge_n;
+
+  reset_edge u_axi_rst_edge (
+    .clk       (axi_aclk),
+    .arst_n    (axi_rst_n),
+    .test_mode (test_mode),
+    .rst_n_o   (axi_rst_edge_n)
+  );
+
   // core reset seen from the axi domain
   // the reset synchronizer holds even a short core reset for two axi edges. The access logic is reset by the
   // axi reset alone, so it reads the core's state through a second synchronizer.
   logic core_rst_axi_n;
+  logic core_rst_axi_edge_n;
   logic core_ready;
   logic core_up;
 
@@ -80,6 +94,13 @@ module axi_regs (
     .rst_n_o   (core_rst_axi_n)
   );
 
+  reset_edge u_core_rst_edge (
+    .clk       (axi_aclk),
+    .arst_n    (core_rst_axi_n),
+    .test_mode (test_mode),
+    .rst_n_o   (core_rst_axi_edge_n)
+  );
+
   always_ff @(posedge axi_aclk or negedge core_rst_axi_n) begin
     if (!core_rst_axi_n) begin
       core_ready <= 1'b0;
@@ -88,9 +109,10 @@ module axi_regs (
     end
   end
 
+  // no reset, so the level follows the core through an axi reset
   sync2 u_core_up_sync (
     .clk   (axi_aclk),
-    .rst_n (axi_rst_n),
+    .rst_n (1'b1),
     .d     (core_ready),
     .q     (core_up)
   );
@@ -106,12 +128,18 @@ module axi_regs (
     TAKE_WRITE,
     TAKE_READ,
     DECODE,
+    COEF_START,
     COEF_WAIT,
     CONFIRM,
     RESPOND
   } state_t;
 
   state_t      state;
+  logic        aw_ready;
+  logic        w_ready;
+  logic        ar_ready;
+  logic        b_valid;
+  logic        r_valid;
   logic        aw_held;
   logic        w_held;
   logic        access_write;
@@ -129,6 +157,7 @@ module axi_regs (
   logic        is_core_reg;
   logic        is_window;
   logic        bad_strobe;
+  logic        coef_idle;
   logic        coef_start;
 
   assign reg_index   = access_addr[7:0];
@@ -138,7 +167,11 @@ module axi_regs (
   assign is_window   = is_coef || is_core_reg;
   assign bad_strobe  = is_coef && access_write && access_strb[1:0] != 2'b11;
 
-  assign coef_start = state == DECODE && is_coef && core_up && !bad_strobe && !coef_req && !coef_ack;
+  // A new access is taken only once the last coefficient request has ended, so that a coefficient access
+  // never waits after its handshake. The request is made one edge after decode, and not at the edge that
+  // follows an axi reset's assertion, which keeps a write taken just before that reset without effect.
+  assign coef_idle  = !coef_req && !coef_ack;
+  assign coef_start = state == COEF_START && core_up && axi_rst_edge_n;
 
   // counters
   logic [3:0]       count_inc;
@@ -147,8 +180,8 @@ module axi_regs (
   assign count_inc = {rpl_abort_inc, dec_bad_inc, dec_late_inc, acq_drop_inc};
 
   for (genvar i = 0; i < 4; i++) begin : g_count
-    always_ff @(posedge clk or negedge core_rst_n) begin
-      if (!core_rst_n) begin
+    always_ff @(posedge clk) begin
+      if (!core_rst_edge_n) begin
         count[i] <= '0;
       end else if (count_inc[i] && count[i] != 16'hFFFF) begin
         count[i] <= count[i] + 16'd1;
@@ -183,40 +216,42 @@ module axi_regs (
   end
 
   // sequencer
-  always_ff @(posedge axi_aclk or negedge axi_rst_n) begin
-    if (!axi_rst_n) begin
+  always_ff @(posedge axi_aclk) begin
+    if (!axi_rst_edge_n) begin
       state         <= IDLE;
       aw_held       <= 1'b0;
       w_held        <= 1'b0;
       access_write  <= 1'b0;
-      s_axi_awready <= 1'b0;
-      s_axi_wready  <= 1'b0;
-      s_axi_arready <= 1'b0;
-      s_axi_bvalid  <= 1'b0;
-      s_axi_rvalid  <= 1'b0;
+      aw_ready      <= 1'b0;
+      w_ready       <= 1'b0;
+      ar_ready      <= 1'b0;
+      b_valid       <= 1'b0;
+      r_valid       <= 1'b0;
       response      <= OKAY;
       confirm_count <= '0;
       confirm_cut   <= 1'b0;
     end else begin
       case (state)
         IDLE: begin
-          if ((s_axi_awvalid && !aw_held) || (s_axi_wvalid && !w_held)) begin
-            s_axi_awready <= s_axi_awvalid && !aw_held;
-            s_axi_wready  <= s_axi_wvalid && !w_held;
-            state         <= TAKE_WRITE;
+          if (!coef_idle) begin
+            state <= IDLE;
+          end else if ((s_axi_awvalid && !aw_held) || (s_axi_wvalid && !w_held)) begin
+            aw_ready <= s_axi_awvalid && !aw_held;
+            w_ready  <= s_axi_wvalid && !w_held;
+            state    <= TAKE_WRITE;
           end else if (s_axi_arvalid && !aw_held && !w_held) begin
-            s_axi_arready <= 1'b1;
-            state         <= TAKE_READ;
+            ar_ready <= 1'b1;
+            state    <= TAKE_READ;
           end
         end
 
         TAKE_WRITE: begin
-          s_axi_awready <= 1'b0;
-          s_axi_wready  <= 1'b0;
-          aw_held       <= aw_held || s_axi_awready;
-          w_held        <= w_held || s_axi_wready;
-          access_write  <= 1'b1;
-          if ((aw_held || s_axi_awready) && (w_held || s_axi_wready)) begin
+          aw_ready     <= 1'b0;
+          w_ready      <= 1'b0;
+          aw_held      <= aw_held || aw_ready;
+          w_held       <= w_held || w_ready;
+          access_write <= 1'b1;
+          if ((aw_held || aw_ready) && (w_held || w_ready)) begin
             state <= DECODE;
           end else begin
             state <= IDLE;
@@ -224,39 +259,41 @@ module axi_regs (
         end
 
         TAKE_READ: begin
-          s_axi_arready <= 1'b0;
-          access_write  <= 1'b0;
-          state         <= DECODE;
+          ar_ready     <= 1'b0;
+          access_write <= 1'b0;
+          state        <= DECODE;
         end
 
         DECODE: begin
           if ((is_window && !core_up) || bad_strobe) begin
-            s_axi_bvalid <= access_write;
-            s_axi_rvalid <= !access_write;
-            response     <= SLVERR;
-            state        <= RESPOND;
+            b_valid  <= access_write;
+            r_valid  <= !access_write;
+            response <= SLVERR;
+            state    <= RESPOND;
           end else if (is_coef) begin
-            if (coef_start) begin
-              state <= COEF_WAIT;
-            end
+            state <= COEF_START;
           end else if (is_core_reg) begin
             confirm_count <= 2'd2;
             confirm_cut   <= 1'b0;
             state         <= CONFIRM;
           end else begin
-            s_axi_bvalid <= access_write;
-            s_axi_rvalid <= !access_write;
-            response     <= OKAY;
-            state        <= RESPOND;
+            b_valid  <= access_write;
+            r_valid  <= !access_write;
+            response <= OKAY;
+            state    <= RESPOND;
           end
+        end
+
+        COEF_START: begin
+          state <= COEF_WAIT;
         end
 
         COEF_WAIT: begin
           if (!core_up) begin
-            s_axi_bvalid <= access_write;
-            s_axi_rvalid <= !access_write;
-            response     <= SLVERR;
-            state        <= RESPOND;
+            b_valid  <= access_write;
+            r_valid  <= !access_write;
+            response <= SLVERR;
+            state    <= RESPOND;
           end else if (coef_ack) begin
             confirm_count <= 2'd2;
             confirm_cut   <= 1'b0;
@@ -268,10 +305,10 @@ module axi_regs (
         // core-window answer waits until such a reset would be visible
         CONFIRM: begin
           if (confirm_count == 2'd0) begin
-            s_axi_bvalid <= access_write;
-            s_axi_rvalid <= !access_write;
-            response     <= (confirm_cut || !core_up) ? SLVERR : OKAY;
-            state        <= RESPOND;
+            b_valid  <= access_write;
+            r_valid  <= !access_write;
+            response <= (confirm_cut || !core_up) ? SLVERR : OKAY;
+            state    <= RESPOND;
           end else begin
             confirm_count <= confirm_count - 2'd1;
             confirm_cut   <= confirm_cut || !core_up;
@@ -279,12 +316,12 @@ module axi_regs (
         end
 
         RESPOND: begin
-          if ((s_axi_bvalid && s_axi_bready) || (s_axi_rvalid && s_axi_rready)) begin
-            s_axi_bvalid <= 1'b0;
-            s_axi_rvalid <= 1'b0;
-            aw_held      <= 1'b0;
-            w_held       <= 1'b0;
-            state        <= IDLE;
+          if ((b_valid && s_axi_bready) || (r_valid && s_axi_rready)) begin
+            b_valid <= 1'b0;
+            r_valid <= 1'b0;
+            aw_held <= 1'b0;
+            w_held  <= 1'b0;
+            state   <= IDLE;
           end
         end
 
@@ -295,26 +332,32 @@ module axi_regs (
     end
   end
 
-  assign s_axi_bresp = response;
-  assign s_axi_rresp = response;
+  // handshake outputs, low from the moment the axi reset asserts
+  assign s_axi_awready = aw_ready && axi_rst_n;
+  assign s_axi_wready  = w_ready && axi_rst_n;
+  assign s_axi_arready = ar_ready && axi_rst_n;
+  assign s_axi_bvalid  = b_valid && axi_rst_n;
+  assign s_axi_rvalid  = r_valid && axi_rst_n;
+  assign s_axi_bresp   = response;
+  assign s_axi_rresp   = response;
 
   // address and data of the access
   always_ff @(posedge axi_aclk) begin
-    if (s_axi_arready) begin
+    if (ar_ready) begin
       access_addr <= s_axi_araddr[11:2];
     end
-    if (s_axi_awready) begin
+    if (aw_ready) begin
       access_addr <= s_axi_awaddr[11:2];
     end
-    if (s_axi_wready) begin
+    if (w_ready) begin
       access_data <= s_axi_wdata;
       access_strb <= s_axi_wstrb;
     end
   end
 
   // read data register
-  always_ff @(posedge axi_aclk or negedge axi_rst_n) begin
-    if (!axi_rst_n) begin
+  always_ff @(posedge axi_aclk) begin
+    if (!axi_rst_edge_n) begin
       s_axi_rdata <= '0;
     end else if (state == DECODE) begin
       s_axi_rdata <= (is_window && !core_up) ? 32'd0 : register_data;
@@ -335,8 +378,8 @@ module axi_regs (
     assign merged[8*b +: 8] = access_strb[b] ? access_data[8*b +: 8] : register_data[8*b +: 8];
   end
 
-  always_ff @(posedge axi_aclk or negedge axi_rst_n) begin
-    if (!axi_rst_n) begin
+  always_ff @(posedge axi_aclk) begin
+    if (!axi_rst_edge_n) begin
       det_en     <= 1'b1;
       canc_en    <= 1'b1;
       thr_on     <= 8'h40;
@@ -374,8 +417,8 @@ module axi_regs (
   end
 
   // coefficients lost since the last clear
-  always_ff @(posedge axi_aclk or negedge axi_rst_n) begin
-    if (!axi_rst_n) begin
+  always_ff @(posedge axi_aclk) begin
+    if (!axi_rst_edge_n) begin
       coef_lost <= 1'b1;
     end else if (!core_up) begin
       coef_lost <= 1'b1;
@@ -385,10 +428,10 @@ module axi_regs (
   end
 
   // coefficient handshake
-  // an axi reset leaves the request alone, so a write under way finishes whole. A core reset clears the
-  // request and keeps it low until the core has been out of reset for two edges.
-  always_ff @(posedge axi_aclk or negedge core_rst_axi_n) begin
-    if (!core_rst_axi_n) begin
+  // An axi reset leaves the request alone, so a write under way finishes whole. A core reset clears the
+  // request at an edge and keeps it low until the core has been out of reset for three edges.
+  always_ff @(posedge axi_aclk) begin
+    if (!core_rst_axi_edge_n) begin
       coef_req <= 1'b0;
       coef_we  <= 1'b0;
     end else if (coef_start) begin
@@ -408,10 +451,10 @@ module axi_regs (
 
   // protocol checks
   always_ff @(posedge axi_aclk) begin
-    if (axi_rst_n) begin
-      assert (!(s_axi_bvalid && s_axi_rvalid))
+    if (axi_rst_edge_n) begin
+      assert (!(b_valid && r_valid))
         else $error("%m: write and read answered together");
-      assert (!(s_axi_arready && (aw_held || w_held)))
+      assert (!(ar_ready && (aw_held || w_held)))
         else $error("%m: read taken while a write waits");
       assert (!(state == COEF_WAIT && core_up && coef_ack && !coef_req))
         else $error("%m: coefficient answer without a request");

@@ -86,6 +86,7 @@ module brx #(
   logic rst_tck_n;
   logic core_hold;
   logic core_rst_n;
+  logic core_rst_edge_n;
 
   reset_sync u_rst_clk (.clk(clk),      .arst_n(rst_n),       .test_mode(test_mode), .rst_n_o(rst_clk_n));
   reset_sync u_rst_axi (.clk(axi_aclk), .arst_n(axi_aresetn), .test_mode(test_mode), .rst_n_o(rst_axi_n));
@@ -93,6 +94,9 @@ module brx #(
 
   // the bist hold resets the core like rst_n; scan keeps the port's reset alone
   assign core_rst_n = rst_clk_n & (test_mode | ~core_hold);
+
+  // core registers that the axi domain samples take the core reset at an edge
+  reset_edge u_core_rst_edge (.clk(clk), .arst_n(core_rst_n), .test_mode(test_mode), .rst_n_o(core_rst_edge_n));
 
   // frame sequencer
   logic [8:0]  phase;
@@ -283,6 +287,7 @@ module brx #(
   chan_pfb u_chan_pfb (
     .clk        (clk),
     .rst_n      (core_rst_n),
+    .rst_edge_n (core_rst_edge_n),
     .phase      (phase),
     .frame      (frame),
     .run        (run),
@@ -342,6 +347,7 @@ module brx #(
   live_out u_live_out (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .rst_edge_n   (core_rst_edge_n),
     .fft_valid    (fft_valid),
     .fft_chan     (fft_chan),
     .fft_re       (fft_re),
@@ -598,6 +604,7 @@ module brx #(
     .axi_rst_n     (rst_axi_n),
     .clk           (clk),
     .core_rst_n    (core_rst_n),
+    .core_rst_edge_n (core_rst_edge_n),
     .test_mode     (test_mode),
     .s_axi_awvalid (s_axi_awvalid),
     .s_axi_awready (s_axi_awready),

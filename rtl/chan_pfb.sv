@@ -1,6 +1,7 @@
 module chan_pfb (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        rst_edge_n,
   input  logic [8:0]  phase,
   input  logic [15:0] frame,
   // the phase alone marks the first frame, since it waits at 511 until then
@@ -105,7 +106,6 @@ module chan_pfb (
       coef_wait <= 1'b0;
       coef_done <= 1'b0;
       coef_read <= 1'b0;
-      coef_ack  <= 1'b0;
     end else begin
       coef_seen <= coef_req;
       coef_done <= coef_access;
@@ -115,16 +115,22 @@ module chan_pfb (
       end else if (coef_seen && !coef_wait && !coef_done && !coef_ack) begin
         coef_wait <= 1'b1;
       end
-      if (coef_done) begin
-        coef_ack <= 1'b1;
-      end else if (!coef_seen) begin
-        coef_ack <= 1'b0;
-      end
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // the axi domain samples the answer, so the core reset clears it at an edge
+  always_ff @(posedge clk) begin
+    if (!rst_edge_n) begin
+      coef_ack <= 1'b0;
+    end else if (coef_done) begin
+      coef_ack <= 1'b1;
+    end else if (!coef_seen) begin
+      coef_ack <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_edge_n) begin
       coef_rdata <= '0;
     end else if (coef_read) begin
       coef_rdata <= cof_dout;
@@ -224,7 +230,7 @@ module chan_pfb (
   end
 
   // Branch b is ready 5 cycles after its tap 0 read. It is held for the next phase of the form 8i + 5,
-  // which keeps every filter write off the multiples of 4 that the output reads use.
+  // off the multiples of 4 on which the previous frame's output reads fall when this frame starts on time.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pfb_valid <= 1'b0;

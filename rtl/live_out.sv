@@ -1,6 +1,7 @@
 module live_out (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        rst_edge_n,
   input  logic        fft_valid,
   input  logic [4:0]  fft_chan,
   input  logic [15:0] fft_re,
@@ -87,9 +88,10 @@ module live_out (
     end
   end
 
-  // a frame's history is complete after the write of channel 31
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // A frame's history is complete after the write of channel 31. FRAME reads this register from the axi
+  // domain, so the core reset sets it at an edge.
+  always_ff @(posedge clk) begin
+    if (!rst_edge_n) begin
       hist_frame <= 16'hFFFF;
     end else if (hw_valid && (hw_bank == 3'd7) && (hw_addr[8:7] == 2'd3)) begin
       hist_frame <= lv_frame;
