@@ -55,9 +55,10 @@ set bank_pattern {*}
 set bank_index {^[^0-9]*([0-9]+)}
 set bank_rows {{0 1 R0} {2 3 MX} {4 5 R0} {6 7 MX}}
 set field_west_gap 40.32
-# the column gap is the only way north and south inside the field: eight gcells, since at seven its
-# mouth into channel A took 31 of 30 tracks (run 11)
-set column_gap 57.6
+# the column gap is the only way north and south inside the field: nine gcells, since at seven its
+# mouth into channel A took 31 of 30 tracks (run 11), and at eight 29 of 28 once the reset repair had
+# moved the placement (run 53)
+set column_gap 64.8
 # the street is at least this tall; the banks' pin edges lie on the global router's gcell lines
 set street_height 37.8
 set gcell_size 7.2
