@@ -76,7 +76,8 @@
    "+test=backpressure",
    "+test=overflow",
    "+test=timing",
-   "+test=mbist"
+   "+test=mbist",
+   "+test=late_frames"
   ],
   "timescale": "1ns/1ps"
  },

@@ -664,6 +664,54 @@ module brx_tb;
     end
   endfunction
 
+  // Live samples against the schedule alone: channel k of frame n is due in cycle
+  // t_last(n) + 496 + 4k and live_valid is low in every other cycle. Unlike check_live, a missing
+  // sample does not shift the frames after it.
+  localparam int LIVE_LATENCY = 620;
+  localparam int LIVE_FIRST = LIVE_LATENCY - 124;
+  bit live_by_schedule = 1'b0;
+  int schedule_frame = 0;
+  int schedule_seen = 0;
+  logic [31:0] live_faults [0:FRAME_MAX-1];
+
+  function automatic void check_live_schedule();
+    longint offset;
+    int chan;
+    logic [31:0] expected;
+    while (schedule_frame < rx_frames && cycle > t_last[schedule_frame] + 64'(LIVE_LATENCY))
+      schedule_frame++;
+    offset = schedule_frame < rx_frames ? cycle - t_last[schedule_frame] - 64'(LIVE_FIRST) : -64'sd1;
+    if (offset < 0 || offset % 4 != 0) begin
+      if (live_valid === 1'b1)
+        fail_live($sformatf("live_valid with channel %0d in cycle %0d, where no sample is due", live_chan, cycle));
+      return;
+    end
+
+    chan = int'(offset / 4);
+    if (live_valid !== 1'b1) begin
+      live_faults[schedule_frame][chan] = 1'b1;
+      fail_live($sformatf("live frame %0d channel %0d missing: live_valid low in cycle %0d, %0d cycles after the frame's last input",
+                          schedule_frame, chan, cycle, LIVE_FIRST + 4 * chan));
+      return;
+    end
+    schedule_seen++;
+    if (live_chan !== 5'(chan)) begin
+      live_faults[schedule_frame][chan] = 1'b1;
+      fail_live($sformatf("live frame %0d: channel %0d in cycle %0d, where channel %0d is due", schedule_frame, live_chan,
+                          cycle, chan));
+      return;
+    end
+    if (schedule_frame >= n_live_frames)
+      return;
+    expected = live_mem[32 * schedule_frame + chan];
+    live_compared++;
+    if ({live_q, live_i} !== expected) begin
+      live_faults[schedule_frame][chan] = 1'b1;
+      fail_live($sformatf("live frame %0d channel %0d: got i %h q %h, expected i %h q %h",
+                          schedule_frame, chan, live_i, live_q, expected[15:0], expected[31:16]));
+    end
+  endfunction
+
   // descriptors
   bit dsc_vectors = 1'b0;
   bit dsc_drop_ok = 1'b0;
@@ -977,6 +1025,37 @@ module brx_tb;
     end
   endfunction
 
+  // With history_probe set, the odd half of a packet's last word, which lies outside a span that
+  // starts on an odd frame, must hold the live sample of frame s + 4L that live.hex gives. The run
+  // that sets it orders its passes so that no earlier span covers that frame.
+  bit history_probe = 1'b0;
+  int history_checked = 0;
+  int history_errors = 0;
+  logic [31:0] history_faults [0:FRAME_MAX-1];
+  int rpl_packet_start = 0;
+  int rpl_packet_length = 0;
+
+  function automatic void check_history_after_span(input int channel, input logic [31:0] got);
+    int frame;
+    logic [31:0] expected;
+    if (rpl_packet_start % 2 == 0)
+      return;
+    frame = rpl_packet_start + 4 * rpl_packet_length;
+    if (frame >= n_live_frames)
+      return;
+    expected = live_mem[32 * frame + channel];
+    history_checked++;
+    if (got === expected)
+      return;
+    history_faults[frame][channel] = 1'b1;
+    history_errors++;
+    if (history_errors <= 8)
+      fail($sformatf("history of channel %0d frame %0d replayed as i %h q %h after a pass from frame %0d, live sample i %h q %h",
+                     channel, frame, got[15:0], got[31:16], rpl_packet_start, expected[15:0], expected[31:16]));
+    else
+      errors++;
+  endfunction
+
   function automatic void take_replay(input logic [66:0] got);
     logic [66:0] expected;
     logic [66:0] mask;
@@ -1048,14 +1127,18 @@ module brx_tb;
       capture_clean_replay(got);
 
     // first and last word of each channel's packet
-    if (got[64])
+    if (got[64]) begin
       rpl_packet_channel = int'(got[4:0]);
-    else if (!got[65]) begin
+      rpl_packet_start = int'(got[20:5]);
+      rpl_packet_length = int'(got[26:21]);
+    end else if (!got[65]) begin
       if (rpl_packet_beats == 1)
         rpl_first_word[rpl_packet_channel] = got[63:0];
       if (got[66]) begin
         rpl_last_word[rpl_packet_channel] = got[63:0];
         rpl_last_taken[rpl_packet_channel] = rel_cycle;
+        if (history_probe)
+          check_history_after_span(rpl_packet_channel, got[63:32]);
       end
     end
     rpl_in_packet = !got[66];
@@ -1153,7 +1236,10 @@ module brx_tb;
           flush_replays();
       end else begin
         count_sample();
-        check_live();
+        if (live_by_schedule)
+          check_live_schedule();
+        else
+          check_live();
         check_decision_port();
 
         if (dsc_waiting && !bist_window && (dsc_valid !== 1'b1 || dsc_data !== dsc_held))
@@ -1613,9 +1699,19 @@ module brx_tb;
   int stream_limit = 0;
   int rx_noise = 1;
 
-  // sample late_sample comes late_cycles after its slot
+  // sample late_sample comes late_cycles after its slot, and the last sample of frame n
+  // frame_delay[n] cycles after its own
   int late_sample = -1;
   int late_cycles = 0;
+  int frame_delay [0:FRAME_MAX-1];
+
+  function automatic int extra_idle(input int m);
+    int extra;
+    extra = m == late_sample ? late_cycles : 0;
+    if (m % 16 == 15 && m / 16 < FRAME_MAX)
+      extra += frame_delay[m / 16];
+    return extra;
+  endfunction
 
   task automatic stream(input int count, input int first = 0);
     int idle_cycles;
@@ -1626,7 +1722,7 @@ module brx_tb;
       @(posedge clk);
       #1;
       rx_valid = 1'b0;
-      idle_cycles = m + 1 == late_sample ? 31 + late_cycles : 31;
+      idle_cycles = 31 + extra_idle(m + 1);
       for (int idle = 0; idle < idle_cycles && !stream_stop; idle++) begin
         {rx_q, rx_i} = 24'($random(rx_noise));
         @(posedge clk);
@@ -3420,6 +3516,116 @@ module brx_tb;
       fail("no live sample compared");
   endtask
 
+  // Late frame ends. Trial j makes the last sample of frame 2j + 6 come j + 1 cycles late, so that
+  // this frame's filter writes meet the output reads of frame 2j + 5 at every delay from 1 to 112.
+  // Every live sample is held to its cycle and value, and frame 2j + 5 of every channel is read
+  // back from the history through the last replay word of a one-symbol pass from frame 2j + 1.
+  localparam int LATE_TRIALS = 112;
+  localparam int LATE_FIRST = 5;
+  localparam int LATE_FRAMES = LATE_FIRST + 2 * LATE_TRIALS + 3;
+  localparam int PROBES = 11;
+
+  // Centres of the passes that read one frame, channel 0 twice. No two passes in a row share a
+  // channel, across frames too, so the scheduler issues them in sending order and the pass from
+  // frame 2j + 3, whose span covers frame 2j + 5, waits until this frame has been replayed.
+  int probe_centres [0:PROBES-1] = '{1, 10, 19, 28, 4, 13, 22, 31, 7, 16, 25};
+  bit probes_sent = 1'b0;
+
+  function automatic string channel_list(input logic [31:0] mask);
+    string text;
+    text = "";
+    for (int chan = 0; chan < 32; chan++)
+      if (mask[chan])
+        text = {text, $sformatf(" %0d", chan)};
+    return mask == '0 ? " none" : text;
+  endfunction
+
+  // amplitudes fall in sending order, which keeps the issue order
+  task automatic send_history_probes();
+    int frame;
+    int amplitude;
+    bit complete;
+    amplitude = 60000;
+    for (int trial = 0; trial < LATE_TRIALS; trial++) begin
+      frame = LATE_FIRST + 2 * trial;
+      while (rx_frames <= frame || cycle <= t_last[frame] + 64'(LIVE_LATENCY + 3))
+        next_cycle();
+      for (int index = 0; index < PROBES; index++) begin
+        make_packet(probe_centres[index], frame - 4, 1, 1'b0, amplitude);
+        amplitude--;
+        send_packet(probe_centres[index], frame - 4, 1, 1'b0, complete);
+        if (!complete)
+          fail($sformatf("decision for channel %0d from frame %0d not taken", probe_centres[index], frame - 4));
+      end
+    end
+    probes_sent = 1'b1;
+  endtask
+
+  task automatic run_late_frames();
+    int waited;
+    int frame;
+    int faulty;
+    logic [31:0] faults;
+    string delays;
+    load_vectors();
+    if (n_live_frames < LATE_FRAMES) begin
+      fail($sformatf("%s holds %0d live frames, the late frame ends need %0d", scenario, n_live_frames, LATE_FRAMES));
+      finish_run();
+    end
+    for (int trial = 0; trial < LATE_TRIALS; trial++)
+      frame_delay[LATE_FIRST + 2 * trial + 1] = trial + 1;
+    live_by_schedule = 1'b1;
+    history_probe = 1'b1;
+    watchdog_cycles = 64'(512 * LATE_FRAMES + 100000);
+    power_up();
+    configure();
+
+    // the detector is off, so that no acquisition takes bank cycles from the replays
+    write_register(REG_CTRL, 32'h2);
+    ctrl_value = 32'h2;
+    fork
+      send_history_probes();
+    join_none
+    stream(16 * LATE_FRAMES);
+
+    waited = 0;
+    while (!(probes_sent && rpl_index >= rpl_expected && !rpl_in_packet && schedule_frame >= rx_frames)
+           && waited < 40000) begin
+      next_cycle();
+      waited++;
+    end
+    if (!probes_sent)
+      fail($sformatf("decisions for the history of %0d frames not all sent", LATE_TRIALS));
+    if (rpl_index < rpl_expected)
+      fail($sformatf("%0d of %0d replay beats received", rpl_index, rpl_expected));
+    if (schedule_seen != 32 * LATE_FRAMES || live_compared != 32 * LATE_FRAMES)
+      fail($sformatf("%0d of %0d live samples came in their cycle and %0d were compared", schedule_seen,
+                     32 * LATE_FRAMES, live_compared));
+    if (history_checked != 3 * PROBES * LATE_TRIALS)
+      fail($sformatf("%0d of %0d history samples read back", history_checked, 3 * PROBES * LATE_TRIALS));
+
+    // faults by delay
+    delays = "";
+    faulty = 0;
+    for (int trial = 0; trial < LATE_TRIALS; trial++) begin
+      frame = LATE_FIRST + 2 * trial;
+      faults = live_faults[frame] | live_faults[frame + 1] | history_faults[frame];
+      if (faults == '0)
+        continue;
+      faulty++;
+      delays = {delays, $sformatf(" %0d", trial + 1)};
+      note($sformatf("last input of frame %0d %0d cycles late: frame %0d wrong on live_* in channels%s and in the history in channels%s, frame %0d on live_* in channels%s",
+                     frame + 1, trial + 1, frame, channel_list(live_faults[frame]), channel_list(history_faults[frame]),
+                     frame + 1, channel_list(live_faults[frame + 1])));
+    end
+    if (faulty > 0)
+      fail($sformatf("live or history samples wrong around %0d of %0d late frame ends, delays (cycles):%s",
+                     faulty, LATE_TRIALS, delays));
+    note($sformatf("late frame ends delayed 1 to %0d cycles: %0d live samples checked at their cycle, %0d history samples read back",
+                   LATE_TRIALS, schedule_seen, history_checked));
+    check_counters("at the end of the run");
+  endtask
+
   // points at which axi_aresetn cuts a coefficient write
   localparam int CUT_UNTAKEN = 0;
   localparam int CUT_DATA_TAKEN = 1;
@@ -3992,6 +4198,10 @@ module brx_tb;
       "mbist": begin
         scenario = "live";
         run_mbist();
+      end
+      "late_frames": begin
+        scenario = "cancel";
+        run_late_frames();
       end
       default:
         fail($sformatf("unknown run %s", test_name));
