@@ -77,7 +77,8 @@
    "+test=overflow",
    "+test=timing",
    "+test=mbist",
-   "+test=late_frames"
+   "+test=late_frames",
+   "+test=cut_writes"
   ],
   "timescale": "1ns/1ps"
  },

@@ -2218,6 +2218,17 @@ module brx_tb;
     #0;
   endtask
 
+  task automatic expect_axi_reset_values();
+    expect_register(REG_ID, ID_VALUE);
+    expect_register(REG_CTRL, 32'h3);
+    expect_register(REG_STATUS, 32'h1);
+    expect_register(REG_DET_THR, 32'h2040);
+    expect_register(REG_NOISE_INIT, 32'h400);
+    expect_register(REG_PRE_BPSK, 32'h0);
+    expect_register(REG_PRE_QPSK, 32'h0);
+    expect_register(REG_PRE_LEN, 32'hF);
+  endtask
+
   // Case T6. rx.hex is sent once with PRE_LEN = 7, and axi_aresetn pulses while the seventh slot
   // correlates word 10 of its 16, so PRE_LEN returns to 15 under it. The pulse is timed from the
   // spacing of the earlier descriptors because no port shows the correlator. Every slot is busy at
@@ -2294,14 +2305,7 @@ module brx_tb;
     #1;
 
     // registers in the axi domain read their reset values, the core's counters are untouched
-    expect_register(REG_ID, ID_VALUE);
-    expect_register(REG_CTRL, 32'h3);
-    expect_register(REG_STATUS, 32'h1);
-    expect_register(REG_DET_THR, 32'h2040);
-    expect_register(REG_NOISE_INIT, 32'h400);
-    expect_register(REG_PRE_BPSK, 32'h0);
-    expect_register(REG_PRE_QPSK, 32'h0);
-    expect_register(REG_PRE_LEN, 32'hF);
+    expect_axi_reset_values();
     check_counters("after axi_aresetn under an acquisition");
 
     // every slot completes
@@ -3639,6 +3643,7 @@ module brx_tb;
   localparam int FIRST_READ_FRAME = 3;
 
   bit cut_response_waiting = 1'b0;
+  realtime cut_taken_time = 0.0;
 
   // Drives a write of value to COEF[k] until it reaches the cut point, then asserts axi_aresetn
   // 2 ns after the clk edge that comes delay cycles later; an odd delay cuts in the second clk
@@ -3692,6 +3697,7 @@ module brx_tb;
         s_axi_wvalid = 1'b1;
     end
 
+    cut_taken_time = $realtime;
     cut_response_waiting = 1'b0;
     if (delay == 0) begin
       #1.0;
@@ -3767,14 +3773,7 @@ module brx_tb;
     endcase
 
     // registers in the axi domain are back at their reset values
-    expect_register(REG_ID, ID_VALUE);
-    expect_register(REG_CTRL, 32'h3);
-    expect_register(REG_STATUS, 32'h1);
-    expect_register(REG_DET_THR, 32'h2040);
-    expect_register(REG_NOISE_INIT, 32'h400);
-    expect_register(REG_PRE_BPSK, 32'h0);
-    expect_register(REG_PRE_QPSK, 32'h0);
-    expect_register(REG_PRE_LEN, 32'hF);
+    expect_axi_reset_values();
 
     // read-back of every coefficient
     wrong = 0;
@@ -3801,6 +3800,116 @@ module brx_tb;
     end
     restore_registers();
     write_register(REG_STATUS, 32'h1);
+  endtask
+
+  // A coefficient write B that waits in decode behind an earlier write A, which is still with the
+  // core. axi_aresetn cuts A after its request went to the core, B goes in the first cycle after
+  // that reset, and a second axi_aresetn cuts B delay clk cycles after its handshake. Both must be
+  // performed.
+  localparam int FIRST_CUT_INDEX = 101;
+  localparam int SECOND_CUT_INDEX = 222;
+  localparam logic [15:0] SECOND_CUT_VALUE = 16'd32448;
+
+  // A is driven 25 cycles after a frame's last sample, so that its request reaches the
+  // coefficient port just after the free filter cycle at p = 32 and waits about 30 cycles for the next.
+  localparam int FIRST_CUT_LEAD = 25;
+
+  task automatic check_write_behind_cut(input int hold, input int delay);
+    logic [15:0] first_old;
+    logic [15:0] first_value;
+    logic [15:0] second_old;
+    logic [15:0] expected;
+    logic [31:0] data;
+    logic [1:0] response;
+    realtime first_cut_time;
+    int second_taken;
+    int frame;
+    int phase;
+    int wrong;
+    first_old = coef_mem[FIRST_CUT_INDEX];
+    first_value = ~first_old;
+    second_old = coef_mem[SECOND_CUT_INDEX];
+    if (second_old === SECOND_CUT_VALUE)
+      fail($sformatf("coefficient %0d already holds %h, so its write cannot be seen", SECOND_CUT_INDEX, second_old));
+
+    // A, timed from the frame's last sample, cut 2 ns after the second axi_aclk edge after its
+    // handshake or one clk cycle later
+    frame = rx_frames;
+    while (rx_frames == frame)
+      next_cycle();
+    while (cycle < t_last[rx_frames - 1] + FIRST_CUT_LEAD || axi_aclk !== 1'b1)
+      next_cycle();
+    phase = (hold + delay) % 2;
+    cut_coefficient_write(FIRST_CUT_INDEX, first_value, CUT_BOTH_TAKEN, 4 + phase, 1'b0);
+    first_cut_time = $realtime;
+    repeat (2 * hold)
+      @(posedge clk);
+    #2.0;
+    axi_aresetn = 1'b1;
+
+    // B from the first cycle after the reset, cut delay clk cycles after its actual handshake
+    repeat (2)
+      @(posedge axi_aclk);
+    #1;
+    cut_coefficient_write(SECOND_CUT_INDEX, SECOND_CUT_VALUE, CUT_BOTH_TAKEN, delay, 1'b0);
+    second_taken = int'($ceil((cut_taken_time - first_cut_time) / period_ns));
+    repeat (3)
+      @(posedge axi_aclk);
+    #1;
+    axi_aresetn = 1'b1;
+    repeat (2)
+      @(posedge axi_aclk);
+    #1;
+
+    // in the first cycle after the second reset, B may still be under way
+    axi_read(REG_COEF + 12'(4 * SECOND_CUT_INDEX), data, response);
+    if (response !== OKAY || (data[15:0] !== SECOND_CUT_VALUE && data[15:0] !== second_old))
+      fail($sformatf("coefficient %0d read in the first cycle after the second axi_aresetn answered %b with %h, expected OKAY with %h or %h",
+                     SECOND_CUT_INDEX, response, data[15:0], second_old, SECOND_CUT_VALUE));
+    expect_axi_reset_values();
+
+    wrong = 0;
+    for (int index = 0; index < 256; index++) begin
+      expected = index == FIRST_CUT_INDEX ? first_value : index == SECOND_CUT_INDEX ? SECOND_CUT_VALUE : coef_mem[index];
+      read_register(REG_COEF + 12'(4 * index), data);
+      if (data[15:0] === expected)
+        continue;
+      wrong++;
+      if (index == FIRST_CUT_INDEX)
+        fail($sformatf("coefficient %0d reads %h, old %h, written %h by A, cut %0d clk cycles after its handshake by a reset of %0d AXI cycles",
+                       index, data[15:0], first_old, expected, 4 + phase, hold));
+      else if (index == SECOND_CUT_INDEX)
+        fail($sformatf("coefficient %0d reads %h, old %h, written %h by B, taken %0d clk cycles after a reset of %0d AXI cycles cut A and cut %0d clk cycles after its handshake",
+                       index, data[15:0], second_old, expected, second_taken, hold, delay));
+      else
+        fail($sformatf("coefficient %0d reads %h after the cut writes to coefficients %0d and %0d, expected %h",
+                       index, data[15:0], FIRST_CUT_INDEX, SECOND_CUT_INDEX, expected));
+    end
+    note($sformatf("A to coefficient %0d cut %0d clk cycles after its handshake by a reset of %0d AXI cycles, B to coefficient %0d taken %0d clk cycles after that reset began and cut %0d clk cycles after its handshake: %0d coefficients wrong",
+                   FIRST_CUT_INDEX, 4 + phase, hold, SECOND_CUT_INDEX, second_taken, delay, wrong));
+
+    write_register(REG_COEF + 12'(4 * FIRST_CUT_INDEX), coefficient_word(first_old));
+    write_register(REG_COEF + 12'(4 * SECOND_CUT_INDEX), coefficient_word(second_old));
+    restore_registers();
+    write_register(REG_STATUS, 32'h1);
+  endtask
+
+  // The filter runs throughout on zeros, which keeps the detector quiet when an AXI reset turns it
+  // back on.
+  task automatic run_cut_writes();
+    load_vectors();
+    watchdog_cycles = 1500000;
+    stream_limit = 1 << 20;
+    power_up();
+    configure();
+    fork
+      stream(stream_limit, n_samples);
+    join_none
+    wait_live_frames(2);
+    for (int hold = 1; hold <= 2; hold++)
+      for (int delay = 3; delay <= 15; delay++)
+        check_write_behind_cut(hold, delay);
+    check_counters("at the end of the run");
   endtask
 
   // after the cuts, a coefficient read followed by writes elsewhere, and writes followed by reads
@@ -4202,6 +4311,10 @@ module brx_tb;
       "late_frames": begin
         scenario = "cancel";
         run_late_frames();
+      end
+      "cut_writes": begin
+        scenario = "live";
+        run_cut_writes();
       end
       default:
         fail($sformatf("unknown run %s", test_name));
