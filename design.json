@@ -77,7 +77,9 @@
    "+test=backpressure",
    "+test=overflow",
    "+test=timing",
-   "+test=mbist"
+   "+test=mbist",
+   "+test=late_frames",
+   "+test=cut_writes"
   ],
   "timescale": "1ns/1ps"
  },

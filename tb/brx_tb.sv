@@ -664,6 +664,54 @@ module brx_tb;
     end
   endfunction
 
+  // Live samples against the schedule alone: channel k of frame n is due in cycle
+  // t_last(n) + 496 + 4k and live_valid is low in every other cycle. Unlike check_live, a missing
+  // sample does not shift the frames after it.
+  localparam int LIVE_LATENCY = 620;
+  localparam int LIVE_FIRST = LIVE_LATENCY - 124;
+  bit live_by_schedule = 1'b0;
+  int schedule_frame = 0;
+  int schedule_seen = 0;
+  logic [31:0] live_faults [0:FRAME_MAX-1];
+
+  function automatic void check_live_schedule();
+    longint offset;
+    int chan;
+    logic [31:0] expected;
+    while (schedule_frame < rx_frames && cycle > t_last[schedule_frame] + 64'(LIVE_LATENCY))
+      schedule_frame++;
+    offset = schedule_frame < rx_frames ? cycle - t_last[schedule_frame] - 64'(LIVE_FIRST) : -64'sd1;
+    if (offset < 0 || offset % 4 != 0) begin
+      if (live_valid === 1'b1)
+        fail_live($sformatf("live_valid with channel %0d in cycle %0d, where no sample is due", live_chan, cycle));
+      return;
+    end
+
+    chan = int'(offset / 4);
+    if (live_valid !== 1'b1) begin
+      live_faults[schedule_frame][chan] = 1'b1;
+      fail_live($sformatf("live frame %0d channel %0d missing: live_valid low in cycle %0d, %0d cycles after the frame's last input",
+                          schedule_frame, chan, cycle, LIVE_FIRST + 4 * chan));
+      return;
+    end
+    schedule_seen++;
+    if (live_chan !== 5'(chan)) begin
+      live_faults[schedule_frame][chan] = 1'b1;
+      fail_live($sformatf("live frame %0d: channel %0d in cycle %0d, where channel %0d is due", schedule_frame, live_chan,
+                          cycle, chan));
+      return;
+    end
+    if (schedule_frame >= n_live_frames)
+      return;
+    expected = live_mem[32 * schedule_frame + chan];
+    live_compared++;
+    if ({live_q, live_i} !== expected) begin
+      live_faults[schedule_frame][chan] = 1'b1;
+      fail_live($sformatf("live frame %0d channel %0d: got i %h q %h, expected i %h q %h",
+                          schedule_frame, chan, live_i, live_q, expected[15:0], expected[31:16]));
+    end
+  endfunction
+
   // descriptors
   bit dsc_vectors = 1'b0;
   bit dsc_drop_ok = 1'b0;
@@ -977,6 +1025,37 @@ module brx_tb;
     end
   endfunction
 
+  // With history_probe set, the odd half of a packet's last word, which lies outside a span that
+  // starts on an odd frame, must hold the live sample of frame s + 4L that live.hex gives. The run
+  // that sets it orders its passes so that no earlier span covers that frame.
+  bit history_probe = 1'b0;
+  int history_checked = 0;
+  int history_errors = 0;
+  logic [31:0] history_faults [0:FRAME_MAX-1];
+  int rpl_packet_start = 0;
+  int rpl_packet_length = 0;
+
+  function automatic void check_history_after_span(input int channel, input logic [31:0] got);
+    int frame;
+    logic [31:0] expected;
+    if (rpl_packet_start % 2 == 0)
+      return;
+    frame = rpl_packet_start + 4 * rpl_packet_length;
+    if (frame >= n_live_frames)
+      return;
+    expected = live_mem[32 * frame + channel];
+    history_checked++;
+    if (got === expected)
+      return;
+    history_faults[frame][channel] = 1'b1;
+    history_errors++;
+    if (history_errors <= 8)
+      fail($sformatf("history of channel %0d frame %0d replayed as i %h q %h after a pass from frame %0d, live sample i %h q %h",
+                     channel, frame, got[15:0], got[31:16], rpl_packet_start, expected[15:0], expected[31:16]));
+    else
+      errors++;
+  endfunction
+
   function automatic void take_replay(input logic [66:0] got);
     logic [66:0] expected;
     logic [66:0] mask;
@@ -1048,14 +1127,18 @@ module brx_tb;
       capture_clean_replay(got);
 
     // first and last word of each channel's packet
-    if (got[64])
+    if (got[64]) begin
       rpl_packet_channel = int'(got[4:0]);
-    else if (!got[65]) begin
+      rpl_packet_start = int'(got[20:5]);
+      rpl_packet_length = int'(got[26:21]);
+    end else if (!got[65]) begin
       if (rpl_packet_beats == 1)
         rpl_first_word[rpl_packet_channel] = got[63:0];
       if (got[66]) begin
         rpl_last_word[rpl_packet_channel] = got[63:0];
         rpl_last_taken[rpl_packet_channel] = rel_cycle;
+        if (history_probe)
+          check_history_after_span(rpl_packet_channel, got[63:32]);
       end
     end
     rpl_in_packet = !got[66];
@@ -1153,7 +1236,10 @@ module brx_tb;
           flush_replays();
       end else begin
         count_sample();
-        check_live();
+        if (live_by_schedule)
+          check_live_schedule();
+        else
+          check_live();
         check_decision_port();
 
         if (dsc_waiting && !bist_window && (dsc_valid !== 1'b1 || dsc_data !== dsc_held))
@@ -1613,9 +1699,19 @@ module brx_tb;
   int stream_limit = 0;
   int rx_noise = 1;
 
-  // sample late_sample comes late_cycles after its slot
+  // sample late_sample comes late_cycles after its slot, and the last sample of frame n
+  // frame_delay[n] cycles after its own
   int late_sample = -1;
   int late_cycles = 0;
+  int frame_delay [0:FRAME_MAX-1];
+
+  function automatic int extra_idle(input int m);
+    int extra;
+    extra = m == late_sample ? late_cycles : 0;
+    if (m % 16 == 15 && m / 16 < FRAME_MAX)
+      extra += frame_delay[m / 16];
+    return extra;
+  endfunction
 
   task automatic stream(input int count, input int first = 0);
     int idle_cycles;
@@ -1626,7 +1722,7 @@ module brx_tb;
       @(posedge clk);
       #1;
       rx_valid = 1'b0;
-      idle_cycles = m + 1 == late_sample ? 31 + late_cycles : 31;
+      idle_cycles = 31 + extra_idle(m + 1);
       for (int idle = 0; idle < idle_cycles && !stream_stop; idle++) begin
         {rx_q, rx_i} = 24'($random(rx_noise));
         @(posedge clk);
@@ -2122,6 +2218,17 @@ module brx_tb;
     #0;
   endtask
 
+  task automatic expect_axi_reset_values();
+    expect_register(REG_ID, ID_VALUE);
+    expect_register(REG_CTRL, 32'h3);
+    expect_register(REG_STATUS, 32'h1);
+    expect_register(REG_DET_THR, 32'h2040);
+    expect_register(REG_NOISE_INIT, 32'h400);
+    expect_register(REG_PRE_BPSK, 32'h0);
+    expect_register(REG_PRE_QPSK, 32'h0);
+    expect_register(REG_PRE_LEN, 32'hF);
+  endtask
+
   // Case T6. rx.hex is sent once with PRE_LEN = 7, and axi_aresetn pulses while the seventh slot
   // correlates word 10 of its 16, so PRE_LEN returns to 15 under it. The pulse is timed from the
   // spacing of the earlier descriptors because no port shows the correlator. Every slot is busy at
@@ -2198,14 +2305,7 @@ module brx_tb;
     #1;
 
     // registers in the axi domain read their reset values, the core's counters are untouched
-    expect_register(REG_ID, ID_VALUE);
-    expect_register(REG_CTRL, 32'h3);
-    expect_register(REG_STATUS, 32'h1);
-    expect_register(REG_DET_THR, 32'h2040);
-    expect_register(REG_NOISE_INIT, 32'h400);
-    expect_register(REG_PRE_BPSK, 32'h0);
-    expect_register(REG_PRE_QPSK, 32'h0);
-    expect_register(REG_PRE_LEN, 32'hF);
+    expect_axi_reset_values();
     check_counters("after axi_aresetn under an acquisition");
 
     // every slot completes
@@ -3420,6 +3520,116 @@ module brx_tb;
       fail("no live sample compared");
   endtask
 
+  // Late frame ends. Trial j makes the last sample of frame 2j + 6 come j + 1 cycles late, so that
+  // this frame's filter writes meet the output reads of frame 2j + 5 at every delay from 1 to 112.
+  // Every live sample is held to its cycle and value, and frame 2j + 5 of every channel is read
+  // back from the history through the last replay word of a one-symbol pass from frame 2j + 1.
+  localparam int LATE_TRIALS = 112;
+  localparam int LATE_FIRST = 5;
+  localparam int LATE_FRAMES = LATE_FIRST + 2 * LATE_TRIALS + 3;
+  localparam int PROBES = 11;
+
+  // Centres of the passes that read one frame, channel 0 twice. No two passes in a row share a
+  // channel, across frames too, so the scheduler issues them in sending order and the pass from
+  // frame 2j + 3, whose span covers frame 2j + 5, waits until this frame has been replayed.
+  int probe_centres [0:PROBES-1] = '{1, 10, 19, 28, 4, 13, 22, 31, 7, 16, 25};
+  bit probes_sent = 1'b0;
+
+  function automatic string channel_list(input logic [31:0] mask);
+    string text;
+    text = "";
+    for (int chan = 0; chan < 32; chan++)
+      if (mask[chan])
+        text = {text, $sformatf(" %0d", chan)};
+    return mask == '0 ? " none" : text;
+  endfunction
+
+  // amplitudes fall in sending order, which keeps the issue order
+  task automatic send_history_probes();
+    int frame;
+    int amplitude;
+    bit complete;
+    amplitude = 60000;
+    for (int trial = 0; trial < LATE_TRIALS; trial++) begin
+      frame = LATE_FIRST + 2 * trial;
+      while (rx_frames <= frame || cycle <= t_last[frame] + 64'(LIVE_LATENCY + 3))
+        next_cycle();
+      for (int index = 0; index < PROBES; index++) begin
+        make_packet(probe_centres[index], frame - 4, 1, 1'b0, amplitude);
+        amplitude--;
+        send_packet(probe_centres[index], frame - 4, 1, 1'b0, complete);
+        if (!complete)
+          fail($sformatf("decision for channel %0d from frame %0d not taken", probe_centres[index], frame - 4));
+      end
+    end
+    probes_sent = 1'b1;
+  endtask
+
+  task automatic run_late_frames();
+    int waited;
+    int frame;
+    int faulty;
+    logic [31:0] faults;
+    string delays;
+    load_vectors();
+    if (n_live_frames < LATE_FRAMES) begin
+      fail($sformatf("%s holds %0d live frames, the late frame ends need %0d", scenario, n_live_frames, LATE_FRAMES));
+      finish_run();
+    end
+    for (int trial = 0; trial < LATE_TRIALS; trial++)
+      frame_delay[LATE_FIRST + 2 * trial + 1] = trial + 1;
+    live_by_schedule = 1'b1;
+    history_probe = 1'b1;
+    watchdog_cycles = 64'(512 * LATE_FRAMES + 100000);
+    power_up();
+    configure();
+
+    // the detector is off, so that no acquisition takes bank cycles from the replays
+    write_register(REG_CTRL, 32'h2);
+    ctrl_value = 32'h2;
+    fork
+      send_history_probes();
+    join_none
+    stream(16 * LATE_FRAMES);
+
+    waited = 0;
+    while (!(probes_sent && rpl_index >= rpl_expected && !rpl_in_packet && schedule_frame >= rx_frames)
+           && waited < 40000) begin
+      next_cycle();
+      waited++;
+    end
+    if (!probes_sent)
+      fail($sformatf("decisions for the history of %0d frames not all sent", LATE_TRIALS));
+    if (rpl_index < rpl_expected)
+      fail($sformatf("%0d of %0d replay beats received", rpl_index, rpl_expected));
+    if (schedule_seen != 32 * LATE_FRAMES || live_compared != 32 * LATE_FRAMES)
+      fail($sformatf("%0d of %0d live samples came in their cycle and %0d were compared", schedule_seen,
+                     32 * LATE_FRAMES, live_compared));
+    if (history_checked != 3 * PROBES * LATE_TRIALS)
+      fail($sformatf("%0d of %0d history samples read back", history_checked, 3 * PROBES * LATE_TRIALS));
+
+    // faults by delay
+    delays = "";
+    faulty = 0;
+    for (int trial = 0; trial < LATE_TRIALS; trial++) begin
+      frame = LATE_FIRST + 2 * trial;
+      faults = live_faults[frame] | live_faults[frame + 1] | history_faults[frame];
+      if (faults == '0)
+        continue;
+      faulty++;
+      delays = {delays, $sformatf(" %0d", trial + 1)};
+      note($sformatf("last input of frame %0d %0d cycles late: frame %0d wrong on live_* in channels%s and in the history in channels%s, frame %0d on live_* in channels%s",
+                     frame + 1, trial + 1, frame, channel_list(live_faults[frame]), channel_list(history_faults[frame]),
+                     frame + 1, channel_list(live_faults[frame + 1])));
+    end
+    if (faulty > 0)
+      fail($sformatf("live or history samples wrong around %0d of %0d late frame ends, delays (cycles):%s",
+                     faulty, LATE_TRIALS, delays));
+    note($sformatf("late frame ends delayed 1 to %0d cycles: %0d live samples checked at their cycle, %0d history samples read back",
+                   LATE_TRIALS, schedule_seen, history_checked));
+    check_counters("at the end of the run");
+  endtask
+
   // points at which axi_aresetn cuts a coefficient write
   localparam int CUT_UNTAKEN = 0;
   localparam int CUT_DATA_TAKEN = 1;
@@ -3433,6 +3643,7 @@ module brx_tb;
   localparam int FIRST_READ_FRAME = 3;
 
   bit cut_response_waiting = 1'b0;
+  realtime cut_taken_time = 0.0;
 
   // Drives a write of value to COEF[k] until it reaches the cut point, then asserts axi_aresetn
   // 2 ns after the clk edge that comes delay cycles later; an odd delay cuts in the second clk
@@ -3486,6 +3697,7 @@ module brx_tb;
         s_axi_wvalid = 1'b1;
     end
 
+    cut_taken_time = $realtime;
     cut_response_waiting = 1'b0;
     if (delay == 0) begin
       #1.0;
@@ -3561,14 +3773,7 @@ module brx_tb;
     endcase
 
     // registers in the axi domain are back at their reset values
-    expect_register(REG_ID, ID_VALUE);
-    expect_register(REG_CTRL, 32'h3);
-    expect_register(REG_STATUS, 32'h1);
-    expect_register(REG_DET_THR, 32'h2040);
-    expect_register(REG_NOISE_INIT, 32'h400);
-    expect_register(REG_PRE_BPSK, 32'h0);
-    expect_register(REG_PRE_QPSK, 32'h0);
-    expect_register(REG_PRE_LEN, 32'hF);
+    expect_axi_reset_values();
 
     // read-back of every coefficient
     wrong = 0;
@@ -3595,6 +3800,116 @@ module brx_tb;
     end
     restore_registers();
     write_register(REG_STATUS, 32'h1);
+  endtask
+
+  // A coefficient write B that waits in decode behind an earlier write A, which is still with the
+  // core. axi_aresetn cuts A after its request went to the core, B goes in the first cycle after
+  // that reset, and a second axi_aresetn cuts B delay clk cycles after its handshake. Both must be
+  // performed.
+  localparam int FIRST_CUT_INDEX = 101;
+  localparam int SECOND_CUT_INDEX = 222;
+  localparam logic [15:0] SECOND_CUT_VALUE = 16'd32448;
+
+  // A is driven 25 cycles after a frame's last sample, so that its request reaches the
+  // coefficient port just after the free filter cycle at p = 32 and waits about 30 cycles for the next.
+  localparam int FIRST_CUT_LEAD = 25;
+
+  task automatic check_write_behind_cut(input int hold, input int delay);
+    logic [15:0] first_old;
+    logic [15:0] first_value;
+    logic [15:0] second_old;
+    logic [15:0] expected;
+    logic [31:0] data;
+    logic [1:0] response;
+    realtime first_cut_time;
+    int second_taken;
+    int frame;
+    int phase;
+    int wrong;
+    first_old = coef_mem[FIRST_CUT_INDEX];
+    first_value = ~first_old;
+    second_old = coef_mem[SECOND_CUT_INDEX];
+    if (second_old === SECOND_CUT_VALUE)
+      fail($sformatf("coefficient %0d already holds %h, so its write cannot be seen", SECOND_CUT_INDEX, second_old));
+
+    // A, timed from the frame's last sample, cut 2 ns after the second axi_aclk edge after its
+    // handshake or one clk cycle later
+    frame = rx_frames;
+    while (rx_frames == frame)
+      next_cycle();
+    while (cycle < t_last[rx_frames - 1] + FIRST_CUT_LEAD || axi_aclk !== 1'b1)
+      next_cycle();
+    phase = (hold + delay) % 2;
+    cut_coefficient_write(FIRST_CUT_INDEX, first_value, CUT_BOTH_TAKEN, 4 + phase, 1'b0);
+    first_cut_time = $realtime;
+    repeat (2 * hold)
+      @(posedge clk);
+    #2.0;
+    axi_aresetn = 1'b1;
+
+    // B from the first cycle after the reset, cut delay clk cycles after its actual handshake
+    repeat (2)
+      @(posedge axi_aclk);
+    #1;
+    cut_coefficient_write(SECOND_CUT_INDEX, SECOND_CUT_VALUE, CUT_BOTH_TAKEN, delay, 1'b0);
+    second_taken = int'($ceil((cut_taken_time - first_cut_time) / period_ns));
+    repeat (3)
+      @(posedge axi_aclk);
+    #1;
+    axi_aresetn = 1'b1;
+    repeat (2)
+      @(posedge axi_aclk);
+    #1;
+
+    // in the first cycle after the second reset, B may still be under way
+    axi_read(REG_COEF + 12'(4 * SECOND_CUT_INDEX), data, response);
+    if (response !== OKAY || (data[15:0] !== SECOND_CUT_VALUE && data[15:0] !== second_old))
+      fail($sformatf("coefficient %0d read in the first cycle after the second axi_aresetn answered %b with %h, expected OKAY with %h or %h",
+                     SECOND_CUT_INDEX, response, data[15:0], second_old, SECOND_CUT_VALUE));
+    expect_axi_reset_values();
+
+    wrong = 0;
+    for (int index = 0; index < 256; index++) begin
+      expected = index == FIRST_CUT_INDEX ? first_value : index == SECOND_CUT_INDEX ? SECOND_CUT_VALUE : coef_mem[index];
+      read_register(REG_COEF + 12'(4 * index), data);
+      if (data[15:0] === expected)
+        continue;
+      wrong++;
+      if (index == FIRST_CUT_INDEX)
+        fail($sformatf("coefficient %0d reads %h, old %h, written %h by A, cut %0d clk cycles after its handshake by a reset of %0d AXI cycles",
+                       index, data[15:0], first_old, expected, 4 + phase, hold));
+      else if (index == SECOND_CUT_INDEX)
+        fail($sformatf("coefficient %0d reads %h, old %h, written %h by B, taken %0d clk cycles after a reset of %0d AXI cycles cut A and cut %0d clk cycles after its handshake",
+                       index, data[15:0], second_old, expected, second_taken, hold, delay));
+      else
+        fail($sformatf("coefficient %0d reads %h after the cut writes to coefficients %0d and %0d, expected %h",
+                       index, data[15:0], FIRST_CUT_INDEX, SECOND_CUT_INDEX, expected));
+    end
+    note($sformatf("A to coefficient %0d cut %0d clk cycles after its handshake by a reset of %0d AXI cycles, B to coefficient %0d taken %0d clk cycles after that reset began and cut %0d clk cycles after its handshake: %0d coefficients wrong",
+                   FIRST_CUT_INDEX, 4 + phase, hold, SECOND_CUT_INDEX, second_taken, delay, wrong));
+
+    write_register(REG_COEF + 12'(4 * FIRST_CUT_INDEX), coefficient_word(first_old));
+    write_register(REG_COEF + 12'(4 * SECOND_CUT_INDEX), coefficient_word(second_old));
+    restore_registers();
+    write_register(REG_STATUS, 32'h1);
+  endtask
+
+  // The filter runs throughout on zeros, which keeps the detector quiet when an AXI reset turns it
+  // back on.
+  task automatic run_cut_writes();
+    load_vectors();
+    watchdog_cycles = 1500000;
+    stream_limit = 1 << 20;
+    power_up();
+    configure();
+    fork
+      stream(stream_limit, n_samples);
+    join_none
+    wait_live_frames(2);
+    for (int hold = 1; hold <= 2; hold++)
+      for (int delay = 3; delay <= 15; delay++)
+        check_write_behind_cut(hold, delay);
+    check_counters("at the end of the run");
   endtask
 
   // after the cuts, a coefficient read followed by writes elsewhere, and writes followed by reads
@@ -3992,6 +4307,14 @@ module brx_tb;
       "mbist": begin
         scenario = "live";
         run_mbist();
+      end
+      "late_frames": begin
+        scenario = "cancel";
+        run_late_frames();
+      end
+      "cut_writes": begin
+        scenario = "live";
+        run_cut_writes();
       end
       default:
         fail($sformatf("unknown run %s", test_name));
