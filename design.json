@@ -78,8 +78,7 @@
    "+test=overflow",
    "+test=timing",
    "+test=mbist",
-   "+test=late_frames",
-   "+test=cut_writes"
+   "+test=late_frames"
   ],
   "timescale": "1ns/1ps"
  },

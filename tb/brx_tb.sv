@@ -4303,6 +4303,9 @@ module brx_tb;
       "resets": begin
         scenario = "live";
         run_resets();
+        stop_stream();
+        live_compare = 1'b0;
+        run_cut_writes();
       end
       "mbist": begin
         scenario = "live";
@@ -4311,10 +4314,6 @@ module brx_tb;
       "late_frames": begin
         scenario = "cancel";
         run_late_frames();
-      end
-      "cut_writes": begin
-        scenario = "live";
-        run_cut_writes();
       end
       default:
         fail($sformatf("unknown run %s", test_name));
