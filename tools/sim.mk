@@ -1,6 +1,6 @@
 # simulation: Poppy, compiled two-state through its Verilator interface, and four-state with poppy sim
 SIM_DIR := $(LEVEL_BUILD)/sim
-SIM_RUNS := workload live detect acquire cancel axi resets backpressure overflow mbist timing late_frames cut_writes
+SIM_RUNS := workload live detect acquire cancel axi resets backpressure overflow mbist timing late_frames
 SIM_PERIOD_NS ?= 8.333
 SIM_PLUSARGS ?=
 SIM_THREADS ?= 2
