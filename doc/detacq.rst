@@ -346,36 +346,51 @@ cycle of the transfer still finds it busy.
 Latency
 ~~~~~~~
 
-With ``dsc_ready`` high and no pass or replay on the channel's bank, a lone
-burst goes through these steps, counted from the cycle in which
-``hist_frame`` reaches s + 4 Lp + 21, the last frame that BPSK pass 16 reads.
-The figures are for Lp = 16 and were measured in the ``acquire`` run.
+With ``dsc_ready`` high and no pass or replay on the banks of the slots'
+channels, the bounds below count from the cycle in which ``hist_frame``
+reaches s + 4 Lp + 21, the last frame that BPSK pass 16 reads. Only the first
+slot waits for frames. Slots whose events share a block end take turns in
+event order. The correlator goes ahead of a search on the shared
+multipliers, so the next search waits until the slot before has correlated
+and its peak search has ended. The live writes can refuse a search read in
+at most four cycles a bank and frame. The cycles are for Lp = 16 and an odd
+s' (W = 2 Lp + 1 = 33 words).
 
-=============================== ==============================================
-step                            cycles
-=============================== ==============================================
-BPSK passes                     each ends soon after the last frame it reads
-QPSK passes, all frames present 17 (5 (Lp - 1) + 16), search ends at 1,567
-correlator                      2 Lp or 2 Lp + 1 words at 72 cycles
-``dsc_valid``                   3,921, or 7.7 frames
-=============================== ==============================================
+======================================== ========== ============================
+step                                     cycles     source
+======================================== ========== ============================
+rest of BPSK pass 16                     17         last word to pass end
+17 QPSK passes, 5 Lp + 11 each           1,547      all frames present
+live writes refusing search reads        16         at most
+search end to first correlator word      17         at most
+correlation, 72 W - 1                    2,375
+first slot's last word                   3,972      sum
+each further slot: peak search before    3,120      26 + 34 (5 Lp + 11)
+it, then its 34 passes
+live writes, start of correlation,       2,420      28 + 17 + 2,375
+correlation
+each further slot                        5,540      10.8 frames
+last word to ``dsc_valid``, and a drop   46
+sent first
+======================================== ========== ============================
 
-The descriptor therefore leaves about 29 frames later than a correlation at
-the detector's start would allow (s + 93 for Lp = 16). Slots whose events
-share a block end take turns. Once the first search has ended, its slot's
-correlation holds the multipliers, so the next search waits, and each
-further descriptor needs about 3,080 cycles of search and 2,350 of
-correlation, 5,430 cycles or 10.6 frames. The eighth of eight leaves at
-about s + 4 Lp + 103 (s + 167). Lanes that hold the bank add their subtract
-phases to this.
+A lone burst's descriptor therefore leaves at most 4,014 cycles after the
+reference cycle, less than 8 frames (about 29 frames later than a
+correlation at the detector's start would allow). The eighth of eight leaves
+at most 3,972 + 7 x 5,540 + 46 = 42,798 cycles after it, below 84 frames, so
+by frame s + 4 Lp + 104 (s + 168). Shorter preambles finish earlier: for
+Lp from 4 up the bound is 2,427 Lp + 3,754 cycles plus at most 212 refused
+reads, and 104 holds for every Lp. In the ``acquire`` run with an odd s' the
+eighth left at 42,550 cycles, frame s + 4 Lp + 104, and a lone burst took at
+most 3,993. Lanes that hold the bank add their subtract phases to this.
 
 The canceller's deadline counts from the span's start (interface,
 "Canceller timing"), which the demodulator takes from the descriptor, so it
-is s' >= s - 9. The eighth descriptor then leaves by s' + 4 Lp + 112
-(s' + 176). A 56-symbol burst ends at s' + 223, after its descriptor, so
+is s' >= s - 9. The eighth descriptor then leaves by s' + 4 Lp + 113
+(s' + 177). A 56-symbol burst ends at s' + 223, after its descriptor, so
 decisions returned within 24 frames of a burst's last sample still meet the
 deadline of f - s' <= 250. A burst of 44 symbols or fewer can end before its
-descriptor leaves, and the demodulator then has at least 74 frames from the
+descriptor leaves, and the demodulator then has at least 73 frames from the
 descriptor to the deadline. The search and correlator read frames s - 10 to
 s + 4 Lp + 23, all of them younger than 256 frames while they are read.
 

@@ -164,10 +164,10 @@ and 23 frames after the detector's start s (a multiple of four). The
 acquisition reads the channel's history from frame s - 10 to frame
 s + 4 Lp + 23, with Lp = ``PRE_LEN`` + 1. With ``dsc_ready`` high and no
 pass or replay on the channel's bank, the descriptor of a lone burst leaves
-about 8 frames after ``FRAME`` reaches s + 4 Lp + 21 (s + 85 for Lp = 16).
+at most 8 frames after ``FRAME`` reaches s + 4 Lp + 21 (s + 85 for Lp = 16).
 Bursts whose events share a block end are searched and correlated one after
-the other, about 10.6 frames apart, so the eighth of eight leaves by about
-frame s + 4 Lp + 103. A decision may name the found start or any other frame;
+the other. With ``dsc_ready`` high and no pass or replay on the banks of
+their channels, the eighth of eight leaves by frame s + 4 Lp + 104. A decision may name the found start or any other frame;
 the canceller takes every start alike.
 
 Decisions

@@ -2280,8 +2280,8 @@ module brx_tb;
     #0;
 
     // first six descriptors with PRE_LEN = 7; the eighth of eight is allowed until about
-    // s + 4 Lp + 103 with Lp = 16, plus eight frames
-    limit = stream_start + 64'(512 * (int'(dsc_mem[0][20:5]) + 4 * 16 + 103 + 8));
+    // s + 4 Lp + 104 with Lp = 16, plus eight frames
+    limit = stream_start + 64'(512 * (int'(dsc_mem[0][20:5]) + 4 * 16 + 104 + 8));
     for (int index = 0; index < CUT_SLOT; index++) begin
       while (dsc_received <= index && cycle < limit)
         next_cycle();

@@ -235,10 +235,6 @@ Open in release 1.1:
   pass after a reset they load the odd lag's power-up x, which is never
   issued. Keeping them free of x from their first load needs a change of
   logic beyond the select, which this ECO does not make.
-- The acquisition document's latency figures are met by the bench with
-  45 cycles to spare after rounding to whole frames, and a lone burst with
-  the detector 12 frames early took 3,931 cycles against the document's
-  3,921; the figures are typical values, not bounds.
 - The run `eco` sets every preamble bit past Lp inverted against its
   vectors at one length only (`PRE_LEN` = 7, 6 descriptors bit-exact); a
   search that took bit Lp into the last QPSK pair would change one pair's
