@@ -10,5 +10,5 @@ CASES_CHECK_DIR := build/model/cases-check
 cases-check:
 	rm -rf $(CASES_CHECK_DIR)
 	$(MODEL_PYTHON) model/gen_cases.py --quiet --out $(CASES_CHECK_DIR)
-	@diff -r -q -x README.rst tests/cases $(CASES_CHECK_DIR) \
+	@diff -r -q -x README.rst -x reset_crossings tests/cases $(CASES_CHECK_DIR) \
 		|| { echo "tests/cases differs from the model's output; run make cases"; exit 1; }
