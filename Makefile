@@ -161,6 +161,21 @@ ci: tools-check
 
 .PHONY: picture signoff-ci signoff-ci-l3 ci-flow-brx ci-flow-brx_l3 ci tools-check
 
+# reset-domain crossings in the RTL at the level's lane count, and the check's own cases, which CI runs
+RESET_CROSSINGS_DIR := $(LEVEL_BUILD)/reset_crossings
+RESET_CROSSINGS_DESIGN ?= $(if $(filter brx,$(LEVEL)),design.json,design_l3.json)
+
+reset-crossings:
+	python3 scripts/reset_crossings.py --design $(RESET_CROSSINGS_DESIGN) --define BRX_LANES=$(LANES) \
+		--out $(RESET_CROSSINGS_DIR)
+
+reset-crossings-selftest:
+	python3 scripts/reset_crossings.py --selftest tests/cases/reset_crossings --out $(BUILD)/reset_crossings_selftest
+
+CI_JOBS += reset-crossings-selftest
+
+.PHONY: reset-crossings reset-crossings-selftest
+
 # clock tree, routing and finish, on both corners
 ROUTE_COMMON := $(FLOW_COMMON) flow/corners.tcl
 FINAL_DEF := $(LAYOUT_DIR)/$(TOP)_final.def
