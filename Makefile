@@ -172,7 +172,7 @@ reset-crossings:
 reset-crossings-selftest:
 	python3 scripts/reset_crossings.py --selftest tests/cases/reset_crossings --out $(BUILD)/reset_crossings_selftest
 
-CI_JOBS += reset-crossings-selftest
+CI_JOBS += reset-crossings-selftest reset-crossings l3-reset-crossings
 
 .PHONY: reset-crossings reset-crossings-selftest
 
