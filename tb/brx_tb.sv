@@ -3894,9 +3894,83 @@ module brx_tb;
     write_register(REG_STATUS, 32'h1);
   endtask
 
+  // A coefficient write whose request waits in chan_pfb for a free filter cycle, cut by rst_n
+  // delay cycles after the request rose. The core reset clears the request, so the write is never
+  // performed. The macro keeps its contents through the reset, so the old value must read back.
+  localparam int REQUEST_CUT_INDEX = 40;
+  localparam int REQUEST_CUT_HOLD = 10;
+
+  task automatic check_request_cut(input int delay, output int last_delay);
+    logic [11:0] address;
+    logic [15:0] old_value;
+    logic [15:0] new_value;
+    logic [31:0] data;
+    logic [1:0] response;
+    longint last_sample;
+    longint handshake;
+    int waiting_phase;
+    int free_phase;
+    int frame;
+    address = REG_COEF + 12'(4 * (REQUEST_CUT_INDEX + delay));
+    old_value = coef_mem[REQUEST_CUT_INDEX + delay];
+    new_value = ~old_value;
+
+    // write timed from a frame's last sample, as in check_write_behind_cut
+    frame = rx_frames;
+    while (rx_frames == frame)
+      next_cycle();
+    last_sample = t_last[rx_frames - 1];
+    while (cycle < last_sample + FIRST_CUT_LEAD || axi_aclk !== 1'b1)
+      next_cycle();
+
+    // coef_req rises at the fourth clk edge after the handshake, and the access waits from the
+    // third cycle after that
+    fork
+      axi_write(address, coefficient_word(new_value), 4'hF, response);
+      begin
+        wait (s_axi_wvalid && s_axi_wready === 1'b1);
+        @(posedge axi_aclk);
+        #1;
+        handshake = cycle;
+        waiting_phase = int'(handshake + 6 - last_sample);
+        free_phase = 32 * ((waiting_phase + 31) / 32);
+        last_delay = int'(last_sample + free_phase - handshake - 4);
+        repeat (4 + delay)
+          @(posedge clk);
+        #2.0;
+        rst_n = 1'b0;
+
+        // The stream runs on through the reset, whose samples the core ignores. A core-window read
+        // in the reset must be refused at once and not wait behind the cut request.
+        fork
+          expect_refused_read(address);
+          begin
+            repeat (REQUEST_CUT_HOLD)
+              @(posedge axi_aclk);
+            #1;
+            rst_n = 1'b1;
+          end
+        join
+      end
+    join
+    if (response !== SLVERR)
+      fail($sformatf("coefficient %0d write cut by rst_n %0d cycles after its request rose answered %b, expected SLVERR",
+                     REQUEST_CUT_INDEX + delay, delay, response));
+
+    // old value, then an ordinary write
+    wait_status_clear(32'h2);
+    read_register(address, data);
+    if (data[15:0] !== old_value)
+      fail($sformatf("coefficient %0d reads %h after rst_n cut its write %0d cycles after the request rose and %0d before the free filter cycle at phase %0d, old %h",
+                     REQUEST_CUT_INDEX + delay, data[15:0], delay, last_delay - delay, free_phase, old_value));
+    write_register(address, coefficient_word(new_value));
+    expect_register(address, coefficient_word(new_value), 32'hFFFF);
+  endtask
+
   // The filter runs throughout on zeros, which keeps the detector quiet when an AXI reset turns it
   // back on.
   task automatic run_cut_writes();
+    int last_delay;
     load_vectors();
     watchdog_cycles = 1500000;
     stream_limit = 1 << 20;
@@ -3906,6 +3980,15 @@ module brx_tb;
       stream(stream_limit, n_samples);
     join_none
     wait_live_frames(2);
+
+    // rst_n at every cycle of a waiting coefficient request; the first point measures the wait
+    last_delay = 0;
+    for (int delay = 0; delay <= last_delay; delay++)
+      check_request_cut(delay, last_delay);
+    note($sformatf("rst_n cut a waiting coefficient write at each of the %0d cycles from its request to the free filter cycle",
+                   last_delay + 1));
+    reload_coefficients();
+
     for (int hold = 1; hold <= 2; hold++)
       for (int delay = 3; delay <= 15; delay++)
         check_write_behind_cut(hold, delay);
