@@ -397,10 +397,16 @@ reset           clock        released
 =============== ============ =================================================
 ``rst_n``       ``clk``      at the second rising ``clk`` edge after the pin
                              rises
-``axi_aresetn`` ``axi_aclk`` at the second rising ``axi_aclk`` edge
+``axi_aresetn`` ``axi_aclk`` at the second rising ``axi_aclk`` edge, and the
+                             slave at the third
 ``trst_n``      ``tck``      at the second rising ``tck`` edge; ``tck`` must
                              run for the TAP to leave reset
 =============== ============ =================================================
+
+The registers that another reset domain samples take their reset at a clock
+edge (BRX control units, section "Reset timing"), so ``clk`` and ``axi_aclk`` must run
+while ``rst_n`` or ``axi_aresetn`` is asserted. The AXI ready and valid
+outputs fall at once.
 
 While ``test_mode`` is 1 each reset passes straight from its pin to its
 registers, bypassing the synchronizer. Functional use needs ``test_mode``

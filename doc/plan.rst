@@ -553,7 +553,10 @@ does the same on the routed layout at both corners.
 
 The resets ``rst_n``, ``axi_aresetn`` and ``trst_n`` assert asynchronously and
 release through their own ``reset_sync``. The core reset is ``rst_n``'s
-synchronized release or the BIST hold. In ``test_mode`` each reset comes from
+synchronized release or the BIST hold. A register whose output reaches logic
+of another reset domain takes its reset synchronously, from a ``reset_edge``
+register that samples the synchronized reset, so that the change crosses as a
+timed transfer. In ``test_mode`` each reset comes from
 its port through the multiplexer in ``reset_sync``, and the BIST hold is off,
 so scan shift never resets a chain.
 
@@ -678,7 +681,8 @@ macro and raises ``coef_ack`` with ``coef_rdata``; ``coef_req`` falls, then
 Filter output (``chan_pfb`` to ``chan_fft``). ``pfb_valid`` is high for one
 cycle for each branch, in the order b = 31 down to 0, at fixed phases, with
 ``pfb_branch``, ``pfb_re`` and ``pfb_im``. The FFT writes it to its buffer in
-the same cycle.
+the same cycle, or in the next from a hold register when a late frame end puts
+an output read of the previous frame in that cycle.
 
 FFT output (``chan_fft`` to ``live_out``). ``fft_valid`` is high for 32 cycles
 spaced four apart, channels 0 to 31 in order, with ``fft_frame`` = n.
