@@ -672,7 +672,7 @@ module brx_tb;
   bit live_by_schedule = 1'b0;
   int schedule_frame = 0;
   int schedule_seen = 0;
-  logic [31:0] live_faults [0:FRAME_MAX-1];
+  logic [31:0] live_faults [0:FRAME_MAX-1] = '{default: '0};
 
   function automatic void check_live_schedule();
     longint offset;
@@ -1031,7 +1031,7 @@ module brx_tb;
   bit history_probe = 1'b0;
   int history_checked = 0;
   int history_errors = 0;
-  logic [31:0] history_faults [0:FRAME_MAX-1];
+  logic [31:0] history_faults [0:FRAME_MAX-1] = '{default: '0};
   int rpl_packet_start = 0;
   int rpl_packet_length = 0;
 
@@ -1703,7 +1703,7 @@ module brx_tb;
   // frame_delay[n] cycles after its own
   int late_sample = -1;
   int late_cycles = 0;
-  int frame_delay [0:FRAME_MAX-1];
+  int frame_delay [0:FRAME_MAX-1] = '{default: 0};
 
   function automatic int extra_idle(input int m);
     int extra;
