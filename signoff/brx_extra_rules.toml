@@ -77,8 +77,8 @@ extra_rules = true
 
 # each supply is fed at its five topmetal1 pins: the quarter points of the north and south edges, and the center
 [power]
-sources.VDD = [["TopMetal1", 699.62, 5.0], ["TopMetal1", 2108.86, 5.0], ["TopMetal1", 699.62, 1756.48], ["TopMetal1", 2108.86, 1756.48], ["TopMetal1", 1404.24, 880.74]]
-sources.VSS = [["TopMetal1", 709.62, 5.0], ["TopMetal1", 2118.86, 5.0], ["TopMetal1", 709.62, 1756.48], ["TopMetal1", 2118.86, 1756.48], ["TopMetal1", 1414.24, 880.74]]
+sources.VDD = [["TopMetal1", 701.2, 5.0], ["TopMetal1", 2113.59, 5.0], ["TopMetal1", 701.2, 1760.26], ["TopMetal1", 2113.59, 1760.26], ["TopMetal1", 1407.39, 882.63]]
+sources.VSS = [["TopMetal1", 711.2, 5.0], ["TopMetal1", 2123.59, 5.0], ["TopMetal1", 711.2, 1760.26], ["TopMetal1", 2123.59, 1760.26], ["TopMetal1", 1417.39, 882.63]]
 
 # hand-off views: make views builds them, and make views-commit copies them here from the final layout
 [[rebuilt]]

@@ -76,8 +76,8 @@ extra_rules = false
 
 # each supply is fed at its five topmetal1 pins: the quarter points of the north and south edges, and the center
 [power]
-sources.VDD = [["TopMetal1", 719.29, 5.0], ["TopMetal1", 2167.87, 5.0], ["TopMetal1", 719.29, 1805.62], ["TopMetal1", 2167.87, 1805.62], ["TopMetal1", 1443.58, 905.31]]
-sources.VSS = [["TopMetal1", 729.29, 5.0], ["TopMetal1", 2177.87, 5.0], ["TopMetal1", 729.29, 1805.62], ["TopMetal1", 2177.87, 1805.62], ["TopMetal1", 1453.58, 905.31]]
+sources.VDD = [["TopMetal1", 720.76, 5.0], ["TopMetal1", 2172.28, 5.0], ["TopMetal1", 720.76, 1809.4], ["TopMetal1", 2172.28, 1809.4], ["TopMetal1", 1446.52, 907.2]]
+sources.VSS = [["TopMetal1", 730.76, 5.0], ["TopMetal1", 2182.28, 5.0], ["TopMetal1", 730.76, 1809.4], ["TopMetal1", 2182.28, 1809.4], ["TopMetal1", 1456.52, 907.2]]
 
 # hand-off views: make l3-views builds them, and make l3-views-commit copies them here from the final layout
 [[rebuilt]]
