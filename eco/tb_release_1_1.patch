@@ -2,7 +2,7 @@ Release 1.1 bench: run eco, for review row T5 and the rest of T6, and at its end
 
 --- a/tb/brx_tb.sv
 +++ b/tb/brx_tb.sv
-@@ -2080,6 +2080,515 @@
+@@ -2352,6 +2352,515 @@
      dsc_vectors = 1'b1;
    endtask
  
@@ -518,9 +518,9 @@ Release 1.1 bench: run eco, for review row T5 and the rest of T6, and at its end
    // runs
    task automatic run_vectors();
      bit backpressure;
-@@ -3635,6 +4144,19 @@
-         scenario = "live";
-         run_mbist();
+@@ -4398,6 +4907,19 @@
+         scenario = "cancel";
+         run_late_frames();
        end
 +`ifdef BENCH_PROBES
 +      "eco": begin
