@@ -13,6 +13,16 @@ block, `brx`, in IHP SG13G2 at 120 MHz, with 13 SRAM macros.
 
 ## Targets and results
 
+**Release 1.4 (current, section below)** repairs four faults of the RTL
+that both levels share and lays both out again. `brx` ends `SIGNOFF PASS`,
+30 passed, in the recorded `make signoff` of run 54 (clean clone of commit
+8cd6e5e), with every own script passing: setup +0.105 ns, hold +0.088 ns,
+die 4,986,535 um2, 48.17 mW over the storm, 65,208 cells synthesized. The
+table below keeps release 1.0's figures (run 23) where run 54 gives none.
+`brx_l3`'s recorded verdict on the new layout was not in at the time of
+this README; its `--only` checks of run 53 passed (setup +0.104 ns, hold
++0.092 ns, electrical, crossings, drop).
+
 Figures come from run 23 in `runs/`: `make signoff SIGNOFF_ARGS="--record -j
 12"` on a clean clone of commit fc8ee92, the release commit, with the
 sign-off figures recorded in `runs/signoff.csv`. **Release 1.0 is signed
@@ -457,6 +467,41 @@ run of `brx_l3` (it cannot pass while the power goal is open), the own
 scripts at `brx_l3` on run 52, and the integration notes' new power
 figures.
 
+## Release 1.4: repairs of the RTL of both levels
+
+Four faults of the RTL that `brx` and `brx_l3` share are repaired (run 53):
+
+| fault | repair | test, before / after |
+|---|---|---|
+| a frame that ends 3 mod 4 cycles late (gaps of 515 to 603 cycles) lost live and history samples of the frame before | an output read keeps the frame buffer port and the filter write waits one cycle in a hold register; live latency stays 620 cycles, spread 0 | bench `late_frames`, delays 1 to 112: FAIL 256 errors / PASS |
+| `axi_aresetn` cleared the configuration and access state mid-cycle under core registers that it does not reset | those registers take the reset synchronously through `reset_edge`; the ready and valid outputs still fall at once | `make reset-crossings`: 42 listed / 0 |
+| the core reset cleared `coef_ack`, `coef_rdata`, the counters and `FRAME` under the slave's sampling edge | the same, on `clk` | `make reset-crossings`: 28 listed / 0; bench `resets` cuts a waiting request at every cycle |
+| a coefficient write waiting in decode was lost at a second AXI reset | the slave takes an access only once the last request has ended, and requests one edge after decode | bench `resets`, 26 cut writes: FAIL 26 errors / PASS |
+
+The control document's section "Reset timing" and the interface's
+"Resets" give the new reset timing (the AXI slave leaves reset at the third
+`axi_aclk` edge; `clk` and `axi_aclk` must run during a reset). Both levels
+were laid out again from synthesis; `brx`'s column gap is nine gcells (run
+53). Release 1.1's ECO level now runs on the new `brx` layout (its patch of
+the bench regenerated). Corrections and gaps of the interface, control,
+canceller and acquisition documents, with the descriptor latency as a bound
+(s + 4 Lp + 104 for the eighth of eight), are in the same release.
+
+Open in release 1.4:
+
+- `brx_l3`'s recorded sign-off verdict and own scripts on the new layout,
+  and the release runs of both levels, were not finished in this session.
+- The integration notes keep the die, pin, power and drop figures of the
+  layouts before the repair (runs 21, 42, 46 and 52).
+- Each `reset_edge` register samples an asynchronously asserted reset in a
+  single flop, with a full cycle to settle. The crossing check accepts a
+  register that feeds one register of its own clock as a synchronizer
+  stage, which could hide a crossing into such a register.
+- Surviving mutant of run 54: `g_lane[1].u_canc_lane`'s `state[1]` held at
+  1 in the DIVIDE compare makes IDLE look like DIVIDE for `issue`, which no
+  state but SUBTRACT reads; no port can show it.
+- `brx_l3`'s power goal stays pending (release 1.3 below).
+
 ## Using the repository
 
 | command | what it does |
@@ -473,6 +518,7 @@ figures.
 | `make signoff` | rebuilds everything and runs the sign-off command and the own scripts, for release 1.0, the ECO of release 1.1 and the derivative `brx_l3` (`SIGNOFF_ARGS=--record` records the figures of all three) |
 | `make l3-TARGET` | TARGET for the three-lane derivative `brx_l3`, in `build/l3` (`l3-synth`, `l3-layout`, `l3-views`, `l3-own-checks`, `l3-signoff-level`, `l3-worst-paths`, `l3-equiv`, `l3-check-floorplan`, `l3-routed-picture`, `l3-sim`) |
 | `make l3-search-x-released`, `make l3-search-x-patched`, `make l3-eco-synth-compare` | the run `search_x` at three lanes on the released and on the patched RTL; the patched RTL's synthesis at three lanes held to the derivative's netlist |
+| `make reset-crossings`, `make l3-reset-crossings`, `make reset-crossings-selftest` | the reset-domain crossing check of the RTL at each level's lane count, and its own cases |
 | `make channel-nets` | the nets across each channel's east mouth after global routing, by unit |
 
 The project needs the installed `signoff` command (the sign-off tool), the
