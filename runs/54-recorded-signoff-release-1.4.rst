@@ -3,13 +3,19 @@ Recorded sign-off of release 1.4
 
 ``make signoff SIGNOFF_ARGS="--record -j 10"`` on a clean clone of commit
 8cd6e5e, the RTL repair of release 1.4 with both levels laid out again from
-synthesis. This record was written while the ``brx_l3`` level was still in
-its sign-off; its verdict is not part of this record.
+synthesis.
 
 ::
 
     SIGNOFF PASS brx: 30 passed; not applicable: lock, frozen, levels, record
     SIGNOFF OPEN brx_eco (not signed off): 27 passed; open: frozen, goals; not applicable: lock, rebuilt, levels, faults, record
+    SIGNOFF OPEN brx_l3 (not signed off): 29 passed; open: goals; not applicable: lock, frozen, levels, record
+
+``brx_l3`` is open on the pending power goal alone (``power_mw`` 71.825 mW
+against at most 65.4); its storm goals pass. Figures of ``brx_l3``: setup
++0.104 ns, hold +0.092 ns, die 5,267,276 um2 (limit 5,270,000), 76,426 cells
+synthesized, lanes busy 99.74%, pass 462 cycles. The recorded figures of
+both levels are in ``runs/signoff.csv``.
 
 Every own script of ``brx`` passed (drop and density, power by unit, scan
 flush, four-state reset, clock report at both corners, outline, BIST on the
@@ -34,5 +40,5 @@ from the random or all-ones state of the gate-level runs. Both were mended
 (commits 89c564b and 8cd6e5e), and ``--only ir,gatesim`` passed on the work
 tree's build before this run, ``--only ir`` on ``brx_l3`` as well.
 
-Not done: ``brx_l3``'s verdict and own scripts, the release runs, and the
+Not done: ``brx_l3``'s own scripts (still running when this record was written), the release runs, and the
 integration notes' figures of the new layouts.

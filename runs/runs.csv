@@ -52,4 +52,4 @@ run,date,commit,stage reached,WNS ns,TNS ns,worst hold ns,overflow,DRC count,cor
 51-power-recovery-attempts,2026-12-22,12e6120 to 66de318 (work tree),power and timing of attempts,,,,,,,"A clock tree 120 ps: 71.34 mW, setup +0.087, hold +0.095 (released); R RTL gates: 68.42 mW, setup -0.102 (flow); RA both at 150 ps: 65.50 mW, setup -0.054, 81 fF on a bank read pin; F more gates: setup -0.238 (flow); B synthesis gating: global route congested"
 52-recorded-signoff-release-1.3,2026-12-22,e958b2d (clean clone),sign-off of three levels (recorded),,,,,,,"brx: SIGNOFF PASS 30 (level rerun in the clone after a stray process wrote into its folder), byte for byte release 1.0; brx_eco OPEN on tool rows; brx_l3: SIGNOFF OPEN, 29 passed, open goals on power_mw 71.344 against 65.4 (pending); setup +0.087, hold +0.095"
 53-reset-and-frame-buffer-repair,2026-12-23,2d3c87f to 7523273 (work tree),layout of both levels,0.105,0.000,0.088,none,0,4887300,"reset and frame-buffer repair; bench late_frames and resets fail before and pass after; reset crossings 70 listed before and 0 after; column gap of nine gcells; brx_l3 setup +0.104, hold +0.092 (--only)"
-54-recorded-signoff-release-1.4,2026-12-23,8cd6e5e (clean clone),sign-off (recorded),0.105,0.000,0.088,none,0,4887300,"SIGNOFF PASS brx, 30 passed; brx_eco OPEN on tool rows (eco-sim search_x failed, patch regenerated after); brx_l3 not finished at the time of the record"
+54-recorded-signoff-release-1.4,2026-12-23,8cd6e5e (clean clone),sign-off (recorded),0.105,0.000,0.088,none,0,4887300,"SIGNOFF PASS brx, 30 passed; brx_eco OPEN on tool rows (eco-sim search_x failed, patch regenerated after); brx_l3 SIGNOFF OPEN 29 passed, open only goals on power_mw 71.825 (pending); setup +0.104, hold +0.092"

@@ -19,9 +19,9 @@ that both levels share and lays both out again. `brx` ends `SIGNOFF PASS`,
 8cd6e5e), with every own script passing: setup +0.105 ns, hold +0.088 ns,
 die 4,986,535 um2, 48.17 mW over the storm, 65,208 cells synthesized. The
 table below keeps release 1.0's figures (run 23) where run 54 gives none.
-`brx_l3`'s recorded verdict on the new layout was not in at the time of
-this README; its `--only` checks of run 53 passed (setup +0.104 ns, hold
-+0.092 ns, electrical, crossings, drop).
+`brx_l3` ends `SIGNOFF OPEN` in the same run, 29 passed, open only on
+its pending power goal (71.83 mW against 65.4 mW): setup +0.104 ns, hold
++0.092 ns, die 5,267,276 um2.
 
 Figures come from run 23 in `runs/`: `make signoff SIGNOFF_ARGS="--record -j
 12"` on a clean clone of commit fc8ee92, the release commit, with the
@@ -489,8 +489,8 @@ canceller and acquisition documents, with the descriptor latency as a bound
 
 Open in release 1.4:
 
-- `brx_l3`'s recorded sign-off verdict and own scripts on the new layout,
-  and the release runs of both levels, were not finished in this session.
+- `brx_l3`'s own scripts on run 54 and the release runs of both levels
+  were not finished in this session.
 - The integration notes keep the die, pin, power and drop figures of the
   layouts before the repair (runs 21, 42, 46 and 52).
 - Each `reset_edge` register samples an asynchronously asserted reset in a
