@@ -1,7 +1,7 @@
 TOP := brx
 BUILD := build
 
-# levels: release 1.0 with two lanes, and the derivative brx_l3 with three, from the same sources
+# levels: brx with two lanes, and the derivative brx_l3 with three, from the same sources
 # (make l3-TARGET builds TARGET for the derivative)
 LEVEL ?= brx
 ifeq ($(LEVEL),brx)
@@ -37,7 +37,7 @@ export LAYOUT_DIR SYNTH_NETLIST FLOW_SETTINGS SIM_DEFINES
 l3-%:
 	$(MAKE) LEVEL=brx_l3 $*
 
-# release 1.1: patched copies of the RTL and bench, and the ECO on release 1.0's final database
+# release 1.1: patched copies of the RTL and bench, and the ECO on brx's final database
 ECO_DIR := $(BUILD)/eco
 ECO_SOURCE_DIR := $(ECO_DIR)/src
 ECO_LAYOUT_DIR := $(ECO_DIR)/layout
@@ -284,8 +284,8 @@ own-clocks:
 own-outline:
 	python3 scripts/outline_check.py $(FINAL_DEF)
 
-# everything from a clean checkout to GDS, then the sign-off command and the own scripts: release 1.0,
-# the ECO of release 1.1, and the derivative brx_l3 of release 1.2
+# everything from a clean checkout to GDS, then the sign-off command and the own scripts: brx, the ECO
+# level brx_eco of release 1.1, and the derivative brx_l3 of release 1.2
 SIGNOFF_ARGS ?=
 
 # one level's layout, views, sign-off run and own scripts
@@ -343,7 +343,7 @@ own-bist:
 .PHONY: views-check views-check-lef $(addprefix views-check-,$(VIEW_CORNERS)) views-commit pin-table worst-paths own-bist
 
 # release 1.1: the patches applied to copies of rtl/ and tb/, synthesis of the copy, the registers
-# whose cones changed, the ECO stage on release 1.0's final database, GDS and equivalence
+# whose cones changed, the ECO stage on brx's final database, GDS and equivalence
 eco-source: $(ECO_SOURCE_DIR)/done
 
 $(ECO_DIR)/source.sha: $(wildcard rtl/*.sv) tb/brx_tb.sv $(wildcard model/*.py) $(ECO_PATCHES) FORCE
@@ -392,14 +392,14 @@ $(ECO_FINAL_GDS): $(ECO_FINAL_DEF) scripts/gds_merge.py
 
 eco-layout: $(ECO_FINAL_DEF) $(ECO_FINAL_GDS)
 
-# with no cone changed the ECO's layout and netlist must be release 1.0's, byte for byte; this stands in
+# with no cone changed the ECO's layout and netlist must be brx's, byte for byte; this stands in
 # for the sign-off's frozen check, which refuses a start that equals the final layout
 eco-unchanged: $(ECO_FINAL_DEF) $(ECO_FINAL_NETLIST) $(ECO_CONES)
 	@grep -qx 'changed cones: 0' $(ECO_CONES) && grep -qx 'added registers: 0' $(ECO_CONES) && grep -qx 'removed registers: 0' $(ECO_CONES) \
 		|| { echo "eco-unchanged: cones changed, so the sign-off's frozen check judges the ECO and this check does not apply"; exit 1; }
 	cmp $(FINAL_DEF) $(ECO_FINAL_DEF)
 	cmp $(FINAL_NETLIST) $(ECO_FINAL_NETLIST)
-	@echo "eco-unchanged: PASS, no cone changed and the ECO's DEF and netlist equal release 1.0's"
+	@echo "eco-unchanged: PASS, no cone changed and the ECO's DEF and netlist equal brx's"
 
 eco-equiv: $(ECO_EQUIV_RESULT)
 
@@ -409,7 +409,7 @@ signoff-eco: eco-layout eco-equiv
 	$(MAKE) -k own-checks-eco eco-sim || status=1; \
 	exit $$status
 
-# the own scripts on the ECO's layout and its sign-off run, with their reports beside release 1.0's
+# the own scripts on the ECO's layout and its sign-off run, with their reports beside brx's
 ECO_SIGNOFF := $(BUILD)/signoff/brx_eco
 ECO_OWN_OUT := $(BUILD)/own/eco
 OWN_CHECKS_ECO := eco-unchanged own-ir-eco own-scan-eco own-reset-eco own-clocks-eco own-outline-eco own-bist-eco

@@ -1,4 +1,4 @@
-# release 1.0's settings, or a derivative's, which start from them
+# brx's settings, or a derivative's, which start from them
 source [expr {[info exists ::env(FLOW_SETTINGS)] ? $::env(FLOW_SETTINGS) : "flow/settings.tcl"}]
 
 proc read_libraries {} {

@@ -20,7 +20,7 @@ if {[dict size $counts] != 3} {
 }
 puts "eco: [dict get $counts {changed cones}] changed cones, [dict get $counts {added registers}] added and [dict get $counts {removed registers}] removed registers"
 
-# release 1.0's final database
+# brx's final database
 set_thread_count $thread_count
 read_libraries
 read_db $layout_dir/signoff_eco.odb

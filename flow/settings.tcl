@@ -150,7 +150,7 @@ set tap_pin_size 10.0
 set place_density 0.60
 
 # clock gates: a gate whose registers lie in both channels gets a clone for each channel after global
-# placement; release 1.0 leaves them as synthesis gives them
+# placement; brx leaves them as synthesis gives them
 set channel_gate_clones 0
 set channel_gate_master sg13g2_slgcp_1
 set read_split_buffer sg13g2_buf_2
@@ -217,8 +217,8 @@ set eco_setup_margin 0.4
 set signoff_eco_margin 0.05
 set signoff_eco_limit_margin 5
 
-# ports that the modes hold constant, whose nets the last repair checks with the case analysis lifted; none in
-# release 1.0, whose layout is frozen and passed sign-off's slew and load checks
+# ports that the modes hold constant, whose nets the last repair checks with the case analysis lifted; none at
+# brx, whose test ports' trees pass sign-off's slew and load checks as the flow builds them
 set constant_repair_ports {}
 
 # the clock figures of the specification on sign-off's parasitics at both corners: routing moved macro leads

@@ -5,7 +5,7 @@ set layout_dir [expr {[info exists ::env(LAYOUT_DIR)] ? $::env(LAYOUT_DIR) : "bu
 
 # floorplan: outline
 # growth from synthesis to the globally routed layout, measured on the derivative's first layout (run 27:
-# 1,051,256 um2 synthesized, 1.2770 mm2 placed); release 1.0's 1.239 left that layout at 52.57%
+# 1,051,256 um2 synthesized, 1.2770 mm2 placed); the growth of 1.239 that brx then used left that layout at 52.57%
 set final_growth 1.2147
 
 # floorplan: history field
@@ -13,7 +13,7 @@ set final_growth 1.2147
 # left one over capacity at the gap's south end in row 2 (run 29)
 set column_gap 72.0
 
-# a third lane brings about 84 more nets into each channel's east mouth, so the channels keep release 1.0's
+# a third lane brings about 84 more nets into each channel's east mouth, so the channels keep brx's
 # ratio of 900 wires for 717 nets
 set channel_wires 1005
 

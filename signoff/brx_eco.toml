@@ -74,7 +74,7 @@ extra_rules = false
 sources.VDD = [["TopMetal1", 701.2, 5.0], ["TopMetal1", 2113.59, 5.0], ["TopMetal1", 701.2, 1760.26], ["TopMetal1", 2113.59, 1760.26], ["TopMetal1", 1407.39, 882.63]]
 sources.VSS = [["TopMetal1", 711.2, 5.0], ["TopMetal1", 2123.59, 5.0], ["TopMetal1", 711.2, 1760.26], ["TopMetal1", 2123.59, 1760.26], ["TopMetal1", 1417.39, 882.63]]
 
-# release 1.0's final layout, which the ECO may change only in its logic and wires
+# brx's final layout, which the ECO may change only in its logic and wires
 [frozen]
 start = "build/layout/brx_final.def"
 keep = ["ports", "outline", "pins", "pin_order", "placement", "clock_tree"]

@@ -71,7 +71,7 @@ reason = "AXI4-Lite word accesses: address bits 1:0 are ignored by the interface
 patch = "tests/faults/stuck_bit.patch"
 fails = "bench:run/test=mbist"
 
-# release 1.0 with the kit's extra rules, run once with --only drc: over an hour on this die
+# brx with the kit's extra rules, run once with --only drc: over an hour on this die
 [decks]
 extra_rules = true
 
