@@ -582,19 +582,19 @@ standard cells in its first recorded layout (run 16; fill, decap and taps
 aside) and its 13 macros take 1.450 mm2, so the core holds 2.590 / 0.53 = 4.887 mm2. With the core margins
 of 10.08 um east and west and 11.34 um north and south, a 1.6:1 die around
 that core is 2,824 x 1,765 um, 4.985 mm2, and the die area may be at most
-5.0 mm2. The final layout of run 21 places 1.143 mm2, with the clock buffers
-that the last ECO stage sizes up, which at exactly 53% would need 4.992 mm2,
-inside the same bound.
+5.0 mm2. The final layout of release 1.4 (run 55) places 1.149 mm2, with the
+clock buffers that the last ECO stage sizes up, which at exactly 53% would
+need 4.905 mm2 of core, inside the same bound.
 
 The flow draws the outline before those cells exist, from the synthesized
 cell area and the growth from synthesis to the final layout: scan twins, hold
 padding, the trees and repair add about 23% (growth 1.2286, measured on
-run 09 and repeated by run 13). For the 922,405 um2 that synthesis gives
-with two lanes, that is 1.133 mm2 of cells and, with the macros, a core of
-4.874 mm2; rounded to whole rows and sites the core is 2,798.40 x
-1,738.80 um and the die 2,818.56 x 1,761.48 um, 4,964,837 um2 (1.6001:1).
-The final layout fills that core to 53.29%, inside the outline check's
-window of 53 +/- 0.5%.
+run 09 and repeated by run 13). For the 925,533 um2 that synthesis gives
+with two lanes in release 1.4, that is 1.137 mm2 of cells and, with the
+macros, a core of 4.882 mm2; rounded to whole rows and sites the core is
+2,804.64 x 1,742.58 um and the die 2,824.80 x 1,765.26 um, 4,986,535 um2
+(1.6002:1). The final layout fills that core to 53.19%, inside the outline
+check's window of 53 +/- 0.5%.
 
 The history field's eight 512x64 banks (784.5 x 191.3 um each) stand in two
 columns of four at the west end, turned R0, MX, R0, MX from north to south,
@@ -744,20 +744,22 @@ S3), the canceller's reference held each symbol for four samples and left 8
 to 11 dB of suppression in the burst's own channel, and two surviving
 mutants asked for rules that the interface did not state (a coefficient
 write cut by the AXI reset, the pass bound). With those changes made and
-reviewed (rows T1 to T7) the RTL is frozen again: a change to rtl/ needs a
-reason from a report, a review or a failing test. The figures for the
-outline, from the final layout (run 21):
+reviewed (rows T1 to T7) the RTL was frozen again. Release 1.4 opened it
+for four faults of the frame buffer and the resets (section "Clocks, resets
+and modes" and the control units' "Reset timing"), each with a failing test.
+A change to rtl/ needs a reason from a report, a review or a failing test.
+The figures for the outline, from the final layout of release 1.4 (run 55):
 
 =============================================== =======================
 figure                                          value
 =============================================== =======================
-cells after synthesis (LANES = 2)               64,825, 922,405 um2
-standard cells placed, fill and decap aside     76,414, 1.143 mm2
-growth from synthesis to the final layout       1.239
+cells after synthesis (LANES = 2)               65,208, 925,533 um2
+standard cells placed, fill and decap aside     76,750, 1.149 mm2
+growth from synthesis to the final layout       1.242
 macros                                          13, 1.450 mm2
-core at 53% and 1.6:1 from these areas          2,798.40 x 1,738.80 um
-die                                             2,818.56 x 1,761.48 um
-utilization of the final layout                 53.29%
+core, rounded to rows and sites                 2,804.64 x 1,742.58 um
+die                                             2,824.80 x 1,765.26 um
+utilization of the final layout                 53.19%
 =============================================== =======================
 
 The outline is drawn from the growth of run 09 (1.2286), which the layout of
@@ -773,7 +775,7 @@ simulation and the sign-off's own reading of the RTL take it from the macro
 ``BRX_LANES``, which only the derivative's design file defines. Ports, clocks,
 modes, constraints, bench runs and figures are those of ``brx``, and the top
 module and the layout's cell keep the name ``brx``, because a chip takes one
-receiver or the other on the same pins. Release 1.0 is built from the same
+receiver or the other on the same pins. ``brx`` is built from the same
 files with two lanes and is not changed by the derivative.
 
 Pass bound
@@ -793,15 +795,15 @@ Size and outline
 ~~~~~~~~~~~~~~~~
 
 The plan estimated about 76,300 cells and 1.09 mm2 before scan and repair.
-Synthesis gives 75,629 standard cells and 1,051,256 um2. The three lanes take
-31,549 cells and 363,469 um2 of that, about 121,000 um2 each, and the eight
-slices 4,056 cells against 4,028 with two lanes.
+Synthesis of release 1.4 gives 76,426 standard cells and 1,055,502 um2. The
+three lanes take 31,551 cells and 361,615 um2 of that, about 120,500 um2
+each, and the eight slices 4,161 cells against 4,083 with two lanes.
 
-The outline is derived as release 1.0's: the synthesized area times the
+The outline is derived as ``brx``'s: the synthesized area times the
 growth, plus the macros, at 53% and 1.6:1 on the die. The growth is measured
 after global routing, where scan twins, the trees, hold cells and repair are
-in place. Release 1.0 grows 1.237 to that stage (1.1408 mm2) and 1.239 to its
-final layout (1.1428 mm2), so routing and the ECO stages add about 0.2%. A
+in place. Release 1.0's layout grew 1.237 to that stage (1.1408 mm2) and 1.239
+to its final layout (1.1428 mm2), so routing and the ECO stages add about 0.2%. A
 first derivative layout drawn with release 1.0's growth placed 1.2770 mm2
 after global routing (growth 1.2147) and came out at 52.57%, because the
 lanes' adders and multipliers need fewer scan, hold and repair cells for their
@@ -810,20 +812,21 @@ area than the rest of the design. The derivative is drawn with its own growth:
 =============================================== =========================
 figure                                          value
 =============================================== =========================
-cells after synthesis (``LANES`` = 3)           75,629, 1,051,256 um2
+cells after synthesis (``LANES`` = 3)           76,426, 1,055,502 um2
 growth to the globally routed layout            1.2147
-standard cells planned                          1,276,961 um2
+standard cells planned                          1,282,118 um2
 macros                                          13, 1,450,263 um2
-core at 53%                                     2,877.12 x 1,787.94 um
-die (1.600:1)                                   2,897.28 x 1,810.62 um,
-                                                5.2459 mm2
+core at 53%                                     2,882.88 x 1,791.72 um
+die (1.600:1)                                   2,903.04 x 1,814.40 um,
+                                                5.2673 mm2
+standard cells of the final layout (run 55)     90,027, 1.2936 mm2
+utilization of the final layout (run 55)        53.12%
 =============================================== =========================
 
 The core margins (10.08 um east and west, 11.34 um north and south) are those
-of release 1.0. The aspect ratio is held on the die, the core height is
-rounded to whole rows and its width to whole sites. The layout of run 31
-fills that core to 53.02% after global routing, and with release 1.0's 0.2%
-after that stage the final layout is expected near 53.1%.
+of ``brx``. The aspect ratio is held on the die, the core height is
+rounded to whole rows and its width to whole sites. The final layout of
+release 1.4 fills that core to 53.12% (run 55).
 
 From south to north the core holds:
 
@@ -838,7 +841,7 @@ street              42.12         supply under the centre tap
 row 2               191.34        banks 2 and 3
 channel A           288.00        slices 0 to 3, buses from the east
 row 1               191.34        banks 0 and 1
-north band          203.94        256x48, the north pins' logic, lane 2
+north band          207.72        256x48, the north pins' logic, lane 2
 =================== ============= =====================================
 
 The street is 37.8 um rounded up so that the banks' pin edges lie on the
@@ -881,8 +884,8 @@ which read the same bank data. Timing-driven placement puts lanes 0 and 1
 east of the field beside the scheduler and lane 2 along the north band above
 channel A, next to lane 0. Lane 2's wires to the slices come down through the
 column gap and round the field's east side. The derivative's column gap is
-therefore ten gcells (72.0 um) against release 1.0's eight, since eight left
-one gcell over capacity at the gap's south end (run 29), and global routing
+therefore ten gcells (72.0 um) against ``brx``'s nine, since eight left one
+gcell over capacity at the gap's south end (run 29), and global routing
 leaves no overflow there.
 
 The lanes are not held in a region. A region that keeps lane 2 east of the
@@ -895,10 +898,10 @@ the acquisition and the scheduler at the placement density of 60%.
 Supply taps
 ~~~~~~~~~~~
 
-The grid is release 1.0's, derived again on the new outline. The five
+The grid is ``brx``'s, derived again on the new outline. The five
 TopMetal1 pins of each rail stand on the TopMetal1 straps nearest the quarter
 points of the north and south edges and the centre, VSS 10 um east of VDD:
-VDD at x = 719.29 and 2,167.87 um on both edges and at (1,443.58, 905.31) um.
+VDD at x = 720.76 and 2,172.28 um on both edges and at (1,446.52, 907.20) um.
 
 Clock gates
 ~~~~~~~~~~~
@@ -911,9 +914,7 @@ shares the gate's clock, enable and test enable, takes the registers on the
 smaller side of the street, and is placed among them, so that no gated clock
 runs from one channel to the other.
 A gate whose registers lie in one channel and a band is left as it is.
-Release 1.0 keeps its gates as synthesized; there the slice gate of bank 5
-serves registers in both channels and is held only by the last ECO stage's
-sizing. A clone computes the same gated clock as its original. The
+``brx`` keeps its gates as synthesized. A clone computes the same gated clock as its original. The
 equivalence proof takes two steps: the stitched netlist from just before the
 clones against the RTL, then the stitched netlist with the clones against
 that one, register by register.

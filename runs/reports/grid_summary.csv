@@ -1,5 +1,5 @@
 net,figure,value,limit
-VDD,drop_pct,0.596,2
-VDD,density_pct_of_dc,31.198,70
-VSS,drop_pct,0.621,2
-VSS,density_pct_of_dc,29.505,70
+VDD,drop_pct,0.619,2
+VDD,density_pct_of_dc,27.682,70
+VSS,drop_pct,0.623,2
+VSS,density_pct_of_dc,43.151,70

@@ -1,14 +1,14 @@
 unit,instances,power_mw,share_pct,level
-clock tree,1476,9.316,19.3,brx
-history slices and banks,11346,7.153,14.8,brx
-lane 1,10073,6.646,13.7,brx
-front end,6928,5.415,11.2,brx
-other macros,1141,4.691,9.7,brx
-repair and port buffers,13960,3.512,7.3,brx
-lane 0,9893,3.384,7.0,brx
-acquisition,11429,2.517,5.2,brx
-detector,2853,2.011,4.2,brx
-scheduler and replay,4176,1.983,4.1,brx
-registers, BIST and TAP,1847,1.462,3.0,brx
-other top-level cells,549491,0.301,0.6,brx
-total,624613,48.390,100.0,brx
+clock tree,1461,8.860,18.4,brx
+history slices and banks,11303,7.186,14.9,brx
+lane 1,9868,6.622,13.7,brx
+front end,7040,5.656,11.7,brx
+other macros,1134,4.689,9.7,brx
+repair and port buffers,14001,3.456,7.2,brx
+lane 0,9930,3.337,6.9,brx
+acquisition,11425,2.520,5.2,brx
+detector,2835,2.010,4.2,brx
+scheduler and replay,4176,2.008,4.2,brx
+registers, BIST and TAP,1969,1.472,3.1,brx
+other top-level cells,551493,0.357,0.7,brx
+total,626635,48.172,100.0,brx

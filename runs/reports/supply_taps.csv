@@ -1,11 +1,11 @@
 net,tap,layer,x_um,y_um,current_ma
-VDD,south W/4,TopMetal1,699.62,5.00,5.3662
-VDD,south 3W/4,TopMetal1,2108.86,5.00,12.1587
-VDD,north W/4,TopMetal1,699.62,1756.48,5.8838
-VDD,north 3W/4,TopMetal1,2108.86,1756.48,6.8075
-VDD,center,TopMetal1,1404.24,880.74,20.1911
-VSS,south W/4,TopMetal1,709.62,5.00,5.5187
-VSS,south 3W/4,TopMetal1,2118.86,5.00,11.0675
-VSS,north W/4,TopMetal1,709.62,1756.48,6.6975
-VSS,north 3W/4,TopMetal1,2118.86,1756.48,7.4813
-VSS,center,TopMetal1,1414.24,880.74,19.6397
+VDD,south W/4,TopMetal1,701.20,5.00,5.3887
+VDD,south 3W/4,TopMetal1,2113.59,5.00,12.0087
+VDD,north W/4,TopMetal1,701.20,1760.26,5.8537
+VDD,north 3W/4,TopMetal1,2113.59,1760.26,6.7538
+VDD,center,TopMetal1,1407.39,882.63,20.1748
+VSS,south W/4,TopMetal1,711.20,5.00,8.2662
+VSS,south 3W/4,TopMetal1,2123.59,5.00,10.4250
+VSS,north W/4,TopMetal1,711.20,1760.26,6.3175
+VSS,north 3W/4,TopMetal1,2123.59,1760.26,7.1625
+VSS,center,TopMetal1,1417.39,882.63,18.0092
