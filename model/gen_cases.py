@@ -146,6 +146,8 @@ def frequency_truth(burst):
     return int(round(burst["offset"] * 8192))
 
 
+# the bench's bounds on the bursts of truth.hex (bits 36:35 and 43:37); the
+# specification's limits hold without noise and are smaller
 def frequency_tolerance(frequency):
     if -448 <= frequency <= 384:
         return 16
@@ -250,6 +252,134 @@ def survey(threads):
               % (ratio, 10 * math.log10(ratio), len(found), len(rows), early, min(leads), max(leads),
                  len(found) - len(inside), dict(sorted(errors.items())),
                  ", ".join("%d: %d" % (band, bands[band]) for band in sorted(bands))))
+
+
+# frequency survey over whole bands (specification, section "Acquisition",
+# paragraph "Tolerances"): lone noiseless bursts at every f of the outer band,
+# at every level of R >= 4 in channel 0 and at one level in every channel,
+# and bursts in noise at every eighth f, at every level of R >= 4 in channel
+# 0; each at all four phases of b and with both preambles
+
+BANDS = [(-448, 384), (-512, 448), (-544, 480)]
+BAND_LEVELS = [level for level in SURVEY_LEVELS if level[0] >= 4]
+BAND_CHANNEL_LEVEL = (12, 100.0)
+BAND_NOISE_SEEDS = 6
+BAND_NOISE_STEP = 8
+
+
+def band_trial(job):
+    ratio, sigma, noisy, seed, phase, qpsk, frequency, channel = job
+    coef = sg.prototype()
+    start = 40 + phase
+    case = Case("bands", frames=start + 112, seed=seed)
+    case.sigma = sigma if noisy else 0.0
+    # the floor starts where noise of this sigma holds it, with or without the noise
+    case.noise_init = window_estimate(sigma)
+    case.burst(channel, start, 24, qpsk, frequency / 8192.0, level_amplitude(ratio, sigma))
+    block, _, _ = case.run(coef)
+    slots = [slot for slot in block.acquisitions if slot["channel"] == channel]
+    if not slots:
+        return ("missed",)
+    slot = slots[0]
+    if slot["event"] < start - 8:
+        return ("early",)
+    if "result" not in slot:
+        return ("missed",)
+    lead = start - slot["start"]
+    if not bm.SEARCH_FIRST <= lead <= bm.SEARCH_LAST:
+        return ("outside",)
+    error = descriptor_frequency(slot["result"]) - frequency
+    return ("found", bm.frame_diff(slot["found"], start), error)
+
+
+def band_jobs():
+    first, last = BANDS[-1]
+    jobs = []
+
+    def noiseless(ratio, sigma, frequency, phase, qpsk, channel):
+        # seeds differ from trial to trial, so the carrier phase and the data
+        # symbols after the preamble differ too
+        seed = ((((ratio * 2048 + frequency + 1024) * 4 + phase) * 2 + int(qpsk)) * 32 + channel) * 2 + 1
+        jobs.append((ratio, sigma, False, seed, phase, qpsk, frequency, channel))
+
+    for ratio, sigma in BAND_LEVELS:
+        for frequency in range(first, last + 1):
+            for phase in range(4):
+                for qpsk in (False, True):
+                    noiseless(ratio, sigma, frequency, phase, qpsk, 0)
+        for frequency in range(first, last + 1, BAND_NOISE_STEP):
+            for seed in range(BAND_NOISE_SEEDS):
+                for phase in range(4):
+                    for qpsk in (False, True):
+                        jobs.append((ratio, sigma, True, 1000 * seed + 100 * phase + 10 * int(qpsk)
+                                     + 7919 * (frequency + 4096) + ratio, phase, qpsk, frequency, 0))
+    ratio, sigma = BAND_CHANNEL_LEVEL
+    for channel in range(1, 32):
+        for frequency in range(first, last + 1):
+            for phase in range(4):
+                for qpsk in (False, True):
+                    noiseless(ratio, sigma, frequency, phase, qpsk, channel)
+    return jobs
+
+
+def band_table(rows):
+    # rows of (job, result): the bursts, those found in the searched range, the
+    # range of s' - b, and by band the bursts, the largest error, an f where
+    # it occurs and the number of errors over 16
+    found = [(job, result) for job, result in rows if result[0] == "found"]
+    starts = [result[1] for _, result in found]
+    bands = []
+    for first, last in BANDS:
+        inside = [(job, result) for job, result in found if first <= job[6] <= last]
+        worst = max(inside, key=lambda row: abs(row[1][2]))
+        bands.append((first, last, len(inside), abs(worst[1][2]), worst[0][6],
+                      sum(1 for _, result in inside if abs(result[2]) > 16)))
+    # the bursts whose start is more than a frame off: f, s' - b and the error
+    wrong = sorted((job[6], result[1], result[2]) for job, result in found if abs(result[1]) > 1)
+    near = [(job, result) for job, result in found if abs(result[1]) <= 1]
+    near_worst = []
+    for first, last in BANDS:
+        inside = [abs(result[2]) for job, result in near if first <= job[6] <= last]
+        near_worst.append(max(inside))
+    return len(rows), len(found), (min(starts), max(starts)), bands, wrong, near_worst
+
+
+def band_survey(threads):
+    import multiprocessing
+    jobs = band_jobs()
+    with multiprocessing.Pool(threads) as pool:
+        results = pool.map(band_trial, jobs, chunksize=64)
+    rows = list(zip(jobs, results))
+    first, last = BANDS[-1]
+    print("frequency survey: lone bursts of 24 symbols, Lp = 16, b = 40 .. 43, both preambles")
+    print("noiseless: every f of %d .. %d, channel 0 at each level and every channel at R = %d"
+          % (first, last, BAND_CHANNEL_LEVEL[0]))
+    print("noise: every %dth f of %d .. %d, %d seeds, channel 0" % (BAND_NOISE_STEP, first, last, BAND_NOISE_SEEDS))
+    print("set, R, sigma: bursts, found in the searched range, s' - b; then by band: "
+          "bursts, largest |error| (at f), errors over 16")
+    sets = []
+    for noisy in (False, True):
+        name = "noise" if noisy else "noiseless"
+        for ratio, sigma in BAND_LEVELS:
+            sets.append(("%s, ch 0" % name, ratio, sigma,
+                         [row for row in rows if row[0][:3] == (ratio, sigma, noisy) and row[0][7] == 0]))
+        sets.append(("%s, ch 0" % name, "all", "",
+                     [row for row in rows if row[0][2] == noisy and row[0][7] == 0]))
+        if not noisy:
+            ratio, sigma = BAND_CHANNEL_LEVEL
+            sets.append(("noiseless, ch 0-31", ratio, sigma,
+                         [row for row in rows if row[0][:3] == (ratio, sigma, False)]))
+            sets.append(("noiseless, all", "all", "", [row for row in rows if not row[0][2]]))
+    for name, ratio, sigma, subset in sets:
+        sent, found, starts, bands, wrong, near_worst = band_table(subset)
+        print("  %-18s %5s %5s: %6d, %6d, %+d .. %+d; %s" % (
+            name, ratio, sigma, sent, found, starts[0], starts[1],
+            "; ".join("%d .. %d: %d, %d (%d), %d" % band for band in bands)))
+        if wrong:
+            print("  %-18s %5s %5s  start more than a frame off (f, s' - b, error): %s; "
+                  "largest errors by band of the others: %s"
+                  % ("", "", "", ", ".join("(%d, %+d, %+d)" % row for row in wrong),
+                     ", ".join("%d" % worst for worst in near_worst)))
 
 
 # amplitude search
@@ -971,10 +1101,15 @@ def main():
     parser.add_argument("--only", nargs="*", default=SCENARIOS)
     parser.add_argument("--quiet", action="store_true")
     parser.add_argument("--survey", action="store_true")
+    parser.add_argument("--band-survey", action="store_true")
+    parser.add_argument("--threads", type=int, default=3)
     args = parser.parse_args()
 
     if args.survey:
-        survey(3)
+        survey(args.threads)
+        return 0
+    if args.band_survey:
+        band_survey(args.threads)
         return 0
 
     check_threshold_starts()
