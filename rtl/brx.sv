@@ -1,4 +1,4 @@
-// LANES sets the canceller's size (2 to 4): release 1.0 is built with 2, the derivative brx_l3 with 3.
+// LANES sets the canceller's size (2 or 3): brx is built with 2, the derivative brx_l3 with 3.
 // Synthesis sets it as a parameter; simulation and the sign-off's own reading of the RTL take it from
 // BRX_LANES, which only the derivative's design file defines.
 `ifndef BRX_LANES

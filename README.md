@@ -154,7 +154,7 @@ Surviving mutants of run 55 (the numbers are the sign-off's at each level), and 
 
 ## How it is built
 
-- `rtl/`: the RTL; `LANES` (2 to 4) sets the canceller's size, 2 for `brx`
+- `rtl/`: the RTL; `LANES` (2 or 3) sets the canceller's size, 2 for `brx`
   and 3 for `brx_l3` (`design.json`, `design_l3.json`).
 - `tb/` and `tests/cases/`: the self-checking bench (twelve runs) and its
   vectors from the reference model in `model/`; `protocol/` holds the
