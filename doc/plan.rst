@@ -279,20 +279,62 @@ d = 2 m0 - m- - m+:
 where trunc rounds toward zero. The descriptor carries s', P*, h*, fine and
 m0 (saturated to 24 bits).
 
-Tolerances. For a burst whose b - s lies in the searched range and whose R
-is at least 4 (6 dB), with Lp = 16, the acquisition meets these limits. The
-frequency error is that of ((h* - 8) 64 + fine) against the burst's
-frequency f, both in 1/8192 cycles per sample. The last column gives the
-largest error of the survey above over every level from R = 3 on.
+Tolerances. The start error is s' - b in frames, and the frequency error is
+that of ((h* - 8) 64 + fine) against the burst's frequency f, both in 1/8192
+cycles per sample. Without noise, a lone burst with Lp = 16 whose b - s lies
+in the searched range and which takes a slot meets the limits of the table
+below. In noise no limit holds: noise moves the peak and its neighbours,
+and near R = 4 it can move the timing search to a wrong start, after which
+the correlation runs over the wrong samples. The survey column gives the
+largest errors of bursts in noise at every level from R = 4 on; other
+bursts can exceed them.
 
-=============================== ============= ==============
-quantity                        limit         survey
-=============================== ============= ==============
-start, s' - b                   -1 .. 1 frame -1 .. 1
-frequency, f in -448 .. 384     16            13
-frequency, f in -512 .. 448     24            16
-frequency, f in -544 .. 480     48            30
-=============================== ============= ==============
+=============================== ============= ===============
+quantity                        limit,        survey in noise,
+                                without noise R >= 4
+=============================== ============= ===============
+start, s' - b                   0 frames      -1 .. 16 frames
+frequency, f in -448 .. 384     4             56
+frequency, f in -512 .. 448     15            61
+frequency, f in -544 .. 480     39            61
+=============================== ============= ===============
+
+Both columns come from the reference model (``model/gen_cases.py
+--band-survey``), with bursts of 24 symbols that start in frames 40 to 43,
+so in all four phases of a symbol, and each preamble:
+
+- Without noise, every f from -544 to 480: in channel 0 at each of the six
+  levels of the table below, and in every channel at R = 12; 303,400 bursts,
+  each with its own carrier phase and data symbols. Every one is found with
+  s' = b, and the limit of a band is the largest error in it. The sweep
+  covers every f, phase, preamble and channel, and samples the carrier
+  phase, the data symbols after the preamble and the amplitude between the
+  levels.
+- In noise, every eighth f from -544 to 480 in channel 0 with six noise
+  seeds, at the six levels: 37,152 bursts, of which 35,162 are found in the
+  searched range. The rest are missed or fire the detector outside the
+  searched range (section "Start uncertainty").
+
+The survey by level; the last three columns give the largest frequency
+error in each band:
+
+=========== ===== ============== ======== =========== =========== ===========
+R           sigma found in range s' - b   -448 .. 384 -512 .. 448 -544 .. 480
+=========== ===== ============== ======== =========== =========== ===========
+4 (6.0 dB)  100   4,446 of 6,192 -1 .. 16 56          61          61
+6 (7.8)     100   5,966 of 6,192 -1 .. 1  16          20          41
+12 (10.8)   100   6,192 of 6,192 0 .. 1   12          17          41
+100 (20.0)  100   6,192 of 6,192 0        6           16          39
+1,000 (30)  50    6,181 of 6,192 0        4           15          39
+20,000 (43) 50    6,185 of 6,192 0        3           15          39
+=========== ===== ============== ======== =========== =========== ===========
+
+At R = 4 two bursts get a start more than a frame off (s' - b = 12 at
+f = 120 and 16 at f = -464) and give the largest errors, 56 and 61. The
+others, with starts within a frame, give errors up to 21, 21 and 43 in the
+three bands, and 5 of the 3,601 bursts in the band -448 .. 384 exceed 16,
+the one at f = 120 among them. From R = 100 on the survey's largest errors
+exceed those without noise at the same level by at most 3.
 
 Inside the centres of hypotheses 1 and 14 the peak has a neighbour on each
 side. Beyond them the missing neighbour counts as 0, which biases fine, most
@@ -460,7 +502,8 @@ the decision, could remove this loss.
 The start matters as much. A decision that names frame s for d = 9 to 15
 instead of the nearest frame gets less, from 10.5 dB in c at d = 9 down to
 6.4 dB at d = 15, and from 7.8 down to 4.0 dB in the neighbours. A start a
-whole frame off, which the acquisition's tolerance allows under noise, leaves
+whole frame off, which noise can give the acquisition (section
+"Acquisition", paragraph "Tolerances"), leaves
 5.9 dB in c and 3.7 and 3.6 dB in c - 1 and c + 1 at d = 0.
 
 The generator of the test vectors (``model/gen_cases.py``) prints these

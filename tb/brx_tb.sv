@@ -3054,7 +3054,7 @@ module brx_tb;
         continue;
       end
       if (int'(truth_mem[burst][36:35]) != START_TOLERANCE || int'(truth_mem[burst][43:37]) != tolerance)
-        fail($sformatf("truth.hex gives channel %0d tolerances of %0d frames and %0d, the specification %0d and %0d",
+        fail($sformatf("truth.hex gives channel %0d tolerances of %0d frames and %0d, the bench %0d and %0d",
                        channel, truth_mem[burst][36:35], truth_mem[burst][43:37], START_TOLERANCE, tolerance));
 
       found = -1;

@@ -25,10 +25,13 @@ the same build; the recorded figures are in `runs/signoff.csv`.
 | `brx_l3` | the same RTL with three lanes (`LANES` = 3), built in `build/l3` | `SIGNOFF OPEN`, 29 passed, open only on the pending power goal | all pass | not signed off: 71.83 mW over the storm against a budget of 65.4 mW |
 | `brx_eco` | release 1.1's correction of the acquisition's weight select, as an ECO on `brx`'s final layout | `SIGNOFF OPEN`, 27 passed, open only on its `tool:` rows | all pass, with the runs `eco` and `search_x` | not signed off: the sign-off's frozen check refuses an ECO that changes no cell |
 
-The commits after 1ed28ca change only documents (this README,
-`doc/`, `tools/README.rst`), run records, and the copies of run 55's reports
-and maps under `runs/reports/` and `doc/pictures/`. Run 55 rewrote
-`runs/signoff.csv` with the same figures.
+The commits after 1ed28ca change only documents (this README, `doc/`,
+`tools/README.rst`, `tests/cases/README.rst`), the first comment of
+`rtl/brx.sv` and one failure message of the bench, which change no netlist
+and no check, the reference model's frequency survey (`model/gen_cases.py
+--band-survey`), which changes no vector, run records, and the copies of run
+55's reports and maps under `runs/reports/` and `doc/pictures/`. Run 55
+rewrote `runs/signoff.csv` with the same figures.
 
 ## Targets and results
 
@@ -106,6 +109,12 @@ The five worst paths of each kind at both levels are in
   and 3 of 224 at 4.8, 6 and 7.8 dB) whose detector start lies outside the
   searched range. The `timing` run covers b - s up to 15; 16 to 23 rest on
   the model's survey.
+- The acquisition's limits hold without noise: every burst of the model's
+  sweep over every f is found with s' = b and within 4, 15 and 39 of
+  1/8192 cycles per sample in the three bands. No limit holds in noise: at
+  R = 4 (6 dB) the model's survey finds starts up to 16 frames off and
+  frequency errors up to 56 (specification, "Acquisition", paragraph
+  "Tolerances").
 - `brx` and `brx_l3` are built from the released RTL, whose acquisition
   reads past the preamble registers for the pair after the last preamble
   symbol; the x reaches no port (the sign-off's RTL match passes), and the
