@@ -55,3 +55,4 @@ run,date,commit,stage reached,WNS ns,TNS ns,worst hold ns,overflow,DRC count,cor
 54-recorded-signoff-release-1.4,2026-12-23,8cd6e5e (clean clone),sign-off (recorded),0.105,0.000,0.088,none,0,4887300,"SIGNOFF PASS brx, 30 passed; brx_eco OPEN on tool rows (eco-sim search_x failed, patch regenerated after); brx_l3 SIGNOFF OPEN 29 passed, open only goals on power_mw 71.825 (pending); setup +0.104, hold +0.092"
 55-recorded-signoff-release-1.4-all-levels,2026-12-23,1ed28ca (clean clone),sign-off of three levels (recorded),0.105,0.000,0.088,none,0,4887300,"SIGNOFF PASS brx 30 passed; brx_eco OPEN on tool rows, eco-sim and own scripts pass; brx_l3 SIGNOFF OPEN 29 passed, open only goals on power_mw 71.825 (pending); setup +0.104, hold +0.092; every own script of every level passes; figures equal run 54; layouts equal the work tree build byte for byte"
 56-release-run-brx-release-1.4,2026-12-23,1ed28ca (clean clone),release run,0.105,0.000,0.088,none,0,4887300,"SIGNOFF PASS brx, 31 passed, record 31 of 31 met, faults pass; brx signed off"
+57-acquisition-frequency-survey,2026-12-23,24f1941 (work tree),reference model survey,,,,,,,"acquisition without noise: s' = b and frequency errors within 4 / 15 / 39 over 303,400 bursts at every f; in noise (37,152 bursts, R >= 4) starts -1 .. 16 and errors up to 56 / 61 / 61; tolerance table restated"
