@@ -191,8 +191,7 @@ bench, the reset-domain crossing check at both lane counts and its own
 cases, and for each level the flow through scan stitching, the equivalence
 proof of that netlist, the early sign-off of the placed DEF and the
 floorplan check. It passed with an empty home folder on a clean clone of
-commit 7dec045 in 10.1 minutes; the commits after it change only this README
-and the run records.
+commit 9008741 in 9.5 minutes; the commits after it change only this README.
 
 ## Releases
 
